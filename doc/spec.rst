@@ -1,0 +1,311 @@
+Moselle-SAFT specification
+==========================
+
+Moselle-SAFT forms a synthetic-aperture image of one shot in an anisotropic
+medium. A fit unit turns calibration arrival times into a curve of one-way
+delay per unit depth, indexed by the tangent of the ray angle. Seven time
+units read that curve for every voxel, six lanes turn the pair delays into
+weighted samples from the captured traces, and an adder tree sends one 32-bit
+partial sum per cycle to the compounding block. The block is the level
+``saft``, implemented flat on sky130hd with a reduced cell list. The ports,
+commands and status are defined in ``interface.rst``.
+
+Clocks and modes
+----------------
+
+==========  ======================  ==============================================
+Clock       Period                  Domain
+==========  ======================  ==============================================
+core_clk    12.5 ns (80 MHz)        everything except the sample input stage
+adc_clk     25 ns (40 MHz), async   sample input registers, FIFO write side
+==========  ======================  ==============================================
+
+The mode ``func`` runs these clocks with ``scan_en`` and ``test_mode`` low.
+The mode ``shift`` has both high and both clocks at 40 ns (25 MHz).
+
+Units
+-----
+
+============  ===============================  ==========================================
+Unit          Modules                          Function
+============  ===============================  ==========================================
+decoder       ``cmd_decode``                   packet parser, configuration registers,
+                                               frame checks, engine state, status
+fit           ``fit_unit`` and its parts       normal equations, solve, acceptance
+                                               tests, curve tabulation and write
+sequencer     ``voxel_seq``                    one voxel per cycle over the grid
+reciprocal    ``depth_recip``                  pipelined 1/z
+time units    ``time_unit`` (7)                tangent, curve read and interpolation,
+                                               depth scaling
+lanes         ``lane`` (N_RX)                  pair sum, trace address, sample, weight
+tree          ``sum_tree``                     N_RX products to one sum
+capture       ``capture_adc``, ``sample_fifo``,  sample input, crossing, trace writes
+              ``capture_core``
+wrappers      ``sram_curve``, ``sram_trace``,  macros, clock gates, synchronisers
+              ``clock_gate``, ``sync_cell``
+============  ===============================  ==========================================
+
+The receive count ``N_RX`` is a parameter of ``saft``, planned 6. Seven
+channels would need a fourth trace bank, so only 5 and 6 are usable. The
+planned size is 38,000 cells.
+
+Per-voxel pipeline
+------------------
+
+A frame issues one voxel per cycle. The register stages, counted from the
+issue register (stage 0), are:
+
+=====  =====================  ===============================================
+Stage  Unit                   Content
+=====  =====================  ===============================================
+0      sequencer              issue register: x, z, valid, first, last
+1-5    reciprocal             normalize, seed, Newton residual, Newton product,
+                              scale; r at stage 5
+6      time unit              fanout register, one copy of (x, z, r) per unit
+7-8    time unit              tangent product P = (x - x_e) * r
+9      curve SRAM             bin address registered by the macro
+10     curve wrapper          read data register beside the macro
+11-12  time unit              interpolation D = D_k + f * dD_k
+13-14  time unit              depth scaling t = z * D
+15     lane                   transfer register for (t_tx, t_rx)
+16     trace SRAM             sample index registered by the macro
+17     trace wrapper          read data register beside the macro
+18-19  lane                   apodization product
+20-21  tree                   two adder levels a cycle
+22     tree                   output register, the ``vox_`` ports
+=====  =====================  ===============================================
+
+So a voxel's sum leaves 22 cycles after its issue, 23 register stages in all,
+against the limit of 26. The decoder takes one cycle after the frame's last
+word to check the grid and one to load the first voxel, so the first sum
+leaves 24 cycles after that word is taken. The valid, first and last flags
+travel beside the data. A frame ends in the cycle after its ``vox_last`` sum,
+so no command can change the configuration, traces or curve that voxels in
+flight still read.
+
+Arithmetic
+----------
+
+All values are integers. ``>>`` is an arithmetic shift right (floor), and a
+product or sum is exact unless a width is given.
+
+Reciprocal
+~~~~~~~~~~
+
+For ``z`` in [16, 4095]::
+
+    s  = leading zeros of z in 12 bits            # 0 to 7
+    m  = z << s                                    # 12 bits, m[11] = 1
+    i  = m[10:3]
+    y0 = SEED[i] = floor(2^24 / (4096 + 16 i + 7))
+    e  = 2^24 - m * y0
+    y1 = (y0 * e) >> 13
+    r  = (y1 << s) >> 3                            # r is about 2^30 / z
+
+Tangent and curve address
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a unit with element position ``x_e``::
+
+    P     = (x - x_e) * r                          # tangent times 2^30
+    ok    = -2^31 <= P < 2^31                      # tau in [-2, 2)
+    u     = P + 2^31                               # 32 bits when ok
+    bin   = u[31:24]
+    f     = u[23:16]
+
+Interpolation and depth scaling
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The curve word at ``bin`` holds ``D_k`` in bits 31:13 (unsigned, D times 2^14)
+and ``dD_k`` in bits 12:0 (signed, the step to the next point, times 2^14)::
+
+    D = D_k + ((f * dD_k) >> 8)                    # D times 2^14
+    t = (z * D) >> 10                              # one-way delay, samples times 2^4
+
+Pair index and weight
+~~~~~~~~~~~~~~~~~~~~~
+
+For lane c, with ``t_tx`` from unit 0 and ``t_rx`` from unit c + 1::
+
+    n     = (t_tx + t_rx + (offset << 4) + 8) >> 4   # nearest sample
+    ok_c  = ok_tx and ok_rx and 0 <= n <= 511
+    s     = ok_c ? trace_c[n] : 0
+    p_c   = s * weight[c]
+    sum   = p_0 + ... + p_(N_RX-1)                    # sign-extended to 32 bits
+
+Calibration accumulation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pair adds its features ``a = dx^2``, ``b = dz^2``, ``c = 2 dx dz`` and
+target ``y = t^2`` (``t`` with 4 fraction bits, so ``y`` has 8) to nine exact
+sums::
+
+    Saa += a*a   Sbb += b*b   Scc += c*c
+    Sab += a*b   Sac += a*c   Sbc += b*c
+    Say += a*y   Sby += b*y   Scy += c*y
+
+Solve in floating point
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The solve uses a floating-point format with a sign, a 12-bit signed exponent
+``e`` and a 32-bit mantissa ``m`` with ``m[31] = 1``, value
+``m * 2^(e - 31)``. Zero has ``m = 0``. Every operation truncates toward zero.
+
+* ``float(v)`` of a sum: the top 32 bits of ``|v|`` from its leading one,
+  ``e`` the position of that one.
+* ``mul``: ``p = ma * mb`` (64 bits). If ``p[63]``, ``m = p[63:32]`` and
+  ``e = ea + eb + 1``, else ``m = p[62:31]`` and ``e = ea + eb``.
+* ``add`` and ``sub``: order the operands by magnitude (exponent, then
+  mantissa). Extend both mantissas by two zero bits, shift the smaller right by
+  the exponent difference (to zero at 34 or more), then add or subtract. A sum
+  that carries out shifts right by one (``e + 1``). A difference is normalized
+  left by its leading zeros. An exact zero gives zero. The sign is the larger
+  operand's.
+* ``div``: ``q = floor((ma << 32) / mb)``. If ``q[32]``, ``m = q[32:1]`` and
+  ``e = ea - eb``, else ``m = q[31:0]`` and ``e = ea - eb - 1``.
+
+With ``M11 = Saa, M22 = Sbb, M33 = Scc, M12 = Sab, M13 = Sac, M23 = Sbc`` and
+``v1 = Say, v2 = Sby, v3 = Scy`` converted by ``float``, the sequencer runs,
+left to right within each line::
+
+    d1  = M11
+    l21 = M12 / d1
+    l31 = M13 / d1
+    d2  = M22 - l21 * M12
+    t32 = M23 - l31 * M12
+    l32 = t32 / d2
+    d3  = M33 - l31 * M13 - l32 * t32
+    z2  = v2 - l21 * v1
+    z3  = v3 - l31 * v1 - l32 * z2
+    C   = z3 / d3
+    B   = z2 / d2 - l32 * C
+    A   = v1 / d1 - l21 * B - l31 * C
+
+The fit is rejected if ``d1 <= 0``, ``d2 < 2^-12 M22`` or ``d3 < 2^-12 M33``
+(the scale-free pivot test, each pivot against its own diagonal entry), with
+each test made before the division that uses the pivot.
+
+Fixed-point coefficients and acceptance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each coefficient is converted to a signed integer with 16 fraction bits,
+truncated toward zero, taking the target's 8 fraction bits into account::
+
+    A_f = trunc(A * 2^8)     B_f = trunc(B * 2^8)     C_f = trunc(C * 2^8)
+
+A coefficient whose magnitude is 1024 or more (``|X_f| >= 2^26``) rejects the
+fit. The model is accepted when all of these hold, in exact integers::
+
+    A_f > 0,  B_f > 0,  A_f * B_f > C_f^2
+    E_m = 4 A_f - 4 C_f + B_f,   E_p = 4 A_f + 4 C_f + B_f
+    2^8 <= E_m <= 2^24,  2^8 <= E_p <= 2^24
+    if |C_f| < 2 A_f:
+        2^8 A_f <= A_f * B_f - C_f^2 <= 2^24 A_f       # vertex value, times A_f
+
+The bounds 2^8 and 2^24 are ``D_min^2 = 1/256`` and ``D_max^2 = 256`` with 16
+fraction bits. ``D_max`` follows from the largest sample index that a pair can
+reach at ``z_min``: two one-way delays of ``16 * D`` must stay within 511
+samples, so ``D_max = 16`` samples per LU. ``D_min = 1/16`` keeps the square
+root and the curve word's range analysis finite.
+
+Curve tabulation
+~~~~~~~~~~~~~~~~
+
+For ``k`` from 0 to 256 and ``j = k - 128`` (so ``tau = j / 64``)::
+
+    Q_k  = A_f j^2 + 128 C_f j + 4096 B_f          # D^2 times 2^28
+    D_k  = floor(sqrt(Q_k))                        # D times 2^14
+    dD_k = D_(k+1) - D_k                           # k < 256
+
+The ``Q_k`` are formed by exact finite differences. Word ``k`` of every curve
+copy, for ``k`` from 0 to 255, is ``{D_k[18:0], dD_k[12:0]}``. All acceptance
+tests finish before the first write.
+
+Range bounds
+~~~~~~~~~~~~
+
+The widths follow from the input ranges in the table below by interval
+arithmetic, refined by an SMT solver with a binary search on each bound, as in
+the reference on bit-width allocation with SAT-Modulo Theory (Section 3.2).
+The range table is generated by ``model/range_analysis.py`` and kept in
+``doc/ranges.rst``.
+
+==========  ==============================================
+Input       Range
+==========  ==============================================
+x, x_e      -2048 to 2047 LU
+z           16 to 4095 LU
+dx, dz      -4096 to 4095, 0 to 4095 LU
+t           0 to 511.9375 samples
+samples     -2048 to 2047
+weight      0 to 1023
+offset      -512 to 511
+==========  ==============================================
+
+Capture and crossing
+--------------------
+
+``capture_adc`` registers the ``smp_`` inputs on ``adc_clk`` and pushes every
+valid word, with its first flag, into ``sample_fifo``. The FIFO is eight words
+deep with Gray-coded pointers and two-stage synchronisers. ``capture_core``
+pops a word whenever one is present, on ungated ``core_clk``, so the FIFO
+drains whether a capture is armed or not and cannot overflow (``core_clk``
+pops at twice the sample rate). An armed capture stores the ``smp_first`` word
+and the next 511 words at addresses 0 to 511 of all three trace banks through
+port 0. Bank j holds channel 2j in bits 11:0 and channel 2j+1 in bits 27:16.
+A capture counts ``core_clk`` cycles from its arming and times out at 16,384.
+
+The pointer crossings and the FIFO data path are bounded by
+``set_max_delay 12.5 -ignore_clock_latency`` with ``set_false_path -hold``.
+The FIFO data is a qualified crossing, held stable by the write pointer's
+synchroniser.
+
+Resets
+------
+
+The ``core_clk`` domain has a synchronous reset. ``core_rst_n`` passes a
+two-stage synchroniser with no asynchronous clear, so assertion and release
+both follow ``core_clk`` and no register feeding the ``vox_`` outputs can
+change between clock edges. The sample input stage and the FIFO's write side
+are cleared asynchronously by a reset synchroniser on ``adc_clk`` whose clear
+is asserted by either reset, and released after two ``adc_clk`` edges. The
+read side is reset synchronously by the core reset or by ``adc_rst_n``
+synchronised to ``core_clk``. The write side pushes only once the read side is
+out of reset, as seen through a synchroniser, so the pointers always start
+together. A reset of 8 ``core_clk`` cycles covers the two synchroniser
+stages on each side and the one cycle that clears the valid flags of the
+pipeline. Datapath registers have no reset, because every result is qualified
+by a valid flag that is reset.
+
+Scan and clock gating
+---------------------
+
+Flops are swapped for scan flops after the floorplan and stitched by placement
+into nine chains. Chain 0 holds the ``adc_clk`` flops and chains 1 to 8 the
+``core_clk`` flops, balanced, so no chain crosses a clock and no lockup latch
+is needed. No chain ends on a synchroniser's first stage. Clock gates are
+``sky130_fd_sc_hd__sdlclkp`` cells behind ``clock_gate``, one for each time
+unit, each lane, the tree, the fit, capture and the configuration registers,
+with the test enable on ``scan_en``. In ``test_mode`` the asynchronous resets
+of the sample input stage come straight from ``adc_rst_n`` and every SRAM chip
+select is inactive.
+
+Memories
+--------
+
+=====================  ==========================================  =======================
+Instance               Macro                                       Use
+=====================  ==========================================  =======================
+u_curve0 to u_curve3   ``sky130_sram_1kbyte_1rw1r_32x256_8``       curve copy k serves
+                                                                   time units 2k (port 0)
+                                                                   and 2k+1 (port 1)
+u_trace0 to u_trace2   ``sky130_sram_2kbyte_1rw1r_32x512_8``       bank j serves lanes 2j
+                                                                   (port 0) and 2j+1
+                                                                   (port 1)
+=====================  ==========================================  =======================
+
+The fit writes all four curve copies through port 0 and capture writes all
+three trace banks through port 0. Port 1 of curve copy 3 is unused. Read data
+follows the falling edge, so each read port's data is registered beside the
+macro with no logic between. The SRAM Liberty views are typical only, so every
+SRAM path figure is an estimate.
