@@ -127,7 +127,7 @@ Pair index and weight
 
 For lane c, with ``t_tx`` from unit 0 and ``t_rx`` from unit c + 1::
 
-    n     = (t_tx + t_rx + (offset << 4) + 8) >> 4   # nearest sample
+    n     = (t_tx + t_rx + (offset << 4) + 8) >> 4   # nearest sample, sum 23 bits signed
     ok_c  = ok_tx and ok_rx and 0 <= n <= 511
     s     = ok_c ? trace_c[n] : 0
     p_c   = s * weight[c]
@@ -181,9 +181,15 @@ left to right within each line::
     B   = z2 / d2 - l32 * C
     A   = v1 / d1 - l21 * B - l31 * C
 
-The fit is rejected if ``d1 <= 0``, ``d2 < 2^-12 M22`` or ``d3 < 2^-12 M33``
-(the scale-free pivot test, each pivot against its own diagonal entry), with
-each test made before the division that uses the pivot.
+The fit is rejected if a pivot is zero or negative, or if ``d2 < 2^-12 M22``
+or ``d3 < 2^-12 M33`` (the scale-free pivot test, each pivot against its own
+diagonal entry), with each test made before the division that uses the pivot.
+Zero is stored as sign 0, exponent 0 and mantissa 0, and orders below every
+other magnitude, so adding zero returns the other operand. ``sub`` is ``add``
+with the second operand negated, and ``mul`` and ``div`` take the exclusive OR
+of the signs. The rejection reasons are tested in this order: fewer than three
+pairs, the three pivots, the coefficient range, positive definiteness, the
+end points, the vertex.
 
 Fixed-point coefficients and acceptance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -217,7 +223,11 @@ For ``k`` from 0 to 256 and ``j = k - 128`` (so ``tau = j / 64``)::
     D_k  = floor(sqrt(Q_k))                        # D times 2^14
     dD_k = D_(k+1) - D_k                           # k < 256
 
-The ``Q_k`` are formed by exact finite differences. Word ``k`` of every curve
+The ``Q_k`` are formed by exact finite differences, forward from
+``Q_0 = 16384 A_f - 16384 C_f + 4096 B_f`` with first difference
+``-255 A_f + 128 C_f`` and second difference ``2 A_f``. Note that the vertex's
+upper bound can never decide a fit, because a convex ``D^2`` whose end points
+are at most 256 has its minimum below that too. Word ``k`` of every curve
 copy, for ``k`` from 0 to 255, is ``{D_k[18:0], dD_k[12:0]}``. All acceptance
 tests finish before the first write.
 
@@ -309,3 +319,113 @@ three trace banks through port 0. Port 1 of curve copy 3 is unused. Read data
 follows the falling edge, so each read port's data is registered beside the
 macro with no logic between. The SRAM Liberty views are typical only, so every
 SRAM path figure is an estimate.
+
+Throughput and latency
+----------------------
+
+A frame sends one sum per cycle, which is six pair updates per cycle, from its
+first sum to its last with no stall. The compounding block counts sums itself,
+so the latency is fixed: 24 cycles from the frame's last command word to its
+first sum, of which 22 run from the issue register to the ``vox_`` ports. The
+limit is 26.
+
+Timing constraints
+------------------
+
+The constraints are in ``constraints/func.sdc`` and ``constraints/shift.sdc``.
+Every port budget counts from the mean clock arrival at the registers that
+serve the port.
+
+============================  ===========  =============================================
+Item                          Value        Note
+============================  ===========  =============================================
+core_clk                      12.5 ns      setup uncertainty 375 ps, hold 50 ps
+adc_clk                       25 ns        asynchronous to core_clk
+shift clocks                  40 ns        both clocks
+``smp_`` input delay          9.0 ns       of the 25 ns adc_clk period
+``cmd_`` input delay          5.0 ns
+``stat_``, ``cmd_ready``,     6.0 ns
+``vox_`` output delay
+scan ports in ``shift``       10 ns        input and output
+drivers and loads                          ``sky130_fd_sc_hd__buf_2``, 20 fF
+derates                                    5% early and late on cells and nets,
+                                           10% on the SRAMs (typical view only)
+corners                                    ss_100C_1v60 for setup, ss_100C_1v60
+                                           and ff_n40C_1v95 for hold
+============================  ===========  =============================================
+
+The only exceptions are on the crossings: the sample FIFO's pointer
+synchronisers and data path are bounded by a maximum delay of 12.5 ns without
+clock latency and have no hold check, and the asynchronous reset inputs are
+bounded in the same way to their synchronisers. The block is one flat level,
+so flat timing across a hierarchy does not apply.
+
+Cell list
+---------
+
+The approved cells are derived at build time from the installed
+sky130_fd_sc_hd Liberty and LEF by ``scripts/cell_list.py``, by removals
+only:
+
+* the smallest and largest drive strength of every function, so a function
+  with one or two drives loses them all;
+* every AND-OR and OR-AND gate with four or five inputs, plain and inverting;
+* the delay cells (``dlygate``, ``dlymetal``, ``clkdlybuf``);
+* every standalone latch.
+
+Clock gates, scan flops, tie cells, antenna diodes, taps, fill and decap are
+kept whatever their drive. The script writes the approved list, the dont-use
+list that synthesis and every repair step take, and a report of each removal.
+``scripts/check_cells.py`` fails on any instance outside the approved list in
+a netlist or a placed or routed DEF. Hold repair has no delay cells, so it
+builds delay from buffers, and hold buffers are held under 8% of the cell
+area.
+
+Floorplan
+---------
+
+The outline is an L: the bounding box loses a notch of about a quarter at its
+northeast corner, where the ADC capture neighbour sits. The starting
+utilization is 46% of the free L area, which is the core L area less the macro
+footprints with their 20 um halos, with every flop counted at its scan-flop
+area:
+
+    core L area = macro area with halos + cell area after scan / 0.46
+
+``flow/floorplan.py`` derives the outline from the synthesized netlist and
+writes the derivation to the build. The arrangement follows the data flow:
+
+================================  ===================================================
+Region                            Contents
+================================  ===================================================
+northwest arm                     the four curve copies, two by two, in R0, each read
+                                  register in the channel beside its pins
+corner square, west               decoder and fit by the ``cmd_`` and ``stat_`` pins
+corner square, centre             sequencer, reciprocal and the seven time units
+                                  between the curve group and the trace row
+south row                         trace bank 2 in the corner square, banks 0 and 1 in
+                                  the southeast arm, in R90, 40 um above the south
+                                  edge for the port-0 controls
+southeast arm                     lanes, capture and the sample FIFO under the notch
+south edge                        adder tree by the ``vox_`` pins
+================================  ===================================================
+
+Every macro has pins on all four sides, so each keeps a 20 um halo, which
+gives 40 um channels between neighbours. Pins: ``core_clk``, ``core_rst_n``,
+``cmd_``, ``stat_``, ``scan_`` and ``test_mode`` on the west edge, ``vox_`` on
+the south edge, ``adc_clk`` and ``adc_rst_n`` at the notch's inner corner,
+``smp_`` channels 0 to 3 on the notch's south edge and channels 4 and 5 on its
+west edge. The notch pin order is written to ``flow/notch_pins.txt``. Signals
+use met1 to met4, because met5 belongs to the chip grid.
+
+Power grid
+----------
+
+The grid is met1 rails with met3 and met4 straps, and its supply pins are met4
+straps on which the chip's met5 straps land. The SRAM supply pins are reached
+by straps that end on them. Static IR drop is judged at ss_100C_1v60 with
+10 mW for each SRAM, fed where the chip's horizontal met5 straps cross the
+block's met4 straps. The chip grid is assumed to have one met5 strap of each
+rail every 180 um. The block is judged from these feed points alone, so the
+3% limit is the block's own and the drop in the chip grid above met5 is the
+chip's.

@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. Each finding below was
+fixed in the plan, and the specification and interface follow the fixed plan.
+The cover column names the testbench run (``+test=NAME``), model test or flow
+run that exercises the case. A second review of the plan added the entries
+R2-1 to R2-4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-1
+     - A fit accepted on positive definiteness alone can give D up to 71 samples
+       per LU, which needs 36 bits at z = 4095 and wraps to an in-range sample
+       index.
+     - high
+     - D^2 is tested against [1/256, 256] at tau = -2, 2 and the vertex before
+       any curve write, so D lies in [1/16, 16].
+     - ``doc/ranges.rst``; model tests of the review's pair sets and of fits
+       just inside and outside each bound; bench run ``fit``.
+   * - DR-2
+     - A weight write, an element move or a capture arm just after the last
+       voxel's issue changes sums still in flight.
+     - high
+     - A frame ends in the cycle after its ``vox_last`` sum, and ``cmd_ready``
+       stays low until then.
+     - Bench run ``interlock``: WEIGHT, ELEMENT and CAPTURE in the first cycle
+       in which ``cmd_ready`` rises after a frame.
+   * - DR-3
+     - A core reset in mid-frame leaves the compounding block short of sums,
+       and an asynchronous clear of ``vox_valid`` changes an output inside its
+       budget.
+     - high
+     - ``vox_first`` marks each frame's first sum. The core domain has a
+       synchronous reset, so outputs change only on clock edges.
+     - Bench run ``core_reset``: reset at voxel 1,000 of 4,096 and in each
+       cycle of the last voxel's flight.
+   * - DR-4
+     - A fixed pivot threshold cannot tell small fits from singular ones.
+     - medium
+     - Each pivot is compared with 2^-12 of its own diagonal entry.
+     - Model tests and bench run ``fit`` with the good set, the near-singular
+       set at dz = 4000 and 64 pairs on three angles.
+   * - DR-5
+     - Checking ``z_min`` at configuration does not bound the grid's far end,
+       which can wrap to a zero divisor.
+     - medium
+     - FRAME checks both ends of x and z when it is taken and is refused
+       otherwise.
+     - Bench run ``commands``: grids ending at depth 4095 and 4096, x at 2047
+       and 2048.
+   * - DR-6
+     - A frame after an aborted capture or a core reset images stale data, and
+       a capture with no ``smp_first`` stalls the command stream.
+     - medium
+     - A frame finding curve-valid or trace-valid low is refused. A capture
+       times out.
+     - Bench runs ``adc_reset`` and ``capture``.
+   * - DR-7
+     - Capture placed away from port 0's pins sends about 141 write nets round
+       each bank.
+     - medium
+     - Capture sits beside port 0's pins, and every macro keeps a channel on
+       every side.
+     - ``scripts/check_floorplan.py`` and the first placement's congestion
+       map.
+   * - DR-8
+     - A gated FIFO read side lets the FIFO fill and lap while no capture is
+       armed.
+     - low
+     - The FIFO read side runs on ungated ``core_clk`` and pops every word.
+     - Bench run ``capture``: arm after a long idle.
+   * - DR-9
+     - The first arrangement did not fit the box.
+     - high
+     - Trace banks in R90 in a row along the south edge, curve copies two by
+       two in the northwest arm.
+     - Floorplan generator and the first placement with no global-route
+       overflow.
+   * - DR-10
+     - The outline formula counted bare macro area.
+     - high
+     - The formula uses macro footprints with halos.
+     - ``scripts/utilization.py`` on the placed design.
+   * - DR-11
+     - The outline was sized before scan insertion.
+     - medium
+     - Every flop is counted at its scan-flop area.
+     - ``scripts/utilization.py`` after the scan swap.
+   * - DR-12
+     - The cell ceiling of 76,000 allows far more than the planned size.
+     - medium
+     - No change. The ceiling is twice the plan, and the planned 38,000 is held
+       by the project's own count at the first synthesis.
+     - Cell count at the first synthesis in ``runs/``.
+   * - DR-13
+     - IR drop judged at the typical corner reads the SRAM share low.
+     - medium
+     - Drop is judged at ss_100C_1v60 with feed points at the met5 crossings.
+     - Sign-off IR check (not yet run).
+   * - DR-14
+     - A maximum delay with ``-datapath_only`` does not exist in the timer.
+     - low
+     - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
+     - ``signoff run --early`` on both modes.
+   * - R2-1
+     - A capture whose samples never start, or stop part way, never ends.
+     - high
+     - The whole capture is limited to 16,384 ``core_clk`` cycles from arming.
+     - Bench run ``capture``: no ``smp_first``, and a stream stopping after
+       300 words.
+   * - R2-2
+     - An asynchronous reset assertion can clear tree registers inside the
+       ``vox_`` registers' setup window.
+     - high
+     - The core domain's reset is synchronized for assertion and release.
+     - Bench run ``core_reset``. The structure is in the RTL's reset logic.
+   * - R2-3
+     - A frame with ``nx`` or ``nz`` of 0 passes the grid check and never ends.
+     - medium
+     - FRAME refuses ``nx`` or ``nz`` of 0.
+     - Bench run ``commands``.
+   * - R2-4
+     - It was unclear whether the ``smp_first`` word is sample 0.
+     - medium
+     - The ``smp_first`` word is stored at address 0.
+     - Bench run ``capture``.
