@@ -1,0 +1,124 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := all
+
+ifndef PDK_ROOT
+$(error PDK_ROOT must point at the PDK installation)
+endif
+
+include tools/tools.mk
+
+PYTHON ?= python3
+TOP := saft
+DESIGN ?= design.json
+
+SC_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SC_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIBS := $(foreach sram,$(SRAMS),build/synth/views/$(sram).lib)
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+
+CELLLIST := build/celllist
+APPROVED := $(CELLLIST)/approved.txt
+DONT_USE := $(CELLLIST)/dont_use.txt
+SYNTH_DIR ?= build/synth
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+PLACED_DEF ?= build/layout/5_detail_place.def
+
+.PHONY: all celllist check-cells-test check-cells synth count early FORCE
+FORCE:
+
+all: celllist check-cells-test count
+
+# content stamps
+# $(call stamp,FILES,SETTINGS) rewrites the target only when the files' content or the settings change,
+# so a stage that depends on the stamp reruns on a real change and not on a newer date
+define stamp
+	$(shell mkdir -p $(@D))$(file >$@.settings,$(2))
+	@sha256sum $(1) $@.settings | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# approved cells
+$(CELLLIST)/celllist.sha: FORCE
+	$(call stamp,scripts/cell_list.py $(SC_LIB) $(SC_LEF))
+
+$(APPROVED) $(DONT_USE) $(CELLLIST)/dont_use.mk $(CELLLIST)/report.rst &: $(CELLLIST)/celllist.sha
+	$(PYTHON) scripts/cell_list.py --liberty $(SC_LIB) --lef $(SC_LEF) --out $(CELLLIST)
+
+celllist: $(APPROVED)
+
+# the check must reject a netlist and a layout that hold removed cells
+CHECK_CELLS = $(PYTHON) scripts/check_cells.py --approved $(APPROVED) $(foreach sram,$(SRAMS),--macro $(sram))
+REMOVED_CASES := tests/cases/cells_removed.v tests/cases/cells_removed.def
+REMOVED_EXPECTED := a22o_2 buf_1 buf_16 dlxtp_1 dlygate4sd3_1
+
+check-cells-test: $(APPROVED)
+	$(CHECK_CELLS) tests/cases/cells_approved.v
+	status=0; $(CHECK_CELLS) $(REMOVED_CASES) > $(CELLLIST)/cells_removed.log || status=$$?; \
+	cat $(CELLLIST)/cells_removed.log; \
+	if [ $$status -ne 1 ]; then echo "check-cells-test: expected exit 1, got $$status"; exit 1; fi; \
+	for cell in $(REMOVED_EXPECTED); do \
+	  grep -q "sky130_fd_sc_hd__$$cell " $(CELLLIST)/cells_removed.log || { echo "check-cells-test: $$cell not reported"; exit 1; }; \
+	done; \
+	test $$(grep -c '^  sky130_fd_sc_hd__' $(CELLLIST)/cells_removed.log) -eq $(words $(REMOVED_EXPECTED)); \
+	echo "check-cells-test: removed cells rejected as expected"
+
+check-cells: $(APPROVED)
+	$(CHECK_CELLS) $(wildcard $(NETLIST) $(PLACED_DEF))
+
+# SRAM views
+# the run-time copies drop the 0.04 ns max_transition on address and mask pins, which no cell meets
+build/synth/views.sha: FORCE
+	$(call stamp,$(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_TT_1p8V_25C.lib))
+
+$(SRAM_LIBS) &: build/synth/views.sha
+	mkdir -p build/synth/views
+	for sram in $(SRAMS); do \
+	  source=$(SRAM_DIR)/lib/$${sram}_TT_1p8V_25C.lib; \
+	  grep -q 'max_transition *: *0\.04 *;' $$source || { echo "views: no 0.04 ns limit in $$source"; exit 1; }; \
+	  sed '/max_transition *: *0\.04 *;/d' $$source > build/synth/views/$$sram.lib; \
+	done
+
+# synthesis
+design_field = $(if $(wildcard $(DESIGN)),$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN) $(1)))
+RTL_FILES = $(call design_field,files)
+RTL_INCLUDES = $(call design_field,inc)
+
+$(SYNTH_DIR)/synth.sha: $(DONT_USE) $(SRAM_LIBS) FORCE
+	@test -f $(DESIGN) || { echo "synth: $(DESIGN) is missing"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN) lists no files"; exit 1; }
+	$(call stamp,$(DESIGN) $(RTL_FILES) tools/synth.tcl constraints/func.sdc $(DONT_USE) $(SRAM_LIBS) $(SRAM_LEFS),$(TOP) $(RTL_INCLUDES))
+
+$(NETLIST): $(SYNTH_DIR)/synth.sha
+	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.txt
+	$(SYNTH) tools/synth.tcl top $(TOP) files $(SYNTH_DIR)/files.txt inc "$(RTL_INCLUDES)" sdc constraints/func.sdc \
+	  dont_use $(DONT_USE) macro_libs "$(SRAM_LIBS)" macro_lefs "$(SRAM_LEFS)" threads $(SYNTH_THREADS) out $(SYNTH_DIR) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	tail -n 12 $(SYNTH_DIR)/synth.log
+	$(CHECK_CELLS) $@
+
+synth: $(NETLIST)
+
+# cell count
+$(SYNTH_DIR)/count.sha: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) tools/synth.tcl $(SRAM_LIBS))
+
+$(SYNTH_DIR)/count.txt: $(SYNTH_DIR)/count.sha
+	$(SYNTH) tools/synth.tcl top $(TOP) netlist $(NETLIST) macro_libs "$(SRAM_LIBS)" count $@ \
+	  threads $(SYNTH_THREADS) > $(SYNTH_DIR)/count.log 2>&1 || { tail -20 $(SYNTH_DIR)/count.log; exit 1; }
+
+count: $(SYNTH_DIR)/count.txt
+	cat $<
+
+# constraints and taps before routing
+EARLY_DATABASE = $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(NETLIST))
+
+early:
+	@test -f $(EARLY_DATABASE) || { echo "early: neither $(PLACED_DEF) nor $(NETLIST) exists"; exit 1; }
+	signoff run signoff/$(TOP).toml -j 4 --early $(EARLY_DATABASE) --out build/signoff/early
+
+-include flow/flow.mk

@@ -1,0 +1,103 @@
+# clocks
+create_clock -name core_clk -period 12.5 [get_ports core_clk]
+create_clock -name adc_clk -period 25.0 [get_ports adc_clk]
+set_clock_uncertainty -setup 0.375 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# test controls
+# scan_en is low in function, which deselects the scan data of every flop and the test enable of every clock gate
+set_case_analysis 0 [get_ports scan_en]
+# test_mode is low in function, which selects the synchronised resets and enables the SRAM chip selects
+set_case_analysis 0 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# the SRAM views are read without their 0.04 ns limit on address and mask pins, which no cell meets, so this
+# limit and the SRAM library default take its place
+set_max_transition 1.5 [current_design]
+
+# variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the SRAMs have a typical view only, so they get twice the derate of the cells
+set sram_cells [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# port budgets from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set adc [at_mean_arrival adc_clk]
+
+# command stream and status
+set command_inputs [get_ports {cmd_valid cmd_data[*]}]
+set_input_delay {*}$core -max 5.0 $command_inputs
+set_input_delay {*}$core -min 0.0 $command_inputs
+set status_outputs [get_ports {cmd_ready stat_*}]
+set_output_delay {*}$core -max 6.0 $status_outputs
+set_output_delay {*}$core -min 0.0 $status_outputs
+
+# voxel sums
+set voxel_outputs [get_ports {vox_valid vox_first vox_last vox_data[*]}]
+set_output_delay {*}$core -max 6.0 $voxel_outputs
+set_output_delay {*}$core -min 0.0 $voxel_outputs
+
+# samples
+set sample_inputs [get_ports {smp_valid smp_first smp_data[*]}]
+set_input_delay {*}$adc -max 9.0 $sample_inputs
+set_input_delay {*}$adc -min 0.0 $sample_inputs
+
+# test ports, held or idle in function; chain 0 holds the adc_clk flops
+set core_test_inputs [get_ports {scan_en test_mode scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set_input_delay {*}$core -max 5.0 $core_test_inputs
+set_input_delay {*}$core -min 0.0 $core_test_inputs
+set_input_delay {*}$adc -max 5.0 [get_ports {scan_in[0]}]
+set_input_delay {*}$adc -min 0.0 [get_ports {scan_in[0]}]
+set core_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set_output_delay {*}$core -max 6.0 $core_scan_outputs
+set_output_delay {*}$core -min 0.0 $core_scan_outputs
+set_output_delay {*}$adc -max 6.0 [get_ports {scan_out[0]}]
+set_output_delay {*}$adc -min 0.0 [get_ports {scan_out[0]}]
+
+# resets
+# the input delays only give the reset bounds below a start
+set_input_delay {*}$core -max 5.0 [get_ports core_rst_n]
+set_input_delay {*}$core -min 0.0 [get_ports core_rst_n]
+set_input_delay {*}$adc -max 5.0 [get_ports adc_rst_n]
+set_input_delay {*}$adc -min 0.0 [get_ports adc_rst_n]
+set core_reset_sync [get_pins {u_core_reset_sync.stage1*/D}]
+set adc_reset_core_sync [get_pins {u_adc_reset_core_sync.stage1*/D}]
+set adc_reset_sync [get_pins {u_adc_reset_sync.stage*/RESET_B}]
+# core_rst_n is asynchronous and reaches only synchroniser first stages and clears, so one core_clk period bounds it
+set_max_delay 12.5 -ignore_clock_latency -from [get_ports core_rst_n] -to [concat $core_reset_sync $adc_reset_sync]
+# the synchronisers resolve the arrival of core_rst_n, so it has no hold or removal check
+set_false_path -hold -from [get_ports core_rst_n] -to [concat $core_reset_sync $adc_reset_sync]
+# adc_rst_n is asynchronous and reaches only synchroniser first stages and clears, so one core_clk period bounds it
+set_max_delay 12.5 -ignore_clock_latency -from [get_ports adc_rst_n] -to [concat $adc_reset_core_sync $adc_reset_sync]
+# the synchronisers resolve the arrival of adc_rst_n, so it has no hold or removal check
+set_false_path -hold -from [get_ports adc_rst_n] -to [concat $adc_reset_core_sync $adc_reset_sync]
+
+# sample crossing
+set pointer_sync [get_pins {u_fifo.u_wr_gray_sync.stage1*/D u_fifo.u_rd_gray_sync.stage1*/D}]
+# a Gray pointer must settle within one core_clk period, before the second synchroniser stage samples it
+set_max_delay 12.5 -ignore_clock_latency -to $pointer_sync
+# the first synchroniser stage resolves a pointer that changes near its edge, so hold does not apply
+set_false_path -hold -to $pointer_sync
+set active_sync [get_pins {u_fifo.u_active_sync.stage1*/D}]
+# the read side's out-of-reset flag crosses like a pointer and gets the same bound
+set_max_delay 12.5 -ignore_clock_latency -to $active_sync
+# the first synchroniser stage resolves the flag, so hold does not apply
+set_false_path -hold -to $active_sync
+set fifo_storage [get_cells {u_fifo.storage*}]
+# a FIFO word is read on core_clk two edges after its write pointer enters the synchroniser, so one period bounds it
+set_max_delay 12.5 -ignore_clock_latency -from $fifo_storage -to [get_clocks core_clk]
+# a FIFO word is stable while it is read, so hold does not apply
+set_false_path -hold -from $fifo_storage -to [get_clocks core_clk]
