@@ -10,6 +10,9 @@ endif
 
 include tools/tools.mk
 
+# the SDCs source the sign-off helper from the folder above the sign-off command
+export SIGNOFF_HOME := $(abspath $(dir $(realpath $(shell command -v signoff)))..)
+
 PYTHON ?= python3
 TOP := saft
 DESIGN ?= design.json
@@ -26,7 +29,7 @@ APPROVED := $(CELLLIST)/approved.txt
 DONT_USE := $(CELLLIST)/dont_use.txt
 SYNTH_DIR ?= build/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
-PLACED_DEF ?= build/layout/5_detail_place.def
+PLACED_DEF ?= build/layout/6_detail_place.def
 
 .PHONY: all celllist check-cells-test check-cells synth count early FORCE
 FORCE:

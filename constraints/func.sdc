@@ -33,7 +33,11 @@ set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # port budgets from the mean clock arrival at the port registers
-source /opt/signoff/sdc.tcl
+# the sign-off helper lies beside the sign-off command, wherever that is installed
+if {![info exists ::env(SIGNOFF_HOME)]} {
+  set ::env(SIGNOFF_HOME) [file dirname [file dirname [exec sh -c {readlink -f "$(command -v signoff)"}]]]
+}
+source [file join $::env(SIGNOFF_HOME) sdc.tcl]
 set core [at_mean_arrival core_clk]
 set adc [at_mean_arrival adc_clk]
 

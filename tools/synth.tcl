@@ -48,15 +48,8 @@ if {[info exists option(netlist)]} {
   set_design_rules -same_polarity
 
   # constraints
-  # the SDC sources the sign-off helper, which is read from its own folder
-  set sdc_folders {}
-  set in [open $option(sdc)]
-  foreach line [split [read $in] \n] {
-    if {[regexp {^\s*source\s+(\S+)} $line -> helper]} { lappend sdc_folders [file dirname $helper] }
-  }
-  close $in
-  set read_dirs {}
-  foreach folder [lsort -unique $sdc_folders] { lappend read_dirs -read_dir $folder }
+  # the SDC sources the sign-off helper from the folder that the Makefile exports
+  set read_dirs [list -read_dir $::env(SIGNOFF_HOME)]
   read_sdc {*}$read_dirs $option(sdc)
 
   # an always-enabled gate would otherwise be removed with its enable
