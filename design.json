@@ -3,6 +3,7 @@
   "files": [
     "rtl/sync_cell.sv",
     "rtl/clock_gate.sv",
+    "rtl/reset_mux.sv",
     "rtl/delay_line.sv",
     "rtl/sram_curve.sv",
     "rtl/sram_trace.sv",
