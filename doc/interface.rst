@@ -74,7 +74,8 @@ Op  Command      Words  Fields
 
 Any other opcode is refused. A command is refused, with no other effect, when:
 
-* ``ELEMENT`` names an element above 6, or ``WEIGHT`` a channel above 5;
+* ``ELEMENT`` names element 7, or ``WEIGHT`` a channel above 5 (with
+  ``N_RX`` = 5, element 6 and channel 5 are taken and have no register);
 * ``ZMIN`` gives a value below 16;
 * ``CALPAIR`` arrives when 64 pairs are already held;
 * ``FRAME`` has ``nx`` or ``nz`` equal to 0 or above 4096, or ``z0`` below
@@ -82,6 +83,7 @@ Any other opcode is refused. A command is refused, with no other effect, when:
   position ``x0 + (nx - 1) * x_step`` above 2047, or finds
   ``stat_curve_valid`` or ``stat_trace_valid`` low.
 
+A command with body words takes all of them and is refused after the last.
 A refused frame issues no sum. A ``FIT`` with fewer than three pairs is not
 refused. It runs and is rejected, as described below.
 
@@ -115,12 +117,13 @@ Command        Ends
 =============  ==============================================================
 ``CALPAIR``    when the pair has been added, within 24 cycles
 ``FIT``        when the curve has been written, or when the fit is rejected
-``CAPTURE``    when the 512th word is written, or the capture times out, or an
-               ``adc_rst_n`` aborts it
+``CAPTURE``    one cycle after the 512th word is written, or when the capture
+               times out (``cmd_ready`` is high 16,385 cycles after the edge at
+               which ``CAPTURE`` was taken), or when an ``adc_rst_n`` aborts it
 ``FRAME``      in the cycle after its ``vox_last`` sum has left. When
                ``vox_last`` is high in cycle T, ``cmd_ready`` is high in cycle
                T + 1
-refused        within 2 cycles
+refused        ``cmd_ready`` is low for the one cycle after the last word
 =============  ==============================================================
 
 Body words are taken while ``cmd_ready`` is high, with any gap between them.
@@ -176,6 +179,8 @@ discarded while no capture is armed.
 
 A capture times out, ending with ``stat_trace_valid`` low, when its 512th word
 has not been stored 16,384 ``core_clk`` cycles after ``CAPTURE`` was taken.
+A ``CAPTURE`` taken while ``adc_rst_n`` is low, or while its release is still
+crossing to ``core_clk``, is armed and completes once samples flow.
 This covers both a missing ``smp_first`` and a stream that stops part way.
 
 Imaging
@@ -227,18 +232,20 @@ Resets
 ------
 
 ``core_rst_n`` is synchronised on ``core_clk`` for both assertion and release.
-The whole engine enters reset at the second rising edge of ``core_clk`` after
-``core_rst_n`` falls and leaves it at the second edge after it rises.
-``cmd_ready`` is first high in the cycle after that. ``core_clk`` must run
+The synchronised reset is high from the second rising edge of ``core_clk``
+after ``core_rst_n`` falls, so every register clears at the third edge, and it
+is low from the second edge after ``core_rst_n`` rises, so ``cmd_ready`` is
+first high after the third. ``core_clk`` must run
 during the reset. A core reset clears every register above, the curve-valid
 and trace-valid flags, the sample FIFO and any frame, fit or capture in flight.
 A frame cut short ends without ``vox_last``, and the ``vox_`` outputs are low
 from the edge at which the reset takes effect. Sums before that edge are whole
 and correct. The compounding block resynchronises on the next ``vox_first``.
 
-``adc_rst_n`` clears the sample input stage asynchronously. On ``core_clk`` it
-aborts a capture, clears ``stat_trace_valid`` and the sample FIFO, and keeps
-the configuration and the curve. Samples are discarded while either reset is
+``adc_rst_n`` clears the sample input stage asynchronously. On ``core_clk``,
+two to three cycles after it falls, it aborts a capture, clears
+``stat_trace_valid`` and the sample FIFO, and keeps the configuration and the
+curve. Samples are discarded while either reset is
 asserted.
 
 Each reset must be held low for at least 8 ``core_clk`` cycles (100 ns, 4

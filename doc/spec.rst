@@ -78,7 +78,10 @@ Stage  Unit                   Content
 So a voxel's sum leaves 22 cycles after its issue, 23 register stages in all,
 against the limit of 26. The decoder takes one cycle after the frame's last
 word to check the grid and one to load the first voxel, so the first sum
-leaves 24 cycles after that word is taken. The valid, first and last flags
+leaves 24 cycles after that word is taken. The check tests the far ends as
+``nx * x_step <= (2047 - x0) + x_step`` and
+``nz * z_step <= (4095 - z0) + z_step``, which keeps the decrement and the
+offset off the product's path. The valid, first and last flags
 travel beside the data. A frame ends in the cycle after its ``vox_last`` sum,
 so no command can change the configuration, traces or curve that voxels in
 flight still read.
