@@ -1,0 +1,36 @@
+Runs
+====
+
+Each run is named in the README's figures and has a record here when it
+decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `synth-1 <synth-1.rst>`_
+     - 7e82d1e
+     - synthesis
+     - +0.23 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 447,249
+   * - `place-1 <place-1.rst>`_
+     - before c2badef
+     - detailed placement
+     - -1.41
+     - -28.46
+     - not run
+     - 0
+     - not run
+     - 448,216 before scan
