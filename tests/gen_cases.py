@@ -107,6 +107,32 @@ def random_trace(rng, count=512):
     return [(k == 0, random_samples(rng)) for k in range(count)]
 
 
+def pivot_ratio(pivot, diagonal):
+    return float(sm.fp_value(pivot) / sm.fp_value(diagonal))
+
+
+def leading_bit_sets(rng, low, high):
+    """Accepted pair sets whose sum Saa has its leading one at each bit from low to high."""
+    sets = []
+    for target in range(low, high + 1):
+        for _ in range(4000):
+            count = rng.choice((3, 4, 6, 8)) if target < 44 else rng.randint(12, 64)
+            span = min(4095, max(2, round((5 * 2 ** (target + 0.5) / count) ** 0.25)))
+            # a faster curve for long paths, so that every arrival stays below 512 samples
+            k = min(1.2, (440 / (1.6 * span)) ** 2)
+            pairs = []
+            for _ in range(count):
+                dx, dz = rng.randint(-span, span), rng.randint(max(1, span // 4), span)
+                pairs.append((dx, dz, arrival(dx, dz, (k, 1.2 * k, 0.1 * k))))
+            fit = sm.fit(pairs)
+            if fit.accepted and fit.sums['Saa'].bit_length() - 1 == target:
+                sets.append((target, pairs))
+                break
+        else:
+            raise AssertionError(f'no accepted set with Saa at bit {target}')
+    return sets
+
+
 def lane_detail(model, x, z):
     """Each lane's pair verdict, raw index and the product that it would give if it counted."""
     r = sm.recip(z)
@@ -443,6 +469,23 @@ def run_fit(c):
     follow(fit)
     previous = copy.deepcopy(c.model)
 
+    # each pivot is judged against its own diagonal entry, so these sets are accepted although
+    # d1 lies far below 2^-12 M22, or d2 far below 2^-12 M11
+    rays = random.Random(17)
+    for name, curve, dx_range, dz_range, pivot, other in (
+            ('steep rays, d1 below 2^-12 M22', BASE_CURVE, (0, 24), (200, 400), 'd1', 'M22'),
+            ('shallow rays, d2 below 2^-12 M11', (1.2, 1.0, 0.1), (200, 400), (0, 24), 'd2', 'M11')):
+        c.mark(name)
+        pairs = []
+        for _ in range(8):
+            dx, dz = rays.choice((-1, 1)) * rays.randint(*dx_range), rays.randint(*dz_range)
+            pairs.append((dx, dz, arrival(dx, dz, curve)))
+        fit = c.fit(pairs, accepted=True)
+        assert pivot_ratio(fit.steps[pivot], fit.steps[other]) < 2 ** -14, name
+        c.check()
+        follow(fit)
+        previous = copy.deepcopy(c.model)
+
     for name, accepted, pairs in BOUND_SETS:
         c.mark(f'D bound set {name}')
         fit = c.fit(pairs, accepted=accepted, gaps=True)
@@ -537,6 +580,15 @@ def run_fit(c):
             pairs = [(dx, dz, min(8191, max(0, t + c.rng.randint(-400, 400)))) for dx, dz, t in pairs]
         previous = copy.deepcopy(c.model)
         fit = c.fit(pairs)
+        c.check()
+        follow(fit)
+
+    # d1 = M11 is the first divisor, so the float conversion of Saa is swept over its leading
+    # bit from 6 to 52
+    for target, pairs in leading_bit_sets(random.Random(29), 6, 52):
+        c.mark(f'Saa with its leading one at bit {target}')
+        previous = copy.deepcopy(c.model)
+        fit = c.fit(pairs, accepted=True)
         c.check()
         follow(fit)
 
