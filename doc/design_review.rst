@@ -32,8 +32,8 @@ R2-1 to R2-4.
      - high
      - A frame ends in the cycle after its ``vox_last`` sum, and ``cmd_ready``
        stays low until then.
-     - Bench run ``interlock``: WEIGHT, ELEMENT and CAPTURE in the first cycle
-       in which ``cmd_ready`` rises after a frame.
+     - Bench run ``frames``: WEIGHT, ELEMENT and CAPTURE in the first cycle in
+       which ``cmd_ready`` rises after a frame, every sum checked.
    * - DR-3
      - A core reset in mid-frame leaves the compounding block short of sums,
        and an asynchronous clear of ``vox_valid`` changes an output inside its
@@ -55,8 +55,8 @@ R2-1 to R2-4.
      - medium
      - FRAME checks both ends of x and z when it is taken and is refused
        otherwise.
-     - Bench run ``commands``: grids ending at depth 4095 and 4096, x at 2047
-       and 2048.
+     - Bench run ``frames``: grids ending at depth 4095 and 4096, x at 2047
+       and 2048; model tests of the same grids.
    * - DR-6
      - A frame after an aborted capture or a core reset images stale data, and
        a capture with no ``smp_first`` stalls the command stream.
@@ -105,7 +105,8 @@ R2-1 to R2-4.
      - IR drop judged at the typical corner reads the SRAM share low.
      - medium
      - Drop is judged at ss_100C_1v60 with feed points at the met5 crossings.
-     - Sign-off IR check (not yet run).
+     - Sign-off IR check, not yet run. The layout flow's own estimate on
+       the placed block is 1.3%.
    * - DR-14
      - A maximum delay with ``-datapath_only`` does not exist in the timer.
      - low
@@ -122,14 +123,17 @@ R2-1 to R2-4.
        ``vox_`` registers' setup window.
      - high
      - The core domain's reset is synchronized for assertion and release.
-     - Bench run ``core_reset``. The structure is in the RTL's reset logic.
+     - Bench run ``core_reset`` (resets in each cycle of the last voxel's
+       flight, outputs checked to change only on clock edges) and the
+       four-state check ``make xcheck``.
    * - R2-3
      - A frame with ``nx`` or ``nz`` of 0 passes the grid check and never ends.
      - medium
      - FRAME refuses ``nx`` or ``nz`` of 0.
-     - Bench run ``commands``.
+     - Bench run ``frames``: grids of 0, 4097 and 8191 in either axis.
    * - R2-4
      - It was unclear whether the ``smp_first`` word is sample 0.
      - medium
      - The ``smp_first`` word is stored at address 0.
-     - Bench run ``capture``.
+     - Bench run ``frames``: a frame that reads samples 0 and 1 of a
+       capture whose ``smp_first`` word differs from the next.
