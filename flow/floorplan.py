@@ -10,8 +10,8 @@ import sys
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(REPO, "scripts"))
 
-from utilization import (REPO as ROOT, LayoutError, covered_area, inset, lef_files, polygon_area,  # noqa: E402
-                         read_lef, read_settings, setting)
+from utilization import (REPO as ROOT, LayoutError, bounding, covered_area, inset, lef_files,  # noqa: E402
+                         polygon_area, read_lef, read_settings, setting)
 
 KEYWORDS = {"input", "output", "inout", "wire", "reg", "assign", "module", "endmodule", "supply0",
             "supply1", "tri", "parameter", "localparam", "genvar", "integer", "always", "initial"}
@@ -231,6 +231,103 @@ def write_macro_lefs(settings):
             handle.write("\n".join(output) + "\n")
 
 
+def read_pins(path):
+    """Pin rectangles of a LEF macro by pin name, in the macro's own coordinates."""
+    pins, pin = {}, None
+    for line in open(path):
+        words = line.replace(";", " ").split()
+        if words[:1] == ["PIN"]:
+            pin = words[1]
+        elif words[:1] == ["END"] and pin and words[1:2] == [pin]:
+            pin = None
+        elif words[:1] == ["RECT"] and pin:
+            pins.setdefault(pin, []).append(tuple(float(v) for v in words[1:5]))
+    return pins
+
+
+def turned(rect, x, y, orient, height):
+    x0, y0, x1, y1 = rect
+    if orient == "R0":
+        return (x + x0, y + y0, x + x1, y + y1)
+    if orient == "R90":
+        return (x + height - y1, y + x0, x + height - y0, y + x1)
+    raise LayoutError(f"no read regions for orientation {orient}")
+
+
+def read_regions(settings, places, footprints, core_box):
+    """A box outside the halo beside each read port, for the registers that take its data."""
+    row_height = setting(settings, "row_height")
+    site_width = setting(settings, "site_width")
+    margin_x, margin_y = (float(v) for v in setting(settings, "core_margin", list))
+    depth = setting(settings, "read_region_depth")
+    reach = setting(settings, "read_region_reach")
+    lef_dir = os.path.join(ROOT, setting(settings, "sram_lef_dir", str))
+    pin_sets = {}
+    regions = []
+    for index, (name, master, x, y, orient, width, height) in enumerate(places):
+        if master not in pin_sets:
+            pin_sets[master] = read_pins(os.path.join(lef_dir, f"{master}.lef"))
+        unturned_height = height if orient == "R0" else width
+        fx0, fy0, fx1, fy1 = footprints[index]
+        others = [f for i, f in enumerate(footprints) if i != index]
+        for port in (0, 1):
+            rects = [turned(r, x, y, orient, unturned_height) for pin, shapes in pin_sets[master].items()
+                     if re.fullmatch(rf"dout{port}\[\d+\]", pin) for r in shapes]
+            if not rects:
+                raise LayoutError(f"{master} has no dout{port} pins")
+            px0, py0 = min(r[0] for r in rects), min(r[1] for r in rects)
+            px1, py1 = max(r[2] for r in rects), max(r[3] for r in rects)
+            sides = {"south": abs(py0 - y), "north": abs(py1 - (y + height)),
+                     "west": abs(px0 - x), "east": abs(px1 - (x + width))}
+            side = min(sides, key=sides.get)
+            if side in ("south", "north"):
+                low, high = max(px0 - reach, core_box[0]), min(px1 + reach, core_box[2])
+                if side == "north":
+                    start, limit = fy1, core_box[3]
+                    blocking = [f[1] for f in others if f[0] < high and f[2] > low and f[1] >= fy1]
+                else:
+                    start, limit = fy0, core_box[1]
+                    blocking = [f[3] for f in others if f[0] < high and f[2] > low and f[3] <= fy0]
+            else:
+                low, high = max(py0 - reach, core_box[1]), min(py1 + reach, core_box[3])
+                if side == "east":
+                    start, limit = fx1, core_box[2]
+                    blocking = [f[0] for f in others if f[1] < high and f[3] > low and f[0] >= fx1]
+                else:
+                    start, limit = fx0, core_box[0]
+                    blocking = [f[2] for f in others if f[1] < high and f[3] > low and f[2] <= fx0]
+            if side in ("north", "east"):
+                room = min([limit] + blocking) - start
+            else:
+                room = start - max([limit] + blocking)
+            step, offset = (row_height, margin_y) if side in ("south", "north") else (site_width, margin_x)
+            least = row_height if side in ("south", "north") else setting(settings, "read_region_least")
+            # ports that face each other take half of the channel each where a half holds a register,
+            # else the whole of it, and the place step keeps them apart along the channel
+            shared = blocking and room / 2 - step >= least
+            if shared:
+                room /= 2
+            room = min(room, depth)
+            # both halves of a shared channel end on the same row or site
+            if side in ("north", "east"):
+                inner = snap(start, step, offset, "ceil")
+                outer = snap(start + room, step, offset, "round" if shared else "floor")
+            else:
+                inner = snap(start, step, offset, "floor")
+                outer = snap(start - room, step, offset, "round" if shared else "ceil")
+            if abs(outer - inner) < least - 1e-6:
+                raise LayoutError(f"no room for the read registers beside {name} port {port} ({side})")
+            low_grid = (site_width, margin_x) if side in ("south", "north") else (row_height, margin_y)
+            low = snap(low, *low_grid, "ceil")
+            high = snap(high, *low_grid, "floor")
+            if side in ("south", "north"):
+                box = (low, min(inner, outer), high, max(inner, outer))
+            else:
+                box = (min(inner, outer), low, max(inner, outer), high)
+            regions.append((name, port, side, box))
+    return regions
+
+
 def plan(settings, netlist_path):
     design = setting(settings, "design", str)
     row_height = setting(settings, "row_height")
@@ -295,10 +392,10 @@ def plan(settings, netlist_path):
     y = macro_row_y(trace_y0 + halo, trace_h, settings, row_height)
     for name in trace_slots:
         places.append((name, trace_master, x, y, setting(settings, "trace_orient", str), trace_w, trace_h))
-        x = snap(x + trace_w + 2 * halo, site_width, mode="ceil")
+        x = snap(x + trace_w + 2 * halo + setting(settings, "trace_space"), site_width, mode="ceil")
 
     footprints = [(x - halo, y - halo, x + w + halo, y + h + halo) for _, _, x, y, _, w, h in places]
-    height = snap(max(b[3] for b in footprints), row_height, mode="ceil")
+    height = snap(max(b[3] for b in footprints) + setting(settings, "north_space"), row_height, mode="ceil")
     trace_east = max(b[2] for b in footprints)
     curve_east = max(b[2] for b, p in zip(footprints, places) if p[1] == curve_master)
     curve_south = min(b[1] for b, p in zip(footprints, places) if p[1] == curve_master)
@@ -358,6 +455,7 @@ def plan(settings, netlist_path):
     channels = []
     if 0 < notch_x - curve_east <= setting(settings, "soft_channel_width"):
         channels.append((curve_east, curve_south, notch_x, height))
+    regions = read_regions(settings, places, footprints, bounding(core))
 
     return {
         "netlist": netlist_path, "cell_area": cell_area, "flops": flop_count, "scan_area": scan_area,
@@ -366,7 +464,8 @@ def plan(settings, netlist_path):
         "target_core": target_core, "core_area": core_area, "free_area": free_area,
         "utilization": scan_area / free_area, "width": width, "height": height,
         "notch": (notch_x, notch_y), "notch_size": (width - notch_x, height - notch_y), "die": die, "core": core,
-        "pins": pins, "notch_order": notch_order, "channels": channels, "curve_fp": curve_fp, "trace_fp": trace_fp,
+        "pins": pins, "notch_order": notch_order, "channels": channels, "regions": regions,
+        "curve_fp": curve_fp, "trace_fp": trace_fp,
     }
 
 
@@ -437,6 +536,10 @@ def write_tcl(result, path):
     for name, layer, x, y, edge in result["pins"]:
         lines.append(f"  {{{{{name}}} {layer} {x:.3f} {y:.3f} {edge}}}")
     lines.append("}")
+    lines.append("set read_regions {")
+    for name, port, side, box in result["regions"]:
+        lines.append(f"  {{{name} {port} {side} " + " ".join(f"{v:.3f}" for v in box) + "}")
+    lines.append("}")
     lines.append("set channel_blockages {")
     for box in result["channels"]:
         lines.append("  {" + " ".join(f"{v:.3f}" for v in box) + "}")
@@ -472,6 +575,10 @@ def write_report(result, settings, path):
     lines.append("macro      master                              x         y       orient")
     for name, master, x, y, orient, w, h in places:
         lines.append(f"{name:<10} {master:<35} {x:>8.3f} {y:>9.3f}  {orient}")
+    lines.append("")
+    lines.append("read registers  side          x0        y0        x1        y1")
+    for name, port, side, box in result["regions"]:
+        lines.append(f"{name + '.' + str(port):<15} {side:<6} " + " ".join(f"{v:>9.3f}" for v in box))
     lines.append("")
     lines.append(f"pins: {len(result['pins'])} ({sum(1 for p in result['pins'] if p[4] == 'west')} west, "
                  f"{sum(1 for p in result['pins'] if p[4] == 'south')} south, "

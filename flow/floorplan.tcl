@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/checks.tcl
 set_thread_count $threads
 
 read_lef $tech_lef
@@ -40,11 +41,7 @@ foreach place $macro_places {
   odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-    error "floorplan: macro [$inst getName] has no place"
-  }
-}
+check_macros $core_polygon $macro_halo
 
 # pins, with each shape wholly inside the die
 set half_width(met2) 0.07

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/checks.tcl
 set_thread_count $threads
 read_db $build_dir/1_floorplan.odb
 source $floorplan_plan
@@ -11,6 +12,7 @@ add_global_connection -net $ground_net -pin_pattern {^VGND$} -ground
 add_global_connection -net $ground_net -pin_pattern {^VNB$}
 add_global_connection -net $ground_net -pin_pattern {^vssd1$}
 global_connect
+check_supply_pins
 
 # core grid of rails and met4 straps, which are also the supply pins
 set_voltage_domain -name CORE -power $power_net -ground $ground_net

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/checks.tcl
 set_thread_count $threads
 read_db $build_dir/6_detail_place.odb
 
@@ -6,7 +7,16 @@ read_liberty $slow_lib
 foreach master $sram_masters {
   read_liberty $sram_lib_dir/${master}_$sram_lib_corner.lib
 }
-read_sdc $func_sdc
+
+# function, or shift with its own clocks and tester budgets
+set mode func
+if {[info exists ::env(PLACED_MODE)]} { set mode $::env(PLACED_MODE) }
+switch $mode {
+  func { set sdc $func_sdc }
+  shift { set sdc $shift_sdc }
+  default { error "report_placed: unknown mode $mode" }
+}
+read_constraints $sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
@@ -22,11 +32,16 @@ foreach master $sram_masters {
 }
 set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
 
-set report $build_dir/placed_timing.rpt
+set report [expr {$mode eq "func" ? "$build_dir/placed_timing.rpt" : "$build_dir/placed_timing_$mode.rpt"}]
 estimate_parasitics -placement
 report_worst_slack -max > $report
 report_tns >> $report
 set file [open $report a]
+puts $file "failing endpoints [sta::endpoint_violation_count max]"
+puts $file "limit violations: slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count],\
+  fanout [sta::max_fanout_violation_count]"
+puts $file "hold with ideal clocks, before repair: [format %.2f [sta::worst_slack_cmd min]] ns worst,\
+  [sta::endpoint_violation_count min] failing endpoints"
 puts $file "\nworst $report_paths paths\nslack  startpoint  endpoint"
 foreach path [lrange [find_timing_paths -path_delay max -group_path_count $report_paths -endpoint_path_count 1 -sort_by_slack] 0 [expr {$report_paths - 1}]] {
   puts $file [format "%7.3f  %s  %s" [get_property $path slack] \
@@ -36,6 +51,9 @@ puts $file ""
 close $file
 report_checks -path_delay max -format full_clock_expanded -fields {slew capacitance fanout} >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+if {$mode ne "func"} {
+  exit
+}
 
 # congestion, with the layer adjustments that routing will use
 foreach adjustment $grt_layer_adjustments {

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/checks.tcl
 set_thread_count $threads
 read_db $build_dir/2_pdn.odb
 
@@ -68,6 +69,10 @@ puts "scan_swap: $swapped flops swapped, $hold_nets outputs given a net"
 foreach master [lsort [array names count]] {
   puts [format "  %-32s %6d" $master $count($master)]
 }
+
+# the new flops take their supplies by the rules of the grid step
+global_connect
+check_supply_pins
 
 write_db $build_dir/3_scan_swap.odb
 write_def $build_dir/3_scan_swap.def

@@ -1,15 +1,19 @@
 # design and inputs
 set design saft
 set build_dir build/layout
+if {[info exists ::env(SAFT_BUILD)]} { set build_dir $::env(SAFT_BUILD) }
 set netlist build/synth/saft.v
 set floorplan_plan $build_dir/floorplan_plan.tcl
+if {[info exists ::env(SAFT_PLAN)]} { set floorplan_plan $::env(SAFT_PLAN) }
 set func_sdc constraints/func.sdc
+set shift_sdc constraints/shift.sdc
 set dont_use_file build/celllist/dont_use.txt
 # the lpflow cells need a keep-alive rail or a second supply that the block grid lacks
 set extra_dont_use {sky130_fd_sc_hd__lpflow_*}
 set threads 4
 if {[info exists ::env(SAFT_NETLIST)]} { set netlist $::env(SAFT_NETLIST) }
 if {[info exists ::env(SAFT_SDC)]} { set func_sdc $::env(SAFT_SDC) }
+if {[info exists ::env(SAFT_SHIFT_SDC)]} { set shift_sdc $::env(SAFT_SHIFT_SDC) }
 if {[info exists ::env(SAFT_DONT_USE)]} { set dont_use_file $::env(SAFT_DONT_USE) }
 
 # kit
@@ -41,13 +45,26 @@ set notch_min_x 1100.0
 set notch_min_y 843.0
 set macro_top_grid 6.9
 set macro_top_window {0.6 1.6}
-set curve_group_origin {0.0 1025.0}
+set curve_group_origin {0.0 1011.4}
 set curve_slots {{u_curve0 0 0} {u_curve1 1 0} {u_curve2 0 1} {u_curve3 1 1}}
 set curve_orient R0
 set trace_row_origin {693.0 20.0}
 set trace_slots {u_trace2 u_trace1 u_trace0}
 set trace_orient R90
 set soft_channel_width 150.0
+
+# read registers beside the SRAM read ports. The output pins allow 0.028 pF,
+# about 150 um of wire, so every read port needs rows within reach: the curve
+# rows stand one grid step further apart, the top row gets rows above it and
+# the trace banks stand 15 um further apart. Cutting the rows drops any area
+# under five rows high, so each channel holds five or more, and a region is at
+# least as wide as the widest scan flop (sdfxtp_4)
+set north_space 17.7
+set trace_space 15.0
+set read_region_depth 16.0
+set read_region_least 11.04
+set read_region_reach 10.0
+set read_region_size 6
 
 # the run-time SRAM views open their obstructions where the supply stubs cross
 # to the ring pins, since the GDS has no other metal there
@@ -106,6 +123,9 @@ set sync_instance_pattern *sync*
 # placement
 set place_density 0.50
 set place_overflow 0.05
+set setup_margin 0.0
+set case_ports {scan_en test_mode}
+set port_buffer sky130_fd_sc_hd__buf_4
 set grt_layer_adjustments {{met1 0.45} {met2 0.35} {met3 0.10} {met4 0.10}}
 
 # timing report

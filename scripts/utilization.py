@@ -17,7 +17,8 @@ class LayoutError(Exception):
 
 
 def read_settings(path=SETTINGS):
-    """Plain `set name value` lines of a Tcl settings file, with $name and $::env(NAME) substituted."""
+    """Plain `set name value` lines of a Tcl settings file, with $name and $::env(NAME) substituted, and
+    the overrides that test for an environment variable."""
     values = {}
 
     def substitute(match):
@@ -43,6 +44,10 @@ def read_settings(path=SETTINGS):
         match = re.match(r"set\s+(\w+)\s+(.+?)\s*$", line)
         if match:
             values[match.group(1)] = re.sub(r"\$::env\((\w+)\)|\$(\w+)", substitute, match.group(2))
+        # an override from the environment, as the flow's scripts take it
+        match = re.fullmatch(r"if \{\[info exists ::env\((\w+)\)\]\} \{ set (\w+) \$::env\(\1\) \}", line.strip())
+        if match and match.group(1) in os.environ:
+            values[match.group(2)] = os.environ[match.group(1)]
     return values
 
 
