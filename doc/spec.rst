@@ -416,8 +416,14 @@ southeast arm                     lanes, capture and the sample FIFO under the n
 south edge                        adder tree by the ``vox_`` pins
 ================================  ===================================================
 
-Every macro has pins on all four sides, so each keeps a 20 um halo, which
-gives 40 um channels between neighbours. Pins: ``core_clk``, ``core_rst_n``,
+Every macro has pins on all four sides, so each keeps a 20 um halo. The read
+data registers of each port are fenced in a region beside that port's data
+pins, because the macros' outputs may drive only 0.028 pF. To give those
+regions rows, the trace banks stand 55 um apart, the two curve rows 64.9 um
+apart, and five rows lie above the top curve row. The first layout from these
+rules has a bounding box of 2114.6 um by 1936.6 um and a notch of 1013.8 um by
+1093.4 um, with the core L area of 2.96 mm2 and 46.05% of the free L area used
+at the start (run place-2). Pins: ``core_clk``, ``core_rst_n``,
 ``cmd_``, ``stat_``, ``scan_`` and ``test_mode`` on the west edge, ``vox_`` on
 the south edge, ``adc_clk`` and ``adc_rst_n`` at the notch's inner corner,
 ``smp_`` channels 0 to 3 on the notch's south edge and channels 4 and 5 on its
