@@ -34,3 +34,14 @@ decided something.
      - 0
      - not run
      - 448,216 before scan
+   * - `place-2 <place-2.rst>`_
+     - c57bfbe
+     - detailed placement
+     - +0.39
+     - 0
+     - not run
+     - 0
+     - not run
+     - 46.8% of free L
+
+Verification runs: `mutants-1 <mutants-1.rst>`_ (mutants and coverage).
