@@ -57,7 +57,14 @@ if {[info exists option(netlist)]} {
   if {[llength $gates]} { set_dont_touch $gates }
   puts "synth.tcl: [llength $gates] instantiated clock gates kept"
 
-  synthesize
+  # inner stages for the equivalence check, written beside the netlist unless named
+  if {![info exists option(stages)]} { set option(stages) $option(out)/stages }
+  set stage_args {}
+  if {$option(stages) ne ""} {
+    file delete -force $option(stages)
+    set stage_args [list -stages $option(stages)]
+  }
+  synthesize {*}$stage_args
 
   # results
   file mkdir $option(out)
