@@ -124,4 +124,52 @@ early:
 	@test -f $(EARLY_DATABASE) || { echo "early: neither $(PLACED_DEF) nor $(NETLIST) exists"; exit 1; }
 	signoff run signoff/$(TOP).toml -j 4 --early $(EARLY_DATABASE) --out build/signoff/early
 
+include tools/equiv.mk
+include tools/sim.mk
+
+# continuous integration
+CI_DIR := build/ci
+CI_VENV ?= $(CI_DIR)/venv
+CI_JOBS ?= 8
+CI_STEPS := model cells-test signoff synth place cells floorplan equiv early
+
+ci.model = $(CI_VENV)/bin/python -m pytest -p no:cacheprovider model
+ci.cells-test = $(MAKE) --no-print-directory check-cells-test
+ci.signoff = signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/ci -j $(CI_JOBS)
+ci.synth = $(MAKE) --no-print-directory synth
+ci.place = $(MAKE) --no-print-directory ci-place
+ci.cells = $(CHECK_CELLS) $(NETLIST) build/layout/4_global_place.v build/layout/6_detail_place.v $(PLACED_DEF)
+ci.floorplan = $(PYTHON) scripts/check_floorplan.py $(PLACED_DEF)
+ci.equiv = $(MAKE) --no-print-directory equiv
+ci.early = { test -f $(PLACED_DEF) || { echo "early: no $(PLACED_DEF)"; exit 1; }; } && $(MAKE) --no-print-directory early
+
+# $(call ci_step,NAME) runs the step's command with its log, unless a step before it failed
+define ci_step
+if [ $$failed -ne 0 ]; then \
+  not_run="$$not_run $(1)"; \
+else \
+  start=$$(date +%s); status=0; \
+  ( $(ci.$(1)) ) > $(CI_DIR)/logs/$(1).log 2>&1 || status=$$?; \
+  seconds=$$(( $$(date +%s) - start )); \
+  if [ $$status -eq 0 ]; then \
+    passed=$$((passed + 1)); \
+    echo "$(1): passed in $$seconds s"; \
+  else \
+    failed=$$((failed + 1)); \
+    tail -n 30 $(CI_DIR)/logs/$(1).log; \
+    echo "$(1): failed with exit $$status in $$seconds s, log in $(CI_DIR)/logs/$(1).log"; \
+  fi; \
+fi;
+endef
+
+.PHONY: ci
+ci:
+	@rm -rf $(CI_DIR)/logs; mkdir -p $(CI_DIR)/logs; \
+	begin=$$(date +%s); passed=0; failed=0; not_run=""; \
+	$(foreach step,$(CI_STEPS),$(call ci_step,$(step))) \
+	if [ -n "$$not_run" ]; then echo "not run after the failure:$$not_run"; fi; \
+	echo "total: $$(( $$(date +%s) - begin )) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 -include flow/flow.mk
