@@ -131,7 +131,7 @@ include tools/sim.mk
 CI_DIR := build/ci
 CI_VENV ?= $(CI_DIR)/venv
 CI_JOBS ?= 8
-CI_STEPS := model cells-test signoff synth place cells floorplan equiv early
+CI_STEPS := model cells-test signoff synth place cells floorplan equiv early xcheck scan-shift
 
 ci.model = $(CI_VENV)/bin/python -m pytest -p no:cacheprovider model
 ci.cells-test = $(MAKE) --no-print-directory check-cells-test
@@ -141,6 +141,8 @@ ci.place = $(MAKE) --no-print-directory ci-place
 ci.cells = $(CHECK_CELLS) $(NETLIST) build/layout/4_global_place.v build/layout/6_detail_place.v $(PLACED_DEF)
 ci.floorplan = $(PYTHON) scripts/check_floorplan.py $(PLACED_DEF)
 ci.equiv = $(MAKE) --no-print-directory equiv
+ci.xcheck = $(MAKE) --no-print-directory xcheck
+ci.scan-shift = $(MAKE) --no-print-directory scan-shift
 ci.early = { test -f $(PLACED_DEF) || { echo "early: no $(PLACED_DEF)"; exit 1; }; } && $(MAKE) --no-print-directory early
 
 # $(call ci_step,NAME) runs the step's command with its log, unless a step before it failed
