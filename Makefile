@@ -175,3 +175,5 @@ ci:
 	[ $$failed -eq 0 ]
 
 -include flow/flow.mk
+
+-include flow/backend.mk

@@ -1,0 +1,202 @@
+# timing views
+set fast_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set corners {slow fast}
+set corner_lib(slow) $slow_lib
+set corner_lib(fast) $fast_lib
+
+# clock tree
+set clock_buffers {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
+# 2% of the core_clk period. The registers of a port must lie within 300 ps
+# of their mean. A bound of 0.1 ns padded the tree to 7.1 ns of latency,
+# which the reset budgets cannot carry, and 0.5 ns or none gave more skew and
+# a quarter more hold buffers.
+set clock_max_skew 0.25
+# hold margin for the gap between these parasitics and sign-off's extraction
+set hold_margin 0.10
+set hold_buffer_limit 8.0
+
+# global route
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_iterations 5
+set antenna_ratio_margin 30
+# detailed routing starts only within 2% of the core_clk period of setup
+set route_wns_floor -0.25
+
+# detailed route
+set route_seed 0
+
+# finish
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+set picture_width 600
+
+# steps and reports that the stages share
+proc read_corners {} {
+  global corners corner_lib sram_masters sram_lib_dir sram_lib_corner
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $corner_lib($corner)
+    foreach master $sram_masters {
+      read_liberty -corner $corner $sram_lib_dir/${master}_$sram_lib_corner.lib
+    }
+  }
+}
+
+proc dont_use_cells {} {
+  global dont_use_file extra_dont_use
+  if {![file exists $dont_use_file]} {
+    error "missing $dont_use_file"
+  }
+  set cells $extra_dont_use
+  foreach line [split [read [open $dont_use_file]] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} {
+      lappend cells $line
+    }
+  }
+  return $cells
+}
+
+proc stage_report {title script} {
+  global report
+  with_output_to_variable text {uplevel 1 $script}
+  puts $text
+  set file [open $report a]
+  puts $file "== $title"
+  puts $file [string trimright [string trimleft $text "\n"]]
+  puts $file ""
+  close $file
+}
+
+proc report_corners {} {
+  global corners
+  foreach corner $corners {
+    puts [format "  %-5s setup WNS %7.3f TNS %9.3f   hold WNS %7.3f TNS %9.3f" $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  }
+}
+
+# mid arrival of the rising edge, as the port budgets count it
+proc rise_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# registers at the ends of port paths
+proc port_registers {} {
+  set found {}
+  foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only] {
+    set clock_pin [get_pins -quiet [get_full_name [$pin instance]]/CLK]
+    if {$clock_pin ne ""} { dict set found [get_full_name $clock_pin] 1 }
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+    if {[get_property $pin direction] eq "input" && [sta::is_clock $pin]} { dict set found [get_full_name $pin] 1 }
+  }
+  return $found
+}
+
+# latency over the registers of each clock, macros and clock gates aside, and
+# how far the port registers lie from its mean
+proc report_latency {} {
+  global corners
+  set ports [port_registers]
+  foreach clock [all_clocks] {
+    set pins {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      if {![get_property [$pin instance] is_macro]} { lappend pins $pin }
+    }
+    foreach corner $corners {
+      set values {}
+      set port_offset 0.0
+      foreach pin $pins { lappend values [rise_arrival $pin $corner] }
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set port_count 0
+      foreach pin $pins value $values {
+        if {[dict exists $ports [get_full_name $pin]]} {
+          incr port_count
+          set port_offset [expr {max($port_offset, abs($value - $mean))}]
+        }
+      }
+      puts [format "  %-8s %-5s %5d registers  latency %6.3f to %6.3f, mean %6.3f  skew %6.3f  %4d port registers within %6.3f of the mean" \
+        [get_name $clock] $corner [llength $pins] $low $high $mean [expr {$high - $low}] $port_count $port_offset]
+    }
+    # the timer gives the slowest edge over the corners, macro clock pins included
+    set slowest 0.0
+    set slowest_pin ""
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $slowest} {
+        set slowest $slew
+        set slowest_pin [get_full_name $pin]
+      }
+    }
+    puts [format "  %-8s clock pin slew up to %.3f at %s" [get_name $clock] $slowest $slowest_pin]
+  }
+}
+
+# hold repair, with the hold buffers' area kept in the database across stages
+proc repair_hold {margin} {
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  repair_timing -hold -hold_margin $margin
+  set count 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} { continue }
+    set master [$inst getMaster]
+    set lib_cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+    if {$lib_cell eq "" || ![get_property $lib_cell is_buffer]} { continue }
+    incr count
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  set total [odb::dbDoubleProperty_find $block hold_buffer_area]
+  if {$total eq "NULL"} {
+    set total [odb::dbDoubleProperty_create $block hold_buffer_area 0.0]
+  }
+  $total setValue [expr {[$total getValue] + $area}]
+  return [list $count $area]
+}
+
+proc hold_buffer_area {} {
+  set total [odb::dbDoubleProperty_find [ord::get_db_block] hold_buffer_area]
+  if {$total eq "NULL"} { error "no hold buffer area in the database" }
+  return [$total getValue]
+}
+
+# markers in a report of the router's checker
+proc checker_markers {file} {
+  set text [read [open $file]]
+  set count [regexp -all -line {^\s*violation type:} $text]
+  if {$count == 0 && [string trim $text] ne ""} {
+    error "unread checker report $file"
+  }
+  return $count
+}
+
+# pins over their slew, capacitance or fanout limits
+proc limit_violations {} {
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+  return [regexp -all {\(VIOLATED\)} $text]
+}
+
+proc cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} { continue }
+    if {[string match *decap* [$master getName]]} { continue }
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return $area
+}

@@ -1,0 +1,77 @@
+source flow/settings.tcl
+source flow/checks.tcl
+source flow/backend_settings.tcl
+
+set step finish
+if {[info exists ::env(FINISH_STEP)]} { set step $::env(FINISH_STEP) }
+
+# routed picture, drawn by the open tool from the final DEF
+if {$step eq "picture"} {
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach master $sram_masters {
+    read_lef $sram_lef_dir/$master.lef
+  }
+  read_def $build_dir/final.def
+
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Layers/li1" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+
+  set die [[ord::get_db_block] getDieArea]
+  set margin 20.0
+  set area [list [expr {[ord::dbu_to_microns [$die xMin]] - $margin}] [expr {[ord::dbu_to_microns [$die yMin]] - $margin}] \
+    [expr {[ord::dbu_to_microns [$die xMax]] + $margin}] [expr {[ord::dbu_to_microns [$die yMax]] + $margin}]]
+  save_image -area $area -width $picture_width $build_dir/routed.png
+  exit
+}
+
+set_thread_count $threads
+read_db $build_dir/9_route.odb
+set block [ord::get_db_block]
+
+# decap in every gap of three sites or more, fill in the rest. Decap put in
+# after routing can break spacing to the wires, so the checker runs again.
+set routed_markers [checker_markers $build_dir/route_check.rpt]
+filler_placement -prefix FILL_ [concat $decap_cells $fill_cells]
+global_connect
+check_supply_pins
+check_placement -verbose
+drt::check_drc -output_file $build_dir/finish_check.rpt
+set markers [checker_markers $build_dir/finish_check.rpt]
+if {$markers > $routed_markers} {
+  error "finish: fill raised the checker's markers from $routed_markers to $markers"
+}
+
+set report $build_dir/finish.rpt
+close [open $report w]
+set counts {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    dict incr counts macro
+  } elseif {[$master getType] eq "CORE_WELLTAP"} {
+    dict incr counts tap
+  } elseif {[$master getType] eq "CORE_SPACER"} {
+    dict incr counts fill
+  } elseif {[string match *decap* [$master getName]]} {
+    dict incr counts decap
+  } else {
+    dict incr counts logic
+  }
+}
+stage_report "cells" {
+  puts "  checker markers $markers, as routed $routed_markers"
+  dict for {kind count} $counts {
+    puts [format "  %-6s %7d" $kind $count]
+  }
+  set area [cell_area]
+  puts [format "  cell area %.1f um2, hold buffers %.1f um2 (%.2f%%)" $area [hold_buffer_area] [expr {100.0 * [hold_buffer_area] / $area}]]
+  report_design_area
+}
+
+set physical_cells [list $tap_master {*}$fill_cells {*}$decap_cells]
+write_db $build_dir/10_finish.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells $physical_cells $build_dir/final.v
