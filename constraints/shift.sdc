@@ -13,6 +13,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 # test_mode is held high through the shift, which takes the sample stage reset straight from adc_rst_n and holds every SRAM chip select inactive
 set_case_analysis 1 [get_ports test_mode]
+# the tester holds both resets inactive while it shifts, and in test mode they clear the sample side directly
+set_case_analysis 1 [get_ports {core_rst_n adc_rst_n}]
 
 # drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
@@ -43,14 +45,14 @@ set core [at_mean_arrival core_clk]
 set adc [at_mean_arrival adc_clk]
 
 # adc_clk side: samples, its reset and chain 0
-set adc_inputs [get_ports {smp_valid smp_first smp_data[*] adc_rst_n scan_in[0]}]
+set adc_inputs [get_ports {smp_valid smp_first smp_data[*] scan_in[0]}]
 set_input_delay {*}$adc -max 10.0 $adc_inputs
 set_input_delay {*}$adc -min 0.0 $adc_inputs
 set_output_delay {*}$adc -max 10.0 [get_ports {scan_out[0]}]
 set_output_delay {*}$adc -min 0.0 [get_ports {scan_out[0]}]
 
 # core_clk side: every other port and chains 1 to 8
-set core_inputs [get_ports {core_rst_n cmd_valid cmd_data[*] scan_en test_mode scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_inputs [get_ports {cmd_valid cmd_data[*] scan_en test_mode scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set_input_delay {*}$core -max 10.0 $core_inputs
 set_input_delay {*}$core -min 0.0 $core_inputs
 set core_outputs [get_ports {cmd_ready stat_* vox_valid vox_first vox_last vox_data[*] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
