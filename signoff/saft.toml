@@ -1,11 +1,14 @@
-include = "signoff/saft.limits.toml"
+include = ["signoff/saft.limits.toml", "signoff/saft.sources.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/saft.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -17,9 +20,15 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$layout/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$layout/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.macro_pin]]
+name = ["u_curve*.u_macro/addr0[*]", "u_curve*.u_macro/addr1[*]", "u_curve*.u_macro/wmask0[*]", "u_trace*.u_macro/addr0[*]", "u_trace*.u_macro/addr1[*]", "u_trace*.u_macro/wmask0[*]"]
+reason = "the SRAM views set a 0.04 ns transition limit on address and mask pins that no cell of the kit meets; the SDC's 1.5 ns limit holds them"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
