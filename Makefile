@@ -134,7 +134,7 @@ CI_JOBS ?= 8
 CI_STEPS := model cells-test signoff synth place cells floorplan equiv early xcheck scan-shift
 
 ci.model = $(CI_VENV)/bin/python -m pytest -p no:cacheprovider model
-ci.cells-test = $(MAKE) --no-print-directory check-cells-test
+ci.cells-test = $(MAKE) --no-print-directory check-cells-test check-hold-test
 ci.signoff = signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/ci -j $(CI_JOBS)
 ci.synth = $(MAKE) --no-print-directory synth
 ci.place = $(MAKE) --no-print-directory ci-place
@@ -177,3 +177,41 @@ ci:
 -include flow/flow.mk
 
 -include flow/backend.mk
+
+# the project's own checks of the targets that sign-off does not measure
+.PHONY: check-hold-test signoff sources
+check-hold-test:
+	status=0; $(PYTHON) scripts/hold_buffers.py tests/cases/hold_heavy.def || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "check-hold-test: expected exit 1, got $$status"; exit 1; fi; \
+	echo "check-hold-test: the hold-heavy layout was rejected as expected"
+
+# sign-off's feed points follow the power grid's straps
+sources: build/layout/2_pdn.odb
+	$(PYTHON) scripts/power_sources.py --net VPWR build/layout/feeds_VPWR.csv --net VGND build/layout/feeds_VGND.csv \
+	  --out signoff/saft.sources.toml
+
+# whole sign-off of the rebuilt layout and the project's own checks
+SIGNOFF_JOBS ?= 8
+SIGNOFF_STEPS := signoff utilization-placed utilization-routed hold-buffers cells-final xcheck scan-shift
+
+so.signoff = signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)
+so.utilization-placed = $(PYTHON) scripts/utilization.py build/layout/6_detail_place.def
+so.utilization-routed = $(PYTHON) scripts/utilization.py build/layout/final.def
+so.hold-buffers = $(PYTHON) scripts/hold_buffers.py build/layout/final.def
+so.cells-final = $(CHECK_CELLS) $(NETLIST) build/layout/4_global_place.v build/layout/6_detail_place.v build/layout/final.v build/layout/final.def
+so.xcheck = $(MAKE) --no-print-directory xcheck
+so.scan-shift = $(MAKE) --no-print-directory scan-shift
+
+define signoff_step
+start=$$(date +%s); status=0; \
+( $(so.$(1)) ) > build/signoff/logs/$(1).log 2>&1 || status=$$?; \
+tail -n 4 build/signoff/logs/$(1).log; \
+if [ $$status -eq 0 ]; then passed=$$((passed + 1)); echo "$(1): passed in $$(( $$(date +%s) - start )) s"; \
+else failed=$$((failed + 1)); echo "$(1): failed with exit $$status, log in build/signoff/logs/$(1).log"; fi;
+endef
+
+signoff: synth count place gds
+	@mkdir -p build/signoff/logs; passed=0; failed=0; \
+	$(foreach step,$(SIGNOFF_STEPS),$(call signoff_step,$(step))) \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
