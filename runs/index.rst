@@ -43,5 +43,14 @@ decided something.
      - 0
      - not run
      - 46.8% of free L
+   * - `signoff-1 <signoff-1.rst>`_
+     - f1543ec
+     - routed, whole sign-off
+     - +0.002
+     - 0
+     - +0.105 (ff)
+     - 0
+     - 4 (router 8)
+     - 536,093
 
 Verification runs: `mutants-1 <mutants-1.rst>`_ (mutants and coverage).
