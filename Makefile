@@ -135,7 +135,7 @@ CI_STEPS := model cells-test signoff synth place cells floorplan equiv early xch
 
 ci.model = $(CI_VENV)/bin/python -m pytest -p no:cacheprovider model
 ci.cells-test = $(MAKE) --no-print-directory check-cells-test check-hold-test
-ci.signoff = signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/ci -j $(CI_JOBS)
+ci.signoff = signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci -j $(CI_JOBS)
 ci.synth = $(MAKE) --no-print-directory synth
 ci.place = $(MAKE) --no-print-directory ci-place
 ci.cells = $(CHECK_CELLS) $(NETLIST) build/layout/4_global_place.v build/layout/6_detail_place.v $(PLACED_DEF)
