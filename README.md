@@ -1,0 +1,84 @@
+# Moselle-SAFT
+
+Moselle-SAFT is the anisotropic synthetic-aperture focusing engine of an ice
+and layered-rock array instrument ASIC. A fit unit turns calibration arrival
+times into a curve of one-way delay per unit depth, indexed by the tangent of
+the ray angle. Seven time units read that curve for every voxel, six lanes
+fetch and weight the captured samples, and an adder tree sends one 32-bit
+partial sum per cycle to the compounding block. The block is one flat level,
+`saft`, on sky130hd with a reduced cell list, about 37,000 cells and seven
+SRAM macros, on an L-shaped outline.
+
+![placed layout](doc/layout.png)
+
+The picture is the placed layout of run place-2, drawn by `flow/picture.tcl`.
+
+**Status: not signed off.** The full-size design is routed and a whole
+sign-off run has been made on it (run signoff-1). Timing in both modes at
+every corner, clocks, power, IR drop, the bench, coverage, mutants,
+equivalence and crossings pass. Routing, DRC, antenna, LVS and electrical
+checks fail on a few faults at the SRAM edges and the supply bars beside the
+trace banks, which are listed as pending.
+
+**RTL freeze** is declared at commit 7e82d1e, after the first whole sign-off
+run. Any later RTL change needs a reason from a report, a review or a failing
+test, given in its commit.
+
+## Targets
+
+Figures name the run that made them. Runs are recorded in [runs/](runs/index.rst).
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| core_clk setup at ss_100C_1v60, 5% OCV, 375 ps | 80 MHz, slack >= 0 | +0.002 ns | signoff-1, f1543ec |
+| hold at ss, tt and ff, 50 ps | slack >= 0 | +0.105 ns (ff_n40C_1v95) | signoff-1, f1543ec |
+| adc_clk 40 MHz, asynchronous | met | met (in the setup figure above) | signoff-1, f1543ec |
+| scan shift at 25 MHz | slack >= 0 | setup +7.46 ns, hold +0.105 ns | signoff-1, f1543ec |
+| port budgets (samples 9.0 of 25 ns, commands 5.0 ns, sums 6.0 ns) | as stated | sdc and slack checks pass | signoff-1, f1543ec |
+| voxel latency, issue to sum | at most 26 cycles | 24 from the frame's last word | signoff-1 bench |
+| throughput | 1 sum per cycle | 4,096 sums in 4,096 cycles | signoff-1 bench |
+| cells | about 38,000 | 37,245 at synthesis, N_RX = 6 | synth-1, 7e82d1e |
+| starting utilization of the free L area | 46% | 46.05% | place-2, c57bfbe |
+| static IR drop per rail, 10 mW per SRAM | under 3% | VGND 1.17%, VPWR 1.03% | signoff-1, f1543ec |
+| hold buffers | under 8% of cell area | 4.07% | route-1 layout of signoff-1 |
+| cells outside the approved list | none | none in the synthesized, placed and final netlists and the routed DEF | route-1 layout of signoff-1 |
+| full scan, clock gating | every flop, 9 chains | 7,034 flops in 9 chains, 17 clock gates; shift simulation passes | place-2 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, drc, antenna, lvs, electrical, record | signoff-1, f1543ec |
+
+Open items stand in [signoff/pending](signoff/pending) with their figures.
+The SRAM path and power figures rest on the macros' typical-only views and are
+estimates.
+
+## Building and testing
+
+The project's test command, which CI runs, is:
+
+    make ci
+
+It runs the model's tests, the cell-list check, sign-off's lock, design,
+bench and mutant checks, synthesis, the layout flow through global placement
+with its own checks, the equivalence check of the placed netlist against the
+RTL, and sign-off's early check on the placed layout.
+
+Other targets: `make synth count` (synthesis and the cell count), `make place`
+(the layout to detailed placement), `make xcheck` and `make scan-shift` (the
+four-state and scan-shift simulations), `make equiv`.
+
+The tools the project needs are the sign-off command `signoff`, the
+synthesis, place-and-route, simulation and equivalence tools named in
+[tools/](tools/README.rst), OpenROAD, KLayout, Verilator, Python 3 and the
+sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros. Only SIGNOFF PASS from
+`signoff run signoff/saft.toml` signs the design off.
+
+## Documents
+
+- [doc/spec.rst](doc/spec.rst): the specification, with the arithmetic,
+  pipeline, resets, floorplan, power grid and clocking
+- [doc/interface.rst](doc/interface.rst): ports, commands, status and every
+  place where requests meet
+- [doc/integration.rst](doc/integration.rst): integration notes
+- [doc/design_review.rst](doc/design_review.rst): the review findings and what
+  covers each
+- [doc/ranges.rst](doc/ranges.rst): the range analysis of every fixed-point
+  signal
+- [runs/](runs/index.rst): the run table and run records
