@@ -70,6 +70,25 @@ synthesis, place-and-route, simulation and equivalence tools named in
 sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros. Only SIGNOFF PASS from
 `signoff run signoff/saft.toml` signs the design off.
 
+## The project's own checks
+
+Sign-off does not measure every target, so these scripts stand beside it.
+Each reads the run's own files, fails when it cannot run, and was seen to fail
+once on a bad input.
+
+| Check | Command | Last result | Fails on |
+|---|---|---|---|
+| utilization of the free L area | `scripts/utilization.py DEF` | 46.05% at the floorplan, 50.3% routed (route-1) | a DEF without its outline or macros |
+| hold buffers as a share of cell area | `scripts/hold_buffers.py DEF` | 4.07% (route-1) | `make check-hold-test` |
+| approved cell list | `scripts/check_cells.py` | no cell outside the list in any netlist or the routed DEF (route-1) | `make check-cells-test` |
+| floorplan and scan targets | `scripts/check_floorplan.py DEF` | 423 passed (place-2) | a DEF with a mirrored macro, a cell in a halo, a pin off its edge, met5 wiring and a mixed chain |
+| flow checks through placement | `make ci-place` | pass (place-2) | `make ci-place-test` |
+| four-state simulation, no control output unknown after reset | `make xcheck` | pass, 16,258 samples | a copy of the RTL without one status reset |
+| scan shift through every chain | `make scan-shift` | 9 chains, 1,590 shifts (place-2) | a copy of the netlist with one chain cut |
+| equivalence of the placed netlist | `make equiv` | equivalent (place-2) | a copy with one gate changed |
+
+The block is one flat level, so flat timing across a hierarchy does not apply.
+
 ## Documents
 
 - [doc/spec.rst](doc/spec.rst): the specification, with the arithmetic,
