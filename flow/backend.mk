@@ -13,7 +13,7 @@ GDS_LAYOUTS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.g
 
 cts: $(LAYOUT)/7_cts.odb
 route: $(LAYOUT)/9_route.odb
-finish: $(LAYOUT)/final.def $(LAYOUT)/routed.png
+finish: $(LAYOUT)/final.def $(LAYOUT)/routed.png $(LAYOUT)/routed_timing.rpt $(LAYOUT)/routed_timing_shift.rpt
 gds: $(LAYOUT)/final.gds
 
 # clock trees, then setup and hold repair at both corners
@@ -34,8 +34,8 @@ $(LAYOUT)/8_global_route.odb $(LAYOUT)/8_global_route.def $(LAYOUT)/route_global
 	@sed -n '/== global routes$$/,/^$$/p' $(LAYOUT)/route_global.rpt
 
 $(LAYOUT_STAMPS)/9_route.sha: $(LAYOUT)/8_global_route.odb FORCE
-	$(call stamp,flow/route.tcl $(BACKEND_SETTINGS) $(LAYOUT)/8_global_route.odb $(LAYOUT)/route_global.rpt \
-	  $(BACKEND_TIMING) $(LAYOUT_PLATFORM)/rcx_patterns.rules,$(LAYOUT_ENV))
+	$(call stamp,flow/route.tcl $(BACKEND_SETTINGS) $(LAYOUT)/8_global_route.odb $(BACKEND_TIMING) \
+	  $(LAYOUT_PLATFORM)/rcx_patterns.rules,$(LAYOUT_ENV))
 
 $(LAYOUT)/9_route.odb $(LAYOUT)/9_route.def $(LAYOUT)/route_detail.rpt $(LAYOUT)/route_check.rpt &: $(LAYOUT_STAMPS)/9_route.sha
 	$(call layout_step,9_route,$(LAYOUT_ENV) ROUTE_STEP=detail $(PNR) flow/route.tcl)
@@ -48,6 +48,21 @@ $(LAYOUT_STAMPS)/10_finish.sha: $(LAYOUT)/9_route.odb FORCE
 
 $(LAYOUT)/final.def $(LAYOUT)/final.v $(LAYOUT)/10_finish.odb $(LAYOUT)/finish.rpt &: $(LAYOUT_STAMPS)/10_finish.sha
 	$(call layout_step,10_finish,$(LAYOUT_ENV) $(PNR) flow/finish.tcl)
+
+# timing of the final layout on extracted wires, in both modes
+ROUTED_REPORT_INPUTS = flow/report_routed.tcl $(BACKEND_SETTINGS) $(LAYOUT)/10_finish.odb $(BACKEND_TIMING) \
+  $(LAYOUT_SHIFT_SDC) $(LAYOUT_PLATFORM)/rcx_patterns.rules
+
+$(LAYOUT_STAMPS)/report_routed.sha: $(LAYOUT)/10_finish.odb FORCE
+	$(call stamp,$(ROUTED_REPORT_INPUTS),$(LAYOUT_ENV))
+
+$(LAYOUT)/routed_timing.rpt: $(LAYOUT_STAMPS)/report_routed.sha
+	$(call layout_step,report_routed,$(LAYOUT_ENV) $(PNR) flow/report_routed.tcl)
+	@sed -n '/== routed, extracted wires/,/^$$/p' $@
+
+$(LAYOUT)/routed_timing_shift.rpt: $(LAYOUT_STAMPS)/report_routed.sha
+	$(call layout_step,report_routed_shift,$(LAYOUT_ENV) ROUTED_MODE=shift $(PNR) flow/report_routed.tcl)
+	@sed -n '/== routed, extracted wires/,/^$$/p' $@
 
 $(LAYOUT_STAMPS)/routed_picture.sha: $(LAYOUT)/final.def FORCE
 	$(call stamp,flow/finish.tcl $(BACKEND_SETTINGS) $(LAYOUT)/final.def $(LAYOUT_KIT) $(LAYOUT_SRAM_LEFS),$(LAYOUT))

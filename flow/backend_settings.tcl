@@ -18,14 +18,16 @@ set hold_margin 0.10
 set hold_buffer_limit 8.0
 
 # global route
+set sram_input_layers {met1 met3}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
 set antenna_ratio_margin 30
-# detailed routing starts only within 2% of the core_clk period of setup
-set route_wns_floor -0.25
 
 # detailed route
 set route_seed 0
+# repair on routed wires starts only within 2% of the core_clk period of setup
+set route_wns_floor -0.25
+set repair_rounds 4
 
 # finish
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -23,41 +23,58 @@ add_pdn_connect -grid core -layers {met1 met4}
 
 pdngen
 
-# straps that end at the notch are drawn back from it, because the router's
-# checker treats the region outside the die as an obstruction
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set met4 [$tech findLayer met4]
-lassign $notch_corner notch_x notch_y
-set edge [ord::microns_to_dbu $notch_y]
-set keep [ord::microns_to_dbu [expr {$notch_y - $notch_space}]]
-set trimmed 0
-foreach net_name [list $power_net $ground_net] {
+
+# met4 strap ends of a net between low and high, and their pin shapes, set
+# to end (dbu) for the straps within x0 to x1
+proc move_strap_ends {net_name x0 x1 low high end} {
+  global block met4
   set supply_net [$block findNet $net_name]
+  set moved 0
   foreach swire [$supply_net getSWires] {
     foreach sbox [$swire getWires] {
       if {[$sbox isVia] || [$sbox getTechLayer] ne $met4} { continue }
-      if {[$sbox yMax] > $keep && [$sbox yMax] <= $edge && [$sbox xMin] >= [ord::microns_to_dbu $notch_x]} {
-        set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] $keep]
-        set type [$sbox getWireShapeType]
-        odb::dbSBox_destroy $sbox
-        odb::dbSBox_create $swire $met4 {*}$box $type
-        incr trimmed
-      }
+      set box [moved_box $sbox $x0 $x1 $low $high $end]
+      if {$box eq ""} { continue }
+      set type [$sbox getWireShapeType]
+      odb::dbSBox_destroy $sbox
+      odb::dbSBox_create $swire $met4 {*}$box $type
+      incr moved
     }
   }
   foreach bterm [$supply_net getBTerms] {
     foreach bpin [$bterm getBPins] {
       foreach pin_box [$bpin getBoxes] {
         if {[$pin_box getTechLayer] ne $met4} { continue }
-        if {[$pin_box yMax] > $keep && [$pin_box yMax] <= $edge && [$pin_box xMin] >= [ord::microns_to_dbu $notch_x]} {
-          set box [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] $keep]
-          odb::dbBox_destroy $pin_box
-          odb::dbBox_create $bpin $met4 {*}$box
-        }
+        set box [moved_box $pin_box $x0 $x1 $low $high $end]
+        if {$box eq ""} { continue }
+        odb::dbBox_destroy $pin_box
+        odb::dbBox_create $bpin $met4 {*}$box
       }
     }
   }
+  return $moved
+}
+
+proc moved_box {shape x0 x1 low high end} {
+  set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  lassign $box bx0 by0 bx1 by1
+  if {$bx0 < $x0 || $bx1 > $x1} { return {} }
+  if {$by1 >= $low && $by1 <= $high && $by1 != $end && $end > $by0} { return [lreplace $box 3 3 $end] }
+  if {$by0 >= $low && $by0 <= $high && $by0 != $end && $end < $by1} { return [lreplace $box 1 1 $end] }
+  return {}
+}
+
+# straps that end at the notch are drawn back from it, because the router's
+# checker treats the region outside the die as an obstruction
+lassign $notch_corner notch_x notch_y
+set edge [ord::microns_to_dbu $notch_y]
+set keep [ord::microns_to_dbu [expr {$notch_y - $notch_space}]]
+set trimmed 0
+foreach net_name [list $power_net $ground_net] {
+  incr trimmed [move_strap_ends $net_name [ord::microns_to_dbu $notch_x] [[$block getDieArea] xMax] $keep $edge $keep]
 }
 puts "pdn: $trimmed straps shortened at the notch"
 
@@ -132,6 +149,48 @@ foreach inst [$block getInsts] {
   lappend row_insts($key) $inst
 }
 
+# A bar stops short of the cell rows, where the rails meet the straps of
+# both nets in via stacks with met3 pads. Across the channels between the
+# trace banks it shorted to those of the other net.
+set spacing 0.4
+set cell_rows [lmap row [$block getRows] {$row getBBox}]
+proc bar_pieces {x0 y0 x1 y1} {
+  global cell_rows spacing rail_width
+  set pieces [list [list $x0 $x1]]
+  foreach box $cell_rows {
+    if {[um [$box yMin]] - $rail_width / 2.0 - $spacing >= $y1 || [um [$box yMax]] + $rail_width / 2.0 + $spacing <= $y0} {
+      continue
+    }
+    set cut0 [expr {[um [$box xMin]] - $spacing}]
+    set cut1 [expr {[um [$box xMax]] + $spacing}]
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece low high
+      if {$cut1 <= $low || $cut0 >= $high} {
+        lappend kept $piece
+        continue
+      }
+      if {$cut0 > $low} { lappend kept [list $low $cut0] }
+      if {$cut1 < $high} { lappend kept [list $cut1 $high] }
+    }
+    set pieces $kept
+  }
+  return $pieces
+}
+
+proc add_bar {net_name x0 y0 x1 y1} {
+  global met3
+  foreach piece [bar_pieces $x0 $y0 $x1 $y1] {
+    lassign $piece low high
+    add_shape $net_name $met3 $low $y0 $high $y1
+  }
+}
+
+# Core straps that end at a macro edge are drawn back to the bar of their
+# own net, so the signal pins along that edge keep a free way out on met4.
+# Straps that ended beside a pin left the router only a via inside the pin,
+# against the macro's met3 obstruction.
+set moved 0
 foreach key $rows {
   lassign $key bottom top
   lassign $row_span($key) left right
@@ -142,10 +201,15 @@ foreach key $rows {
     if {$net_name eq $ground_net && [[lindex $row_insts($key) 0] getOrient] eq "R90"} { continue }
     set near $bar_near($net_name)
     set far [expr {$near + $sram_bar_width}]
-    add_shape $net_name $met3 $x0 [expr {[um $bottom] - $far}] $x1 [expr {[um $bottom] - $near}]
-    add_shape $net_name $met3 $x0 [expr {[um $top] + $near}] $x1 [expr {[um $top] + $far}]
+    add_bar $net_name $x0 [expr {[um $bottom] - $far}] $x1 [expr {[um $bottom] - $near}]
+    add_bar $net_name $x0 [expr {[um $top] + $near}] $x1 [expr {[um $top] + $far}]
+    incr moved [move_strap_ends $net_name $left $right [expr {$bottom - [dbu $far]}] [expr {$bottom + [dbu 1.0]}] \
+      [expr {$bottom - [dbu $near]}]]
+    incr moved [move_strap_ends $net_name $left $right [expr {$top - [dbu 1.0]}] [expr {$top + [dbu $far]}] \
+      [expr {$top + [dbu $near]}]]
   }
 }
+puts "pdn: $moved straps drawn back to the SRAM bars"
 
 set stubs {}
 foreach key $rows {
@@ -188,7 +252,6 @@ foreach key $rows {
 }
 
 # a stub must not touch a strap of the other net
-set spacing 0.4
 foreach stub $stubs {
   lassign $stub net_name layer x0 y0 x1 y1
   foreach other [list $power_net $ground_net] {
