@@ -177,6 +177,7 @@ ci:
 -include flow/flow.mk
 
 -include flow/backend.mk
+-include flow/views.mk
 
 # the project's own checks of the targets that sign-off does not measure
 .PHONY: check-hold-test signoff sources

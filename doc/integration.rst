@@ -78,3 +78,22 @@ chains. Chain 0 holds the ``adc_clk`` flops and chains 1 to 8 the
 ``core_clk`` flops, so no chain crosses a clock. In ``test_mode`` every SRAM
 chip select is inactive, so shifting cannot write a memory, and the sample
 side's asynchronous resets come straight from ``adc_rst_n``.
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views to ``build/views``: the GDS, the
+netlist with and without power pins, the LEF abstract (pins on met2 to met4,
+obstructions on li1 to met4 over the L outline, nothing on met5), a timing
+model and a SPEF for each of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and
+the func and shift SDCs written after the clock tree. The SPEFs use sky130A's
+max, nominal and min rules.
+
+The timing models carry no derates, so the chip applies the block's 5% to the
+``saft`` instance. They have function-mode arcs only. They cannot hold the
+bounds that the block's SDC puts on the reset inputs, because those name inner
+pins, so the chip must constrain ``core_rst_n`` and ``adc_rst_n`` itself: a
+maximum delay to the block pin of 12.5 ns less about 7.2 ns of internal delay
+at ss_100C_1v60, and no hold check. The block must be placed with its origin
+on a multiple of 0.92 um in x and 0.68 um in y, so that its pins lie on the
+chip's routing tracks.
