@@ -52,5 +52,17 @@ decided something.
      - 0
      - 4 (router 8)
      - 536,093
+   * - `route-2 <route-2.rst>`_, `signoff-2 <signoff-2.rst>`_
+     - 7de4a30
+     - routed, whole sign-off
+     - +0.400
+     - 0
+     - +0.104 (ff)
+     - 0
+     - 0
+     - 550,298
+
+``runs/signoff.csv`` is written by ``signoff run signoff/saft.toml --record``
+(run signoff-2) and holds the figures that the record check compares.
 
 Verification runs: `mutants-1 <mutants-1.rst>`_ (mutants and coverage).

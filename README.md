@@ -9,16 +9,16 @@ partial sum per cycle to the compounding block. The block is one flat level,
 `saft`, on sky130hd with a reduced cell list, about 37,000 cells and seven
 SRAM macros, on an L-shaped outline.
 
-![placed layout](doc/layout.png)
+![routed layout](doc/layout.png)
 
-The picture is the placed layout of run place-2, drawn by `flow/picture.tcl`.
+The picture is the routed layout of run route-2, drawn by `flow/finish.tcl`.
 
-**Status: not signed off.** The full-size design is routed and a whole
-sign-off run has been made on it (run signoff-1). Timing in both modes at
-every corner, clocks, power, IR drop, the bench, coverage, mutants,
-equivalence and crossings pass. Routing, DRC, antenna, LVS and electrical
-checks fail on a few faults at the SRAM edges and the supply bars beside the
-trace banks, which are listed as pending.
+**Status: not signed off.** The full-size design is routed, and the whole
+sign-off run on it (run signoff-2) ends SIGNOFF OPEN: 28 checks pass,
+including timing in both modes at every corner, DRC, LVS, routing, antennas,
+IR drop, power, the bench on RTL and netlists, coverage, mutants and
+equivalence. One item is open: a single SRAM address pin has a 1.51 ns
+transition at ss_100C_1v60 against the 1.5 ns limit.
 
 **RTL freeze** is declared at commit 7e82d1e, after the first whole sign-off
 run. Any later RTL change needs a reason from a report, a review or a failing
@@ -30,20 +30,20 @@ Figures name the run that made them. Runs are recorded in [runs/](runs/index.rst
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core_clk setup at ss_100C_1v60, 5% OCV, 375 ps | 80 MHz, slack >= 0 | +0.002 ns | signoff-1, f1543ec |
-| hold at ss, tt and ff, 50 ps | slack >= 0 | +0.105 ns (ff_n40C_1v95) | signoff-1, f1543ec |
-| adc_clk 40 MHz, asynchronous | met | met (in the setup figure above) | signoff-1, f1543ec |
-| scan shift at 25 MHz | slack >= 0 | setup +7.46 ns, hold +0.105 ns | signoff-1, f1543ec |
-| port budgets (samples 9.0 of 25 ns, commands 5.0 ns, sums 6.0 ns) | as stated | sdc and slack checks pass | signoff-1, f1543ec |
-| voxel latency, issue to sum | at most 26 cycles | 24 from the frame's last word | signoff-1 bench |
-| throughput | 1 sum per cycle | 4,096 sums in 4,096 cycles | signoff-1 bench |
+| core_clk setup at ss_100C_1v60, 5% OCV, 375 ps | 80 MHz, slack >= 0 | +0.400 ns | signoff-2, 7de4a30 |
+| hold at ss, tt and ff, 50 ps | slack >= 0 | +0.104 ns (ff_n40C_1v95) | signoff-2, 7de4a30 |
+| adc_clk 40 MHz, asynchronous | met | met (in the setup figure above) | signoff-2, 7de4a30 |
+| scan shift at 25 MHz | slack >= 0 | setup +7.34 ns, hold +0.104 ns | signoff-2, 7de4a30 |
+| port budgets (samples 9.0 of 25 ns, commands 5.0 ns, sums 6.0 ns) | as stated | sdc and slack checks pass | signoff-2, 7de4a30 |
+| voxel latency, issue to sum | at most 26 cycles | 24 from the frame's last word | signoff-2 bench |
+| throughput | 1 sum per cycle | 4,096 sums in 4,096 cycles | signoff-2 bench |
 | cells | about 38,000 | 37,245 at synthesis, N_RX = 6 | synth-1, 7e82d1e |
 | starting utilization of the free L area | 46% | 46.05% | place-2, c57bfbe |
-| static IR drop per rail, 10 mW per SRAM | under 3% | VGND 1.17%, VPWR 1.03% | signoff-1, f1543ec |
-| hold buffers | under 8% of cell area | 4.07% | route-1 layout of signoff-1 |
-| cells outside the approved list | none | none in the synthesized, placed and final netlists and the routed DEF | route-1 layout of signoff-1 |
+| static IR drop per rail, 10 mW per SRAM | under 3% | VGND 1.16%, VPWR 1.49% | signoff-2, 7de4a30 |
+| hold buffers | under 8% of cell area | 3.65% | route-2, 7de4a30 |
+| cells outside the approved list | none | none in the synthesized, placed and final netlists and the routed DEF | route-2, 7de4a30 |
 | full scan, clock gating | every flop, 9 chains | 7,034 flops in 9 chains, 17 clock gates; shift simulation passes | place-2 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, drc, antenna, lvs, electrical, record | signoff-1, f1543ec |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, electrical open (one SRAM address pin at 1.51 ns against 1.5 ns) | signoff-2, 7de4a30 |
 
 Open items stand in [signoff/pending](signoff/pending) with their figures.
 The SRAM path and power figures rest on the macros' typical-only views and are
@@ -78,9 +78,9 @@ once on a bad input.
 
 | Check | Command | Last result | Fails on |
 |---|---|---|---|
-| utilization of the free L area | `scripts/utilization.py DEF` | 46.05% at the floorplan, 50.3% routed (route-1) | a DEF without its outline or macros |
-| hold buffers as a share of cell area | `scripts/hold_buffers.py DEF` | 4.07% (route-1) | `make check-hold-test` |
-| approved cell list | `scripts/check_cells.py` | no cell outside the list in any netlist or the routed DEF (route-1) | `make check-cells-test` |
+| utilization of the free L area | `scripts/utilization.py DEF` | 46.05% at the floorplan, 47.4% placed, 51.6% routed (route-2) | a DEF without its outline or macros |
+| hold buffers as a share of cell area | `scripts/hold_buffers.py DEF` | 3.65% (route-2) | `make check-hold-test` |
+| approved cell list | `scripts/check_cells.py` | no cell outside the list in any netlist or the routed DEF (route-2) | `make check-cells-test` |
 | floorplan and scan targets | `scripts/check_floorplan.py DEF` | 423 passed (place-2) | a DEF with a mirrored macro, a cell in a halo, a pin off its edge, met5 wiring and a mixed chain |
 | flow checks through placement | `make ci-place` | pass (place-2) | `make ci-place-test` |
 | four-state simulation, no control output unknown after reset | `make xcheck` | pass, 16,258 samples | a copy of the RTL without one status reset |
