@@ -83,8 +83,8 @@ R2-1 to R2-4.
      - high
      - Trace banks in R90 in a row along the south edge, curve copies two by
        two in the northwest arm.
-     - Floorplan generator and the first placement with no global-route
-       overflow.
+     - Floorplan generator and the placed and routed runs, with no
+       global-route overflow (runs place-2 and route-2).
    * - DR-10
      - The outline formula counted bare macro area.
      - high
@@ -105,13 +105,14 @@ R2-1 to R2-4.
      - IR drop judged at the typical corner reads the SRAM share low.
      - medium
      - Drop is judged at ss_100C_1v60 with feed points at the met5 crossings.
-     - Sign-off IR check, not yet run. The layout flow's own estimate on
-       the placed block is 1.3%.
+     - Sign-off IR check of run signoff-2: VGND 1.16%, VPWR 1.49% from the
+       met5 crossings at 180 um.
    * - DR-14
      - A maximum delay with ``-datapath_only`` does not exist in the timer.
      - low
      - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
-     - ``signoff run --early`` on both modes.
+     - ``signoff run --early`` on both modes in CI, and the sdc and
+       exceptions checks of run signoff-2.
    * - R2-1
      - A capture whose samples never start, or stop part way, never ends.
      - high

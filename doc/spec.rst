@@ -433,9 +433,13 @@ use met1 to met4, because met5 belongs to the chip grid.
 Power grid
 ----------
 
-The grid is met1 rails with met3 and met4 straps, and its supply pins are met4
-straps on which the chip's met5 straps land. The SRAM supply pins are reached
-by straps that end on them. Static IR drop is judged at ss_100C_1v60 with
+The grid is met1 rails and met4 straps 1.6 um wide at a pitch of 54.28 um for
+each net, and the met4 straps are the block's supply pins, on which the chip's
+met5 straps land. Met3 is used only in bars along the halos above and below
+each macro row, from which short stubs reach the SRAM supply pins, because
+met3 straps across the rows cut the rails off from the met4 straps. Core met4
+straps that end at a macro edge are drawn back to their own bar, and the bars
+stop short of the cell rows, so that neither comes near a signal pin. Static IR drop is judged at ss_100C_1v60 with
 10 mW for each SRAM, fed where the chip's horizontal met5 straps cross the
 block's met4 straps. The chip grid is assumed to have one met5 strap of each
 rail every 180 um. The block is judged from these feed points alone, so the
