@@ -4,15 +4,17 @@ endif
 
 BACKEND_SETTINGS := $(LAYOUT_SETTINGS) flow/backend_settings.tcl flow/checks.tcl
 BACKEND_TIMING = $(LAYOUT_TIMING) $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+ECO_RULES = $(foreach rules,max min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rules).calibre)
 GDS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 GDS_LEFS = $(LAYOUT_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(LAYOUT_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(LAYOUT_SRAM_LEFS)
 GDS_LAYOUTS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
   $(foreach sram,$(LAYOUT_SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 
-.PHONY: cts route finish gds
+.PHONY: cts route eco finish gds
 
 cts: $(LAYOUT)/7_cts.odb
 route: $(LAYOUT)/9_route.odb
+eco: $(LAYOUT)/9_eco.odb
 finish: $(LAYOUT)/final.def $(LAYOUT)/routed.png $(LAYOUT)/routed_timing.rpt $(LAYOUT)/routed_timing_shift.rpt
 gds: $(LAYOUT)/final.gds
 
@@ -42,9 +44,21 @@ $(LAYOUT)/9_route.odb $(LAYOUT)/9_route.def $(LAYOUT)/route_detail.rpt $(LAYOUT)
 	@echo "router violations by pass: $$(grep -o 'Number of violations = [0-9]*' $(LAYOUT)/logs/9_route.log | awk '{print $$NF}' | paste -sd ' ')"
 	@sed -n '/== routed, extracted wires/,/^$$/p' $(LAYOUT)/route_detail.rpt
 
+# repair of the routed block on the sign-off extraction rules
+$(LAYOUT_STAMPS)/9_eco.sha: $(LAYOUT)/9_route.odb FORCE
+	$(call stamp,flow/eco.tcl $(BACKEND_SETTINGS) $(LAYOUT)/9_route.odb $(LAYOUT)/route_check.rpt \
+	  $(BACKEND_TIMING) $(ECO_RULES),$(LAYOUT_ENV))
+
+$(LAYOUT)/9_eco.odb $(LAYOUT)/9_eco.def $(LAYOUT)/eco.rpt $(LAYOUT)/eco_check.rpt &: $(LAYOUT_STAMPS)/9_eco.sha
+	$(call layout_step,9_eco,$(LAYOUT_ENV) $(PNR) flow/eco.tcl)
+	@sed -n '/== after the eco/,/^$$/p' $(LAYOUT)/eco.rpt
+
+# the reports stay when the stage fails
+.PRECIOUS: $(LAYOUT)/eco.rpt $(LAYOUT)/eco_check.rpt
+
 # fill, the final DEF and netlist, and a picture of the routed block
-$(LAYOUT_STAMPS)/10_finish.sha: $(LAYOUT)/9_route.odb FORCE
-	$(call stamp,flow/finish.tcl $(BACKEND_SETTINGS) $(LAYOUT)/9_route.odb $(LAYOUT)/route_check.rpt,$(LAYOUT_ENV))
+$(LAYOUT_STAMPS)/10_finish.sha: $(LAYOUT)/9_eco.odb FORCE
+	$(call stamp,flow/finish.tcl $(BACKEND_SETTINGS) $(LAYOUT)/9_eco.odb $(LAYOUT)/eco_check.rpt,$(LAYOUT_ENV))
 
 $(LAYOUT)/final.def $(LAYOUT)/final.v $(LAYOUT)/10_finish.odb $(LAYOUT)/finish.rpt &: $(LAYOUT_STAMPS)/10_finish.sha
 	$(call layout_step,10_finish,$(LAYOUT_ENV) $(PNR) flow/finish.tcl)

@@ -29,6 +29,25 @@ set route_seed 0
 set route_wns_floor -0.25
 set repair_rounds 4
 
+# eco on the routed database
+set eco_rule_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set eco_rules(slow) $eco_rule_dir/rules.openrcx.sky130A.max.calibre
+set eco_rules(fast) $eco_rule_dir/rules.openrcx.sky130A.min.calibre
+# ohms per cut, as in the PDK's ngspice res_typical__cap_typical.spice
+set eco_cut_resistances {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+set eco_repair_margin 5
+set eco_check_margin 2
+set eco_report_rows 200
+# Sign-off reads the net into this pin 0.137 pF, where the eco's own
+# extraction gives 0.127 pF and 1.40 ns against 1.51 ns.
+set eco_tight_pins {u_curve2.u_macro/addr1[1]}
+set eco_tight_share 0.85
+set eco_tight_driver sky130_fd_sc_hd__buf_8
+# On these rules the repeaters from core_rst_n to u_adc_reset_sync leave its
+# 12.5 ns max_delay 0.03 ns short, and repair_timing finds no move
+# (RSZ-0062). One buf_12 comes out, which joins two 0.05 pF nets.
+set eco_removed_buffers {load_slew15743}
+
 # finish
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}

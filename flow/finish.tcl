@@ -28,12 +28,12 @@ if {$step eq "picture"} {
 }
 
 set_thread_count $threads
-read_db $build_dir/9_route.odb
+read_db $build_dir/9_eco.odb
 set block [ord::get_db_block]
 
 # decap in every gap of three sites or more, fill in the rest. Decap put in
 # after routing can break spacing to the wires, so the checker runs again.
-set routed_markers [checker_markers $build_dir/route_check.rpt]
+set routed_markers [checker_markers $build_dir/eco_check.rpt]
 filler_placement -prefix FILL_ [concat $decap_cells $fill_cells]
 global_connect
 check_supply_pins
