@@ -19,8 +19,9 @@ so no single margin in the flow covers the gap. Giving the routed repair a
 The eco stage (``flow/eco.tcl``, commit of this record) works on the routed
 database: it names the pins that sign-off reported, resizes the driver of
 ``net11303`` (``load_slew11312``) from buf_2 to buf_8, takes out the repeater
-``load_slew15743`` that then stood in the way of the ``core_rst_n`` bound
-(-0.030 ns on those rules, with no move left to the repair), destroys and
+``load_slew15743`` on the ``core_rst_n`` path, whose 12.5 ns bound missed by
+0.030 ns on these rules before any edit and had no move left to the repair
+(the only faster gate, and2_4, is off the list), destroys and
 reroutes the three touched nets, and fails unless every pin ends under 98% of
 its limit with setup and hold met and no new router marker or antenna.
 
