@@ -61,8 +61,17 @@ decided something.
      - 0
      - 0
      - 550,298
+   * - `eco-1 <eco-1.rst>`_, `signoff-3 <signoff-3.rst>`_
+     - 4b5aa5a
+     - ECO, whole sign-off, PASS
+     - +0.550
+     - 0
+     - +0.104 (ff)
+     - 0
+     - 0
+     - 550,290
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/saft.toml --record``
-(run signoff-2) and holds the figures that the record check compares.
+(run signoff-3) and holds the figures that the record check compares.
 
 Verification runs: `mutants-1 <mutants-1.rst>`_ (mutants and coverage).

@@ -11,14 +11,16 @@ SRAM macros, on an L-shaped outline.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of run route-2, drawn by `flow/finish.tcl`.
+The picture is the routed layout of run route-2 (the ECO of run eco-1 changed three nets), drawn by `flow/finish.tcl`.
 
-**Status: not signed off.** The full-size design is routed, and the whole
-sign-off run on it (run signoff-2) ends SIGNOFF OPEN: 28 checks pass,
-including timing in both modes at every corner, DRC, LVS, routing, antennas,
-IR drop, power, the bench on RTL and netlists, coverage, mutants and
-equivalence. One item is open: a single SRAM address pin has a 1.51 ns
-transition at ss_100C_1v60 against the 1.5 ns limit.
+**Status: signed off.** The whole sign-off run on the routed layout (run
+signoff-3) gives SIGNOFF PASS: 29 checks pass, among them timing in both modes
+at every corner, DRC, LVS, routing, antennas, electrical limits, IR drop,
+power, the bench on RTL and netlists, coverage, mutants, equivalence and
+crossings, and the project's own checks pass. The layout was rebuilt from a
+clean checkout to the same DEF. The SRAM figures rest on typical-only views
+and are estimates, and the worst SRAM address slew lies only 1.6% inside its
+limit.
 
 **RTL freeze** is declared at commit 7e82d1e, after the first whole sign-off
 run. Any later RTL change needs a reason from a report, a review or a failing
@@ -30,22 +32,22 @@ Figures name the run that made them. Runs are recorded in [runs/](runs/index.rst
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core_clk setup at ss_100C_1v60, 5% OCV, 375 ps | 80 MHz, slack >= 0 | +0.400 ns | signoff-2, 7de4a30 |
-| hold at ss, tt and ff, 50 ps | slack >= 0 | +0.104 ns (ff_n40C_1v95) | signoff-2, 7de4a30 |
-| adc_clk 40 MHz, asynchronous | met | met (in the setup figure above) | signoff-2, 7de4a30 |
-| scan shift at 25 MHz | slack >= 0 | setup +7.34 ns, hold +0.104 ns | signoff-2, 7de4a30 |
-| port budgets (samples 9.0 of 25 ns, commands 5.0 ns, sums 6.0 ns) | as stated | sdc and slack checks pass | signoff-2, 7de4a30 |
-| voxel latency, issue to sum | at most 26 cycles | 24 from the frame's last word | signoff-2 bench |
-| throughput | 1 sum per cycle | 4,096 sums in 4,096 cycles | signoff-2 bench |
+| core_clk setup at ss_100C_1v60, 5% OCV, 375 ps | 80 MHz, slack >= 0 | +0.550 ns | signoff-3, 4b5aa5a |
+| hold at ss, tt and ff, 50 ps | slack >= 0 | +0.104 ns (ff_n40C_1v95) | signoff-3, 4b5aa5a |
+| adc_clk 40 MHz, asynchronous | met | met (in the setup figure above) | signoff-3, 4b5aa5a |
+| scan shift at 25 MHz | slack >= 0 | setup +7.34 ns, hold +0.104 ns | signoff-3, 4b5aa5a |
+| port budgets (samples 9.0 of 25 ns, commands 5.0 ns, sums 6.0 ns) | as stated | sdc and slack checks pass | signoff-3, 4b5aa5a |
+| voxel latency, issue to sum | at most 26 cycles | 24 from the frame's last word | signoff-3 bench |
+| throughput | 1 sum per cycle | 4,096 sums in 4,096 cycles | signoff-3 bench |
 | cells | about 38,000 | 37,245 at synthesis, N_RX = 6 | synth-1, 7e82d1e |
 | starting utilization of the free L area | 46% | 46.05% | place-2, c57bfbe |
-| static IR drop per rail, 10 mW per SRAM | under 3% | VGND 1.16%, VPWR 1.49% | signoff-2, 7de4a30 |
-| hold buffers | under 8% of cell area | 3.65% | route-2, 7de4a30 |
-| cells outside the approved list | none | none in the synthesized, placed and final netlists and the routed DEF | route-2, 7de4a30 |
+| static IR drop per rail, 10 mW per SRAM | under 3% | VGND 1.16%, VPWR 1.49% | signoff-3, 4b5aa5a |
+| hold buffers | under 8% of cell area | 3.65% | route-2 and eco-1, 4b5aa5a |
+| cells outside the approved list | none | none in the synthesized, placed and final netlists and the routed DEF | eco-1, 4b5aa5a |
 | full scan, clock gating | every flop, 9 chains | 7,034 flops in 9 chains, 17 clock gates; shift simulation passes | place-2 |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, electrical open (one SRAM address pin at 1.51 ns against 1.5 ns) | signoff-2, 7de4a30 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff-3, 4b5aa5a |
 
-Open items stand in [signoff/pending](signoff/pending) with their figures.
+No item is pending.
 The SRAM path and power figures rest on the macros' typical-only views and are
 estimates.
 
@@ -55,14 +57,20 @@ The project's test command, which CI runs, is:
 
     make ci
 
-It runs the model's tests, the cell-list check, sign-off's lock, design,
-bench and mutant checks, synthesis, the layout flow through global placement
-with its own checks, the equivalence check of the placed netlist against the
-RTL, and sign-off's early check on the placed layout.
+It runs the model's tests, the cell-list and hold-buffer checks on their
+bad inputs, sign-off's lock, design, bench, mutant and coverage checks,
+synthesis, the layout flow through placement with its own checks, the cell,
+floorplan and scan checks of the placed layout, the equivalence check of the
+placed netlist against the RTL, sign-off's early check on the placed layout,
+and the four-state and scan-shift simulations. It takes about three minutes.
 
-Other targets: `make synth count` (synthesis and the cell count), `make place`
-(the layout to detailed placement), `make xcheck` and `make scan-shift` (the
-four-state and scan-shift simulations), `make equiv`.
+`make signoff` rebuilds the block from the RTL to the GDS (synthesis,
+floorplan, power grid, scan, placement, clock trees, routing, the eco stage,
+fill and the GDS merge) and runs the whole sign-off and the project's own
+checks below. `make views` writes the hand-off views (GDS, LEF, Liberty and
+SPEF at three corners, netlists and SDCs) to `build/views`. Other targets:
+`make synth count`, `make place`, `make cts route eco finish gds`,
+`make xcheck`, `make scan-shift` and `make equiv`.
 
 The tools the project needs are the sign-off command `signoff`, the
 synthesis, place-and-route, simulation and equivalence tools named in
