@@ -4,7 +4,7 @@ endif
 
 BACKEND_SETTINGS := $(LAYOUT_SETTINGS) flow/backend_settings.tcl flow/checks.tcl
 BACKEND_TIMING = $(LAYOUT_TIMING) $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
-ECO_RULES = $(foreach rules,max min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rules).calibre)
+EXTRACTION = flow/extract.tcl $(foreach rules,max min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rules).calibre)
 GDS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 GDS_LEFS = $(LAYOUT_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(LAYOUT_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(LAYOUT_SRAM_LEFS)
 GDS_LAYOUTS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
@@ -37,7 +37,7 @@ $(LAYOUT)/8_global_route.odb $(LAYOUT)/8_global_route.def $(LAYOUT)/route_global
 
 $(LAYOUT_STAMPS)/9_route.sha: $(LAYOUT)/8_global_route.odb FORCE
 	$(call stamp,flow/route.tcl $(BACKEND_SETTINGS) $(LAYOUT)/8_global_route.odb $(BACKEND_TIMING) \
-	  $(LAYOUT_PLATFORM)/rcx_patterns.rules,$(LAYOUT_ENV))
+	  $(EXTRACTION),$(LAYOUT_ENV))
 
 $(LAYOUT)/9_route.odb $(LAYOUT)/9_route.def $(LAYOUT)/route_detail.rpt $(LAYOUT)/route_check.rpt &: $(LAYOUT_STAMPS)/9_route.sha
 	$(call layout_step,9_route,$(LAYOUT_ENV) ROUTE_STEP=detail $(PNR) flow/route.tcl)
@@ -47,7 +47,7 @@ $(LAYOUT)/9_route.odb $(LAYOUT)/9_route.def $(LAYOUT)/route_detail.rpt $(LAYOUT)
 # repair of the routed block on the sign-off extraction rules
 $(LAYOUT_STAMPS)/9_eco.sha: $(LAYOUT)/9_route.odb FORCE
 	$(call stamp,flow/eco.tcl $(BACKEND_SETTINGS) $(LAYOUT)/9_route.odb $(LAYOUT)/route_check.rpt \
-	  $(BACKEND_TIMING) $(ECO_RULES),$(LAYOUT_ENV))
+	  $(BACKEND_TIMING) $(EXTRACTION),$(LAYOUT_ENV))
 
 $(LAYOUT)/9_eco.odb $(LAYOUT)/9_eco.def $(LAYOUT)/eco.rpt $(LAYOUT)/eco_check.rpt &: $(LAYOUT_STAMPS)/9_eco.sha
 	$(call layout_step,9_eco,$(LAYOUT_ENV) $(PNR) flow/eco.tcl)
@@ -65,7 +65,7 @@ $(LAYOUT)/final.def $(LAYOUT)/final.v $(LAYOUT)/10_finish.odb $(LAYOUT)/finish.r
 
 # timing of the final layout on extracted wires, in both modes
 ROUTED_REPORT_INPUTS = flow/report_routed.tcl $(BACKEND_SETTINGS) $(LAYOUT)/10_finish.odb $(BACKEND_TIMING) \
-  $(LAYOUT_SHIFT_SDC) $(LAYOUT_PLATFORM)/rcx_patterns.rules
+  $(LAYOUT_SHIFT_SDC) $(EXTRACTION)
 
 $(LAYOUT_STAMPS)/report_routed.sha: $(LAYOUT)/10_finish.odb FORCE
 	$(call stamp,$(ROUTED_REPORT_INPUTS),$(LAYOUT_ENV))
@@ -93,3 +93,47 @@ $(LAYOUT)/final.gds: $(LAYOUT_STAMPS)/gds.sha
 	  --tech $(LAYOUT_PLATFORM)/sky130hd.lyt $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
 	  $(foreach layout,$(GDS_LAYOUTS),--gds $(layout)) --out $@)
 	@tail -1 $(LAYOUT)/logs/gds.log
+
+# clock insertion delay and skew of the routed block, one corner a session
+CLOCK_CORNERS := slow fast
+.PHONY: clock-report clock-report-test
+clock-report: $(foreach corner,$(CLOCK_CORNERS),$(LAYOUT)/clock_$(corner).rpt)
+
+define clock_corner
+$(LAYOUT_STAMPS)/clock_$(1).sha: $(LAYOUT)/final.def $(LAYOUT)/10_finish.odb FORCE
+	$$(call stamp,flow/extract.tcl flow/clock_report.tcl $$(BACKEND_SETTINGS) $$(LAYOUT)/final.def $$(LAYOUT)/10_finish.odb \
+	  $$(BACKEND_TIMING) $$(EXTRACTION),$$(LAYOUT_ENV) $(1))
+
+$(LAYOUT)/clock_$(1).rpt $(LAYOUT)/clock_$(1).spef &: $(LAYOUT_STAMPS)/clock_$(1).sha
+	$$(call layout_step,extract_$(1),SAFT_BUILD=$$(LAYOUT) SAFT_EXTRACT_DEF=$$(LAYOUT)/final.def SAFT_EXTRACT_CORNER=$(1) \
+	  SAFT_EXTRACT_SPEF=$$(LAYOUT)/clock_$(1).spef $$(OPENROAD) flow/extract.tcl)
+	$$(call layout_step,clock_$(1),$$(LAYOUT_ENV) CLOCK_CORNER=$(1) $$(PNR) flow/clock_report.tcl)
+	@grep -E '^  [a-z_]+ +[a-z]+ +[0-9]+ (registers|SRAM clock pins)' $$(LAYOUT)/clock_$(1).rpt
+endef
+$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_corner,$(corner))))
+
+# the report must stop on a database without a tree and on a missing SPEF
+clock-report-test: $(LAYOUT)/6_detail_place.odb
+	@status=0; $(LAYOUT_ENV) CLOCK_DB=$< CLOCK_PARASITICS=placement CLOCK_REPORT=$(LAYOUT)/clock_test.rpt $(PNR) flow/clock_report.tcl \
+	  > $(LAYOUT)/logs/clock_test_tree.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q 'has no clock tree' $(LAYOUT)/logs/clock_test_tree.log; then \
+	  echo "clock-report-test: a database without a tree passed"; exit 1; fi
+	@status=0; $(LAYOUT_ENV) CLOCK_PARASITICS=$(LAYOUT)/none.spef CLOCK_REPORT=$(LAYOUT)/clock_test.rpt $(PNR) flow/clock_report.tcl \
+	  > $(LAYOUT)/logs/clock_test_spef.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q 'missing parasitics' $(LAYOUT)/logs/clock_test_spef.log; then \
+	  echo "clock-report-test: a missing SPEF passed"; exit 1; fi
+	@echo "clock-report-test: both bad inputs stopped the report"
+
+# the eco stage on a copy of the routed database with one driver downsized
+ECO_TEST := $(dir $(LAYOUT))eco-test
+.PHONY: eco-test
+eco-test: $(LAYOUT)/9_route.odb
+	rm -rf $(ECO_TEST)
+	mkdir -p $(ECO_TEST)/logs
+	cp -r $(LAYOUT)/9_route.odb $(LAYOUT)/route_check.rpt $(LAYOUT)/lib $(LAYOUT)/lef $(ECO_TEST)/
+	SAFT_BUILD=$(ECO_TEST) $(PNR) flow/eco_plant.tcl > $(ECO_TEST)/logs/plant.log 2>&1 || { tail $(ECO_TEST)/logs/plant.log; exit 1; }
+	@grep '^eco_plant:' $(ECO_TEST)/logs/plant.log
+	$(LAYOUT_ENV) SAFT_BUILD=$(ECO_TEST) $(PNR) flow/eco.tcl > $(ECO_TEST)/logs/eco.log 2>&1 || { tail $(ECO_TEST)/logs/eco.log; exit 1; }
+	@sed -n '/== routed, before the eco/,/^$$/p;/== after the eco/,/^$$/p' $(ECO_TEST)/eco.rpt
+	@grep -q 'cells resized or moved [1-9]\|added [1-9]' $(ECO_TEST)/eco.rpt || { echo "eco-test: the eco changed nothing"; exit 1; }
+	@echo "eco-test: the planted miss was found and mended"

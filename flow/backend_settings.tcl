@@ -5,7 +5,9 @@ set corner_lib(slow) $slow_lib
 set corner_lib(fast) $fast_lib
 
 # clock tree
-set clock_buffers {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+# No clkbuf_2: the tree builder put it on hops of 500 um and in chains of
+# padding, and without it the core_clk tree came 0.37 ns earlier at ss.
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
 # 2% of the core_clk period. The registers of a port must lie within 300 ps
@@ -18,6 +20,8 @@ set hold_margin 0.10
 set hold_buffer_limit 8.0
 
 # global route
+# slew and capacitance margin of the repairs on routed wires, in percent
+set repair_limit_margin 5
 set sram_input_layers {met1 met3}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
@@ -29,24 +33,14 @@ set route_seed 0
 set route_wns_floor -0.25
 set repair_rounds 4
 
+# extraction after routing, as sign-off extracts
+set extract_command {openroad -no_splash -no_init -threads 1 -exit}
+
 # eco on the routed database
-set eco_rule_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-set eco_rules(slow) $eco_rule_dir/rules.openrcx.sky130A.max.calibre
-set eco_rules(fast) $eco_rule_dir/rules.openrcx.sky130A.min.calibre
-# ohms per cut, as in the PDK's ngspice res_typical__cap_typical.spice
-set eco_cut_resistances {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 set eco_repair_margin 5
 set eco_check_margin 2
 set eco_report_rows 200
-# Sign-off reads the net into this pin 0.137 pF, where the eco's own
-# extraction gives 0.127 pF and 1.40 ns against 1.51 ns.
-set eco_tight_pins {u_curve2.u_macro/addr1[1]}
-set eco_tight_share 0.85
-set eco_tight_driver sky130_fd_sc_hd__buf_8
-# On these rules the repeaters from core_rst_n to u_adc_reset_sync leave its
-# 12.5 ns max_delay 0.03 ns short, and repair_timing finds no move
-# (RSZ-0062). One buf_12 comes out, which joins two 0.05 pF nets.
-set eco_removed_buffers {load_slew15743}
+set eco_driver_steps {buf_1 buf_2 buf_4 buf_6 buf_8 buf_12 buf_16}
 
 # finish
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
@@ -220,4 +214,28 @@ proc cell_area {} {
     set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   }
   return $area
+}
+
+# Parasitics of the routed block at each corner, extracted from a DEF of the
+# present database by flow/extract.tcl and read back for that corner alone
+proc read_extracted {tag} {
+  global build_dir corners extract_command
+  set folder $build_dir/extract
+  file mkdir $folder
+  write_def $folder/$tag.def
+  foreach corner $corners {
+    set spef $folder/${tag}_$corner.spef
+    file delete $spef
+    set env_vars [list SAFT_BUILD=$build_dir SAFT_EXTRACT_DEF=$folder/$tag.def SAFT_EXTRACT_CORNER=$corner SAFT_EXTRACT_SPEF=$spef]
+    if {[catch {exec env {*}$env_vars {*}$extract_command flow/extract.tcl > $folder/${tag}_$corner.log 2>@1} message]} {
+      error "extraction of $tag at $corner failed: $message"
+    }
+    if {![file exists $spef] || ![regexp {RCX-0443\] ([0-9]+) nets finished} [read [open $folder/${tag}_$corner.log]] -> nets]} {
+      error "extraction of $tag at $corner wrote no parasitics, log in $folder/${tag}_$corner.log"
+    }
+  }
+  foreach corner $corners {
+    read_spef -corner $corner $folder/${tag}_$corner.spef
+  }
+  file delete $folder/$tag.def
 }

@@ -12,39 +12,22 @@ source $platform_dir/setRC.tcl
 set_dont_use [dont_use_cells]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# The platform LEF gives via3 and via4 a tenth and less of the PDK's
-# resistance per cut, so the cuts take the typical values of the PDK's own
-# models before extraction.
-dict for {layer ohms} $eco_cut_resistances {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-
-# each corner extracted with its own rules and read back for that corner alone
-file mkdir $build_dir/eco
-proc extract_corners {} {
-  global corners eco_rules build_dir
-  foreach corner $corners {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $eco_rules($corner)
-    write_spef $build_dir/eco/$corner.spef
-  }
-  foreach corner $corners {
-    read_spef -corner $corner $build_dir/eco/$corner.spef
-  }
-}
-
 # slew, capacitance and fanout rows of both corners, worst first
-proc limit_rows {args} {
+proc limit_rows {} {
   global corners eco_report_rows
   set rows {}
   foreach corner $corners {
     with_output_to_variable text {
-      report_check_types -max_slew -max_capacitance -max_fanout -scenes $corner -max_count $eco_report_rows -digits 4 {*}$args
+      report_check_types -max_slew -max_capacitance -max_fanout -scenes $corner -max_count $eco_report_rows -digits 4
     }
     set kind ""
     foreach line [split $text "\n"] {
       set line [string trim $line]
       if {$line eq "" || [string match "Pin *" $line] || [string match "---*" $line]} { continue }
+      if {[regexp {^\[WARNING [A-Z]+-[0-9]+\]} $line]} {
+        puts $line
+        continue
+      }
       if {$line in {"max slew" "max capacitance" "max fanout"}} {
         set kind [lindex $line 1]
         continue
@@ -78,20 +61,70 @@ proc print_rows {rows} {
   }
 }
 
+proc failing_slacks {} {
+  global corners
+  set found {}
+  foreach corner $corners {
+    foreach check {max min} {
+      set slack [worst_slack -$check -scene $corner]
+      if {$slack < 0} {
+        lappend found [format "%s WNS %.3f ns at the %s corner" [expr {$check eq "max" ? "setup" : "hold"}] $slack $corner]
+      }
+    }
+  }
+  return $found
+}
+
+# the pin, or the driver of the net, that a limit row names
+proc row_driver {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} { set pin [get_ports -quiet $pin_name] }
+  if {$pin eq ""} { error "eco: no pin $pin_name" }
+  if {[get_property $pin direction] eq "output"} { return $pin }
+  foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+    if {[get_property $other direction] eq "output"} { return $other }
+  }
+  return ""
+}
+
+# the next larger buffer of the approved list
+proc larger_buffer {master} {
+  global eco_driver_steps
+  if {![regexp {^(sky130_fd_sc_hd__)(buf_[0-9]+)$} $master -> prefix size]} { return "" }
+  set index [lsearch -exact $eco_driver_steps $size]
+  if {$index < 0} { return "" }
+  foreach step [lrange $eco_driver_steps $index+1 end] {
+    set cell [get_lib_cells -quiet */$prefix$step]
+    if {$cell ne "" && ![get_property [lindex $cell 0] dont_use]} { return $prefix$step }
+  }
+  return ""
+}
+
 set report $build_dir/eco.rpt
 close [open $report w]
 
-# pins over or near a limit
-extract_corners
-set before [near_limits [limit_rows] $eco_repair_margin]
-set over_before [limit_violations]
+# pins over or near a limit, and failing slack, on sign-off's extraction
+read_extracted eco_before
+set before [near_limits [limit_rows] $eco_check_margin]
+set slack_before [failing_slacks]
 stage_report "routed, before the eco" {
-  puts "  pins over a limit $over_before, rows within $eco_repair_margin% of a limit [llength $before]"
+  puts "  pins over a limit [limit_violations], rows within $eco_check_margin% of a limit [llength $before]"
   print_rows $before
-  foreach pin $eco_tight_pins {
-    print_rows [limit_rows -net [get_full_name [get_nets -of_objects [get_pins $pin]]]]
-  }
+  puts "  failing slack: [expr {[llength $slack_before] ? [join $slack_before {, }] : {none}}]"
   report_corners
+}
+
+set routed_markers [checker_markers $build_dir/route_check.rpt]
+if {[llength $before] == 0 && [llength $slack_before] == 0} {
+  stage_report "after the eco" {
+    puts "  nothing to change: no pin within $eco_check_margin% of a limit and no failing slack"
+    puts "  checker markers $routed_markers, as routed"
+    report_corners
+  }
+  file copy -force $build_dir/route_check.rpt $build_dir/eco_check.rpt
+  write_db $build_dir/9_eco.odb
+  write_def $build_dir/9_eco.def
+  exit
 }
 
 # snapshot of the placement, to find what the repair changes
@@ -99,54 +132,32 @@ set placed {}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-set fillers 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} { incr fillers }
-}
-if {$fillers > 0} { remove_fillers }
 
-# repair in an incremental session
 foreach adjustment $grt_layer_adjustments {
   set_global_routing_layer_adjustment {*}$adjustment
 }
 set_placement_padding -masters $tie_master -left 1 -right 1
 global_route -start_incremental
 
-# This extraction reads some long nets lighter than sign-off's, so the
-# drivers into the pins that sign-off found over their slew limit are sized
-# up before the repair, and those pins must end within a share of the limit.
+# Each buffer that drives a named pin goes one size up before the repair,
+# since a stronger driver mends a long net without a new cell in the crowded
+# channels. Other drivers are left to the repair.
 set resized_drivers {}
-foreach pin $eco_tight_pins {
-  set driver ""
-  foreach other [get_pins -of_objects [get_nets -of_objects [get_pins $pin]]] {
-    if {[get_property $other direction] eq "output"} { set driver $other }
-  }
-  if {$driver eq ""} { error "eco: no driver on the net into $pin" }
-  set inst [$block findInst [get_full_name [$driver instance]]]
+foreach row $before {
+  lassign $row corner kind pin_name
+  set driver [row_driver $pin_name]
+  if {$driver eq ""} { continue }
+  set name [get_full_name [$driver instance]]
+  if {[dict exists $resized_drivers $name]} { continue }
+  set inst [$block findInst $name]
   set master [[$inst getMaster] getName]
-  if {![get_property [lindex [get_lib_cells */$master] 0] is_buffer]} {
-    error "eco: the driver into $pin is $master, not a buffer"
-  }
-  replace_cell [$inst getName] $eco_tight_driver
-  lappend resized_drivers "[$inst getName] $master to $eco_tight_driver"
+  set larger [larger_buffer $master]
+  if {$larger eq ""} { continue }
+  replace_cell $name $larger
+  dict set resized_drivers $name "$master to $larger, for $pin_name"
 }
 
 repair_design -slew_margin $eco_repair_margin -cap_margin $eco_repair_margin
-
-# repeaters taken out, with the wires of the nets that they joined
-set removed_cells {}
-set joined_nets {}
-foreach name $eco_removed_buffers {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} { error "eco: no instance $name to remove" }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend joined_nets [$net getName] }
-  }
-  lappend removed_cells "$name [[$inst getMaster] getName]"
-}
-if {[llength $eco_removed_buffers]} { remove_buffers $eco_removed_buffers }
-
 if {[worst_slack -max -scene slow] < 0} { repair_timing -setup }
 set hold_count 0
 set hold_area 0.0
@@ -173,8 +184,10 @@ check_placement -verbose
 
 set changed_cells {}
 set added_cells {}
+set present {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  dict set present $name 1
   if {![dict exists $placed $name]} {
     lappend added_cells "$name [[$inst getMaster] getName]"
     continue
@@ -184,15 +197,13 @@ foreach inst [$block getInsts] {
     lappend changed_cells "$name $master to [[$inst getMaster] getName]"
   }
 }
+set removed_cells {}
+dict for {name entry} $placed {
+  if {![dict exists $present $name]} { lappend removed_cells "$name [lindex $entry 0]" }
+}
 
 # the wires of every net on a new, resized or moved cell are routed anew
 set rerouted {}
-foreach name $joined_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} { continue }
-  dict set rerouted $name 1
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
 foreach entry [concat $changed_cells $added_cells] {
   set inst [$block findInst [lindex $entry 0]]
   foreach iterm [$inst getITerms] {
@@ -228,39 +239,25 @@ for {set round 1} {$round <= $antenna_iterations && $antennas > 0} {incr round} 
 }
 check_placement -verbose
 
-# the database is written before extraction, which drops the router's patches
 write_db $build_dir/9_eco.odb
 write_def $build_dir/9_eco.def
 
 drt::check_drc -output_file $build_dir/eco_check.rpt
-set routed_markers [checker_markers $build_dir/route_check.rpt]
 set markers [checker_markers $build_dir/eco_check.rpt]
 set antennas [check_antennas -report_file $build_dir/antenna_eco.rpt]
 set faults [check_wiring]
 
 # limits and timing on the new wires
-extract_corners
+read_extracted eco_after
 set rows [limit_rows]
 set after [near_limits $rows $eco_check_margin]
 set watched {}
 foreach row $rows {
-  lassign $row corner kind pin
   foreach old $before {
-    if {[lindex $old 2] eq $pin && [lindex $old 0] eq $corner && [lindex $old 1] eq $kind} { lappend watched $row }
+    if {[lrange $row 0 2] eq [lrange $old 0 2]} { lappend watched $row }
   }
 }
-set tight_rows {}
-foreach pin $eco_tight_pins {
-  set found 0
-  foreach row [limit_rows -net [get_full_name [get_nets -of_objects [get_pins $pin]]]] {
-    if {[lindex $row 2] eq $pin && [lindex $row 1] eq "slew"} {
-      lappend tight_rows $row
-      incr found
-    }
-  }
-  if {$found != [llength $corners]} { error "eco: no slew row for $pin at every corner" }
-}
-set watched [concat $watched $tight_rows]
+set slack_after [failing_slacks]
 set area [cell_area]
 set share [expr {100.0 * [hold_buffer_area] / $area}]
 stage_report "after the eco" {
@@ -268,9 +265,9 @@ stage_report "after the eco" {
   puts "  antenna violations $antennas, after repair rounds: [join $antenna_rounds {, }]"
   puts "  pins over a limit [limit_violations], rows within $eco_check_margin% of a limit [llength $after]"
   print_rows $after
-  puts "  pins of the first list and those held to [expr {round(100 * $eco_tight_share)}]% of a limit, as they are now"
+  puts "  pins of the first list, as they are now"
   print_rows $watched
-  foreach entry $resized_drivers { puts "    driver $entry" }
+  dict for {name entry} $resized_drivers { puts "    driver $name $entry" }
   puts "  cells resized or moved [llength $changed_cells], added [llength $added_cells], removed [llength $removed_cells], nets routed anew [dict size $rerouted]"
   foreach entry $changed_cells { puts "    $entry" }
   foreach entry $added_cells { puts "    added $entry" }
@@ -286,25 +283,11 @@ stage_report "worst hold paths, fast" {
   report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -format end
 }
 
-set failures {}
+set failures $slack_after
 if {$faults > 0} { lappend failures "$faults wiring faults" }
 if {$antennas > 0} { lappend failures "$antennas antenna violations" }
 if {$markers > $routed_markers} { lappend failures "checker markers up from $routed_markers to $markers" }
-foreach row $tight_rows {
-  lassign $row corner kind pin limit value
-  if {$value > $limit * $eco_tight_share} {
-    lappend failures [format "%s at %.3f ns in %s, over %.0f%% of its limit" $pin $value $corner [expr {100.0 * $eco_tight_share}]]
-  }
-}
 if {[llength $after]} { lappend failures "[llength $after] pins over or within $eco_check_margin% of a limit" }
-foreach corner $corners {
-  foreach check {max min} {
-    set slack [worst_slack -$check -scene $corner]
-    if {$slack < 0} {
-      lappend failures "[expr {$check eq "max" ? "setup" : "hold"}] WNS [format %.3f $slack] ns at the $corner corner"
-    }
-  }
-}
 if {[llength $failures]} {
   file delete $build_dir/9_eco.odb $build_dir/9_eco.def
   error "eco: [join $failures {, }]"

@@ -101,9 +101,9 @@ proc route_summary {text} {
 # changed nets. Beside the curve SRAMs the channels are full, so such a net
 # can take a long way round, which only the next round sees.
 proc repair_round {repairs hold_margin} {
-  global hold_count hold_area
+  global hold_count hold_area repair_limit_margin
   global_route -start_incremental
-  if {"design" in $repairs} { repair_design }
+  if {"design" in $repairs} { repair_design -slew_margin $repair_limit_margin -cap_margin $repair_limit_margin }
   if {"setup" in $repairs} { repair_timing -setup }
   if {"hold" in $repairs} {
     lassign [repair_hold $hold_margin] count area
@@ -210,8 +210,7 @@ proc repair_antenna_rounds {} {
 # pair whose new net the incremental route took 3.5 mm round the curve
 # SRAMs, 0.56 pF on a buf_2, so the rounds go on until no pin is over a
 # limit on the wires of the last route.
-set extraction_rules $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+read_extracted routed_0
 set routed_violations [limit_violations]
 set routed_wns [worst_slack -max -scene slow]
 
@@ -235,10 +234,9 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   set antennas [repair_antenna_rounds]
   check_placement -verbose
 
-  # the database is written before extraction, which drops the router's patches
   write_db $build_dir/9_route.odb
   write_def $build_dir/9_route.def
-  extract_parasitics -for_timing -ext_model_file $extraction_rules
+  read_extracted routed_$round
   set left [limit_violations]
   lappend limit_rounds "$limits to $left"
   set limits $left
@@ -250,10 +248,6 @@ set checker [checker_markers $build_dir/route_check.rpt]
 set antennas [check_antennas -report_file $build_dir/antenna_route.rpt]
 set faults [check_wiring]
 
-estimate_parasitics -global_routing
-stage_report "routed, estimated wires (setRC)" { report_corners }
-
-extract_parasitics -for_timing -ext_model_file $extraction_rules
 set area [cell_area]
 set share [expr {100.0 * [hold_buffer_area] / $area}]
 stage_report "routed, extracted wires" {
