@@ -144,6 +144,26 @@ foreach net $roots {
 }
 puts "cts: [llength $roots] clock roots, $mended given a buffer"
 
+# The tree builder sets a root buffer up to 200 um into the core, where the
+# port's weak driver has to charge the wire to it, so each root buffer moves
+# beside its port.
+set core [$block getCoreArea]
+set reach [ord::microns_to_dbu 20.0]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    set box [$bterm getBBox]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - $reach)}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - $reach)}]
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {![is_tree_cell $inst]} { error "cts: [get_full_name $source] drives [$inst getName] without a root buffer" }
+      puts "cts: root [$inst getName] from [$inst getLocation] to $x $y"
+      $inst setLocation $x $y
+    }
+  }
+}
+
 # each SRAM clock pin gets a leaf buffer of its own beside the leaf that
 # clocks its read registers and on the same parent net, or beside the
 # nearest leaf for an unused port. It is the largest clock buffer, since the
