@@ -17,8 +17,9 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# the SRAM views are read without their 0.04 ns limit on address and mask pins, which no cell meets, so this
-# limit and the SRAM library default take its place
+# This limit holds every net, SRAM inputs included, where the SRAM views are read as shipped, since their
+# 0.04 ns limit on address and mask pins is one that no cell meets. The layout flow reads run-time copies
+# of the views that hold every SRAM data and control input to 0.5 ns, their own default, and repairs to that.
 set_max_transition 1.5 [current_design]
 
 # variation

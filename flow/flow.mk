@@ -43,16 +43,21 @@ picture: $(LAYOUT)/placed.png $(LAYOUT)/placed_small.png
 # again when that content changes, not when a checkout or a restored build
 # folder only gives the inputs newer dates.
 
-# SRAM timing views without the 0.04 ns limit on address and mask pins, which no cell meets
+# The SRAM views limit address and mask pins to 0.04 ns, which no cell meets,
+# and leave the other inputs to a library default that the timer does not
+# apply to them. The run-time copies hold every data and control input to the
+# views' own default of 0.5 ns, so the repair keeps their tables in range.
+SRAM_INPUT_LIMIT := 0.5
+SRAM_INPUTS := din0 addr0 wmask0 csb0 web0 addr1 csb1
+
 $(LAYOUT_STAMPS)/views.sha: FORCE
-	$(call stamp,$(LAYOUT_SRAM_SOURCES))
+	$(call stamp,$(LAYOUT_SRAM_SOURCES) flow/sram_views.py,$(SRAM_INPUT_LIMIT) $(SRAM_INPUTS))
 
 $(LAYOUT_SRAM_LIBS) &: $(LAYOUT_STAMPS)/views.sha
 	@mkdir -p $(LAYOUT)/lib
 	for sram in $(LAYOUT_SRAMS); do \
-	  source=$(SRAM_DIR)/lib/$${sram}_TT_1p8V_25C.lib; \
-	  grep -q 'max_transition *: *0\.04 *;' $$source || { echo "layout: no 0.04 ns limit in $$source"; exit 1; }; \
-	  sed '/max_transition *: *0\.04 *;/d' $$source > $(LAYOUT)/lib/$${sram}_TT_1p8V_25C.lib; \
+	  $(PYTHON) flow/sram_views.py --source $(SRAM_DIR)/lib/$${sram}_TT_1p8V_25C.lib --out $(LAYOUT)/lib/$${sram}_TT_1p8V_25C.lib \
+	    --limit $(SRAM_INPUT_LIMIT) --inputs $(SRAM_INPUTS) || exit 1; \
 	done
 
 # outline, macro and pin places, and the SRAM views opened for the supply straps

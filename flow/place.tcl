@@ -64,6 +64,52 @@ foreach port $case_ports {
     -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
+# Each SRAM data and control input whose driver stands beyond reach gets a
+# buffer of its own in front of the pin, outside the halo, so the repairs
+# hold the pin's slew on a short wire and not on a route round the macros.
+# Buffer and wire are kept from later repairs, which would rebuffer the wire
+# from afar.
+set core_box [$block getCoreArea]
+set reach [ord::microns_to_dbu $sram_input_reach]
+set offset [ord::microns_to_dbu [expr {$macro_halo + $sram_input_clearance}]]
+set sram_input_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![regexp {^(addr|din|wmask|csb|web)[01]} [[$iterm getMTerm] getName]]} { continue }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] eq $tie_master} { continue }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set driver_box [$driver getBBox]
+    set distance [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $pin_x) \
+      + abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - $pin_y)}]
+    if {$distance <= $reach} { continue }
+    set gaps [list [expr {$pin_x - [$box xMin]}] west [expr {[$box xMax] - $pin_x}] east \
+      [expr {$pin_y - [$box yMin]}] south [expr {[$box yMax] - $pin_y}] north]
+    set side [lindex [lsort -integer -stride 2 -index 0 $gaps] 1]
+    switch $side {
+      west { set pin_x [expr {[$box xMin] - $offset}] }
+      east { set pin_x [expr {[$box xMax] + $offset}] }
+      south { set pin_y [expr {[$box yMin] - $offset}] }
+      north { set pin_y [expr {[$box yMax] + $offset}] }
+    }
+    set pin_x [expr {min(max($pin_x, [$core_box xMin]), [$core_box xMax])}]
+    set pin_y [expr {min(max($pin_y, [$core_box yMin]), [$core_box yMax])}]
+    set buffer [insert_buffer -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+      -buffer_cell $sram_input_buffer -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+      -buffer_name sram_input -net_name sram_input_net]
+    set_dont_touch $buffer
+    set_dont_touch [get_nets -of_objects [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+    incr sram_input_count
+  }
+}
+puts "place: $sram_input_count SRAM inputs buffered in front of their pins"
+
 # buffer trees for the scan enable and the other wide nets, then legal places
 repair_design
 detailed_placement

@@ -89,6 +89,7 @@ set notch_west_pins {smp_data[48:71]}
 set pin_layer_horizontal_edge met2
 set pin_layer_vertical_edge met3
 set pin_length 1.0
+set pin_widths {met2 0.14 met3 0.30}
 set signal_layers {met1 met4}
 set clock_layers {met3 met4}
 
@@ -126,6 +127,11 @@ set place_overflow 0.05
 set setup_margin 0.0
 set case_ports {scan_en test_mode}
 set port_buffer sky130_fd_sc_hd__buf_4
+# an SRAM input whose driver is further than this from the pin gets a buffer
+# just outside the halo
+set sram_input_reach 60.0
+set sram_input_clearance 3.0
+set sram_input_buffer sky130_fd_sc_hd__buf_4
 set grt_layer_adjustments {{met1 0.45} {met2 0.35} {met3 0.10} {met4 0.10}}
 
 # timing report

@@ -28,7 +28,7 @@ lef = "$layout/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["u_curve*.u_macro/addr0[*]", "u_curve*.u_macro/addr1[*]", "u_curve*.u_macro/wmask0[*]", "u_trace*.u_macro/addr0[*]", "u_trace*.u_macro/addr1[*]", "u_trace*.u_macro/wmask0[*]"]
-reason = "the SRAM views set a 0.04 ns transition limit on address and mask pins that no cell of the kit meets; the SDC's 1.5 ns limit holds them"
+reason = "the SRAM views set a 0.04 ns transition limit on address and mask pins that no cell of the kit meets; the SDC's 1.5 ns limit holds them here, and the layout flow repairs every SRAM input to 0.5 ns"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
