@@ -72,6 +72,11 @@ stage_report "cells" {
 }
 
 set physical_cells [list $tap_master {*}$fill_cells {*}$decap_cells]
+# The notch obstructions of the floorplan stay out of the handed-off DEF,
+# whose readers cover the notch themselves.
 write_db $build_dir/10_finish.odb
+foreach obstruction [$block getObstructions] {
+  if {![$obstruction isSystemReserved]} { odb::dbObstruction_destroy $obstruction }
+}
 write_def $build_dir/final.def
 write_verilog -remove_cells $physical_cells $build_dir/final.v

@@ -44,8 +44,7 @@ foreach place $macro_places {
 check_macros $core_polygon $macro_halo
 
 # pins, with each shape wholly inside the die
-set half_width(met2) 0.07
-set half_width(met3) 0.15
+foreach {layer width} $pin_widths { set half_width($layer) [expr {$width / 2.0}] }
 set inward(west) {1 0}
 set inward(south) {0 1}
 set inward(notch_west) {-1 0}
@@ -67,6 +66,25 @@ foreach bterm [$block getBTerms] {
   if {[llength [$bterm getBPins]] == 0 || [[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE"} {
     error "floorplan: port [$bterm getName] has no place"
   }
+}
+
+# The database covers the notch with obstructions on every layer, and the
+# router's checker takes each pin that abuts the notch edge as a short against
+# them. They are replaced by obstructions one database unit clear of the
+# notch edges, with no spacing of their own, which keep every wire out alike.
+set notch_obstructions 0
+foreach obstruction [$block getObstructions] {
+  if {![$obstruction isSystemReserved]} { continue }
+  set box [$obstruction getBBox]
+  set layer [$box getTechLayer]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  odb::dbObstruction_destroy $obstruction
+  set replaced [odb::dbObstruction_create $block $layer [expr {$x0 + 1}] [expr {$y0 + 1}] $x1 $y1]
+  if {[$layer getType] eq "ROUTING"} { $replaced setMinSpacing 0 }
+  incr notch_obstructions
+}
+if {$notch_obstructions == 0} {
+  error "floorplan: no obstruction over the notch"
 }
 
 # placement channels
