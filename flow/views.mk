@@ -9,6 +9,9 @@ VIEWS_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_RC_ss_100C_1v60 := max
 VIEWS_RC_tt_025C_1v80 := nom
 VIEWS_RC_ff_n40C_1v95 := min
+VIEWS_EXTRACT_ss_100C_1v60 := slow
+VIEWS_EXTRACT_tt_025C_1v80 := typical
+VIEWS_EXTRACT_ff_n40C_1v95 := fast
 VIEWS_MODES := func shift
 VIEWS_ENV = SAFT_BUILD=$(LAYOUT) SAFT_VIEWS=$(VIEWS) SAFT_SDC=$(LAYOUT_SDC) SAFT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC)
 VIEWS_SCRIPT = flow/views.tcl flow/checks.tcl flow/backend_settings.tcl $(LAYOUT_SETTINGS)
@@ -19,18 +22,35 @@ VIEWS_CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_h
 VIEWS_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
 VIEWS_SPEFS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
 VIEWS_OBSTRUCTED := li1 met1 met2 met3 met4
+VIEWS_LEFS = $(LAYOUT_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(LAYOUT_SRAM_LEFS)
+VIEWS_MACROS := sky130_sram_
+VIEWS_SCAN_ENABLE := $(shell sed -n 's/^set scan_enable_port \([a-z_]*\)$$/\1/p' flow/settings.tcl)
+VIEWS_SCAN_CHAINS := $(shell sed -n 's/^set scan_chains \([0-9]*\)$$/\1/p' flow/settings.tcl)
+VIEWS_SCAN_CLOCKS := $(shell sed -n 's/^set chain_clocks {\(.*\)}$$/\1/p' flow/settings.tcl)
 
 VIEWS_FILES = $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).pg.v $(VIEWS)/$(TOP).lef $(VIEWS_LIBS) \
-  $(VIEWS_SPEFS) $(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
-VIEWS_REPORTS = $(VIEWS_CHECKS)/lef.rpt $(VIEWS_CHECKS)/gds.rpt $(VIEWS_CHECKS)/netlists.rpt $(VIEWS_CHECKS)/liberty.rpt \
-  $(foreach mode,$(VIEWS_MODES),$(VIEWS_CHECKS)/constraints_$(mode).rpt) \
-  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECKS)/wrapper_$(corner).rpt)
+  $(VIEWS_SPEFS) $(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(TOP)_$(mode).sdc) $(VIEWS)/$(TOP)_notch_pins.txt \
+  $(VIEWS)/$(TOP)_cells.rst $(VIEWS)/$(TOP)_scan_chains.txt
 
-.PHONY: views
+# each view and the checks that judge it, as VIEW:REPORT
+VIEWS_JUDGED = $(TOP).gds:gds $(TOP).lef:lef $(TOP).v:netlists $(TOP).pg.v:netlists \
+  $(foreach corner,$(VIEWS_CORNERS),$(TOP)_$(corner).lib:liberty $(TOP)_$(corner).lib:models \
+    $(TOP)_$(corner).lib:wrapper_$(corner) $(TOP)_$(corner).spef:timing_$(corner)) \
+  $(foreach mode,$(VIEWS_MODES),$(TOP)_$(mode).sdc:constraints_$(mode)) \
+  $(TOP)_notch_pins.txt:notch_pins $(TOP)_cells.rst:cells $(TOP)_scan_chains.txt:scan_chains
+VIEWS_REPORTS = $(sort $(foreach pair,$(VIEWS_JUDGED),$(VIEWS_CHECKS)/$(lastword $(subst :, ,$(pair))).rpt))
 
+.PHONY: views views-test
+
+# every report must end in a summary with no failure
 views: $(VIEWS_FILES) $(VIEWS_REPORTS)
-	@cat $(VIEWS_REPORTS) | grep -v '^$$'
-	@ls -l $(VIEWS_FILES)
+	@for pair in $(VIEWS_JUDGED); do \
+	  view=$${pair%%:*}; report=$(VIEWS_CHECKS)/$${pair#*:}.rpt; \
+	  summary=$$(tail -n 1 $$report); \
+	  printf '%-26s %-24s %s\n' $$view $${report##*/} "$$summary"; \
+	  [[ $$summary =~ ^views_check\ [A-Za-z_0-9]+:\ [1-9][0-9]*\ passed,\ 0\ failed ]] || \
+	    { echo "views: $$report does not end in a clean summary"; exit 1; }; \
+	done | tee $(VIEWS_CHECKS)/summary.txt
 
 # $(call views_step,NAME,COMMAND) runs a step with its log and adds its run time to times.txt
 define views_step
@@ -40,6 +60,16 @@ define views_step
 	tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
 	echo "$(1) $$(( tenths / 10 )).$$(( tenths % 10 )) s" >> $(VIEWS)/times.txt; \
 	echo "$(1): $$(( tenths / 10 )).$$(( tenths % 10 )) s, log in $(VIEWS)/logs/$(1).log"
+endef
+
+# $(call views_check,NAME,COMMAND) runs a check that prints its report, which becomes the target
+define views_check
+	@mkdir -p $(VIEWS)/logs $(VIEWS_CHECKS)
+	@start=$$(date +%s%N); \
+	$(2) > $@ 2> $(VIEWS)/logs/$(1).log || { cat $@ $(VIEWS)/logs/$(1).log; exit 1; }; \
+	tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+	echo "$(1) $$(( tenths / 10 )).$$(( tenths % 10 )) s" >> $(VIEWS)/times.txt; \
+	echo "$(1): $$(( tenths / 10 )).$$(( tenths % 10 )) s, $$(tail -n 1 $@)"
 endef
 
 # layout and netlist as finished
@@ -71,16 +101,48 @@ $(VIEWS_STAMPS)/lef.sha: $(VIEWS)/abstract.lef $(LAYOUT)/final.def FORCE
 	$(call stamp,flow/views_lef.py $(VIEWS)/abstract.lef $(LAYOUT)/final.def,$(VIEWS_OBSTRUCTED))
 
 $(VIEWS)/$(TOP).lef: $(VIEWS_STAMPS)/lef.sha
-	$(PYTHON) flow/views_lef.py --abstract $(VIEWS)/abstract.lef --def $(LAYOUT)/final.def \
-	  --layers $(VIEWS_OBSTRUCTED) --out $@
+	$(call views_step,lef,$(PYTHON) flow/views_lef.py --abstract $(VIEWS)/abstract.lef --def $(LAYOUT)/final.def \
+	  --layers $(VIEWS_OBSTRUCTED) --out $@)
 
-# parasitics and timing model of each corner
+# pin order beside the notch, as the floorplan placed it
+$(VIEWS_STAMPS)/notch_pins.sha: FORCE
+	$(call stamp,$(LAYOUT_NOTCH_PINS))
+
+$(VIEWS)/$(TOP)_notch_pins.txt: $(VIEWS_STAMPS)/notch_pins.sha
+	cp $(LAYOUT_NOTCH_PINS) $@
+
+# cell-list report of the build, with the approved list that synthesis took
+$(VIEWS_STAMPS)/cells.sha: $(CELLLIST)/report.rst FORCE
+	$(call stamp,$(CELLLIST)/report.rst)
+
+$(VIEWS)/$(TOP)_cells.rst: $(VIEWS_STAMPS)/cells.sha
+	cp $(CELLLIST)/report.rst $@
+
+# scan chains traced in the routed layout
+$(VIEWS_STAMPS)/scan_chains.sha: $(LAYOUT)/final.def FORCE
+	$(call stamp,scripts/scan_chains.py $(LAYOUT)/final.def $(VIEWS_LEFS),$(VIEWS_SCAN_ENABLE))
+
+$(VIEWS)/$(TOP)_scan_chains.txt: $(VIEWS_STAMPS)/scan_chains.sha
+	$(call views_step,scan_chains,$(PYTHON) scripts/scan_chains.py --def $(LAYOUT)/final.def --lef $(VIEWS_LEFS) \
+	  --scan-enable $(VIEWS_SCAN_ENABLE) --out $@)
+	@head -n 1 $(VIEWS)/logs/scan_chains.log
+
+# parasitics of each corner, extracted as sign-off extracts them, then the
+# timing model of that corner
 define views_corner
-$(VIEWS_STAMPS)/corner_$(1).sha: $(VIEWS_LAYOUT) $(VIEWS_SDC) $(LAYOUT_SRAM_LIBS) FORCE
-	$$(call stamp,$$(VIEWS_SCRIPT) $$(VIEWS_LAYOUT) $$(VIEWS_SDC) $$(SIGNOFF_HOME)/sdc.tcl $$(LAYOUT_SRAM_LIBS) \
-	  $$(call VIEWS_CELL_LIB,$(1)) $$(VIEWS_RULES).$$(VIEWS_RC_$(1)).calibre,$$(VIEWS_ENV) $(1))
+$(VIEWS_STAMPS)/spef_$(1).sha: $(LAYOUT)/final.def FORCE
+	$$(call stamp,flow/extract.tcl $(LAYOUT_SETTINGS) $$(LAYOUT)/final.def $$(LAYOUT_SRAM_LEFS) \
+	  $$(VIEWS_RULES).$$(VIEWS_RC_$(1)).calibre,$$(VIEWS_EXTRACT_$(1)))
 
-$(VIEWS)/$(TOP)_$(1).lib $(VIEWS)/$(TOP)_$(1).spef $(VIEWS_CHECKS)/timing_$(1).rpt $(VIEWS_CHECKS)/boundary_$(1).tcl \
+$(VIEWS)/$(TOP)_$(1).spef: $(VIEWS_STAMPS)/spef_$(1).sha
+	$$(call views_step,spef_$(1),SAFT_BUILD=$$(LAYOUT) SAFT_EXTRACT_DEF=$$(LAYOUT)/final.def SAFT_EXTRACT_CORNER=$$(VIEWS_EXTRACT_$(1)) \
+	  SAFT_EXTRACT_SPEF=$$@ $$(OPENROAD) flow/extract.tcl)
+
+$(VIEWS_STAMPS)/corner_$(1).sha: $(VIEWS_LAYOUT) $(VIEWS_SDC) $(LAYOUT_SRAM_LIBS) $(VIEWS)/$(TOP)_$(1).spef FORCE
+	$$(call stamp,$$(VIEWS_SCRIPT) $$(VIEWS_LAYOUT) $$(VIEWS_SDC) $$(SIGNOFF_HOME)/sdc.tcl $$(LAYOUT_SRAM_LIBS) \
+	  $$(call VIEWS_CELL_LIB,$(1)) $(VIEWS)/$(TOP)_$(1).spef,$$(VIEWS_ENV) $(1))
+
+$(VIEWS)/$(TOP)_$(1).lib $(VIEWS_CHECKS)/timing_$(1).rpt $(VIEWS_CHECKS)/boundary_$(1).tcl \
   $(VIEWS_CHECKS)/views_$(1).sdc &: $(VIEWS_STAMPS)/corner_$(1).sha
 	$$(call views_step,corner_$(1),$$(VIEWS_ENV) VIEWS_STEP=corner VIEWS_CORNER=$(1) $$(PNR) flow/views.tcl)
 	@sed -n '/^  setup/p' $(VIEWS_CHECKS)/timing_$(1).rpt
@@ -110,33 +172,60 @@ $(VIEWS_STAMPS)/lef_check.sha: $(VIEWS)/$(TOP).lef FORCE
 	$(call stamp,flow/views_check.py $(VIEWS)/$(TOP).lef $(LAYOUT)/final.def,$(VIEWS_OBSTRUCTED))
 
 $(VIEWS_CHECKS)/lef.rpt: $(VIEWS_STAMPS)/lef_check.sha
-	@mkdir -p $(VIEWS_CHECKS)
-	$(PYTHON) flow/views_check.py lef --lef $(VIEWS)/$(TOP).lef --def $(LAYOUT)/final.def --top $(TOP) \
-	  --pin-layers met2 met3 --supply-layers met4 --obstructed $(VIEWS_OBSTRUCTED) --free-layers met5 > $@ \
-	  || { cat $@; exit 1; }
+	$(call views_check,lef_check,$(PYTHON) flow/views_check.py lef --lef $(VIEWS)/$(TOP).lef --def $(LAYOUT)/final.def \
+	  --top $(TOP) --pin-layers met2 met3 --supply-layers met4 --obstructed $(VIEWS_OBSTRUCTED) --free-layers met5)
+
+$(VIEWS_STAMPS)/notch_check.sha: $(VIEWS)/$(TOP)_notch_pins.txt $(VIEWS)/$(TOP).lef FORCE
+	$(call stamp,flow/views_check.py $(VIEWS)/$(TOP)_notch_pins.txt $(VIEWS)/$(TOP).lef $(LAYOUT)/final.def)
+
+$(VIEWS_CHECKS)/notch_pins.rpt: $(VIEWS_STAMPS)/notch_check.sha
+	$(call views_check,notch_check,$(PYTHON) flow/views_check.py notch --pins $(VIEWS)/$(TOP)_notch_pins.txt \
+	  --def $(LAYOUT)/final.def --lef $(VIEWS)/$(TOP).lef --top $(TOP))
 
 $(VIEWS_STAMPS)/gds_check.sha: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef FORCE
 	$(call stamp,flow/views_check.py $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(LAYOUT)/final.def \
 	  $(LAYOUT_PLATFORM)/sky130hd.lyt)
 
 $(VIEWS_CHECKS)/gds.rpt: $(VIEWS_STAMPS)/gds_check.sha
-	@mkdir -p $(VIEWS_CHECKS)
-	$(GDS_PYTHON) flow/views_check.py gds --gds $(VIEWS)/$(TOP).gds --lef $(VIEWS)/$(TOP).lef \
-	  --def $(LAYOUT)/final.def --tech $(LAYOUT_PLATFORM)/sky130hd.lyt --top $(TOP) > $@ || { cat $@; exit 1; }
+	$(call views_check,gds_check,$(GDS_PYTHON) flow/views_check.py gds --gds $(VIEWS)/$(TOP).gds --lef $(VIEWS)/$(TOP).lef \
+	  --def $(LAYOUT)/final.def --tech $(LAYOUT_PLATFORM)/sky130hd.lyt --top $(TOP))
 
 $(VIEWS_STAMPS)/netlists_check.sha: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).pg.v FORCE
 	$(call stamp,flow/views_check.py $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).pg.v)
 
 $(VIEWS_CHECKS)/netlists.rpt: $(VIEWS_STAMPS)/netlists_check.sha
-	@mkdir -p $(VIEWS_CHECKS)
-	$(PYTHON) flow/views_check.py netlists --netlist $(VIEWS)/$(TOP).v --supplied $(VIEWS)/$(TOP).pg.v --top $(TOP) \
-	  --physical '__(tapvpwrvgnd|fill|decap)_' > $@ || { cat $@; exit 1; }
+	$(call views_check,netlists_check,$(PYTHON) flow/views_check.py netlists --netlist $(VIEWS)/$(TOP).v \
+	  --supplied $(VIEWS)/$(TOP).pg.v --top $(TOP) --physical '__(tapvpwrvgnd|fill|decap)_')
+
+$(VIEWS_STAMPS)/cells_check.sha: $(VIEWS)/$(TOP)_cells.rst $(APPROVED) $(VIEWS)/$(TOP).v FORCE
+	$(call stamp,flow/views_check.py $(VIEWS)/$(TOP)_cells.rst $(APPROVED) $(DONT_USE) $(SC_LIB) $(SC_LEF) \
+	  $(VIEWS)/$(TOP).v,$(VIEWS_MACROS))
+
+$(VIEWS_CHECKS)/cells.rpt: $(VIEWS_STAMPS)/cells_check.sha
+	$(call views_check,cells_check,$(PYTHON) flow/views_check.py cells --report $(VIEWS)/$(TOP)_cells.rst \
+	  --approved $(APPROVED) --dont-use $(DONT_USE) --liberty $(SC_LIB) --lef $(SC_LEF) --netlist $(VIEWS)/$(TOP).v \
+	  --top $(TOP) --macros $(VIEWS_MACROS))
+
+$(VIEWS_STAMPS)/scan_check.sha: $(VIEWS)/$(TOP)_scan_chains.txt FORCE
+	$(call stamp,flow/views_check.py $(VIEWS)/$(TOP)_scan_chains.txt $(LAYOUT)/final.def $(VIEWS_LEFS),$(VIEWS_SCAN_CHAINS) $(VIEWS_SCAN_CLOCKS))
+
+$(VIEWS_CHECKS)/scan_chains.rpt: $(VIEWS_STAMPS)/scan_check.sha
+	$(call views_check,scan_chains_check,$(PYTHON) flow/views_check.py scan --chains $(VIEWS)/$(TOP)_scan_chains.txt \
+	  --def $(LAYOUT)/final.def --lef $(VIEWS_LEFS) --count $(VIEWS_SCAN_CHAINS) --clocks $(VIEWS_SCAN_CLOCKS))
 
 $(VIEWS_STAMPS)/liberty_check.sha: $(VIEWS_LIBS) $(VIEWS)/$(TOP).v FORCE
 	$(call stamp,$(VIEWS_SCRIPT) $(VIEWS_LIBS) $(VIEWS)/$(TOP).v $(LAYOUT_KIT) $(LAYOUT_SRAM_LEFS),$(VIEWS_ENV))
 
 $(VIEWS_CHECKS)/liberty.rpt: $(VIEWS_STAMPS)/liberty_check.sha
 	$(call views_step,liberty_check,$(VIEWS_ENV) VIEWS_STEP=liberty $(OPENROAD) flow/views.tcl)
+
+# the fast model must time every clock-to-output arc faster than the slow one
+$(VIEWS_STAMPS)/models_check.sha: $(VIEWS_LIBS) FORCE
+	$(call stamp,flow/views_check.py $(VIEWS_LIBS),$(VIEWS_CORNERS))
+
+$(VIEWS_CHECKS)/models.rpt: $(VIEWS_STAMPS)/models_check.sha
+	$(call views_check,models_check,$(PYTHON) flow/views_check.py models --libs $(VIEWS_LIBS) \
+	  --corners $(VIEWS_CORNERS) --top $(TOP))
 
 # the block by its model and abstract in a wrapper, timed at each corner
 $(VIEWS_STAMPS)/wrapper.sha: $(VIEWS)/$(TOP).v FORCE
@@ -155,3 +244,58 @@ $(VIEWS_CHECKS)/wrapper_$(1).rpt: $(VIEWS_STAMPS)/wrapper_$(1).sha
 	$$(call views_step,wrapper_$(1),$$(VIEWS_ENV) VIEWS_STEP=wrapper VIEWS_CORNER=$(1) $$(OPENROAD) flow/views.tcl)
 endef
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_wrapper,$(corner))))
+
+# each new check must reject a broken copy of its input
+VIEWS_BAD := $(VIEWS)/bad
+
+# $(call views_bad,NAME,COMMAND,TEXT) expects COMMAND to fail with TEXT in its output
+define views_bad
+	@status=0; $(2) > $(VIEWS_BAD)/$(1).log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then cat $(VIEWS_BAD)/$(1).log; echo "views-test: $(1) passed a broken input"; exit 1; fi; \
+	grep -q -F -- '$(3)' $(VIEWS_BAD)/$(1).log || \
+	  { cat $(VIEWS_BAD)/$(1).log; echo "views-test: $(1) failed without '$(3)'"; exit 1; }; \
+	echo "views-test: $(1) failed as expected: $$(grep -m 1 -F -- '$(3)' $(VIEWS_BAD)/$(1).log | sed 's/^ *//')"
+endef
+
+views-test: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS_LIBS) $(VIEWS)/$(TOP)_notch_pins.txt $(VIEWS)/$(TOP)_cells.rst \
+    $(APPROVED)
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+# the first notch pin moved half a micron into the notch
+	@first=$$(awk '!/^#/ { print $$2; exit }' $(VIEWS)/$(TOP)_notch_pins.txt); \
+	awk -v pin="$$first" '$$1 == "PIN" && $$2 == pin { inside = 1 } \
+	  inside && $$1 == "RECT" { $$2 += 0.5; $$3 += 0.5; $$4 += 0.5; $$5 += 0.5; inside = 0 } { print }' \
+	  $(VIEWS)/$(TOP).lef > $(VIEWS_BAD)/notch_pin.lef
+	$(call views_bad,lef,$(PYTHON) flow/views_check.py lef --lef $(VIEWS_BAD)/notch_pin.lef --def $(LAYOUT)/final.def \
+	  --top $(TOP) --pin-layers met2 met3 --supply-layers met4 --obstructed $(VIEWS_OBSTRUCTED) \
+	  --free-layers met5,FAIL  pin shapes inside the outline)
+# the second and third notch pins listed in each other's turn
+	@awk '!/^#/ && $$1 == 1 { held = $$0; next } { print } !/^#/ && $$1 == 2 { print held }' \
+	  $(VIEWS)/$(TOP)_notch_pins.txt | awk '!/^#/ { $$1 = order++ } { print }' > $(VIEWS_BAD)/notch_pins.txt
+	$(call views_bad,notch,$(PYTHON) flow/views_check.py notch --pins $(VIEWS_BAD)/notch_pins.txt \
+	  --def $(LAYOUT)/final.def --lef $(VIEWS)/$(TOP).lef --top $(TOP),in order outward from the inner corner)
+# the slow model under the fast model's name and conditions
+	@slow=$(TOP)_$(firstword $(VIEWS_CORNERS)); fast=$(TOP)_$(lastword $(VIEWS_CORNERS)); \
+	temperature=$$(sed -n 's/^ *nom_temperature : \(.*\);/\1/p' $(VIEWS)/$$fast.lib); \
+	voltage=$$(sed -n 's/^ *nom_voltage : \(.*\);/\1/p' $(VIEWS)/$$fast.lib); \
+	sed -e "s/$$slow/$$fast/" -e "s/nom_temperature : .*;/nom_temperature : $$temperature;/" \
+	  -e "s/nom_voltage : .*;/nom_voltage : $$voltage;/" $(VIEWS)/$$slow.lib > $(VIEWS_BAD)/slow_as_fast.lib
+	$(call views_bad,models,$(PYTHON) flow/views_check.py models --corners $(VIEWS_CORNERS) --top $(TOP) \
+	  --libs $(wordlist 1,$(words $(wordlist 2,9,$(VIEWS_LIBS))),$(VIEWS_LIBS)) \
+	  $(VIEWS_BAD)/slow_as_fast.lib,FAIL  every clock-to-output delay falls)
+# one removed cell left out of the report
+	@grep -v "^$$(head -n 1 $(DONT_USE)) " $(VIEWS)/$(TOP)_cells.rst > $(VIEWS_BAD)/cells.rst
+	$(call views_bad,cells,$(PYTHON) flow/views_check.py cells --report $(VIEWS_BAD)/cells.rst --approved $(APPROVED) \
+	  --dont-use $(DONT_USE) --liberty $(SC_LIB) --lef $(SC_LEF) --netlist $(VIEWS)/$(TOP).v --top $(TOP) \
+	  --macros $(VIEWS_MACROS),FAIL  removed cells equal)
+# the first SCD of the DEF's nets cut from its chain
+	@awk '/^NETS / { nets = 1 } nets && !done && match($$0, /\( [^ ()]+ SCD \) /) { \
+	  print "views-test: cut" substr($$0, RSTART + 1, RLENGTH - 3) > "$(VIEWS_BAD)/cut.txt"; \
+	  $$0 = substr($$0, 1, RSTART - 1) substr($$0, RSTART + RLENGTH); done = 1 } { print }' \
+	  $(LAYOUT)/final.def > $(VIEWS_BAD)/cut_chain.def
+	@cat $(VIEWS_BAD)/cut.txt
+	$(call views_bad,scan_chains,$(PYTHON) scripts/scan_chains.py --def $(VIEWS_BAD)/cut_chain.def --lef $(VIEWS_LEFS) \
+	  --scan-enable $(VIEWS_SCAN_ENABLE) --out $(VIEWS_BAD)/scan_chains.txt,are on no chain from an input port)
+	$(call views_bad,scan_chains_check,$(PYTHON) flow/views_check.py scan --chains $(VIEWS_BAD)/scan_chains.txt \
+	  --def $(VIEWS_BAD)/cut_chain.def --lef $(VIEWS_LEFS) --count $(VIEWS_SCAN_CHAINS) \
+	  --clocks $(VIEWS_SCAN_CLOCKS),FAIL  lengths sum to the scan flop count)
+	@echo "views-test: every check rejected its broken input"

@@ -1,7 +1,6 @@
 source flow/settings.tcl
 source flow/checks.tcl
 source flow/backend_settings.tcl
-set_thread_count $threads
 
 set views_dir build/views
 if {[info exists ::env(SAFT_VIEWS)]} { set views_dir $::env(SAFT_VIEWS) }
@@ -71,6 +70,16 @@ proc report_section {title lines} {
   close $file
 }
 
+# the last line of every check report, which make reads
+proc report_summary {name passed failed {more ""}} {
+  global report
+  set line "views_check $name: $passed passed, $failed failed$more"
+  set file [open $report a]
+  puts $file $line
+  close $file
+  puts $line
+}
+
 # whether the timer finds a path through a port on one side
 proc timed_port {port side} {
   set option [expr {[get_property [get_ports $port] direction] eq "input" ? "-from" : "-to"}]
@@ -106,24 +115,27 @@ if {$step eq "corner"} {
   read_db $build_dir/10_finish.odb
   read_view_libs $corner
 
-  extract_parasitics -ext_model_file $view_rules($corner)
-  write_spef $views_dir/${design}_$corner.spef
   read_spef $views_dir/${design}_$corner.spef
   lassign [unannotated_loads] unannotated partial loaded
+  set report $check_dir/timing_$corner.rpt
+  close [open $report w]
   if {$partial || [llength $loaded]} {
-    error "views: $partial drivers partly annotated and [llength $loaded] loaded drivers without parasitics, first: [lrange $loaded 0 4]"
+    report_section "$corner parasitics read back" [list \
+      "  $partial drivers partly annotated, [llength $loaded] loaded drivers without parasitics" \
+      "  first: [lrange $loaded 0 4]"]
+    report_summary spef_$corner 0 1
+    error "views: the $corner parasitics leave loaded drivers unannotated"
   }
 
   set ::clock_tree_built 1
   read_constraints $views_sdc
 
-  set report $check_dir/timing_$corner.rpt
-  close [open $report w]
   report_section "$corner, [file tail $view_rules($corner)], without drivers and loads" [list \
     [format "  setup WNS %7.3f TNS %9.3f   hold WNS %7.3f TNS %9.3f" [worst_slack -max] \
       [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]] \
     "  drivers without parasitics $unannotated, none of them loaded" \
     "  pins over a limit [limit_violations]"]
+  report_summary spef_$corner 1 0
 
   write_sdc $check_dir/views_$corner.sdc
   write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
@@ -206,6 +218,7 @@ if {$step in {constraints constraints_check}} {
       $written_setup $setup $written_hold $hold [expr {$same ? "same" : "DIFFERENT"}]]
   }
   report_section "$mode constraints, as written against the source" $lines
+  report_summary constraints_$mode [expr {[llength $view_corners] - $failed}] $failed
   if {$failed} {
     error "views: the written $mode constraints time $failed corners differently"
   }
@@ -264,6 +277,7 @@ if {$step eq "liberty"} {
     if {[llength $turned]} { lappend lines "  other direction: [lrange $turned 0 9]" }
     report_section "$library.lib" $lines
   }
+  report_summary liberty [expr {[llength $view_corners] - $failed}] $failed
   if {$failed} {
     error "views: $failed timing models differ from the ports of $views_dir/$design.v"
   }
@@ -312,10 +326,12 @@ if {$step eq "wrapper"} {
   close [open $report w]
   set failed {}
   set waived {}
+  set compared 0
   set optimistic 0.0
   set pessimistic 0.0
   dict for {port slacks} [port_slacks] {
     foreach side {max min} flat $flat_slack($port) model $slacks {
+      incr compared
       if {$flat eq "INF"} {
         set item [expr {[timed_port $port $side] ? "$port $side $model, not timed in the block" : ""}]
       } elseif {$model eq "INF" || abs($model - $flat) > $model_tolerance} {
@@ -339,6 +355,8 @@ if {$step eq "wrapper"} {
   foreach item $waived { lappend lines "  waived: $item" }
   foreach item [lrange $failed 0 19] { lappend lines "  DIFFERENT: $item" }
   report_section "$design by its model and abstract, $corner" $lines
+  report_summary wrapper_$corner [expr {$compared - [llength $failed] - [llength $waived]}] [llength $failed] \
+    ", [llength $waived] waived"
   if {[llength $failed]} {
     error "views: [llength $failed] port slacks of the model differ from the flat timing at $corner"
   }

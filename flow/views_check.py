@@ -2,6 +2,7 @@
 """Checks of the block's views against the final layout, and the wrapper that times the block by its views."""
 
 import argparse
+import hashlib
 import re
 import sys
 from collections import Counter
@@ -222,6 +223,38 @@ def on_boundary(points, box):
     return False
 
 
+def notch_edges(points):
+    """The two edges at each inner corner of a rectilinear outline, named by the side of the notch that they
+    form, as {name: (axis, level, low, high, corner)}."""
+    twice_area = sum(xa * yb - xb * ya for (xa, ya), (xb, yb) in zip(points, points[1:] + points[:1]))
+    edges = {}
+    for index, (x, y) in enumerate(points):
+        before, after = points[index - 1], points[(index + 1) % len(points)]
+        turn = (x - before[0]) * (after[1] - y) - (y - before[1]) * (after[0] - x)
+        if turn == 0 or (turn > 0) == (twice_area > 0):
+            continue
+        for (xa, ya), (xb, yb) in ((before, (x, y)), ((x, y), after)):
+            if ya == yb:
+                name = "notch_south" if inside(points, (xa + xb) / 2, ya - 0.5) else "notch_north"
+                edge = ("y", ya, min(xa, xb), max(xa, xb), (x, y))
+            else:
+                name = "notch_west" if inside(points, xa - 0.5, (ya + yb) / 2) else "notch_east"
+                edge = ("x", xa, min(ya, yb), max(ya, yb), (x, y))
+            if name in edges:
+                raise ViewError(f"the outline has more than one {name} edge")
+            edges[name] = edge
+    return edges
+
+
+def touches(edge, box):
+    """Whether a side of the box lies on the edge, within its length."""
+    axis, level, low, high, _ = edge
+    x0, y0, x1, y1 = box
+    if axis == "y":
+        return level in (y0, y1) and low <= x0 and x1 <= high
+    return level in (x0, x1) and low <= y0 and y1 <= high
+
+
 class Report:
     def __init__(self):
         self.passed = 0
@@ -265,6 +298,8 @@ def check_lef(args):
 
     wrong_direction, wrong_use, wrong_shapes, off_edge, outside, bad_layer = [], [], [], [], [], []
     layer_counts = Counter()
+    edges = notch_edges(outline)
+    on_notch = {name: set() for name in edges}
     supply_layers = set(args.supply_layers)
     for name in sorted(lef_names & def_names):
         lef_pin, def_pin = macro["pins"][name], def_pins[name]
@@ -286,6 +321,9 @@ def check_lef(args):
                 outside.append(name)
             if not supply and not on_boundary(outline, box):
                 off_edge.append(name)
+            for edge_name, edge in edges.items():
+                if not supply and touches(edge, box):
+                    on_notch[edge_name].add(name)
     report.expect(not wrong_direction, "pin directions equal", ", ".join(wrong_direction[:8]))
     report.expect(not wrong_use, "pin uses equal", ", ".join(wrong_use[:8]))
     report.expect(not wrong_shapes, "pin shapes equal, layer and place", ", ".join(wrong_shapes[:8]))
@@ -293,6 +331,12 @@ def check_lef(args):
                   ", ".join(sorted(set(bad_layer))[:8]))
     report.expect(not outside, "pin shapes inside the outline", ", ".join(sorted(set(outside))[:8]))
     report.expect(not off_edge, "signal pins on the outline's edges", ", ".join(sorted(set(off_edge))[:8]))
+    notch_names = set().union(*on_notch.values()) if on_notch else set()
+    astray = sorted(notch_names & set(outside))
+    report.expect(not edges or (all(on_notch.values()) and not astray),
+                  f"{len(notch_names)} signal pins on the notch edges ("
+                  + ", ".join(f"{edge_name} {len(names)}" for edge_name, names in sorted(on_notch.items()))
+                  + "), each wholly inside the outline", ", ".join(astray[:8]) or "an edge without pins")
     for (kind, layer), count in sorted(layer_counts.items()):
         print(f"  {kind} pin shapes on {layer}: {count}")
     for supply in ("POWER", "GROUND"):
@@ -454,6 +498,454 @@ def write_wrapper(args):
     return True
 
 
+def read_notch_pins(path):
+    rows = []
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 10 or not words[0].isdigit():
+            raise ViewError(f"{path} line {number} unread: {line.strip()}")
+        rows.append({"order": int(words[0]), "pin": words[1], "edge": words[2], "layer": words[3],
+                     "x": float(words[4]), "y": float(words[5]), "shape": [float(word) for word in words[6:10]]})
+    if not rows:
+        raise ViewError(f"{path} lists no pins")
+    return rows
+
+
+def check_notch(args):
+    rows = read_notch_pins(args.pins)
+    units, outline, def_pins = read_def(args.def_file)
+    macro = read_lef(args.lef, args.top)
+    edges = notch_edges(outline)
+    left = min(x for x, _ in outline)
+    bottom = min(y for _, y in outline)
+    report = Report()
+    print(f"notch edges of the outline: " + ", ".join(
+        f"{name} {'y' if edge[0] == 'y' else 'x'} = {edge[1] / units} um from {edge[2] / units} to {edge[3] / units}"
+        for name, edge in sorted(edges.items())))
+
+    orders = [row["order"] for row in rows]
+    report.expect(orders == list(range(len(rows))), f"orders 0 to {len(rows) - 1} in turn")
+    names = [row["pin"] for row in rows]
+    report.expect(len(set(names)) == len(names), "each pin listed once",
+                  " ".join(sorted(name for name, count in Counter(names).items() if count > 1)[:8]))
+    unknown = sorted({row["edge"] for row in rows} - set(edges))
+    report.expect(not unknown, f"every edge a notch edge of the outline ({' '.join(sorted(edges))})", " ".join(unknown))
+
+    # each pin's shape in the DEF and in the abstract, against its row
+    lef_boxes = {name: [(layer, round(a * units) + left, round(b * units) + bottom, round(c * units) + left,
+                         round(d * units) + bottom) for layer, a, b, c, d in pin["shapes"]]
+                 for name, pin in macro["pins"].items()}
+    def_boxes = {name: pin["shapes"] for name, pin in def_pins.items()}
+    for source, boxes in (("DEF", def_boxes), ("LEF", lef_boxes)):
+        misplaced = []
+        astray = []
+        for row in rows:
+            edge = edges.get(row["edge"])
+            shapes = [shape for shape in boxes.get(row["pin"], []) if shape[0] == row["layer"]]
+            if edge is None or len(shapes) != 1 or not touches(edge, shapes[0][1:]):
+                misplaced.append(row["pin"])
+                continue
+            _, x0, y0, x1, y1 = shapes[0]
+            at = ((x0 + x1) / 2, edge[1]) if edge[0] == "y" else (edge[1], (y0 + y1) / 2)
+            if abs(at[0] - round(row["x"] * units)) > 1 or abs(at[1] - round(row["y"] * units)) > 1:
+                misplaced.append(row["pin"])
+            elif any(abs(value - round(listed * units)) > 1 for value, listed in zip(shapes[0][1:], row["shape"])):
+                misplaced.append(row["pin"])
+            if any(covered and not within for _, within, covered in grid_cells(outline, [shapes[0][1:]])):
+                astray.append(row["pin"])
+        report.expect(not misplaced, f"{source}: each pin on its edge, layer and place", " ".join(misplaced[:8]))
+        report.expect(not astray, f"{source}: each pin wholly inside the outline", " ".join(astray[:8]))
+
+    # order outward from the inner corner along each edge in turn
+    unordered = []
+    runs = [row["edge"] for row in rows]
+    runs = [edge for index, edge in enumerate(runs) if index == 0 or runs[index - 1] != edge]
+    for name in set(runs):
+        edge = edges.get(name)
+        if edge is None:
+            continue
+        along = 0 if edge[0] == "y" else 1
+        distances = [abs((row["x"], row["y"])[along] * units - edge[4][along]) for row in rows if row["edge"] == name]
+        if any(later <= earlier for earlier, later in zip(distances, distances[1:])):
+            unordered.append(name)
+    report.expect(len(runs) == len(set(runs)) and not unordered,
+                  "each edge's pins together, in order outward from the inner corner",
+                  f"edges in turn {' '.join(runs)}, out of order on {' '.join(unordered) or 'none'}")
+
+    # every signal pin that the DEF has on a notch edge
+    found = {name for name, pin in def_pins.items() if pin["use"] not in ("POWER", "GROUND")
+             for layer, *box in pin["shapes"] for edge in edges.values() if touches(edge, box)}
+    missing = sorted(found - set(names))
+    report.expect(not missing, f"every DEF pin on a notch edge listed ({len(found)})", " ".join(missing[:8]))
+    for name in sorted(edges):
+        listed = [row["pin"] for row in rows if row["edge"] == name]
+        if listed:
+            print(f"  {name}: {len(listed)} pins, {listed[0]} to {listed[-1]}")
+
+    print(f"views_check notch: {report.passed} passed, {report.failed} failed")
+    return report.failed == 0
+
+
+LIBERTY_TOKEN = re.compile(r'/\*.*?\*/|"(?:[^"\\]|\\.)*"|\\\n|[{}();:,]|[^\s{}();:,"\\]+|\s+', re.S)
+
+
+def read_liberty(path):
+    """Groups of a Liberty file as dicts of kind, arguments, simple and complex attributes and inner groups."""
+    words = [word for word in LIBERTY_TOKEN.findall(open(path).read())
+             if not (word[0].isspace() or word.startswith("/*") or word == "\\\n")]
+    root = {"kind": "file", "args": [], "attributes": {}, "complex": {}, "groups": []}
+    stack = [root]
+    index = 0
+    while index < len(words):
+        word = words[index]
+        following = words[index + 1] if index + 1 < len(words) else None
+        if word == "}":
+            if len(stack) == 1:
+                raise ViewError(f"{path}: unmatched closing brace")
+            stack.pop()
+            index += 1
+        elif word == ";":
+            index += 1
+        elif following == ":":
+            end = index + 2
+            while end < len(words) and words[end] not in (";", "}"):
+                end += 1
+            stack[-1]["attributes"][word] = " ".join(words[index + 2:end]).strip('"')
+            index = end + 1 if end < len(words) and words[end] == ";" else end
+        elif following == "(":
+            end = index + 2
+            while end < len(words) and words[end] != ")":
+                end += 1
+            arguments = [item.strip('"') for item in words[index + 2:end] if item != ","]
+            end += 1
+            if end < len(words) and words[end] == "{":
+                group = {"kind": word, "args": arguments, "attributes": {}, "complex": {}, "groups": []}
+                stack[-1]["groups"].append(group)
+                stack.append(group)
+                index = end + 1
+            else:
+                stack[-1]["complex"].setdefault(word, []).append(arguments)
+                index = end
+        else:
+            raise ViewError(f"{path}: unread word {word!r}")
+    if len(stack) != 1:
+        raise ViewError(f"{path}: {len(stack) - 1} groups left open")
+    libraries = [group for group in root["groups"] if group["kind"] == "library"]
+    if len(libraries) != 1:
+        raise ViewError(f"{path}: {len(libraries)} library groups")
+    return libraries[0]
+
+
+def numbers(text):
+    return [float(value) for value in text.split(",")]
+
+
+def interpolate(axis, data, value):
+    if len(axis) == 1:
+        return data[0]
+    index = max(0, min(len(axis) - 2, sum(1 for point in axis[1:-1] if point <= value)))
+    x0, x1 = axis[index], axis[index + 1]
+    return data[index] + (data[index + 1] - data[index]) * (value - x0) / (x1 - x0)
+
+
+class Table:
+    def __init__(self, group, templates, where):
+        template = templates.get(group["args"][0]) if group["args"] else None
+        if template is None:
+            raise ViewError(f"{where}: no template {group['args']}")
+        self.variables, self.axes = [], []
+        for number in (1, 2):
+            variable = template["attributes"].get(f"variable_{number}")
+            if variable is None:
+                break
+            index = group["complex"].get(f"index_{number}") or template["complex"].get(f"index_{number}")
+            if not index:
+                raise ViewError(f"{where}: no index_{number}")
+            self.variables.append(variable)
+            self.axes.append(numbers(index[0][0]))
+        rows = [numbers(row) for row in group["complex"]["values"][0]]
+        shape = [len(self.axes[0])] + ([len(self.axes[1])] if len(self.axes) == 2 else [])
+        if len(self.axes) == 1 and len(rows) == 1 and len(rows[0]) == shape[0]:
+            self.rows = rows
+        elif len(self.axes) == 2 and len(rows) == shape[0] and all(len(row) == shape[1] for row in rows):
+            self.rows = rows
+        else:
+            raise ViewError(f"{where}: values do not fit the index")
+
+    def at(self, point):
+        if len(self.axes) == 1:
+            return interpolate(self.axes[0], self.rows[0], point[self.variables[0]])
+        column = [interpolate(self.axes[1], row, point[self.variables[1]]) for row in self.rows]
+        return interpolate(self.axes[0], column, point[self.variables[0]])
+
+
+def clock_to_output(path, top):
+    """Tables of every clock-to-output arc of the block's model, keyed by pin, clock, edge, early or late, and
+    rise or fall."""
+    library = read_liberty(path)
+    templates = {group["args"][0]: group for group in library["groups"] if group["kind"] == "lu_table_template"}
+    cells = [group for group in library["groups"] if group["kind"] == "cell" and group["args"] == [top]]
+    if len(cells) != 1:
+        raise ViewError(f"{path}: no cell {top}")
+    arcs = {}
+    pending = list(cells[0]["groups"])
+    while pending:
+        group = pending.pop()
+        if group["kind"] == "bus":
+            pending += group["groups"]
+        if group["kind"] != "pin" or group["attributes"].get("direction") != "output":
+            continue
+        for timing in group["groups"]:
+            kind = timing["attributes"].get("timing_type")
+            if timing["kind"] != "timing" or kind not in ("rising_edge", "falling_edge"):
+                continue
+            side = "early" if "sdf_cond" in timing["attributes"] else "late"
+            for table in timing["groups"]:
+                if table["kind"] in ("cell_rise", "cell_fall"):
+                    key = (group["args"][0], timing["attributes"].get("related_pin"), kind, side, table["kind"])
+                    if key in arcs:
+                        raise ViewError(f"{path}: two tables for {' '.join(map(str, key))}")
+                    arcs[key] = Table(table, templates, f"{path} {group['args'][0]}")
+    return library, arcs
+
+
+def check_models(args):
+    report = Report()
+    corners = args.corners
+    arcs = {}
+    for corner, path in zip(corners, args.libs):
+        library, arcs[corner] = clock_to_output(path, args.top)
+        match = re.fullmatch(r"[a-z]+_(n?)(\d+)C_(\d)v(\d+)", corner)
+        if match is None:
+            raise ViewError(f"unread corner name {corner}")
+        temperature = float(match.group(2)) * (-1 if match.group(1) else 1)
+        voltage = float(f"{match.group(3)}.{match.group(4)}")
+        attributes = library["attributes"]
+        written = (float(attributes.get("nom_temperature", "nan")), float(attributes.get("nom_voltage", "nan")))
+        report.expect(library["args"] == [f"{args.top}_{corner}"] and written == (temperature, voltage),
+                      f"{path}: library {args.top}_{corner} at {temperature:g} C and {voltage:.2f} V",
+                      f"library {library['args']}, {written[0]:g} C and {written[1]:.2f} V")
+
+    keys = set(arcs[corners[0]])
+    same = all(set(arcs[corner]) == keys for corner in corners)
+    report.expect(same and keys, f"the same {len(keys)} clock-to-output tables in every model",
+                  " ".join(f"{corner} {len(arcs[corner])}" for corner in corners))
+
+    # each table at the corners of the range that all models share, slowest model first
+    unordered = []
+    lowest = {corner: {"early": [], "late": []} for corner in corners}
+    for key in sorted(keys & set.intersection(*(set(arcs[corner]) for corner in corners))):
+        tables = [arcs[corner][key] for corner in corners]
+        variables = tables[0].variables
+        if any(table.variables != variables and sorted(table.variables) != sorted(variables) for table in tables):
+            unordered.append(f"{key[0]} {key[3]} {key[4]} (other variables)")
+            continue
+        ranges = []
+        for variable in variables:
+            spans = [table.axes[table.variables.index(variable)] for table in tables]
+            low, high = max(min(axis) for axis in spans), min(max(axis) for axis in spans)
+            if low > high:
+                unordered.append(f"{key[0]} {key[3]} {key[4]} (no shared {variable})")
+                break
+            ranges.append((variable, low, high))
+        else:
+            points = [{}]
+            for variable, low, high in ranges:
+                points = [dict(point, **{variable: value}) for point in points for value in (low, high)]
+            for point in points:
+                delays = [table.at(point) for table in tables]
+                if any(faster >= slower for slower, faster in zip(delays, delays[1:])):
+                    unordered.append(f"{key[0]} {key[3]} {key[4]} " + " ".join(f"{delay:.3f}" for delay in delays))
+                    break
+            for corner, table in zip(corners, tables):
+                lowest[corner][key[3]].append(table.at({variable: low for variable, low, _ in ranges}))
+    report.expect(not unordered, f"every clock-to-output delay falls from {' to '.join(corners)}",
+                  "; ".join(unordered[:6]))
+    for corner in corners:
+        early, late = lowest[corner]["early"], lowest[corner]["late"]
+        if early and late:
+            print(f"  {corner}: clock to output at the least slew and load, early {min(early):.3f} to {max(early):.3f} ns,"
+                  f" late {min(late):.3f} to {max(late):.3f} ns")
+    print(f"views_check models: {report.passed} passed, {report.failed} failed")
+    return report.failed == 0
+
+
+def rst_tables(path):
+    """The simple tables of a reStructuredText file, each under the heading before it, with its header row first."""
+    lines = open(path).read().splitlines()
+    tables = {}
+    heading = None
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        following = lines[index + 1] if index + 1 < len(lines) else ""
+        if line.strip() and re.fullmatch(r"=+|-+", following) and not re.fullmatch(r"[= ]+", line):
+            heading = line.strip()
+            index += 2
+            continue
+        if re.fullmatch(r"=+( +=+)+", line):
+            starts = [match.start() for match in re.finditer(r"=+", line)]
+            rows = []
+            rules = 1
+            index += 1
+            while index < len(lines) and rules < 3:
+                if re.fullmatch(r"=+( +=+)+", lines[index]):
+                    rules += 1
+                elif lines[index].strip():
+                    text = lines[index]
+                    rows.append([text[start:end].strip() for start, end in zip(starts, starts[1:] + [None])])
+                index += 1
+            if rules < 3 or heading in tables:
+                raise ViewError(f"{path}: unread table under {heading}")
+            tables[heading] = rows
+            continue
+        index += 1
+    return lines, tables
+
+
+def check_cells(args):
+    lines, tables = rst_tables(args.report)
+    report = Report()
+    for heading in ("Sources", "Removals", "Removed cells", "Approved cells"):
+        if heading not in tables:
+            raise ViewError(f"{args.report} has no table under {heading}")
+    approved = [line.strip() for line in open(args.approved) if line.strip()]
+    dont_use = [line.strip() for line in open(args.dont_use) if line.strip()]
+
+    sources = {row[0]: row[1:] for row in tables["Sources"][1:]}
+    for kind, path in (("Liberty", args.liberty), ("LEF", args.lef)):
+        digest = hashlib.sha256(open(path, "rb").read()).hexdigest()
+        listed = sources.get(kind, ["", ""])
+        report.expect(listed[-1] == digest, f"{kind} SHA-256 equals the installed {path.split('/')[-1]}",
+                      f"report {listed[-1][:16]}, installed {digest[:16]}")
+
+    removed = {row[0]: row[1] for row in tables["Removed cells"][1:]}
+    listed_approved = [row[0] for row in tables["Approved cells"][1:]]
+    report.expect(len(removed) == len(tables["Removed cells"]) - 1 and sorted(removed) == sorted(dont_use),
+                  f"removed cells equal the don't-use list ({len(dont_use)})",
+                  " ".join(sorted(set(removed) ^ set(dont_use))[:8]))
+    report.expect(listed_approved == approved, f"approved cells equal the approved list ({len(approved)})",
+                  " ".join(sorted(set(listed_approved) ^ set(approved))[:8]))
+    report.expect(not set(removed) & set(listed_approved), "no cell both removed and approved")
+
+    counts = {row[0]: row[1] for row in tables["Removals"][1:]}
+    tally = Counter(removed.values())
+    wrong = [f"{rule} {counts.get(rule)} against {tally.get(rule, 0)}" for rule in sorted(set(counts) - {"total"} | set(tally))
+             if not str(counts.get(rule, "")).isdigit() or int(counts[rule]) != tally.get(rule, 0)]
+    report.expect(not wrong and counts.get("total") == str(len(removed)),
+                  f"a count for each rule ({', '.join(f'{rule} {count}' for rule, count in counts.items())})",
+                  "; ".join(wrong) or f"total {counts.get('total')}")
+    found = re.search(r"holds (\d+) cells, of which (\d+) are removed and (\d+) are approved", " ".join(lines))
+    report.expect(found is not None and [int(value) for value in found.groups()] ==
+                  [len(removed) + len(listed_approved), len(removed), len(listed_approved)],
+                  "library, removed and approved totals agree", found.group(0) if found else "no totals")
+
+    _, instances = netlist_parts(args.netlist, args.top)
+    used = Counter(cell for cell, _ in instances.values() if not re.match(args.macros, cell))
+    outside = sorted(cell for cell in used if cell not in set(approved))
+    report.expect(not outside, f"every cell of {args.netlist.split('/')[-1]} approved ({len(used)} kinds)",
+                  " ".join(outside[:8]))
+    print(f"views_check cells: {report.passed} passed, {report.failed} failed")
+    return report.failed == 0
+
+
+def def_components(path):
+    components = {}
+    inside_section = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["COMPONENTS"]:
+                inside_section = True
+            elif words[:2] == ["END", "COMPONENTS"]:
+                return components
+            elif inside_section and words[:1] == ["-"]:
+                components[words[1].replace("\\", "")] = words[2]
+    raise ViewError(f"{path} has no COMPONENTS section")
+
+
+def lef_pin_names(paths):
+    pins = {}
+    for path in paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+                pins[macro] = set()
+            elif macro and words[:1] == ["PIN"]:
+                pins[macro].add(words[1])
+            elif macro and words[:2] == ["END", macro]:
+                macro = None
+    return pins
+
+
+def read_chains(path):
+    chains = []
+    header = re.compile(r"chain (\d+) clock (\S+) (rising|falling) scan_in (\S+) scan_out (\S+) output ([+-]) length (\d+)")
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        found = header.fullmatch(" ".join(words))
+        if found:
+            chains.append({"number": int(found.group(1)), "clock": found.group(2), "scan_in": found.group(4),
+                           "scan_out": found.group(5), "length": int(found.group(7)), "members": []})
+        elif chains and len(words) == 4 and words[0].isdigit() and words[3] in ("+", "-"):
+            chains[-1]["members"].append((int(words[0]), words[1], words[2]))
+        else:
+            raise ViewError(f"{path} line {number} unread: {line.strip()}")
+    return chains
+
+
+def check_scan(args):
+    chains = read_chains(args.chains)
+    components = def_components(args.def_file)
+    _, _, ports = read_def(args.def_file)
+    pins = lef_pin_names(args.lef)
+    unknown = sorted({master for master in components.values() if master not in pins})
+    if unknown:
+        raise ViewError(f"masters without a LEF: {' '.join(unknown[:8])}")
+    scan_flops = {name for name, master in components.items()
+                  if {"SCD", "SCE"} <= pins[master] and pins[master] & {"Q", "Q_N"}}
+    report = Report()
+
+    report.expect(len(chains) == args.count, f"{args.count} chains", f"{len(chains)} in {args.chains}")
+    report.expect([chain["number"] for chain in chains] == list(range(len(chains))), "chains numbered in turn")
+    inputs = [chain["scan_in"] for chain in chains]
+    outputs = [chain["scan_out"] for chain in chains]
+    report.expect(all(ports.get(name, {}).get("direction") == "INPUT" for name in inputs) and len(set(inputs)) == len(inputs),
+                  "each chain from an input port of its own", " ".join(inputs))
+    report.expect(all(ports.get(name, {}).get("direction") == "OUTPUT" for name in outputs)
+                  and len(set(outputs)) == len(outputs), "each chain to an output port of its own", " ".join(outputs))
+    report.expect(all(chain["clock"] in args.clocks for chain in chains),
+                  f"each chain on one clock of {' '.join(args.clocks)}", " ".join(chain["clock"] for chain in chains))
+    uneven = [str(chain["number"]) for chain in chains
+              if chain["length"] != len(chain["members"])
+              or [position for position, _, _ in chain["members"]] != list(range(len(chain["members"])))]
+    report.expect(not uneven, "each length equal to its flops, numbered from 0", " ".join(uneven))
+
+    listed = Counter(name for chain in chains for _, name, _ in chain["members"])
+    wrong_cell = [name for chain in chains for _, name, master in chain["members"] if components.get(name) != master]
+    strangers = sorted(name for name in listed if name not in scan_flops)
+    twice = sorted(name for name, count in listed.items() if count > 1)
+    missing = sorted(scan_flops - set(listed))
+    report.expect(not strangers and not wrong_cell, "every listed flop a scan flop of the DEF with its cell",
+                  " ".join((strangers + wrong_cell)[:6]))
+    report.expect(not twice, "no flop in two places", " ".join(twice[:6]))
+    report.expect(not missing, f"every scan flop of the DEF on a chain ({len(scan_flops)})",
+                  f"{len(missing)} missing, first {' '.join(missing[:4])}")
+    total = sum(chain["length"] for chain in chains)
+    report.expect(total == len(scan_flops), f"lengths sum to the scan flop count ({total} of {len(scan_flops)})")
+    for chain in chains:
+        print(f"  chain {chain['number']}: {chain['scan_in']} to {chain['scan_out']}, {chain['clock']}, "
+              f"{chain['length']} flops")
+    print(f"views_check scan: {report.passed} passed, {report.failed} failed")
+    return report.failed == 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -481,10 +973,38 @@ def main():
     wrapper.add_argument("--top", required=True)
     wrapper.add_argument("--wrapper", required=True)
     wrapper.add_argument("--out", required=True)
+    notch = commands.add_parser("notch", help="the pin order beside the notch against the DEF and the abstract")
+    notch.add_argument("--pins", required=True)
+    notch.add_argument("--def", dest="def_file", required=True)
+    notch.add_argument("--lef", required=True)
+    notch.add_argument("--top", required=True)
+    models = commands.add_parser("models", help="the timing models' corners and clock-to-output order")
+    models.add_argument("--libs", nargs="+", required=True, help="models, slowest first")
+    models.add_argument("--corners", nargs="+", required=True)
+    models.add_argument("--top", required=True)
+    cells = commands.add_parser("cells", help="the cell-list report against the lists, the library and the netlist")
+    cells.add_argument("--report", required=True)
+    cells.add_argument("--approved", required=True)
+    cells.add_argument("--dont-use", required=True)
+    cells.add_argument("--liberty", required=True)
+    cells.add_argument("--lef", required=True)
+    cells.add_argument("--netlist", required=True)
+    cells.add_argument("--top", required=True)
+    cells.add_argument("--macros", required=True, help="pattern of the macro cells")
+    scan = commands.add_parser("scan", help="the scan chain description against the DEF")
+    scan.add_argument("--chains", required=True)
+    scan.add_argument("--def", dest="def_file", required=True)
+    scan.add_argument("--lef", nargs="+", required=True)
+    scan.add_argument("--count", type=int, required=True)
+    scan.add_argument("--clocks", nargs="+", required=True)
     args = parser.parse_args()
+    if getattr(args, "corners", None) and len(args.corners) != len(args.libs):
+        parser.error("one corner for each model")
+    checks = {"lef": check_lef, "gds": check_gds, "netlists": check_netlists, "wrapper": write_wrapper,
+              "notch": check_notch, "models": check_models, "cells": check_cells, "scan": check_scan}
     try:
-        passed = {"lef": check_lef, "gds": check_gds, "netlists": check_netlists, "wrapper": write_wrapper}[args.command](args)
-    except (ViewError, OSError, ValueError, IndexError) as error:
+        passed = checks[args.command](args)
+    except (ViewError, OSError, ValueError, IndexError, KeyError) as error:
         sys.exit(f"views_check {args.command}: {error}")
     sys.exit(0 if passed else 1)
 

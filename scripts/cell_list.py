@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import os
 import re
 import sys
@@ -225,7 +226,7 @@ def classify(liberty_path, lef_path):
     return cells, kept, removed, approved, problems
 
 
-def write_report(path, liberty_path, lef_path, cells, kept, removed, approved):
+def write_report(path, sources, cells, kept, removed, approved):
     def table(header, rows):
         widths = [max(len(str(item)) for item in column) for column in zip(header, *rows)]
         rule = "  ".join("=" * width for width in widths)
@@ -237,6 +238,7 @@ def write_report(path, liberty_path, lef_path, cells, kept, removed, approved):
     counts = {rule: sum(1 for reasons in removed.values() if reasons[0] == rule) for rule in RULES}
     kept_counts = {kind: sum(1 for value in kept.values() if value == kind) for kind in KEPT}
 
+    (liberty_path, _), (lef_path, _) = sources
     lines = ["Approved cell list", "==================", ""]
     lines.append(f"The list is derived from ``{liberty_path}`` and ``{lef_path}``. "
                  f"The library holds {len(cells)} cells, of which {len(removed)} are removed "
@@ -245,6 +247,10 @@ def write_report(path, liberty_path, lef_path, cells, kept, removed, approved):
     lines.append("Each removed cell is counted under the first rule that names it, in the order of the table. "
                  "Mixed-polarity forms such as a2bb2o and o21ba fall outside the AND-OR name pattern and are "
                  "held only to the drive rule.")
+    lines += ["", "Sources", "-------", ""]
+    lines += table(["Kind", "File", "SHA-256"],
+                   [[kind, shown, hashlib.sha256(Path(real).read_bytes()).hexdigest()]
+                    for kind, (shown, real) in zip(["Liberty", "LEF"], sources)])
     lines += ["", "Removals", "--------", ""]
     lines += table(["Rule", "Cells", "Description"],
                    [[rule, counts[rule], RULES[rule]] for rule in RULES] + [["total", len(removed), ""]])
@@ -253,6 +259,8 @@ def write_report(path, liberty_path, lef_path, cells, kept, removed, approved):
     lines += ["", "Removed cells", "-------------", ""]
     lines += table(["Cell", "Rule", "Also"],
                    [[name, reasons[0], " ".join(reasons[1:])] for name, reasons in sorted(removed.items())])
+    lines += ["", "Approved cells", "--------------", ""]
+    lines += table(["Cell", "Approved as"], [[name, kept.get(name, "no rule names it")] for name in approved])
     lines.append("")
     Path(path).write_text("\n".join(lines))
     return counts
@@ -284,7 +292,8 @@ def main():
     (out / "approved.txt").write_text("".join(f"{name}\n" for name in approved))
     (out / "dont_use.txt").write_text("".join(f"{name}\n" for name in sorted(removed)))
     (out / "dont_use.mk").write_text("DONT_USE_CELLS = " + " ".join(sorted(removed)) + "\n")
-    counts = write_report(out / "report.rst", shown[args.liberty], shown[args.lef], cells, kept, removed, approved)
+    sources = [(shown[path], path) for path in (args.liberty, args.lef)]
+    counts = write_report(out / "report.rst", sources, cells, kept, removed, approved)
 
     summary = ", ".join(f"{rule} {count}" for rule, count in counts.items())
     print(f"cell_list: {len(cells)} cells, {len(removed)} removed ({summary}), {len(approved)} approved")
