@@ -70,18 +70,64 @@ foreach bterm [$block getBTerms] {
 
 # The database covers the notch with obstructions on every layer, and the
 # router's checker takes each pin that abuts the notch edge as a short against
-# them. They are replaced by obstructions one database unit clear of the
-# notch edges, with no spacing of their own, which keep every wire out alike.
+# them. They are replaced by obstructions one database unit clear of the notch
+# edges, which on a pin layer leave a window one spacing wide round each pin,
+# so wires keep their spacing from the notch and the pins touch nothing.
+proc notch_pieces {layer x0 y0 x1 y1} {
+  global pin_places
+  # obstructions take the spacing of wide metal
+  set space [$layer getSpacing [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  set windows {}
+  set edges {}
+  foreach place $pin_places {
+    lassign $place name pin_layer x y edge
+    if {$pin_layer ne [$layer getName] || $edge ni {notch_south notch_west}} { continue }
+    dict set edges $edge 1
+    set half [expr {[ord::microns_to_dbu [dict get $::pin_widths $pin_layer]] / 2 + $space}]
+    set along [ord::microns_to_dbu [expr {$edge eq "notch_south" ? $x : $y}]]
+    lappend windows [list [expr {$along - $half}] [expr {$along + $half}]]
+  }
+  if {[dict size $edges] == 0} { return [list [list $x0 $y0 $x1 $y1]] }
+  if {[dict size $edges] > 1} { error "floorplan: [$layer getName] carries pins on both notch edges" }
+  set pieces {}
+  set low [expr {[dict exists $edges notch_south] ? $x0 : $y0}]
+  set high [expr {[dict exists $edges notch_south] ? $x1 : $y1}]
+  foreach window [lsort -integer -index 0 $windows] {
+    lassign $window from to
+    if {$from > $low} { lappend pieces [list $low $from] }
+    set low $to
+  }
+  if {$low < $high} { lappend pieces [list $low $high] }
+  set boxes {}
+  if {[dict exists $edges notch_south]} {
+    lappend boxes [list $x0 [expr {$y0 + $space}] $x1 $y1]
+    foreach piece $pieces { lappend boxes [list [lindex $piece 0] $y0 [lindex $piece 1] [expr {$y0 + $space}]] }
+  } else {
+    lappend boxes [list [expr {$x0 + $space}] $y0 $x1 $y1]
+    foreach piece $pieces { lappend boxes [list $x0 [lindex $piece 0] [expr {$x0 + $space}] [lindex $piece 1]] }
+  }
+  return $boxes
+}
 set notch_obstructions 0
 foreach obstruction [$block getObstructions] {
   if {![$obstruction isSystemReserved]} { continue }
   set box [$obstruction getBBox]
   set layer [$box getTechLayer]
-  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  lassign [list [expr {[$box xMin] + 1}] [expr {[$box yMin] + 1}] [$box xMax] [$box yMax]] x0 y0 x1 y1
   odb::dbObstruction_destroy $obstruction
-  set replaced [odb::dbObstruction_create $block $layer [expr {$x0 + 1}] [expr {$y0 + 1}] $x1 $y1]
-  if {[$layer getType] eq "ROUTING"} { $replaced setMinSpacing 0 }
-  incr notch_obstructions
+  set pieces [list [list $x0 $y0 $x1 $y1]]
+  if {[$layer getType] eq "ROUTING"} {
+    set pieces [notch_pieces $layer $x0 $y0 $x1 $y1]
+
+    # the router keeps no corner spacing to the notch, so the square inside
+    # the inner corner stays clear
+    set space [$layer getSpacing [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    lappend pieces [list [expr {$x0 - 1 - $space}] [expr {$y0 - 1 - $space}] [expr {$x0 - 1}] [expr {$y0 - 1}]]
+  }
+  foreach piece $pieces {
+    odb::dbObstruction_create $block $layer {*}$piece
+    incr notch_obstructions
+  }
 }
 if {$notch_obstructions == 0} {
   error "floorplan: no obstruction over the notch"
