@@ -137,3 +137,16 @@ eco-test: $(LAYOUT)/9_route.odb
 	@sed -n '/== routed, before the eco/,/^$$/p;/== after the eco/,/^$$/p' $(ECO_TEST)/eco.rpt
 	@grep -q 'cells resized or moved [1-9]\|added [1-9]' $(ECO_TEST)/eco.rpt || { echo "eco-test: the eco changed nothing"; exit 1; }
 	@echo "eco-test: the planted miss was found and mended"
+
+# the eco stage again on its own result, which must leave it as it is
+.PHONY: eco-test-clean
+eco-test-clean: $(LAYOUT)/9_eco.odb
+	rm -rf $(ECO_TEST)
+	mkdir -p $(ECO_TEST)/logs
+	cp -r $(LAYOUT)/eco_check.rpt $(LAYOUT)/lib $(LAYOUT)/lef $(ECO_TEST)/
+	cp $(LAYOUT)/9_eco.odb $(ECO_TEST)/9_route.odb
+	cp $(LAYOUT)/eco_check.rpt $(ECO_TEST)/route_check.rpt
+	$(LAYOUT_ENV) SAFT_BUILD=$(ECO_TEST) $(PNR) flow/eco.tcl > $(ECO_TEST)/logs/eco.log 2>&1 || { tail $(ECO_TEST)/logs/eco.log; exit 1; }
+	@sed -n '/== after the eco/,/^$$/p' $(ECO_TEST)/eco.rpt
+	@grep -q 'nothing to change' $(ECO_TEST)/eco.rpt || { echo "eco-test-clean: the eco changed its own result"; exit 1; }
+	@echo "eco-test-clean: nothing to change"

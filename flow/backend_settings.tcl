@@ -22,6 +22,8 @@ set hold_buffer_limit 8.0
 # global route
 # slew and capacitance margin of the repairs on routed wires, in percent
 set repair_limit_margin 5
+# setup margin of the repairs on global and routed wires
+set route_setup_margin 0.3
 set sram_input_layers {met1 met3}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
@@ -40,6 +42,12 @@ set extract_command {openroad -no_splash -no_init -threads 1 -exit}
 set eco_repair_margin 5
 set eco_check_margin 2
 set eco_report_rows 200
+# The slack that the eco keeps on sign-off's extraction. The earlier stages
+# repair hold to 0.10 ns on estimated wires, which leaves hundreds of
+# endpoints a few ps short of that once extracted, so the eco's own hold
+# margin is a net for real misses and not a second round of that repair.
+set eco_setup_margin 0.0
+set eco_hold_margin 0.05
 set eco_driver_steps {buf_1 buf_2 buf_4 buf_6 buf_8 buf_12 buf_16}
 
 # finish

@@ -6,8 +6,6 @@ read_db $build_dir/9_route.odb
 set block [ord::get_db_block]
 
 read_corners
-set ::clock_tree_built 1
-read_constraints $func_sdc
 source $platform_dir/setRC.tcl
 set_dont_use [dont_use_cells]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -61,13 +59,13 @@ proc print_rows {rows} {
   }
 }
 
-proc failing_slacks {} {
+proc failing_slacks {setup_margin hold_margin} {
   global corners
   set found {}
   foreach corner $corners {
     foreach check {max min} {
       set slack [worst_slack -$check -scene $corner]
-      if {$slack < 0} {
+      if {$slack < ($check eq "max" ? $setup_margin : $hold_margin)} {
         lappend found [format "%s WNS %.3f ns at the %s corner" [expr {$check eq "max" ? "setup" : "hold"}] $slack $corner]
       }
     }
@@ -103,21 +101,27 @@ proc larger_buffer {master} {
 set report $build_dir/eco.rpt
 close [open $report w]
 
-# pins over or near a limit, and failing slack, on sign-off's extraction
+# Pins over or near a limit, and slack under its margin, on sign-off's
+# extraction. The constraints are read after the parasitics, as sign-off reads
+# them, since the port budgets take their reference register from the clock
+# arrivals that they find: read earlier, they gave port paths 0.03 ns more
+# hold slack than sign-off.
 read_extracted eco_before
+set ::clock_tree_built 1
+read_constraints $func_sdc
 set before [near_limits [limit_rows] $eco_check_margin]
-set slack_before [failing_slacks]
+set slack_before [failing_slacks $eco_setup_margin $eco_hold_margin]
 stage_report "routed, before the eco" {
   puts "  pins over a limit [limit_violations], rows within $eco_check_margin% of a limit [llength $before]"
   print_rows $before
-  puts "  failing slack: [expr {[llength $slack_before] ? [join $slack_before {, }] : {none}}]"
+  puts "  slack under its margin: [expr {[llength $slack_before] ? [join $slack_before {, }] : {none}}]"
   report_corners
 }
 
 set routed_markers [checker_markers $build_dir/route_check.rpt]
 if {[llength $before] == 0 && [llength $slack_before] == 0} {
   stage_report "after the eco" {
-    puts "  nothing to change: no pin within $eco_check_margin% of a limit and no failing slack"
+    puts "  nothing to change: no pin within $eco_check_margin% of a limit, setup slack $eco_setup_margin ns and hold slack $eco_hold_margin ns or more"
     puts "  checker markers $routed_markers, as routed"
     report_corners
   }
@@ -158,12 +162,12 @@ foreach row $before {
 }
 
 repair_design -slew_margin $eco_repair_margin -cap_margin $eco_repair_margin
-if {[worst_slack -max -scene slow] < 0} { repair_timing -setup }
+if {[worst_slack -max -scene slow] < $eco_setup_margin} { repair_timing -setup -setup_margin $eco_setup_margin }
 set hold_count 0
 set hold_area 0.0
 foreach corner $corners {
-  if {[worst_slack -min -scene $corner] < 0} {
-    lassign [repair_hold 0.0] hold_count hold_area
+  if {[worst_slack -min -scene $corner] < $eco_hold_margin} {
+    lassign [repair_hold $eco_hold_margin] hold_count hold_area
     break
   }
 }
@@ -257,7 +261,8 @@ foreach row $rows {
     if {[lrange $row 0 2] eq [lrange $old 0 2]} { lappend watched $row }
   }
 }
-set slack_after [failing_slacks]
+set slack_after [failing_slacks 0.0 0.0]
+set short_after [failing_slacks $eco_setup_margin $eco_hold_margin]
 set area [cell_area]
 set share [expr {100.0 * [hold_buffer_area] / $area}]
 stage_report "after the eco" {
@@ -265,6 +270,7 @@ stage_report "after the eco" {
   puts "  antenna violations $antennas, after repair rounds: [join $antenna_rounds {, }]"
   puts "  pins over a limit [limit_violations], rows within $eco_check_margin% of a limit [llength $after]"
   print_rows $after
+  puts "  slack under its margin: [expr {[llength $short_after] ? [join $short_after {, }] : {none}}]"
   puts "  pins of the first list, as they are now"
   print_rows $watched
   dict for {name entry} $resized_drivers { puts "    driver $name $entry" }

@@ -101,10 +101,10 @@ proc route_summary {text} {
 # changed nets. Beside the curve SRAMs the channels are full, so such a net
 # can take a long way round, which only the next round sees.
 proc repair_round {repairs hold_margin} {
-  global hold_count hold_area repair_limit_margin
+  global hold_count hold_area repair_limit_margin route_setup_margin
   global_route -start_incremental
   if {"design" in $repairs} { repair_design -slew_margin $repair_limit_margin -cap_margin $repair_limit_margin }
-  if {"setup" in $repairs} { repair_timing -setup }
+  if {"setup" in $repairs} { repair_timing -setup -setup_margin $route_setup_margin }
   if {"hold" in $repairs} {
     lassign [repair_hold $hold_margin] count area
     incr hold_count $count
