@@ -13,10 +13,12 @@ switch $mode {
   default { error "report_routed: unknown mode $mode" }
 }
 
+# parasitics ahead of the constraints, whose port budgets follow the clock
+# arrivals they find
 read_corners
+read_extracted report_$mode
 set ::clock_tree_built 1
 read_constraints $sdc
-read_extracted report_$mode
 
 set report [expr {$mode eq "func" ? "$build_dir/routed_timing.rpt" : "$build_dir/routed_timing_$mode.rpt"}]
 close [open $report w]

@@ -70,6 +70,15 @@ decided something.
      - 0
      - 0
      - 550,290
+   * - `extract-1 <extract-1.rst>`_, `clock-1 <clock-1.rst>`_, `eco-2 <eco-2.rst>`_, `signoff-4 <signoff-4.rst>`_
+     - 736c19c
+     - whole sign-off, FAIL on the record only
+     - +0.311
+     - 0
+     - +0.099 (ff)
+     - 0
+     - 0
+     - 536,857
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/saft.toml --record``
 (run signoff-3) and holds the figures that the record check compares.
