@@ -4,34 +4,83 @@ Integration notes
 ``saft`` is delivered as one hardened block on sky130hd. Its signals use met1
 to met4 and its supply pins are met4 straps, so the chip grid on met5 passes
 over it and lands on those straps. The block needs only ``VPWR`` and ``VGND``.
+Figures below come from the layout of run signoff-4 (commit 736c19c) unless
+another run is named.
 
-Outline and pins
-----------------
+Outline and placement
+---------------------
 
-The outline is an L: the bounding box of about 2.10 mm by 1.92 mm loses a
-notch of about 1.00 mm by 1.06 mm at its northeast corner, where the ADC
-capture neighbour sits. The exact figures of the current layout are written
-by ``flow/floorplan.py`` to the build and recorded in ``runs/``.
+The outline is an L: a bounding box of 2114.62 um by 1936.64 um
+(4,095,258 um2) that loses a notch of 1013.84 um by 1093.44 um at its
+northeast corner, where the ADC capture neighbour sits. The notch's inner
+corner lies at (1100.78, 843.20) um from the block origin. The block must be
+placed with its origin on a multiple of 0.92 um in x and 0.68 um in y, so that
+its pins lie on the chip's routing tracks.
 
-=====================================  ===================================
-Pins                                   Edge
-=====================================  ===================================
-``core_clk``, ``core_rst_n``,          west
+Pins
+----
+
+The block has 172 signal pins, each 1 um deep and wholly inside the outline,
+touching its edge: met3 on vertical edges (0.30 um wide) and met2 on
+horizontal edges (0.14 um wide), at a pitch of 4.6 um.
+
+=====================================  ===================================  =====
+Pins                                   Edge                                 Count
+=====================================  ===================================  =====
+``core_clk``, ``core_rst_n``,          west                                 61
 ``cmd_``, ``stat_``, ``scan_``,
 ``test_mode``
-``vox_``                               south
-``adc_clk``, ``adc_rst_n``             notch, at its inner corner
-``smp_valid``, ``smp_first``,          notch, south edge
+``vox_``                               south                                35
+``adc_clk``                            notch south edge, next to the        1
+                                       inner corner
+``smp_valid``, ``smp_first``,          notch south edge                     50
 ``smp_data[47:0]`` (channels 0 to 3)
-``smp_data[71:48]`` (channels 4, 5)    notch, west edge
-=====================================  ===================================
+``adc_rst_n``                          notch west edge, next to the inner   1
+                                       corner
+``smp_data[71:48]`` (channels 4, 5)    notch west edge                      24
+=====================================  ===================================  =====
 
-The notch pin order, with each pin's layer and place, is in
-``flow/notch_pins.txt``, which the floorplan generator writes. The neighbour's
-pins should face them in the same order.
+The notch pin order, with each pin's layer, place and shape, is in
+``flow/notch_pins.txt`` (written by the floorplan generator) and in the views
+as ``saft_notch_pins.txt``. Pins are numbered outward from the inner corner
+along each notch edge, and the neighbour's pins should face them in the same
+order.
 
-Timing at the boundary
-----------------------
+Supplies and power
+------------------
+
+``VPWR`` and ``VGND`` are met4 straps 1.6 um wide at a pitch of 54.28 um.
+The static drop is judged at ss_100C_1v60 from feed points where the chip's
+met5 straps cross these straps, assuming one met5 strap of each rail every
+180 um. With the workload's power and 10 mW assumed for each SRAM it is 1.16%
+on ``VGND`` and 1.49% (23.8 mV) on ``VPWR``, against a limit of 3%. A coarser
+chip grid raises the block's drop. The workload power is 120.3 mW at ss, of
+which about 96 mW is the assumed SRAM power, so the figure is an estimate.
+
+Clocks
+------
+
+Insertion delay from the clock pin, measured by ``make clock-report`` on
+sign-off's parasitics, one corner a session:
+
+=============  ======  =================  ======  ======  =======  ======
+Clock          Corner  Sinks              Mean    Least   Largest  Skew
+=============  ======  =================  ======  ======  =======  ======
+``core_clk``   ss      6,356 registers    4.583   4.501   4.823    0.322
+``core_clk``   ss      14 SRAM clocks     4.731   4.576   4.858    0.283
+``core_clk``   ff      6,356 registers    1.633   1.592   1.728    0.135
+``core_clk``   ff      14 SRAM clocks     1.689   1.622   1.748    0.125
+``adc_clk``    ss      678 registers      2.004   1.988   2.032    0.043
+``adc_clk``    ff      678 registers      0.724   0.715   0.737    0.022
+=============  ======  =================  ======  ======  =======  ======
+
+All figures are in ns. The chip should balance its own flops on each clock to
+the register mean. The clock slew at the registers is at most 118 ps at
+tt_025C_1v80. ``adc_clk`` is asynchronous to ``core_clk`` and the block
+crosses it internally.
+
+Port budgets and resets
+-----------------------
 
 Every input is assumed to be driven by ``sky130_fd_sc_hd__buf_2`` and every
 output to drive 20 fF. The budgets count from the mean clock arrival at the
@@ -47,53 +96,61 @@ Ports                          Clock            Budget
 scan ports, in shift           40 ns            10 ns
 =============================  ===============  ==============
 
-``adc_clk`` is asynchronous to ``core_clk`` and the block crosses it
-internally. The resets are asynchronous inputs and must be held low for at
-least 8 ``core_clk`` cycles with ``core_clk`` running.
+``core_rst_n`` and ``adc_rst_n`` are asynchronous, active low, and must be
+held low for at least 8 ``core_clk`` cycles with ``core_clk`` running. Each
+reaches only synchronizer first stages and clears, within 12.5 ns of its
+source. The block's own part at ss_100C_1v60 is 1.78 ns from the
+``core_rst_n`` pin and 0.62 ns from the ``adc_rst_n`` pin to the farthest
+synchronizer, so the chip must bring each reset from its source to the pin
+within 12.5 ns less that, with no hold or removal check. The timing models
+cannot carry these bounds, because they name inner pins.
 
-Voxel stream
-------------
-
-The compounding block receives one partial sum per cycle while ``vox_valid``
-is high. It counts sums itself, because the latency is fixed at 24 cycles
-from the frame command's last word. ``vox_first`` marks the first sum of every
-frame and ``vox_last`` the last. A core reset in mid-frame ends the frame
-without ``vox_last``, and the ``vox_`` outputs are low from the edge at which
-the reset takes effect. The compounding block must then discard the partial
-frame and resynchronise on the next ``vox_first``.
-
-Power
------
-
-The block's static drop is judged at ss_100C_1v60 from feed points where the
-chip's met5 straps cross the block's met4 straps. The chip grid is assumed to
-have one horizontal met5 strap of each rail every 180 um. A coarser chip grid
-raises the block's drop. Each SRAM is assumed to draw 10 mW.
-
-Test
+Scan
 ----
 
 With ``scan_en`` and ``test_mode`` high, both clocks at 40 ns shift nine scan
-chains. Chain 0 holds the ``adc_clk`` flops and chains 1 to 8 the
-``core_clk`` flops, so no chain crosses a clock. In ``test_mode`` every SRAM
-chip select is inactive, so shifting cannot write a memory, and the sample
-side's asynchronous resets come straight from ``adc_rst_n``.
+chains, each from ``scan_in[N]`` to ``scan_out[N]``. Chain 0 holds the 678
+``adc_clk`` flops and chains 1 to 8 the 6,356 ``core_clk`` flops (794 or 795
+each), so no chain crosses a clock. In ``test_mode`` every SRAM chip select is
+inactive, so shifting cannot write a memory, and the sample side's
+asynchronous resets come straight from ``adc_rst_n``. The chains, with their
+flops in shift order, are in the views as ``saft_scan_chains.txt``.
 
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views to ``build/views``: the GDS, the
-netlist with and without power pins, the LEF abstract (pins on met2 to met4,
-obstructions on li1 to met4 over the L outline, nothing on met5), a timing
-model and a SPEF for each of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and
-the func and shift SDCs written after the clock tree. The SPEFs use sky130A's
-max, nominal and min rules.
+``make views`` writes the views from the routed layout to ``build/views`` and
+checks each one (reports in ``build/views/checks``):
+
+==================================  ==============================================
+View                                Contents
+==================================  ==============================================
+``saft.gds``                        layout, cells and SRAMs merged
+``saft.lef``                        abstract: pins on met2 and met3, obstructions
+                                    on li1 to met4 over the L, nothing on met5
+``saft_ss_100C_1v60.lib``,          timing models, each written in a session of
+``saft_tt_025C_1v80.lib``,          its own with that corner's cells
+``saft_ff_n40C_1v95.lib``
+``saft_CORNER.spef``                parasitics at each corner, extracted as
+                                    sign-off extracts them (sky130A max, nominal
+                                    and min rules)
+``saft.v``, ``saft.pg.v``           netlist without and with supply pins
+``saft_func.sdc``,                  constraints of each mode after the clock tree,
+``saft_shift.sdc``                  without drivers and loads
+``saft_notch_pins.txt``             notch pin order
+``saft_cells.rst``                  the cell-list report: every removed cell with
+                                    its rule, a count for each rule, the approved
+                                    list
+``saft_scan_chains.txt``            each chain's clock, ports, length and flops
+==================================  ==============================================
 
 The timing models carry no derates, so the chip applies the block's 5% to the
-``saft`` instance. They have function-mode arcs only. They cannot hold the
-bounds that the block's SDC puts on the reset inputs, because those name inner
-pins, so the chip must constrain ``core_rst_n`` and ``adc_rst_n`` itself: a
-maximum delay to the block pin of 12.5 ns less about 7.2 ns of internal delay
-at ss_100C_1v60, and no hold check. The block must be placed with its origin
-on a multiple of 0.92 um in x and 0.68 um in y, so that its pins lie on the
-chip's routing tracks.
+``saft`` instance, and they have function-mode arcs only.
+
+Estimates
+---------
+
+The SRAM macros have typical views only. Every path into or out of an SRAM,
+the SRAM clock insertion above, the power figure and the IR drop that rests
+on it are therefore estimates: the paths are timed with the typical view and
+twice the cells' derate, and each SRAM is assumed to draw 10 mW.
