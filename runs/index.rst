@@ -79,8 +79,17 @@ decided something.
      - 0
      - 0
      - 536,857
+   * - `signoff-5 <signoff-5.rst>`_
+     - 736c19c
+     - whole sign-off with ``--record``, PASS
+     - +0.311
+     - 0
+     - +0.099 (ff)
+     - 0
+     - 0
+     - 536,857
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/saft.toml --record``
-(run signoff-3) and holds the figures that the record check compares.
+(run signoff-5) and holds the figures that the record check compares.
 
 Verification runs: `mutants-1 <mutants-1.rst>`_ (mutants and coverage).
