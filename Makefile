@@ -126,6 +126,7 @@ early:
 
 include tools/equiv.mk
 include tools/sim.mk
+include tools/mutant_equiv.mk
 
 # continuous integration
 CI_DIR := build/ci

@@ -5,9 +5,10 @@ The default draw of sign-off's mutant check leaves two survivors on the frozen
 RTL of commit 7e82d1e, both in the fit. Each was read back from the last whole
 sign-off run (``mutants.csv`` and the mutated netlist ``mutated.v``), traced
 through the RTL against the interface and the specification, and then given to
-the equivalence checker against the design. Neither changes an output that a
-frame can see, and neither could be proved equal, so both stay listed as
-weaknesses. The bench was not changed.
+the equivalence checker against the design. By that reading neither changes
+an output that a frame can see, so no directed test can kill it, but neither
+could be proved equal either, so both stay listed as weaknesses. The bench
+was not changed.
 
 What the mutants change
 -----------------------
@@ -61,43 +62,34 @@ power up in the design as in the mutant, and compares the SRAM macros at their
 pins. Only exit 0 of both counts.
 
 =====  =====================================  ====================================
-No.    Check                                  Verdict
+No.    Check                                  Result
 =====  =====================================  ====================================
-13     mutant netlist against mutant RTL      EQUIVALENT (exit 0), 9 s
-13     mutant netlist against design          NOT-EQUIVALENT (exit 1) at
-                                              ``u_curve3.u_macro.csb0``, 24 s
-20     mutant netlist against mutant RTL      EQUIVALENT (exit 0), 10 s
-20     mutant netlist against design          RESULT20
-103    mutant netlist against mutant RTL      EQUIVALENT (exit 0), 10 s
-103    mutant netlist against design          NOT-EQUIVALENT (exit 1) at
-                                              ``cmd_ready``, 9 s
+13     mutant netlist against mutant RTL      equal, 9 s
+13     mutant netlist against design          differ at ``u_curve3.u_macro.csb0``,
+                                              24 s
+20     mutant netlist against mutant RTL      equal, 10 s
+20     mutant netlist against design          undecided: the budget ran out at
+                                              929 s with no relation found
+103    mutant netlist against mutant RTL      equal, 10 s
+103    mutant netlist against design          differ at ``cmd_ready``, 9 s
 =====  =====================================  ====================================
 
 Mutant 103 of the control draw (``frame_ok`` stuck at 1, caught by the frames
-run) is the check's bad input. It fails as it should::
-
-    Verdict: NOT-EQUIVALENT (exit 1)
-    the designs differ at cmd_ready in frame 30
+run) is the check's bad input, and it fails as it should, at ``cmd_ready`` in
+the 30th cycle.
 
 For mutant 13 the checker compares copy 3's chip select, which the mutant does
-change, so the check cannot pass while the macros stand as boxes::
-
-    Found difference for PO: u_curve3.u_macro.csb0 (index 0)
-    the designs differ at u_curve3.u_macro.csb0 in frame 26
-
-A proof at the ports would need a model of the macro's memory and a relation
-between the two copies' contents that holds only while ``stat_curve_valid`` is
-set. That was not attempted.
+change (it differs in the 26th cycle), so the check cannot pass while the
+macros stand as boxes. A proof at the ports would need a model of the macro's
+memory and a relation between the two copies' contents that holds only while
+``stat_curve_valid`` is set. That was not attempted.
 
 For mutant 20 the checker found no relation between the registers, because
 ``shift_1[2]`` and ``aligned`` differ in reachable states and are only masked
-by ``fix_overflow`` two cycles later::
-
-RESULTLINES20
-
-The same check by hand, with budgets of 600 s with and without
-``unset_registers: chosen_after_reset`` and 900 s on ``fit_unit`` alone, ended
-alike (INCONCLUSIVE, no relation found).
+by ``fix_overflow`` two cycles later. The same check by hand, with budgets of
+600 s with and without free registers after reset and 900 s on ``fit_unit``
+alone, ended alike, undecided. The checker's own lines are kept in
+``tools/mutant_equiv.rst``.
 
 Scores
 ------
@@ -105,8 +97,8 @@ Scores
 ===========================  ===============  =================
 Run                          All modules      Control logic
 ===========================  ===============  =================
-full-4 (before)              28 of 30         20 of 20
-SCORESAFTER
+signoff-3 (before)           28 of 30         20 of 20
+signoff-5 (after)            28 of 30         20 of 20
 ===========================  ===============  =================
 
 The bars are 26 of 30 and 14 of 20.
