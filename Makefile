@@ -166,7 +166,14 @@ fi;
 endef
 
 .PHONY: ci
-ci:
+# the model's environment, with the pinned packages of model/requirements.txt
+$(CI_VENV)/bin/python: model/requirements.txt
+	rm -rf $(CI_VENV)
+	python3 -m venv $(CI_VENV)
+	$(CI_VENV)/bin/python -m pip install -q -r model/requirements.txt
+	@touch $@
+
+ci: $(CI_VENV)/bin/python
 	@rm -rf $(CI_DIR)/logs; mkdir -p $(CI_DIR)/logs; \
 	begin=$$(date +%s); passed=0; failed=0; not_run=""; \
 	$(foreach step,$(CI_STEPS),$(call ci_step,$(step))) \
