@@ -5,7 +5,8 @@ Integration notes
 to met4 and its supply pins are met4 straps, so the chip grid on met5 passes
 over it and lands on those straps. The block needs only ``VPWR`` and ``VGND``.
 Figures below come from the layout of run signoff-4 (commit 736c19c) unless
-another run is named.
+another run is named. The release run release-1 rebuilt that layout from a
+clean checkout of release 1.0 to the same DEF, byte for byte.
 
 Outline and placement
 ---------------------

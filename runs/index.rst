@@ -88,6 +88,15 @@ decided something.
      - 0
      - 0
      - 536,857
+   * - `release-1 <release-1.rst>`_
+     - 29c34d6
+     - clean checkout, whole sign-off and ``--release``, PASS
+     - +0.311
+     - 0
+     - +0.099 (ff)
+     - 0
+     - 0
+     - 536,857
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/saft.toml --record``
 (run signoff-5) and holds the figures that the record check compares.
