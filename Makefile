@@ -186,6 +186,7 @@ ci: $(CI_VENV)/bin/python
 
 -include flow/backend.mk
 -include flow/views.mk
+-include eco/eco.mk
 
 # the project's own checks of the targets that sign-off does not measure
 .PHONY: check-hold-test signoff sources
