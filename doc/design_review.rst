@@ -138,3 +138,67 @@ R2-1 to R2-4.
      - The ``smp_first`` word is stored at address 0.
      - Bench run ``frames``: a frame that reads samples 0 and 1 of a
        capture whose ``smp_first`` word differs from the next.
+
+Release 1.1 plan
+----------------
+
+Release 1.1 adds a trace offset for each receive channel to the signed-off
+layout of release 1.0, as a functional ECO. Each finding below on the plan of
+that change was fixed in the plan. The cover column names the run or check
+that exercises the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - ECO-1
+     - The database of release 1.0 is filled, so new cells legalized into
+       filled rows would move cells of the start database.
+     - high
+     - The ECO starts from the database after the closure stage and before
+       fill, and refills. Every start instance is fixed before legalization.
+     - Sign-off of the channel-offset configuration, frozen check with
+       cells_moved 0 and every removed cell listed (run record
+       runs/eco-offset-1.rst).
+   * - ECO-2
+     - Release 1.0's offset register, now channel 0's, would still load on
+       every ``OFFSET``. From reset, ``OFFSET`` with bit 27 high, c = 3 and
+       value 100 would give channel 0 the value 100 (case A), and bit 27 high
+       with c = 6 would write channel 0 and set no ``stat_cmd_error`` (case B).
+     - medium
+     - Channel 0's enable is qualified with bit 27 low or c = 0, and bit 27
+       high with c above ``N_RX`` - 1 joins the refusal condition.
+     - Bench run ``offset``: case A, "OFFSET to channel 3 in the first ready
+       cycle after reset, channel 0 stays 0", and case B, "OFFSET to channels
+       6 and 7 refused, nothing written". The equivalence check of the ECO
+       netlist against the patched RTL in the channel-offset sign-off.
+   * - ECO-3
+     - 50 new flops on the existing leaf clock buffer would slow every sink on
+       it by an estimated 0.2 to 0.4 ns at ss.
+     - medium
+     - The new registers stand beside the existing offset register, on a leaf
+       clock buffer of their own balanced to that subtree, and both modes are
+       timed at ss and ff before routing.
+     - Clock report at ss and ff before and after the ECO (``make
+       clock-report``, ``make eco-clock-report``), and sign-off timing and
+       port skew of the channel-offset configuration.
+   * - ECO-4
+     - The nearest chain can be chain 0, the ``adc_clk`` chain, and no lockup
+       latch is on the cell list.
+     - medium
+     - New flops go only into chains 1 to 8, the nearest by distance, then the
+       shortest.
+     - Scan-shift simulation of every chain on the ECO netlist (``make
+       eco-scan-shift``) and the CI chain check.
+   * - ECO-5
+     - "The latency stays 24 cycles" lacked its reference point.
+     - low
+     - The latency is 24 cycles from the frame's last word, the bench's
+       FIGURE ``voxel_latency_max``, and the ECO leaves it unchanged.
+     - The bench latency figure of the channel-offset configuration, equal to
+       release 1.0's.

@@ -60,7 +60,9 @@ Op  Command      Words  Fields
 2   ``WEIGHT``   1      receive channel ``c`` in 26:24 (0 to 5), weight in 9:0,
                         unsigned
 3   ``ZMIN``     1      minimum voxel depth ``z_min`` in 11:0, unsigned LU
-4   ``OFFSET``   1      trace offset in 9:0, signed samples
+4   ``OFFSET``   1      trace offset in 9:0, signed samples. With bit 27 low it is
+                        written to every receive channel. With bit 27 high it is
+                        written to receive channel ``c`` in 26:24 alone
 5   ``CALCLR``   1      clears the calibration pairs
 6   ``CALPAIR``  2      header: ``dx`` in 12:0, signed LU, ``dz`` in 24:13,
                         unsigned LU. Body: arrival time ``t`` in 12:0, unsigned
@@ -76,6 +78,9 @@ Any other opcode is refused. A command is refused, with no other effect, when:
 
 * ``ELEMENT`` names element 7, or ``WEIGHT`` a channel above 5 (with
   ``N_RX`` = 5, element 6 and channel 5 are taken and have no register);
+* ``OFFSET`` with bit 27 high names a channel above ``N_RX`` - 1 (so with
+  ``N_RX`` = 5 an ``OFFSET`` to channel 5 is refused, although a ``WEIGHT`` to
+  it is taken);
 * ``ZMIN`` gives a value below 16;
 * ``CALPAIR`` arrives when 64 pairs are already held;
 * ``FRAME`` has ``nx`` or ``nz`` equal to 0 or above 4096, or ``z0`` below
@@ -90,18 +95,26 @@ refused. It runs and is rejected, as described below.
 Configuration registers
 -----------------------
 
-==============  =====  ===========  ===========================================
-Register        Width  Reset value  Written by
-==============  =====  ===========  ===========================================
-``x_e[0..6]``   12     0            ``ELEMENT``
-``weight[0..5]`` 10    0            ``WEIGHT``
-``z_min``       12     16           ``ZMIN``
-``offset``      10     0            ``OFFSET``
-pair count      7      0            ``CALPAIR`` (+1), ``CALCLR`` (0)
-==============  =====  ===========  ===========================================
+=================  =====  ===========  ========================================
+Register           Width  Reset value  Written by
+=================  =====  ===========  ========================================
+``x_e[0..6]``      12     0            ``ELEMENT``
+``weight[0..5]``   10     0            ``WEIGHT``
+``z_min``          12     16           ``ZMIN``
+``offset[0..5]``   10     0            ``OFFSET``, every channel with bit 27
+                                       low, channel ``c`` with bit 27 high
+pair count         7      0            ``CALPAIR`` (+1), ``CALCLR`` (0)
+=================  =====  ===========  ========================================
 
 A fit uses the pairs given since the last ``CALCLR`` or reset. The pairs are
 kept after a fit, so further pairs can be added and the fit repeated.
+
+Each receive channel has its own trace offset. Release 1.0 had one offset for
+all channels and ignored bit 27 of ``OFFSET``, so software that leaves bit 27
+low sees no change. As with the other configuration commands, an ``OFFSET``
+takes effect in the cycle after its word is taken, and a frame holds
+``cmd_ready`` low until its last sum has left, so no offset changes while a
+frame's voxels are in flight.
 
 Flow control
 ------------
@@ -195,7 +208,8 @@ cycles after the frame's last word is taken. Every sum is
     ``vox_data = sum over c of weight[c] * s_c(n_c)``
 
 where ``s_c(n)`` is channel c's captured sample n, and ``n_c`` is the sample
-index of the pair formed by the transmit element and receive element c + 1.
+index of the pair formed by the transmit element and receive element c + 1,
+moved by ``offset[c]``.
 A pair whose index lies outside 0 to 511, or whose ray tangent lies outside
 [-2, 2) at either element, contributes 0. The index is computed exactly as the
 specification's per-voxel arithmetic gives.

@@ -128,9 +128,10 @@ and ``dD_k`` in bits 12:0 (signed, the step to the next point, times 2^14)::
 Pair index and weight
 ~~~~~~~~~~~~~~~~~~~~~
 
-For lane c, with ``t_tx`` from unit 0 and ``t_rx`` from unit c + 1::
+For lane c, with ``t_tx`` from unit 0, ``t_rx`` from unit c + 1 and the
+lane's own offset ``offset_c``::
 
-    n     = (t_tx + t_rx + (offset << 4) + 8) >> 4   # nearest sample, sum 23 bits signed
+    n     = (t_tx + t_rx + (offset_c << 4) + 8) >> 4   # nearest sample, sum 23 bits signed
     ok_c  = ok_tx and ok_rx and 0 <= n <= 511
     s     = ok_c ? trace_c[n] : 0
     p_c   = s * weight[c]
@@ -255,6 +256,16 @@ weight      0 to 1023
 offset      -512 to 511
 ==========  ==============================================
 
+Trace offsets
+-------------
+
+The decoder holds one signed 10-bit offset register for each lane among its
+configuration registers, cleared by the core reset. Lane c reads register c
+where the lanes of release 1.0 read one common register, and nothing else in
+the pipeline moves. Register 0 is the register of release 1.0, so its load
+enable must include bit 27 and c, or every ``OFFSET`` would still load it. The
+command's fields and refusals are given in the interface.
+
 Capture and crossing
 --------------------
 
@@ -328,9 +339,11 @@ Throughput and latency
 
 A frame sends one sum per cycle, which is six pair updates per cycle, from its
 first sum to its last with no stall. The compounding block counts sums itself,
-so the latency is fixed: 24 cycles from the frame's last command word to its
+so the latency is fixed at 24 cycles from the frame's last command word to its
 first sum, of which 22 run from the issue register to the ``vox_`` ports. The
-limit is 26.
+limit is 26. The testbench reports this latency as its figure
+``voxel_latency_max``. The per-channel offsets of release 1.1 leave it, and
+the rate of one sum per cycle, unchanged.
 
 Timing constraints
 ------------------

@@ -61,7 +61,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "eco/cases"
     ],
     "seconds": 20,
     "timescale": "1ns/1ps",
@@ -69,14 +70,15 @@
       "+test=workload",
       "+test=fit",
       "+test=frames",
-      "+test=commands",
+      "+test=commands +cases=eco/cases",
       "+test=capture",
       "+test=core_reset",
       "+test=adc_reset",
       "+test=reset_min",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=offset +cases=eco/cases"
     ]
   },
   "spec": "doc/spec.rst",

@@ -544,8 +544,12 @@ def zmin_cmd(z):
     return [OP_ZMIN << 28 | _field(z, 12, False, 'z_min')]
 
 
-def offset_cmd(o):
-    return [OP_OFFSET << 28 | _field(o, 10, True, 'offset')]
+def offset_cmd(o, c=None):
+    """OFFSET for every channel, or with c for channel c alone (bit 27 high)."""
+    word = OP_OFFSET << 28 | _field(o, 10, True, 'offset')
+    if c is not None:
+        word |= 1 << 27 | _field(c, 3, False, 'c') << 24
+    return [word]
 
 
 def calclr_cmd():
@@ -595,10 +599,12 @@ class Result:
 
 
 class Saft:
-    def __init__(self, n_rx=6):
+    def __init__(self, n_rx=6, channel_offsets=True):
         if n_rx not in (5, 6):
             raise ValueError('N_RX must be 5 or 6')
         self.n_rx = n_rx
+        # release 1.0 ignores OFFSET bit 27 and writes every channel
+        self.channel_offsets = channel_offsets
         self.curve = [0] * CURVE_LENGTH
         self.trace = [[0] * TRACE_LENGTH for _ in range(6)]
         self.core_reset()
@@ -609,7 +615,7 @@ class Saft:
         self.x_e = [0] * 7
         self.weight = [0] * 6
         self.z_min = 16
-        self.offset = 0
+        self.offsets = [0] * 6
         self.pairs = []
         self.curve_valid = False
         self.trace_valid = False
@@ -617,6 +623,17 @@ class Saft:
         self.cmd_error = False
         self.capture_state = 'idle'
         self.capture_count = 0
+
+    @property
+    def offset(self):
+        """The offset of every channel, where they are all equal."""
+        if len(set(self.offsets)) != 1:
+            raise ValueError(f'the channels have different offsets: {self.offsets}')
+        return self.offsets[0]
+
+    @offset.setter
+    def offset(self, value):
+        self.offsets = [value] * 6
 
     def adc_reset(self):
         self.capture_state = 'idle'
@@ -686,7 +703,14 @@ class Saft:
                 return Result(True)
             self.z_min = z
         elif op == OP_OFFSET:
-            self.offset = to_signed(header, 10)
+            value = to_signed(header, 10)
+            c = (header >> 24) & 7
+            if not self.channel_offsets or not header >> 27 & 1:
+                self.offsets = [value] * 6
+            elif c > self.n_rx - 1:
+                return Result(True)
+            else:
+                self.offsets[c] = value
         elif op == OP_CALCLR:
             self.pairs = []
         elif op == OP_CALPAIR:
@@ -739,7 +763,7 @@ class Saft:
         products = []
         for c in range(self.n_rx):
             ok_rx, t_rx = units[c + 1]
-            n = pair_index(t_tx, t_rx, self.offset, probe)
+            n = pair_index(t_tx, t_rx, self.offsets[c], probe)
             sample = self.trace[c][n] if ok_tx and ok_rx and 0 <= n <= 511 else 0
             products.append(apodize(sample, self.weight[c], probe))
         return to_signed(tree_sum(products, probe), 32)

@@ -432,6 +432,60 @@ def test_config_refusals():
     assert block.send(frame_cmd(0, 4095, 1, 1, 0, 0)).refused
 
 
+def test_channel_offsets():
+    block = Saft()
+    assert not block.send(offset_cmd(100, 3)).refused and not block.cmd_error
+    assert block.offsets == [0, 0, 0, 100, 0, 0]
+    for c in (6, 7):
+        assert block.send(offset_cmd(-200, c)).refused and block.cmd_error
+        assert block.offsets == [0, 0, 0, 100, 0, 0]
+    assert not block.send(offset_cmd(-512, 0)).refused and not block.cmd_error
+    assert not block.send(offset_cmd(511, 5)).refused
+    assert block.offsets == [-512, 0, 0, 100, 0, 511]
+    with pytest.raises(ValueError):
+        block.offset
+    # bits 26:24 with bit 27 low are unused, as in release 1.0
+    assert not block.send([offset_cmd(-7)[0] | 6 << 24]).refused
+    assert block.offsets == [-7] * 6 and block.offset == -7
+    block.send(offset_cmd(3, 2))
+    block.core_reset()
+    assert block.offsets == [0] * 6
+
+
+def test_channel_offsets_at_five_channels():
+    block = Saft(n_rx=5)
+    assert not block.send(weight_cmd(5, 9)).refused
+    assert block.send(offset_cmd(40, 5)).refused and block.offsets == [0] * 6
+    assert not block.send(offset_cmd(40, 4)).refused and block.offsets == [0, 0, 0, 0, 40, 0]
+    assert not block.send(offset_cmd(-3)).refused and block.offsets == [-3] * 6
+
+
+def test_release_1_0_ignores_bit_27():
+    block = Saft(channel_offsets=False)
+    assert not block.send(offset_cmd(100, 6)).refused and not block.cmd_error
+    assert block.offsets == [100] * 6
+    assert not block.send(offset_cmd(-9, 2)).refused and block.offsets == [-9] * 6
+
+
+def test_lane_offsets(block):
+    mixed = copy.deepcopy(block)
+    mixed.offsets = [-30, -12, 0, 5, 17, 40]
+    rng = random.Random(6)
+    differ = 0
+    for _ in range(300):
+        x, z = rng.randrange(-200, 200), rng.randrange(16, 300)
+        total = 0
+        for lane in range(6):
+            single = copy.copy(mixed)
+            single.weight = [0] * 6
+            single.weight[lane] = mixed.weight[lane]
+            single.offset = mixed.offsets[lane]
+            total += single.voxel_sum(x, z)
+        assert mixed.voxel_sum(x, z) == total
+        differ += total != block.voxel_sum(x, z)
+    assert differ > 100
+
+
 def test_pair_limit_and_clear():
     block = Saft()
     for k in range(64):
@@ -485,6 +539,9 @@ def test_packet_fields():
     assert weight_cmd(5, 1023) == [0x250003FF]
     assert calpair_cmd(-1, 4095, 8191) == [0x61FFFFFF, 0x1FFF]
     assert frame_cmd(-2048, 4095, 4096, 1, 255, 7) == [0x90FFF800, 0x00011000, 0x07FF]
+    assert offset_cmd(-1) == [0x400003FF]
+    assert offset_cmd(511, 5) == [0x4D0001FF]
+    assert offset_cmd(-512, 0) == [0x48000200]
     with pytest.raises(ValueError):
         frame_cmd(0, 16, 8192, 1, 1, 1)
 
