@@ -50,21 +50,27 @@ def read_path(block):
             input_delay = float(two.group(1))
             first_stage = index + 1
             break
-    cells = 0.0
-    wires = 0.0
+    # each stage's delay carries the wire into its pin, so the wires cannot be told apart
+    stages = 0
+    total = 0.0
     largest = (0.0, "")
     for line in lines[first_stage:arrival_index]:
+        if not line.strip():
+            continue
         match = STAGE.match(line)
         if not match:
-            continue
+            raise ReportError(f"unread line in the path to {end.group(1)}: {line.strip()}")
         delay = float(match.group(4))
+        total += delay
         if match.group(1) is not None:
-            cells += delay
+            stages += 1
             if delay > largest[0]:
                 largest = (delay, f"{match.group(7).replace('sky130_fd_sc_hd__', '')} {match.group(6)}")
-        else:
-            wires += delay
+    if not stages:
+        raise ReportError(f"no stage in the path to {end.group(1)}")
     arrival = float(lines[arrival_index].split()[0])
+    if abs(total - (arrival - launch)) > 0.0005 * (stages + 2):
+        raise ReportError(f"the stages to {end.group(1)} add up to {total:.4f} ns, not {arrival - launch:.4f} ns")
 
     # capture: the last clock pin ahead of the required time
     capture_lines = lines[arrival_index + 1:]
@@ -84,14 +90,14 @@ def read_path(block):
             break
     skew = None if capture is None else capture - launch
     return {"start": start.group(1), "end": end.group(1), "group": group.group(1).strip(), "slack": float(slack.group(1)),
-            "arrival": arrival, "launch": launch, "data": arrival - launch, "cells": cells, "wires": wires,
+            "arrival": arrival, "launch": launch, "data": arrival - launch, "stages": stages,
             "largest": largest, "capture": capture, "skew": skew, "requirement": requirement,
             "input_delay": input_delay}
 
 
 def dominant(path, check):
-    parts = [f"data path {path['data']:.2f} ns (cells {path['cells']:.2f}, wires {path['wires']:.2f}; "
-             f"largest {path['largest'][1]} {path['largest'][0]:.2f})"]
+    parts = [f"data path {path['data']:.2f} ns in {path['stages']} stages "
+             f"(largest {path['largest'][1]} {path['largest'][0]:.2f})"]
     if path["input_delay"] is not None:
         parts.append(f"input delay {path['input_delay']:.2f} ns at {path['launch']:.2f} ns")
     elif path["skew"] is not None:
@@ -132,6 +138,7 @@ def main():
     try:
         report = json.load(open(os.path.join(args.run, "report.json")))
         print(f"verdict {report['verdict']}")
+        print("stage delays include the wire into each stage, as the reports give them")
         modes = sorted(os.listdir(os.path.join(args.run, "timing")))
         if not modes:
             raise ReportError("no timing modes")
