@@ -20,16 +20,17 @@ $(QUIET_SRAMS): $(SIM_DIR)/sram/%.v: $(SRAM_MODELS)/%.v
 
 # four-state RTL from power-up, with the clock gate and reset mux from the kit's models
 XCHECK_RTL ?= rtl
-XCHECK_DIR := $(SIM_DIR)/xcheck
+XCHECK_TB ?= tb/xcheck_tb.sv
+XCHECK_DIR ?= $(SIM_DIR)/xcheck
 XCHECK_FILES = $(patsubst rtl/%,$(XCHECK_RTL)/%,$(RTL_FILES))
 
 xcheck: $(QUIET_SRAMS)
 	@test -n "$(RTL_FILES)" || { echo "xcheck: $(DESIGN) lists no files"; exit 1; }
-	@for file in $(XCHECK_FILES) tb/xcheck_tb.sv $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v; do \
+	@for file in $(XCHECK_FILES) $(XCHECK_TB) $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v; do \
 	  test -f $$file || { echo "xcheck: $$file is missing"; exit 1; }; \
 	done
 	@mkdir -p $(XCHECK_DIR)
-	@printf '%s\n' $(XCHECK_FILES) $(QUIET_SRAMS) tb/xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	@printf '%s\n' $(XCHECK_FILES) $(QUIET_SRAMS) $(XCHECK_TB) > $(XCHECK_DIR)/files.f
 	@start=$$(date +%s); status=0; \
 	$(SIM) -f $(XCHECK_DIR)/files.f $(CELL_LIBRARY) -DUNIT_DELAY= $(SIM_OPTIONS) --top xcheck_tb \
 	  > $(XCHECK_DIR)/xcheck.log 2>&1 || status=$$?; \
@@ -39,46 +40,56 @@ xcheck: $(QUIET_SRAMS)
 
 # scan shift on the placed and stitched netlist
 # The layout's files are copied first, because the flow may rewrite them during the run. A netlist
-# that is older than the DEF, or a DEF older than the chain list, is stale: the netlist is then
-# written from the DEF, and a stale DEF stops the run. A unit delay on the kit's flops keeps the
-# shift clear of races through the zero-delay clock tree.
+# that is older than the DEF, or a DEF older than the chain list, is stale: the netlist beside the
+# DEF is then written from the DEF, while a stale DEF or a stale SCAN_NETLIST stops the run. A unit
+# delay on the kit's flops keeps the shift clear of races through the zero-delay clock tree.
 SCAN_LAYOUT ?= build/layout
-SCAN_DIR := $(SIM_DIR)/scan
+SCAN_DEF ?= $(SCAN_LAYOUT)/6_detail_place.def
+SCAN_CHAINS ?= $(SCAN_LAYOUT)/chains.txt
 SCAN_NETLIST ?=
+SCAN_TB ?= tb/scan_shift_tb.sv
+SCAN_DIR ?= $(SIM_DIR)/scan
+SCAN_BESIDE = $(SCAN_DEF:.def=.v)
 SCAN_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
   $(foreach sram,$(SIM_SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(sram).lef)
 
 scan-shift: PNR_THREADS = $(SIM_THREADS)
 scan-shift: $(QUIET_SRAMS)
-	@for file in $(SCAN_LAYOUT)/6_detail_place.def $(SCAN_LAYOUT)/chains.txt $(SCAN_LEFS) tb/scan_shift_tb.sv \
+	@for file in $(SCAN_DEF) $(SCAN_CHAINS) $(SCAN_LEFS) $(SCAN_TB) \
 	    $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(SCAN_NETLIST); do \
 	  test -f $$file || { echo "scan-shift: $$file is missing"; exit 1; }; \
 	done
 	@rm -rf $(SCAN_DIR)/input && mkdir -p $(SCAN_DIR)/input
-	@cp -p $(SCAN_LAYOUT)/6_detail_place.def $(SCAN_LAYOUT)/chains.txt $(SCAN_DIR)/input/
-	@if [ -f $(SCAN_LAYOUT)/6_detail_place.v ]; then cp -p $(SCAN_LAYOUT)/6_detail_place.v $(SCAN_DIR)/input/; fi
-	@if [ $(SCAN_DIR)/input/chains.txt -nt $(SCAN_DIR)/input/6_detail_place.def ]; then \
-	  echo "scan-shift: $(SCAN_LAYOUT)/6_detail_place.def is older than chains.txt"; exit 1; \
+	@cp -p $(SCAN_DEF) $(SCAN_DIR)/input/layout.def
+	@cp -p $(SCAN_CHAINS) $(SCAN_DIR)/input/chains.txt
+	@if [ -n "$(SCAN_NETLIST)" ]; then cp -p $(SCAN_NETLIST) $(SCAN_DIR)/input/layout.v; \
+	elif [ -f $(SCAN_BESIDE) ]; then cp -p $(SCAN_BESIDE) $(SCAN_DIR)/input/layout.v; fi
+	@if [ $(SCAN_DIR)/input/chains.txt -nt $(SCAN_DIR)/input/layout.def ]; then \
+	  echo "scan-shift: $(SCAN_DEF) is older than $(SCAN_CHAINS)"; exit 1; \
+	fi
+	@if [ -n "$(SCAN_NETLIST)" ] && [ $(SCAN_DIR)/input/layout.def -nt $(SCAN_DIR)/input/layout.v ]; then \
+	  echo "scan-shift: $(SCAN_NETLIST) is older than $(SCAN_DEF)"; exit 1; \
 	fi
 	@rm -f $(SCAN_DIR)/chain_lengths.hex
 	@awk 'NR == 1 && /^#/ { next } \
 	  NF != 4 || $$1 !~ /^[0-8]$$/ || $$2 != count[$$1] { print "scan-shift: chains.txt line " NR ": " $$0; bad = 1; exit } \
 	  { count[$$1]++ } \
 	  END { if (bad) exit 1; for (k = 0; k < 9; k++) { if (!count[k]) { print "scan-shift: chain " k " is empty"; exit 1 } \
-	    printf "%x\n", count[k] > "$(SCAN_DIR)/chain_lengths.hex" } }' $(SCAN_DIR)/input/chains.txt
+	    printf "%x\n", count[k] > "$(SCAN_DIR)/chain_lengths.hex"; lengths = lengths " " count[k] } \
+	    print "scan-shift: chain lengths" lengths " from $(SCAN_CHAINS)" }' $(SCAN_DIR)/input/chains.txt
 	@if [ -n "$(SCAN_NETLIST)" ]; then \
-	  cp $(SCAN_NETLIST) $(SCAN_DIR)/saft.v; echo "scan-shift: netlist $(SCAN_NETLIST)"; \
-	elif [ -f $(SCAN_DIR)/input/6_detail_place.v ] && ! [ $(SCAN_DIR)/input/6_detail_place.def -nt $(SCAN_DIR)/input/6_detail_place.v ]; then \
-	  cp -p $(SCAN_DIR)/input/6_detail_place.v $(SCAN_DIR)/saft.v; echo "scan-shift: netlist $(SCAN_LAYOUT)/6_detail_place.v"; \
+	  cp -p $(SCAN_DIR)/input/layout.v $(SCAN_DIR)/saft.v; echo "scan-shift: netlist $(SCAN_NETLIST)"; \
+	elif [ -f $(SCAN_DIR)/input/layout.v ] && ! [ $(SCAN_DIR)/input/layout.def -nt $(SCAN_DIR)/input/layout.v ]; then \
+	  cp -p $(SCAN_DIR)/input/layout.v $(SCAN_DIR)/saft.v; echo "scan-shift: netlist $(SCAN_BESIDE)"; \
 	else \
 	  { $(foreach lef,$(SCAN_LEFS),echo "read_lef $(lef)";) \
-	    echo "read_def $(SCAN_DIR)/input/6_detail_place.def"; echo "write_verilog $(SCAN_DIR)/saft.v"; } > $(SCAN_DIR)/netlist.tcl; \
+	    echo "read_def $(SCAN_DIR)/input/layout.def"; echo "write_verilog $(SCAN_DIR)/saft.v"; } > $(SCAN_DIR)/netlist.tcl; \
 	  $(PNR) $(SCAN_DIR)/netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 || { tail -20 $(SCAN_DIR)/netlist.log; exit 1; }; \
-	  echo "scan-shift: netlist written from $(SCAN_LAYOUT)/6_detail_place.def"; \
+	  echo "scan-shift: netlist written from $(SCAN_DEF)"; \
 	fi
 	@start=$$(date +%s); status=0; \
-	$(SIM) $(SCAN_DIR)/saft.v $(QUIET_SRAMS) tb/scan_shift_tb.sv $(CELL_LIBRARY) -DUNIT_DELAY=#1 $(SIM_OPTIONS) \
+	$(SIM) $(SCAN_DIR)/saft.v $(QUIET_SRAMS) $(SCAN_TB) $(CELL_LIBRARY) -DUNIT_DELAY=#1 $(SIM_OPTIONS) \
 	  --top scan_shift_tb +lengths=$(SCAN_DIR)/chain_lengths.hex > $(SCAN_DIR)/scan_shift.log 2>&1 || status=$$?; \
 	grep -h '^chain\|^SCAN' $(SCAN_DIR)/scan_shift.log | head -60 || true; \
 	echo "scan-shift: exit $$status after $$(( $$(date +%s) - start )) s, log in $(SCAN_DIR)/scan_shift.log"; \
