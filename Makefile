@@ -132,11 +132,13 @@ include tools/mutant_equiv.mk
 CI_DIR := build/ci
 CI_VENV ?= $(CI_DIR)/venv
 CI_JOBS ?= 8
-CI_STEPS := model cells-test signoff synth place cells floorplan equiv early xcheck scan-shift
+CI_SIGNOFF ?= build/signoff/ci
+CI_ECO_SIGNOFF ?= build/signoff/ci-eco
+CI_STEPS := model cells-test signoff synth place cells floorplan equiv early xcheck scan-shift eco-sources eco-signoff
 
 ci.model = $(CI_VENV)/bin/python -m pytest -p no:cacheprovider model
 ci.cells-test = $(MAKE) --no-print-directory check-cells-test check-hold-test
-ci.signoff = signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci -j $(CI_JOBS)
+ci.signoff = signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(CI_SIGNOFF) -j $(CI_JOBS)
 ci.synth = $(MAKE) --no-print-directory synth
 ci.place = $(MAKE) --no-print-directory ci-place
 ci.cells = $(CHECK_CELLS) $(NETLIST) build/layout/4_global_place.v build/layout/6_detail_place.v $(PLACED_DEF)
@@ -145,6 +147,11 @@ ci.equiv = $(MAKE) --no-print-directory equiv
 ci.xcheck = $(MAKE) --no-print-directory xcheck
 ci.scan-shift = $(MAKE) --no-print-directory scan-shift
 ci.early = { test -f $(PLACED_DEF) || { echo "early: no $(PLACED_DEF)"; exit 1; }; } && $(MAKE) --no-print-directory early
+
+# the channel-offset ECO, whose sign-off checks before layout read the patched copies
+ci.eco-sources = $(MAKE) --no-print-directory eco-sources
+ci.eco-signoff = signoff run signoff/$(TOP)_channel_offset.toml --only lock,design,bench,mutants,coverage \
+  --out $(CI_ECO_SIGNOFF) -j $(CI_JOBS)
 
 # $(call ci_step,NAME) runs the step's command with its log, unless a step before it failed
 define ci_step
@@ -200,28 +207,76 @@ sources: build/layout/2_pdn.odb
 	$(PYTHON) scripts/power_sources.py --net VPWR build/layout/feeds_VPWR.csv --net VGND build/layout/feeds_VGND.csv \
 	  --out signoff/saft.sources.toml
 
-# whole sign-off of the rebuilt layout and the project's own checks
+# checks of the channel-offset ECO, on its patched sources and its own layout
+ECO_PLACED_DEF = $(ECO_LAYOUT)/eco_placed.def
+.PHONY: eco-xcheck eco-scan-shift
+
+eco-xcheck: eco-sources
+	$(MAKE) --no-print-directory xcheck DESIGN=$(ECO_DESIGN) XCHECK_TB=$(ECO)/tb/xcheck_tb.sv XCHECK_DIR=$(SIM_DIR)/eco/xcheck
+
+eco-scan-shift: eco-sources
+	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(ECO_LAYOUT)/final.def SCAN_CHAINS=$(ECO_LAYOUT)/chains.txt \
+	  SCAN_NETLIST=$(ECO_LAYOUT)/final.v SCAN_TB=$(ECO)/tb/scan_shift_tb.sv SCAN_DIR=$(SIM_DIR)/eco/scan
+
+# whole sign-off of release 1.0 and of the channel-offset ECO, each rebuilt, with the project's own checks
+# The two configurations run one after the other, because each sign-off takes every core it is given.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_LOGS := build/signoff/logs
+SIGNOFF_CONFIGS := $(TOP) $(TOP)_channel_offset
 SIGNOFF_STEPS := signoff utilization-placed utilization-routed hold-buffers cells-final xcheck scan-shift
 
-so.signoff = signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)
-so.utilization-placed = $(PYTHON) scripts/utilization.py build/layout/6_detail_place.def
-so.utilization-routed = $(PYTHON) scripts/utilization.py build/layout/final.def
-so.hold-buffers = $(PYTHON) scripts/hold_buffers.py build/layout/final.def
-so.cells-final = $(CHECK_CELLS) $(NETLIST) build/layout/4_global_place.v build/layout/6_detail_place.v build/layout/final.v build/layout/final.def
-so.xcheck = $(MAKE) --no-print-directory xcheck
-so.scan-shift = $(MAKE) --no-print-directory scan-shift
+# $(call inputs,FILES) stops a step at the first file that is missing
+inputs = for file in $(1); do test -f $$file || { echo "missing $$file"; exit 1; }; done;
 
+# release 1.0
+so.$(TOP).signoff = signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)
+so.$(TOP).utilization-placed = $(PYTHON) scripts/utilization.py build/layout/6_detail_place.def
+so.$(TOP).utilization-routed = $(PYTHON) scripts/utilization.py build/layout/final.def
+so.$(TOP).hold-buffers = $(PYTHON) scripts/hold_buffers.py build/layout/final.def
+so.$(TOP).cells-final = $(CHECK_CELLS) $(NETLIST) build/layout/4_global_place.v build/layout/6_detail_place.v \
+  build/layout/final.v build/layout/final.def
+so.$(TOP).xcheck = $(MAKE) --no-print-directory xcheck
+so.$(TOP).scan-shift = $(MAKE) --no-print-directory scan-shift
+
+# release 1.1, the channel-offset ECO
+ECO_SIGNED = $(ECO_NETLIST) $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds
+so.$(TOP)_channel_offset.signoff = $(call inputs,$(ECO_SIGNED)) \
+  signoff run signoff/$(TOP)_channel_offset.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_channel_offset
+so.$(TOP)_channel_offset.utilization-placed = $(call inputs,$(ECO_PLACED_DEF)) \
+  SAFT_BUILD=$(ECO_LAYOUT) $(PYTHON) scripts/utilization.py $(ECO_PLACED_DEF)
+so.$(TOP)_channel_offset.utilization-routed = $(call inputs,$(ECO_LAYOUT)/final.def) \
+  SAFT_BUILD=$(ECO_LAYOUT) $(PYTHON) scripts/utilization.py $(ECO_LAYOUT)/final.def
+so.$(TOP)_channel_offset.hold-buffers = $(call inputs,$(ECO_LAYOUT)/final.def) \
+  $(PYTHON) scripts/hold_buffers.py $(ECO_LAYOUT)/final.def
+so.$(TOP)_channel_offset.cells-final = $(call inputs,$(ECO_NETLIST) $(ECO_PLACED_DEF) $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.def) \
+  $(CHECK_CELLS) $(ECO_NETLIST) $(ECO_PLACED_DEF) $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.def
+so.$(TOP)_channel_offset.xcheck = $(MAKE) --no-print-directory eco-xcheck
+so.$(TOP)_channel_offset.scan-shift = $(MAKE) --no-print-directory eco-scan-shift
+
+# $(call signoff_step,CONFIG,STEP) runs a step of a configuration with its log, and sign-off passes only with its pass line
 define signoff_step
-start=$$(date +%s); status=0; \
-( $(so.$(1)) ) > build/signoff/logs/$(1).log 2>&1 || status=$$?; \
-tail -n 4 build/signoff/logs/$(1).log; \
-if [ $$status -eq 0 ]; then passed=$$((passed + 1)); echo "$(1): passed in $$(( $$(date +%s) - start )) s"; \
-else failed=$$((failed + 1)); echo "$(1): failed with exit $$status, log in build/signoff/logs/$(1).log"; fi;
+start=$$(date +%s); status=0; log=$(SIGNOFF_LOGS)/$(1)/$(2).log; \
+( $(so.$(1).$(2)) ) > $$log 2>&1 || status=$$?; \
+if [ $$status -eq 0 ] && [ $(2) = signoff ] && ! grep -q '^SIGNOFF PASS' $$log; then status=1; fi; \
+tail -n 4 $$log; \
+if [ $$status -eq 0 ]; then passed=$$((passed + 1)); echo "$(1) $(2): passed in $$(( $$(date +%s) - start )) s"; \
+else failed=$$((failed + 1)); echo "$(1) $(2): failed with exit $$status, log in $$log"; fi;
 endef
 
-signoff: synth count place gds
-	@mkdir -p build/signoff/logs; passed=0; failed=0; \
-	$(foreach step,$(SIGNOFF_STEPS),$(call signoff_step,$(step))) \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+# $(call signoff_config,CONFIG) runs every step of a configuration and adds its counts to the totals
+define signoff_config
+mkdir -p $(SIGNOFF_LOGS)/$(1); passed=0; failed=0; \
+$(foreach step,$(SIGNOFF_STEPS),$(call signoff_step,$(1),$(step))) \
+echo "$(1): $$passed passed, $$failed failed"; \
+all_passed=$$((all_passed + passed)); all_failed=$$((all_failed + failed));
+endef
+
+define signoff_checks
+@all_passed=0; all_failed=0; \
+$(foreach config,$(SIGNOFF_CONFIGS),$(call signoff_config,$(config))) \
+echo "$$all_passed passed, $$all_failed failed"; \
+[ $$all_failed -eq 0 ]
+endef
+
+signoff: synth count place gds eco-synth eco-layout
+	$(signoff_checks)

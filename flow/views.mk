@@ -2,6 +2,8 @@ ifndef BACKEND_SETTINGS
 $(error flow/views.mk needs the variables of flow/backend.mk: include it after that file)
 endif
 
+# the views are of release 1.1, the channel-offset ECO, unless VIEWS_BUILD names another layout
+VIEWS_BUILD ?= build/eco/layout
 VIEWS ?= build/views
 VIEWS_STAMPS := $(VIEWS)/stamps
 VIEWS_CHECKS := $(VIEWS)/checks
@@ -13,16 +15,18 @@ VIEWS_EXTRACT_ss_100C_1v60 := slow
 VIEWS_EXTRACT_tt_025C_1v80 := typical
 VIEWS_EXTRACT_ff_n40C_1v95 := fast
 VIEWS_MODES := func shift
-VIEWS_ENV = SAFT_BUILD=$(LAYOUT) SAFT_VIEWS=$(VIEWS) SAFT_SDC=$(LAYOUT_SDC) SAFT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC)
+VIEWS_ENV = SAFT_BUILD=$(VIEWS_BUILD) SAFT_VIEWS=$(VIEWS) SAFT_SDC=$(LAYOUT_SDC) SAFT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC)
 VIEWS_SCRIPT = flow/views.tcl flow/checks.tcl flow/backend_settings.tcl $(LAYOUT_SETTINGS)
-VIEWS_LAYOUT = $(LAYOUT)/10_finish.odb
+VIEWS_LAYOUT = $(VIEWS_BUILD)/10_finish.odb
 VIEWS_SDC = $(VIEWS)/$(TOP)_views.sdc
 VIEWS_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 VIEWS_CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib
 VIEWS_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
 VIEWS_SPEFS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
 VIEWS_OBSTRUCTED := li1 met1 met2 met3 met4
-VIEWS_LEFS = $(LAYOUT_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(LAYOUT_SRAM_LEFS)
+VIEWS_SRAM_LIBS = $(foreach sram,$(LAYOUT_SRAMS),$(VIEWS_BUILD)/lib/$(sram)_TT_1p8V_25C.lib)
+VIEWS_SRAM_LEFS = $(foreach sram,$(LAYOUT_SRAMS),$(VIEWS_BUILD)/lef/$(sram).lef)
+VIEWS_LEFS = $(LAYOUT_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(VIEWS_SRAM_LEFS)
 VIEWS_MACROS := sky130_sram_
 VIEWS_SCAN_ENABLE := $(shell sed -n 's/^set scan_enable_port \([a-z_]*\)$$/\1/p' flow/settings.tcl)
 VIEWS_SCAN_CHAINS := $(shell sed -n 's/^set scan_chains \([0-9]*\)$$/\1/p' flow/settings.tcl)
@@ -40,7 +44,7 @@ VIEWS_JUDGED = $(TOP).gds:gds $(TOP).lef:lef $(TOP).v:netlists $(TOP).pg.v:netli
   $(TOP)_notch_pins.txt:notch_pins $(TOP)_cells.rst:cells $(TOP)_scan_chains.txt:scan_chains
 VIEWS_REPORTS = $(sort $(foreach pair,$(VIEWS_JUDGED),$(VIEWS_CHECKS)/$(lastword $(subst :, ,$(pair))).rpt))
 
-.PHONY: views views-test
+.PHONY: views views-test views-1.0 views-1.0-test
 
 # every report must end in a summary with no failure
 views: $(VIEWS_FILES) $(VIEWS_REPORTS)
@@ -51,6 +55,15 @@ views: $(VIEWS_FILES) $(VIEWS_REPORTS)
 	  [[ $$summary =~ ^views_check\ [A-Za-z_0-9]+:\ [1-9][0-9]*\ passed,\ 0\ failed ]] || \
 	    { echo "views: $$report does not end in a clean summary"; exit 1; }; \
 	done | tee $(VIEWS_CHECKS)/summary.txt
+
+# release 1.0 from its own layout, beside the views of release 1.1
+VIEWS_RELEASE_1.0 := VIEWS_BUILD=build/layout VIEWS=build/views-1.0
+
+views-1.0:
+	$(MAKE) --no-print-directory views $(VIEWS_RELEASE_1.0)
+
+views-1.0-test:
+	$(MAKE) --no-print-directory views-test $(VIEWS_RELEASE_1.0)
 
 # $(call views_step,NAME,COMMAND) runs a step with its log and adds its run time to times.txt
 define views_step
@@ -73,12 +86,12 @@ define views_check
 endef
 
 # layout and netlist as finished
-$(VIEWS_STAMPS)/copies.sha: $(LAYOUT)/final.gds $(LAYOUT)/final.v FORCE
-	$(call stamp,$(LAYOUT)/final.gds $(LAYOUT)/final.v)
+$(VIEWS_STAMPS)/copies.sha: $(VIEWS_BUILD)/final.gds $(VIEWS_BUILD)/final.v FORCE
+	$(call stamp,$(VIEWS_BUILD)/final.gds $(VIEWS_BUILD)/final.v)
 
 $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v &: $(VIEWS_STAMPS)/copies.sha
-	cp $(LAYOUT)/final.gds $(VIEWS)/$(TOP).gds
-	cp $(LAYOUT)/final.v $(VIEWS)/$(TOP).v
+	cp $(VIEWS_BUILD)/final.gds $(VIEWS)/$(TOP).gds
+	cp $(VIEWS_BUILD)/final.v $(VIEWS)/$(TOP).v
 
 # the constraints without their drivers and loads, which the integration supplies
 $(VIEWS_STAMPS)/views_sdc.sha: FORCE
@@ -97,19 +110,23 @@ $(VIEWS_STAMPS)/abstract.sha: $(VIEWS_LAYOUT) FORCE
 $(VIEWS)/abstract.lef $(VIEWS)/$(TOP).pg.v &: $(VIEWS_STAMPS)/abstract.sha
 	$(call views_step,abstract,$(VIEWS_ENV) VIEWS_STEP=abstract $(PNR) flow/views.tcl)
 
-$(VIEWS_STAMPS)/lef.sha: $(VIEWS)/abstract.lef $(LAYOUT)/final.def FORCE
-	$(call stamp,flow/views_lef.py $(VIEWS)/abstract.lef $(LAYOUT)/final.def,$(VIEWS_OBSTRUCTED))
+$(VIEWS_STAMPS)/lef.sha: $(VIEWS)/abstract.lef $(VIEWS_BUILD)/final.def FORCE
+	$(call stamp,flow/views_lef.py $(VIEWS)/abstract.lef $(VIEWS_BUILD)/final.def,$(VIEWS_OBSTRUCTED))
 
 $(VIEWS)/$(TOP).lef: $(VIEWS_STAMPS)/lef.sha
-	$(call views_step,lef,$(PYTHON) flow/views_lef.py --abstract $(VIEWS)/abstract.lef --def $(LAYOUT)/final.def \
+	$(call views_step,lef,$(PYTHON) flow/views_lef.py --abstract $(VIEWS)/abstract.lef --def $(VIEWS_BUILD)/final.def \
 	  --layers $(VIEWS_OBSTRUCTED) --out $@)
 
 # pin order beside the notch, as the floorplan placed it
+# The ECO keeps every pin of release 1.0, so both take the order kept with the sources, and the check
+# below holds it against the layout's own DEF.
+VIEWS_NOTCH_PINS ?= flow/notch_pins.txt
+
 $(VIEWS_STAMPS)/notch_pins.sha: FORCE
-	$(call stamp,$(LAYOUT_NOTCH_PINS))
+	$(call stamp,$(VIEWS_NOTCH_PINS))
 
 $(VIEWS)/$(TOP)_notch_pins.txt: $(VIEWS_STAMPS)/notch_pins.sha
-	cp $(LAYOUT_NOTCH_PINS) $@
+	cp $(VIEWS_NOTCH_PINS) $@
 
 # cell-list report of the build, with the approved list that synthesis took
 $(VIEWS_STAMPS)/cells.sha: $(CELLLIST)/report.rst FORCE
@@ -119,27 +136,27 @@ $(VIEWS)/$(TOP)_cells.rst: $(VIEWS_STAMPS)/cells.sha
 	cp $(CELLLIST)/report.rst $@
 
 # scan chains traced in the routed layout
-$(VIEWS_STAMPS)/scan_chains.sha: $(LAYOUT)/final.def FORCE
-	$(call stamp,scripts/scan_chains.py $(LAYOUT)/final.def $(VIEWS_LEFS),$(VIEWS_SCAN_ENABLE))
+$(VIEWS_STAMPS)/scan_chains.sha: $(VIEWS_BUILD)/final.def FORCE
+	$(call stamp,scripts/scan_chains.py $(VIEWS_BUILD)/final.def $(VIEWS_LEFS),$(VIEWS_SCAN_ENABLE))
 
 $(VIEWS)/$(TOP)_scan_chains.txt: $(VIEWS_STAMPS)/scan_chains.sha
-	$(call views_step,scan_chains,$(PYTHON) scripts/scan_chains.py --def $(LAYOUT)/final.def --lef $(VIEWS_LEFS) \
+	$(call views_step,scan_chains,$(PYTHON) scripts/scan_chains.py --def $(VIEWS_BUILD)/final.def --lef $(VIEWS_LEFS) \
 	  --scan-enable $(VIEWS_SCAN_ENABLE) --out $@)
 	@head -n 1 $(VIEWS)/logs/scan_chains.log
 
 # parasitics of each corner, extracted as sign-off extracts them, then the
 # timing model of that corner
 define views_corner
-$(VIEWS_STAMPS)/spef_$(1).sha: $(LAYOUT)/final.def FORCE
-	$$(call stamp,flow/extract.tcl $(LAYOUT_SETTINGS) $$(LAYOUT)/final.def $$(LAYOUT_SRAM_LEFS) \
+$(VIEWS_STAMPS)/spef_$(1).sha: $(VIEWS_BUILD)/final.def FORCE
+	$$(call stamp,flow/extract.tcl $(LAYOUT_SETTINGS) $$(VIEWS_BUILD)/final.def $$(VIEWS_SRAM_LEFS) \
 	  $$(VIEWS_RULES).$$(VIEWS_RC_$(1)).calibre,$$(VIEWS_EXTRACT_$(1)))
 
 $(VIEWS)/$(TOP)_$(1).spef: $(VIEWS_STAMPS)/spef_$(1).sha
-	$$(call views_step,spef_$(1),SAFT_BUILD=$$(LAYOUT) SAFT_EXTRACT_DEF=$$(LAYOUT)/final.def SAFT_EXTRACT_CORNER=$$(VIEWS_EXTRACT_$(1)) \
+	$$(call views_step,spef_$(1),SAFT_BUILD=$$(VIEWS_BUILD) SAFT_EXTRACT_DEF=$$(VIEWS_BUILD)/final.def SAFT_EXTRACT_CORNER=$$(VIEWS_EXTRACT_$(1)) \
 	  SAFT_EXTRACT_SPEF=$$@ $$(OPENROAD) flow/extract.tcl)
 
-$(VIEWS_STAMPS)/corner_$(1).sha: $(VIEWS_LAYOUT) $(VIEWS_SDC) $(LAYOUT_SRAM_LIBS) $(VIEWS)/$(TOP)_$(1).spef FORCE
-	$$(call stamp,$$(VIEWS_SCRIPT) $$(VIEWS_LAYOUT) $$(VIEWS_SDC) $$(SIGNOFF_HOME)/sdc.tcl $$(LAYOUT_SRAM_LIBS) \
+$(VIEWS_STAMPS)/corner_$(1).sha: $(VIEWS_LAYOUT) $(VIEWS_SDC) $(VIEWS_SRAM_LIBS) $(VIEWS)/$(TOP)_$(1).spef FORCE
+	$$(call stamp,$$(VIEWS_SCRIPT) $$(VIEWS_LAYOUT) $$(VIEWS_SDC) $$(SIGNOFF_HOME)/sdc.tcl $$(VIEWS_SRAM_LIBS) \
 	  $$(call VIEWS_CELL_LIB,$(1)) $(VIEWS)/$(TOP)_$(1).spef,$$(VIEWS_ENV) $(1))
 
 $(VIEWS)/$(TOP)_$(1).lib $(VIEWS_CHECKS)/timing_$(1).rpt $(VIEWS_CHECKS)/boundary_$(1).tcl \
@@ -151,8 +168,8 @@ $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_corner,$(corner))))
 
 # constraints of each mode, written out after the tree at every corner, then read back
 define views_mode
-$(VIEWS_STAMPS)/constraints_$(1).sha: $(VIEWS_LAYOUT) $(VIEWS_SPEFS) $(LAYOUT_SRAM_LIBS) FORCE
-	$$(call stamp,$$(VIEWS_SCRIPT) $$(VIEWS_LAYOUT) $$(VIEWS_SPEFS) $(2) $$(SIGNOFF_HOME)/sdc.tcl $$(LAYOUT_SRAM_LIBS) \
+$(VIEWS_STAMPS)/constraints_$(1).sha: $(VIEWS_LAYOUT) $(VIEWS_SPEFS) $(VIEWS_SRAM_LIBS) FORCE
+	$$(call stamp,$$(VIEWS_SCRIPT) $$(VIEWS_LAYOUT) $$(VIEWS_SPEFS) $(2) $$(SIGNOFF_HOME)/sdc.tcl $$(VIEWS_SRAM_LIBS) \
 	  $$(foreach corner,$$(VIEWS_CORNERS),$$(call VIEWS_CELL_LIB,$$(corner))),$$(VIEWS_ENV) $(1))
 
 $(VIEWS)/$(TOP)_$(1).sdc $(VIEWS_CHECKS)/constraints_$(1).tcl &: $(VIEWS_STAMPS)/constraints_$(1).sha
@@ -169,26 +186,26 @@ $(eval $(call views_mode,shift,$(LAYOUT_SHIFT_SDC)))
 
 # the abstract and the layout against the DEF, and the models read back by the open tool
 $(VIEWS_STAMPS)/lef_check.sha: $(VIEWS)/$(TOP).lef FORCE
-	$(call stamp,flow/views_check.py $(VIEWS)/$(TOP).lef $(LAYOUT)/final.def,$(VIEWS_OBSTRUCTED))
+	$(call stamp,flow/views_check.py $(VIEWS)/$(TOP).lef $(VIEWS_BUILD)/final.def,$(VIEWS_OBSTRUCTED))
 
 $(VIEWS_CHECKS)/lef.rpt: $(VIEWS_STAMPS)/lef_check.sha
-	$(call views_check,lef_check,$(PYTHON) flow/views_check.py lef --lef $(VIEWS)/$(TOP).lef --def $(LAYOUT)/final.def \
+	$(call views_check,lef_check,$(PYTHON) flow/views_check.py lef --lef $(VIEWS)/$(TOP).lef --def $(VIEWS_BUILD)/final.def \
 	  --top $(TOP) --pin-layers met2 met3 --supply-layers met4 --obstructed $(VIEWS_OBSTRUCTED) --free-layers met5)
 
 $(VIEWS_STAMPS)/notch_check.sha: $(VIEWS)/$(TOP)_notch_pins.txt $(VIEWS)/$(TOP).lef FORCE
-	$(call stamp,flow/views_check.py $(VIEWS)/$(TOP)_notch_pins.txt $(VIEWS)/$(TOP).lef $(LAYOUT)/final.def)
+	$(call stamp,flow/views_check.py $(VIEWS)/$(TOP)_notch_pins.txt $(VIEWS)/$(TOP).lef $(VIEWS_BUILD)/final.def)
 
 $(VIEWS_CHECKS)/notch_pins.rpt: $(VIEWS_STAMPS)/notch_check.sha
 	$(call views_check,notch_check,$(PYTHON) flow/views_check.py notch --pins $(VIEWS)/$(TOP)_notch_pins.txt \
-	  --def $(LAYOUT)/final.def --lef $(VIEWS)/$(TOP).lef --top $(TOP))
+	  --def $(VIEWS_BUILD)/final.def --lef $(VIEWS)/$(TOP).lef --top $(TOP))
 
 $(VIEWS_STAMPS)/gds_check.sha: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef FORCE
-	$(call stamp,flow/views_check.py $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(LAYOUT)/final.def \
+	$(call stamp,flow/views_check.py $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS_BUILD)/final.def \
 	  $(LAYOUT_PLATFORM)/sky130hd.lyt)
 
 $(VIEWS_CHECKS)/gds.rpt: $(VIEWS_STAMPS)/gds_check.sha
 	$(call views_check,gds_check,$(GDS_PYTHON) flow/views_check.py gds --gds $(VIEWS)/$(TOP).gds --lef $(VIEWS)/$(TOP).lef \
-	  --def $(LAYOUT)/final.def --tech $(LAYOUT_PLATFORM)/sky130hd.lyt --top $(TOP))
+	  --def $(VIEWS_BUILD)/final.def --tech $(LAYOUT_PLATFORM)/sky130hd.lyt --top $(TOP))
 
 $(VIEWS_STAMPS)/netlists_check.sha: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).pg.v FORCE
 	$(call stamp,flow/views_check.py $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).pg.v)
@@ -206,15 +223,17 @@ $(VIEWS_CHECKS)/cells.rpt: $(VIEWS_STAMPS)/cells_check.sha
 	  --approved $(APPROVED) --dont-use $(DONT_USE) --liberty $(SC_LIB) --lef $(SC_LEF) --netlist $(VIEWS)/$(TOP).v \
 	  --top $(TOP) --macros $(VIEWS_MACROS))
 
-$(VIEWS_STAMPS)/scan_check.sha: $(VIEWS)/$(TOP)_scan_chains.txt FORCE
-	$(call stamp,flow/views_check.py $(VIEWS)/$(TOP)_scan_chains.txt $(LAYOUT)/final.def $(VIEWS_LEFS),$(VIEWS_SCAN_CHAINS) $(VIEWS_SCAN_CLOCKS))
+$(VIEWS_STAMPS)/scan_check.sha: $(VIEWS)/$(TOP)_scan_chains.txt $(VIEWS_BUILD)/chains.txt FORCE
+	$(call stamp,flow/views_check.py $(VIEWS)/$(TOP)_scan_chains.txt $(VIEWS_BUILD)/final.def $(VIEWS_LEFS) \
+	  $(VIEWS_BUILD)/chains.txt,$(VIEWS_SCAN_CHAINS) $(VIEWS_SCAN_CLOCKS))
 
 $(VIEWS_CHECKS)/scan_chains.rpt: $(VIEWS_STAMPS)/scan_check.sha
 	$(call views_check,scan_chains_check,$(PYTHON) flow/views_check.py scan --chains $(VIEWS)/$(TOP)_scan_chains.txt \
-	  --def $(LAYOUT)/final.def --lef $(VIEWS_LEFS) --count $(VIEWS_SCAN_CHAINS) --clocks $(VIEWS_SCAN_CLOCKS))
+	  --def $(VIEWS_BUILD)/final.def --lef $(VIEWS_LEFS) --count $(VIEWS_SCAN_CHAINS) --clocks $(VIEWS_SCAN_CLOCKS) \
+	  --stitched $(VIEWS_BUILD)/chains.txt)
 
 $(VIEWS_STAMPS)/liberty_check.sha: $(VIEWS_LIBS) $(VIEWS)/$(TOP).v FORCE
-	$(call stamp,$(VIEWS_SCRIPT) $(VIEWS_LIBS) $(VIEWS)/$(TOP).v $(LAYOUT_KIT) $(LAYOUT_SRAM_LEFS),$(VIEWS_ENV))
+	$(call stamp,$(VIEWS_SCRIPT) $(VIEWS_LIBS) $(VIEWS)/$(TOP).v $(LAYOUT_KIT) $(VIEWS_SRAM_LEFS),$(VIEWS_ENV))
 
 $(VIEWS_CHECKS)/liberty.rpt: $(VIEWS_STAMPS)/liberty_check.sha
 	$(call views_step,liberty_check,$(VIEWS_ENV) VIEWS_STEP=liberty $(OPENROAD) flow/views.tcl)
@@ -258,21 +277,21 @@ define views_bad
 endef
 
 views-test: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS_LIBS) $(VIEWS)/$(TOP)_notch_pins.txt $(VIEWS)/$(TOP)_cells.rst \
-    $(APPROVED)
+    $(VIEWS)/$(TOP)_scan_chains.txt $(APPROVED)
 	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
 # the first notch pin moved half a micron into the notch
 	@first=$$(awk '!/^#/ { print $$2; exit }' $(VIEWS)/$(TOP)_notch_pins.txt); \
 	awk -v pin="$$first" '$$1 == "PIN" && $$2 == pin { inside = 1 } \
 	  inside && $$1 == "RECT" { $$2 += 0.5; $$3 += 0.5; $$4 += 0.5; $$5 += 0.5; inside = 0 } { print }' \
 	  $(VIEWS)/$(TOP).lef > $(VIEWS_BAD)/notch_pin.lef
-	$(call views_bad,lef,$(PYTHON) flow/views_check.py lef --lef $(VIEWS_BAD)/notch_pin.lef --def $(LAYOUT)/final.def \
+	$(call views_bad,lef,$(PYTHON) flow/views_check.py lef --lef $(VIEWS_BAD)/notch_pin.lef --def $(VIEWS_BUILD)/final.def \
 	  --top $(TOP) --pin-layers met2 met3 --supply-layers met4 --obstructed $(VIEWS_OBSTRUCTED) \
 	  --free-layers met5,FAIL  pin shapes inside the outline)
 # the second and third notch pins listed in each other's turn
 	@awk '!/^#/ && $$1 == 1 { held = $$0; next } { print } !/^#/ && $$1 == 2 { print held }' \
 	  $(VIEWS)/$(TOP)_notch_pins.txt | awk '!/^#/ { $$1 = order++ } { print }' > $(VIEWS_BAD)/notch_pins.txt
 	$(call views_bad,notch,$(PYTHON) flow/views_check.py notch --pins $(VIEWS_BAD)/notch_pins.txt \
-	  --def $(LAYOUT)/final.def --lef $(VIEWS)/$(TOP).lef --top $(TOP),in order outward from the inner corner)
+	  --def $(VIEWS_BUILD)/final.def --lef $(VIEWS)/$(TOP).lef --top $(TOP),in order outward from the inner corner)
 # the slow model under the fast model's name and conditions
 	@slow=$(TOP)_$(firstword $(VIEWS_CORNERS)); fast=$(TOP)_$(lastword $(VIEWS_CORNERS)); \
 	temperature=$$(sed -n 's/^ *nom_temperature : \(.*\);/\1/p' $(VIEWS)/$$fast.lib); \
@@ -291,11 +310,19 @@ views-test: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS_LIBS) $(VIEWS)/$(TOP)_
 	@awk '/^NETS / { nets = 1 } nets && !done && match($$0, /\( [^ ()]+ SCD \) /) { \
 	  print "views-test: cut" substr($$0, RSTART + 1, RLENGTH - 3) > "$(VIEWS_BAD)/cut.txt"; \
 	  $$0 = substr($$0, 1, RSTART - 1) substr($$0, RSTART + RLENGTH); done = 1 } { print }' \
-	  $(LAYOUT)/final.def > $(VIEWS_BAD)/cut_chain.def
+	  $(VIEWS_BUILD)/final.def > $(VIEWS_BAD)/cut_chain.def
 	@cat $(VIEWS_BAD)/cut.txt
 	$(call views_bad,scan_chains,$(PYTHON) scripts/scan_chains.py --def $(VIEWS_BAD)/cut_chain.def --lef $(VIEWS_LEFS) \
 	  --scan-enable $(VIEWS_SCAN_ENABLE) --out $(VIEWS_BAD)/scan_chains.txt,are on no chain from an input port)
 	$(call views_bad,scan_chains_check,$(PYTHON) flow/views_check.py scan --chains $(VIEWS_BAD)/scan_chains.txt \
 	  --def $(VIEWS_BAD)/cut_chain.def --lef $(VIEWS_LEFS) --count $(VIEWS_SCAN_CHAINS) \
 	  --clocks $(VIEWS_SCAN_CLOCKS),FAIL  lengths sum to the scan flop count)
+# the first two flops of the last chain listed in each other's place in the flow's stitch list
+	@last=$$(awk '!/^#/ { chain = $$1 } END { print chain }' $(VIEWS_BUILD)/chains.txt); \
+	awk -v chain=$$last 'NR == FNR { if (!/^#/ && $$1 == chain && $$2 < 2) name[$$2] = $$3; next } \
+	  !/^#/ && $$1 == chain && $$2 < 2 { $$3 = name[1 - $$2] } { print }' \
+	  $(VIEWS_BUILD)/chains.txt $(VIEWS_BUILD)/chains.txt > $(VIEWS_BAD)/swapped_chains.txt
+	$(call views_bad,scan_stitched,$(PYTHON) flow/views_check.py scan --chains $(VIEWS)/$(TOP)_scan_chains.txt \
+	  --def $(VIEWS_BUILD)/final.def --lef $(VIEWS_LEFS) --count $(VIEWS_SCAN_CHAINS) --clocks $(VIEWS_SCAN_CLOCKS) \
+	  --stitched $(VIEWS_BAD)/swapped_chains.txt,FAIL  each flop in its stitched place)
 	@echo "views-test: every check rejected its broken input"

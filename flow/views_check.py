@@ -900,6 +900,18 @@ def read_chains(path):
     return chains
 
 
+def read_stitched(path):
+    stitched = {}
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 4 or not words[0].isdigit() or not words[1].isdigit():
+            raise ViewError(f"{path} line {number} unread: {line.strip()}")
+        stitched.setdefault(int(words[0]), []).append((int(words[1]), words[2].replace("\\", "")))
+    return {chain: [name for _, name in sorted(members)] for chain, members in stitched.items()}
+
+
 def check_scan(args):
     chains = read_chains(args.chains)
     components = def_components(args.def_file)
@@ -939,6 +951,18 @@ def check_scan(args):
                   f"{len(missing)} missing, first {' '.join(missing[:4])}")
     total = sum(chain["length"] for chain in chains)
     report.expect(total == len(scan_flops), f"lengths sum to the scan flop count ({total} of {len(scan_flops)})")
+
+    # the flow's own stitch list, which the shift simulation takes its lengths from
+    if args.stitched:
+        stitched = read_stitched(args.stitched)
+        traced = {chain["number"]: [name for _, name, _ in chain["members"]] for chain in chains}
+        report.expect(sorted(stitched) == sorted(traced), f"the chains of {args.stitched}",
+                      f"{' '.join(map(str, sorted(stitched)))} listed")
+        lengths = [str(chain) for chain in traced if len(stitched.get(chain, [])) != len(traced[chain])]
+        report.expect(not lengths, "each length as stitched", f"chains {' '.join(lengths)} differ")
+        moved = [f"{chain}:{position}" for chain in traced for position, (name, listed) in
+                 enumerate(zip(traced[chain], stitched.get(chain, []))) if name != listed]
+        report.expect(not moved, "each flop in its stitched place", f"{len(moved)} differ, first {' '.join(moved[:4])}")
     for chain in chains:
         print(f"  chain {chain['number']}: {chain['scan_in']} to {chain['scan_out']}, {chain['clock']}, "
               f"{chain['length']} flops")
@@ -997,6 +1021,7 @@ def main():
     scan.add_argument("--lef", nargs="+", required=True)
     scan.add_argument("--count", type=int, required=True)
     scan.add_argument("--clocks", nargs="+", required=True)
+    scan.add_argument("--stitched", help="the chain list that the layout flow wrote")
     args = parser.parse_args()
     if getattr(args, "corners", None) and len(args.corners) != len(args.libs):
         parser.error("one corner for each model")
