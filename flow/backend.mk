@@ -51,6 +51,7 @@ $(LAYOUT_STAMPS)/9_eco.sha: $(LAYOUT)/9_route.odb FORCE
 
 $(LAYOUT)/9_eco.odb $(LAYOUT)/9_eco.def $(LAYOUT)/eco.rpt $(LAYOUT)/eco_check.rpt &: $(LAYOUT_STAMPS)/9_eco.sha
 	$(call layout_step,9_eco,$(LAYOUT_ENV) $(PNR) flow/eco.tcl)
+	@touch $(LAYOUT)/9_eco.odb $(LAYOUT)/9_eco.def $(LAYOUT)/eco.rpt $(LAYOUT)/eco_check.rpt
 	@sed -n '/== after the eco/,/^$$/p' $(LAYOUT)/eco.rpt
 
 # the reports stay when the stage fails
