@@ -134,7 +134,8 @@ CI_VENV ?= $(CI_DIR)/venv
 CI_JOBS ?= 8
 CI_SIGNOFF ?= build/signoff/ci
 CI_ECO_SIGNOFF ?= build/signoff/ci-eco
-CI_STEPS := model cells-test signoff synth place cells floorplan equiv early xcheck scan-shift eco-sources eco-signoff
+CI_STEPS := model cells-test signoff synth place cells floorplan equiv early xcheck scan-shift eco-sources eco-signoff \
+  eco-nrx5
 
 ci.model = $(CI_VENV)/bin/python -m pytest -p no:cacheprovider model
 ci.cells-test = $(MAKE) --no-print-directory check-cells-test check-hold-test
@@ -150,6 +151,7 @@ ci.early = { test -f $(PLACED_DEF) || { echo "early: no $(PLACED_DEF)"; exit 1; 
 
 # the channel-offset ECO, whose sign-off checks before layout read the patched copies
 ci.eco-sources = $(MAKE) --no-print-directory eco-sources
+ci.eco-nrx5 = $(MAKE) --no-print-directory eco-nrx5-test
 ci.eco-signoff = signoff run signoff/$(TOP)_channel_offset.toml --only lock,design,bench,mutants,coverage \
   --out $(CI_ECO_SIGNOFF) -j $(CI_JOBS)
 
@@ -224,6 +226,8 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_CONFIGS := $(TOP) $(TOP)_channel_offset
 SIGNOFF_STEPS := signoff utilization-placed utilization-routed hold-buffers cells-final xcheck scan-shift
+SIGNOFF_STEPS.$(TOP) := $(SIGNOFF_STEPS)
+SIGNOFF_STEPS.$(TOP)_channel_offset := $(SIGNOFF_STEPS) nrx5
 
 # $(call inputs,FILES) stops a step at the first file that is missing
 inputs = for file in $(1); do test -f $$file || { echo "missing $$file"; exit 1; }; done;
@@ -252,6 +256,7 @@ so.$(TOP)_channel_offset.cells-final = $(call inputs,$(ECO_NETLIST) $(ECO_PLACED
   $(CHECK_CELLS) $(ECO_NETLIST) $(ECO_PLACED_DEF) $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.def
 so.$(TOP)_channel_offset.xcheck = $(MAKE) --no-print-directory eco-xcheck
 so.$(TOP)_channel_offset.scan-shift = $(MAKE) --no-print-directory eco-scan-shift
+so.$(TOP)_channel_offset.nrx5 = $(MAKE) --no-print-directory eco-nrx5-test
 
 # $(call signoff_step,CONFIG,STEP) runs a step of a configuration with its log, and sign-off passes only with its pass line
 define signoff_step
@@ -266,7 +271,7 @@ endef
 # $(call signoff_config,CONFIG) runs every step of a configuration and adds its counts to the totals
 define signoff_config
 mkdir -p $(SIGNOFF_LOGS)/$(1); passed=0; failed=0; \
-$(foreach step,$(SIGNOFF_STEPS),$(call signoff_step,$(1),$(step))) \
+$(foreach step,$(SIGNOFF_STEPS.$(1)),$(call signoff_step,$(1),$(step))) \
 echo "$(1): $$passed passed, $$failed failed"; \
 all_passed=$$((all_passed + passed)); all_failed=$$((all_failed + failed));
 endef

@@ -65,9 +65,21 @@ $(ECO_STAMPS)/eco_offset.sha: $(ECO_START) $(ECO_LAYOUT)/lib/.copied FORCE
 	$(call stamp,flow/eco_offset.tcl $(BACKEND_SETTINGS) $(ECO_START) $(BACKEND_TIMING) $(EXTRACTION),$(ECO_ENV))
 
 $(ECO_LAYOUT)/9_route.odb $(ECO_LAYOUT)/route_check.rpt $(ECO_LAYOUT)/chains.txt $(ECO_LAYOUT)/eco_placed.def \
-  $(ECO_LAYOUT)/eco_offset.rpt &: $(ECO_STAMPS)/eco_offset.sha
+  $(ECO_LAYOUT)/eco_placed.odb $(ECO_LAYOUT)/eco_offset.rpt &: $(ECO_STAMPS)/eco_offset.sha
 	$(call eco_step,eco_offset,$(ECO_ENV) $(PNR) flow/eco_offset.tcl)
 	@sed -n '/== routed, extracted wires/,/^    removed/p' $(ECO_LAYOUT)/eco_offset.rpt | grep -v '^    '
+
+# both modes at both corners as placed, before routing
+define eco_placed_mode
+$(ECO_STAMPS)/eco_placed_$(1).sha: $(ECO_LAYOUT)/eco_placed.odb FORCE
+	$$(call stamp,flow/eco_offset_report.tcl $$(BACKEND_SETTINGS) $$(ECO_LAYOUT)/eco_placed.odb $$(BACKEND_TIMING) \
+	  $$(LAYOUT_SHIFT_SDC),$$(ECO_ENV) $(1))
+
+$(ECO_LAYOUT)/eco_placed_$(1).rpt: $(ECO_STAMPS)/eco_placed_$(1).sha
+	$$(call eco_step,eco_placed_$(1),$$(ECO_ENV) ECO_MODE=$(1) $$(PNR) flow/eco_offset_report.tcl)
+	@sed -n '/setup WNS/p' $$@
+endef
+$(foreach mode,func shift,$(eval $(call eco_placed_mode,$(mode))))
 
 # the closure stage of release 1.0 on the changed database
 $(ECO_STAMPS)/9_eco.sha: $(ECO_LAYOUT)/9_route.odb FORCE
@@ -95,7 +107,8 @@ $(ECO_LAYOUT)/final.gds: $(ECO_STAMPS)/gds.sha
 	  $(foreach layout,$(GDS_LAYOUTS),--gds $(layout)) --out $@)
 	@tail -1 $(ECO_LAYOUT)/logs/gds.log
 
-eco-layout: $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/chains.txt $(ECO_LAYOUT)/eco_placed.def
+eco-layout: $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/chains.txt $(ECO_LAYOUT)/eco_placed.def \
+  $(ECO_LAYOUT)/eco_placed_func.rpt $(ECO_LAYOUT)/eco_placed_shift.rpt
 eco-gds: $(ECO_LAYOUT)/final.gds
 
 # clock insertion delay and skew of the changed block, one corner a session

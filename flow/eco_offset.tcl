@@ -268,8 +268,12 @@ puts "eco_offset: [llength $moved_loads] offset loads in lanes 1 to [expr {$lane
 # decode of the offset write
 # The configuration registers' clock ticks only on a taken word or in reset,
 # so a load needs only the state and the word, as in the released decoder.
-set reset_near_cluster [nearest_in_tree $reset_root $cluster]
 set reset_near_decoder [nearest_in_tree $reset_root $decoder_point]
+
+# one reset buffer beside the registers for the sixteen new loads there, so
+# that the reset tree's nearest net takes a single load
+set reset_near_cluster [add_gate sky130_fd_sc_hd__buf_4 eco_offset_reset $cluster X \
+  [list A [nearest_in_tree $reset_root $cluster]]]
 set index_bits [list [data_bit 24] [data_bit 25] [data_bit 26]]
 lassign $index_bits index0 index1 index2
 set channel_bit [data_bit 27]
@@ -636,6 +640,7 @@ foreach inst $added {
   }
 }
 write_def $build_dir/eco_placed.def
+write_db $build_dir/eco_placed.odb
 
 # the wires of every touched net are routed anew
 set rerouted 0

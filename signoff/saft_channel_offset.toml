@@ -47,8 +47,8 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-min = 244
-max = 244
+min = 251
+max = 251
 
 [[goal]]
 figure = "cells_removed"
