@@ -136,3 +136,12 @@ $(ECO_LAYOUT)/eco_region.png: $(ECO_STAMPS)/picture.sha
 	@grep '^eco_picture:' $(ECO_LAYOUT)/logs/picture.log
 
 eco-picture: $(ECO_LAYOUT)/eco_region.png
+
+# picture of the whole routed block, as release 1.0 draws its own
+$(ECO_STAMPS)/routed_picture.sha: $(ECO_LAYOUT)/final.def FORCE
+	$(call stamp,flow/finish.tcl $(BACKEND_SETTINGS) $(ECO_LAYOUT)/final.def $(LAYOUT_KIT) $(LAYOUT_SRAM_LEFS),$(ECO_LAYOUT))
+
+$(ECO_LAYOUT)/routed.png: $(ECO_STAMPS)/routed_picture.sha
+	$(call eco_step,routed_picture,SAFT_BUILD=$(ECO_LAYOUT) FINISH_STEP=picture QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/finish.tcl)
+
+eco-picture: $(ECO_LAYOUT)/routed.png

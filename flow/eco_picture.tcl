@@ -24,11 +24,13 @@ set x_max [expr {[ord::dbu_to_microns [tcl::mathfunc::max {*}[lmap box $boxes {$
 set y_max [expr {[ord::dbu_to_microns [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]] + $margin}]
 puts [format "eco_picture: %d new cells in %.1f %.1f %.1f %.1f" [llength $boxes] $x_min $y_min $x_max $y_max]
 
-# new cells highlighted over the routed cells, supply wires left out
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Layers/li1" visible false
+# new cells highlighted among the placed cells, wires left out
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Detailed view" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
 foreach pattern $patterns {
   select -type Inst -name $pattern -highlight 0
 }
