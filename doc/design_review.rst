@@ -163,8 +163,8 @@ that exercises the fix.
      - The ECO starts from the database after the closure stage and before
        fill, and refills. Every start instance is fixed before legalization.
      - Sign-off of the channel-offset configuration, frozen check with
-       cells_moved 0 and every removed cell listed (run record
-       runs/eco-offset-1.rst).
+       cells_moved 0 and every removed cell listed (run eco-offset-1).
+       Result: 251 cells added, 18 removed and listed, none moved.
    * - ECO-2
      - Release 1.0's offset register, now channel 0's, would still load on
        every ``OFFSET``. From reset, ``OFFSET`` with bit 27 high, c = 3 and
@@ -185,8 +185,11 @@ that exercises the fix.
        clock buffer of their own balanced to that subtree, and both modes are
        timed at ss and ff before routing.
      - Clock report at ss and ff before and after the ECO (``make
-       clock-report``, ``make eco-clock-report``), and sign-off timing and
-       port skew of the channel-offset configuration.
+       clock-report``, ``make eco-clock-report``), the placed timing of both
+       modes at ss and ff before routing (``eco_placed_func.rpt``,
+       ``eco_placed_shift.rpt``), and sign-off timing and port skew of the
+       channel-offset configuration. Result: six leaves of their own, port
+       skew 0.371 ns against 0.5 ns (run eco-offset-1).
    * - ECO-4
      - The nearest chain can be chain 0, the ``adc_clk`` chain, and no lockup
        latch is on the cell list.
@@ -194,7 +197,9 @@ that exercises the fix.
      - New flops go only into chains 1 to 8, the nearest by distance, then the
        shortest.
      - Scan-shift simulation of every chain on the ECO netlist (``make
-       eco-scan-shift``) and the CI chain check.
+       eco-scan-shift``, part of ``make signoff``) and the views' chain check
+       against the ECO's chain list. Result: chain 0 unchanged, the new flops
+       in chains 5, 6 and 7 (run release-2).
    * - ECO-5
      - "The latency stays 24 cycles" lacked its reference point.
      - low

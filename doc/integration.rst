@@ -4,9 +4,12 @@ Integration notes
 ``saft`` is delivered as one hardened block on sky130hd. Its signals use met1
 to met4 and its supply pins are met4 straps, so the chip grid on met5 passes
 over it and lands on those straps. The block needs only ``VPWR`` and ``VGND``.
-Figures below come from the layout of run signoff-4 (commit 736c19c) unless
-another run is named. The release run release-1 rebuilt that layout from a
-clean checkout of release 1.0 to the same DEF, byte for byte.
+The block delivered is release 1.1, which adds a trace offset for each
+receive channel to release 1.0 by an ECO on its routed layout (run
+eco-offset-1). Ports, pins, pin order and outline are those of release 1.0,
+and no cell of release 1.0 moved. Figures below come from the layout of run
+eco-offset-1 unless another run is named; release 1.0's are given where they
+differ.
 
 Outline and placement
 ---------------------
@@ -55,7 +58,7 @@ The static drop is judged at ss_100C_1v60 from feed points where the chip's
 met5 straps cross these straps, assuming one met5 strap of each rail every
 180 um. With the workload's power and 10 mW assumed for each SRAM it is 1.16%
 on ``VGND`` and 1.49% (23.8 mV) on ``VPWR``, against a limit of 3%. A coarser
-chip grid raises the block's drop. The workload power is 120.3 mW at ss, of
+chip grid raises the block's drop. The workload power is 120.4 mW at ss, of
 which about 96 mW is the assumed SRAM power, so the figure is an estimate.
 
 Clocks
@@ -67,15 +70,18 @@ sign-off's parasitics, one corner a session:
 =============  ======  =================  ======  ======  =======  ======
 Clock          Corner  Sinks              Mean    Least   Largest  Skew
 =============  ======  =================  ======  ======  =======  ======
-``core_clk``   ss      6,356 registers    4.583   4.501   4.823    0.322
-``core_clk``   ss      14 SRAM clocks     4.731   4.576   4.858    0.283
-``core_clk``   ff      6,356 registers    1.633   1.592   1.728    0.135
-``core_clk``   ff      14 SRAM clocks     1.689   1.622   1.748    0.125
+``core_clk``   ss      6,406 registers    4.601   4.519   4.973    0.454
+``core_clk``   ss      14 SRAM clocks     4.747   4.585   4.883    0.299
+``core_clk``   ff      6,406 registers    1.638   1.602   1.768    0.167
+``core_clk``   ff      14 SRAM clocks     1.693   1.624   1.755    0.130
 ``adc_clk``    ss      678 registers      2.004   1.988   2.032    0.043
 ``adc_clk``    ff      678 registers      0.724   0.715   0.737    0.022
 =============  ======  =================  ======  ======  =======  ======
 
-All figures are in ns. The chip should balance its own flops on each clock to
+All figures are in ns. The latest ``core_clk`` registers are the 50 channel
+offset registers of release 1.1, which load from ``cmd_data`` on the gated
+configuration subtree; release 1.0's register skew was 0.322 ns at ss and
+0.135 ns at ff. The chip should balance its own flops on each clock to
 the register mean. The clock slew at the registers is at most 118 ps at
 tt_025C_1v80. ``adc_clk`` is asynchronous to ``core_clk`` and the block
 crosses it internally.
@@ -111,8 +117,11 @@ Scan
 
 With ``scan_en`` and ``test_mode`` high, both clocks at 40 ns shift nine scan
 chains, each from ``scan_in[N]`` to ``scan_out[N]``. Chain 0 holds the 678
-``adc_clk`` flops and chains 1 to 8 the 6,356 ``core_clk`` flops (794 or 795
-each), so no chain crosses a clock. In ``test_mode`` every SRAM chip select is
+``adc_clk`` flops and chains 1 to 8 the 6,406 ``core_clk`` flops, so no chain
+crosses a clock. The chains hold 678, 794, 795, 794, 795, 799, 836, 798 and
+795 flops. Release 1.1 put its 50 new flops into chains 5, 6 and 7, so the
+chain lengths differ from release 1.0's (794 or 795 in each of chains 1
+to 8), and a tester program of release 1.0 must be regenerated. In ``test_mode`` every SRAM chip select is
 inactive, so shifting cannot write a memory, and the sample side's
 asynchronous resets come straight from ``adc_rst_n``. The chains, with their
 flops in shift order, are in the views as ``saft_scan_chains.txt``.

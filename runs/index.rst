@@ -98,7 +98,29 @@ decided something.
      - 0
      - 536,857
 
-``runs/signoff.csv`` is written by ``signoff run signoff/saft.toml --record``
-(run signoff-5) and holds the figures that the record check compares.
+   * - `eco-offset-1 <eco-offset-1.rst>`_
+     - 42fe38f, recorded in 07352ff
+     - release 1.1 ECO on the 1.0 database, whole sign-off with ``--record``, PASS
+     - +0.256
+     - 0
+     - +0.055 (ff)
+     - 0
+     - 0
+     - 539,654
+   * - `release-2 <release-2.rst>`_
+     - 07352ff
+     - clean checkout, both configurations' whole sign-off, ``--release`` of release 1.1, PASS
+     - +0.256 (1.1), +0.311 (1.0)
+     - 0
+     - +0.055 (ff, 1.1), +0.099 (ff, 1.0)
+     - 0
+     - 0
+     - 539,654 (1.1), 536,857 (1.0)
+
+``runs/signoff.csv`` holds the figures that the record check compares, each
+configuration under its own name: ``saft`` (release 1.0, written by
+``signoff run signoff/saft.toml --record`` in run signoff-5) and
+``saft_channel_offset`` (release 1.1, written in run eco-offset-1). A run
+compares and renews only its own configuration's rows.
 
 Verification runs: `mutants-1 <mutants-1.rst>`_ (mutants and coverage).
