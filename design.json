@@ -74,6 +74,7 @@
       "+test=core_reset",
       "+test=adc_reset",
       "+test=reset_min",
+      "+test=offset",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

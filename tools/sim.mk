@@ -95,30 +95,30 @@ scan-shift: $(QUIET_SRAMS)
 	echo "scan-shift: exit $$status after $$(( $$(date +%s) - start )) s, log in $(SCAN_DIR)/scan_shift.log"; \
 	test $$status -eq 0 && grep -q '^SCAN PASS' $(SCAN_DIR)/scan_shift.log
 
-# the release 1.1 bench at N_RX = 5, which sign-off builds only at 6: an OFFSET to channel 5 is refused
-ECO_NRX5_DIR := $(SIM_DIR)/eco/nrx5
-ECO_NRX5_BENCH := build/eco/tb/saft_tb.sv
-.PHONY: eco-nrx5
+# the bench at N_RX = 5, which sign-off builds only at 6: an OFFSET to channel 5 is refused
+NRX5_DIR := $(SIM_DIR)/nrx5
+NRX5_BENCH := tb/saft_tb.sv
+.PHONY: nrx5
 
-eco-nrx5: $(QUIET_SRAMS) eco-sources
-	@mkdir -p $(ECO_NRX5_DIR)
-	sed 's/^  saft dut (/  saft #(.N_RX(5)) dut (/' $(ECO_NRX5_BENCH) > $(ECO_NRX5_DIR)/saft_tb.sv
-	@grep -q 'saft #(.N_RX(5)) dut (' $(ECO_NRX5_DIR)/saft_tb.sv || { echo "eco-nrx5: no saft instance in $(ECO_NRX5_BENCH)"; exit 1; }
-	@printf '%s\n' $(patsubst rtl/%,build/eco/rtl/%,$(filter rtl/%,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))) \
-	  $(QUIET_SRAMS) build/eco/tb/sky130_fd_sc_hd__sdlclkp_4.v build/eco/tb/sky130_fd_sc_hd__mux2_2.v \
-	  $(ECO_NRX5_DIR)/saft_tb.sv > $(ECO_NRX5_DIR)/files.f
-	@status=0; $(SIM) -f $(ECO_NRX5_DIR)/files.f $(SIM_OPTIONS) --top saft_tb +test=offset_nrx5 +cases=eco/cases \
-	  > $(ECO_NRX5_DIR)/sim.log 2>&1 || status=$$?; \
-	grep -h '^BENCH' $(ECO_NRX5_DIR)/sim.log || true; \
-	test $$status -eq 0 && grep -q '^BENCH PASS' $(ECO_NRX5_DIR)/sim.log
+nrx5: $(QUIET_SRAMS)
+	@mkdir -p $(NRX5_DIR)
+	sed 's/^  saft dut (/  saft #(.N_RX(5)) dut (/' $(NRX5_BENCH) > $(NRX5_DIR)/saft_tb.sv
+	@grep -q 'saft #(.N_RX(5)) dut (' $(NRX5_DIR)/saft_tb.sv || { echo "nrx5: no saft instance in $(NRX5_BENCH)"; exit 1; }
+	@printf '%s\n' $(filter rtl/%,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')) \
+	  $(QUIET_SRAMS) tb/sky130_fd_sc_hd__sdlclkp_4.v tb/sky130_fd_sc_hd__mux2_2.v \
+	  $(NRX5_DIR)/saft_tb.sv > $(NRX5_DIR)/files.f
+	@status=0; $(SIM) -f $(NRX5_DIR)/files.f $(SIM_OPTIONS) --top saft_tb +test=offset_nrx5 \
+	  > $(NRX5_DIR)/sim.log 2>&1 || status=$$?; \
+	grep -h '^BENCH' $(NRX5_DIR)/sim.log || true; \
+	test $$status -eq 0 && grep -q '^BENCH PASS' $(NRX5_DIR)/sim.log
 
 # the same case at N_RX = 6, where channel 5 is taken, must fail
-.PHONY: eco-nrx5-test
-eco-nrx5-test: eco-nrx5
-	@sed 's/saft #(.N_RX(5)) dut (/saft dut (/' $(ECO_NRX5_DIR)/saft_tb.sv > $(ECO_NRX5_DIR)/saft_tb_6.sv
-	@sed 's|$(ECO_NRX5_DIR)/saft_tb.sv|$(ECO_NRX5_DIR)/saft_tb_6.sv|' $(ECO_NRX5_DIR)/files.f > $(ECO_NRX5_DIR)/files_6.f
-	@status=0; $(SIM) -f $(ECO_NRX5_DIR)/files_6.f $(SIM_OPTIONS) --top saft_tb +test=offset_nrx5 +cases=eco/cases \
-	  > $(ECO_NRX5_DIR)/sim_6.log 2>&1 || status=$$?; \
-	grep -h '^BENCH' $(ECO_NRX5_DIR)/sim_6.log || true; \
-	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(ECO_NRX5_DIR)/sim_6.log; then echo "eco-nrx5-test: the N_RX = 6 design passed"; exit 1; fi; \
-	echo "eco-nrx5-test: the N_RX = 6 design failed the case as expected"
+.PHONY: nrx5-test
+nrx5-test: nrx5
+	@sed 's/saft #(.N_RX(5)) dut (/saft dut (/' $(NRX5_DIR)/saft_tb.sv > $(NRX5_DIR)/saft_tb_6.sv
+	@sed 's|$(NRX5_DIR)/saft_tb.sv|$(NRX5_DIR)/saft_tb_6.sv|' $(NRX5_DIR)/files.f > $(NRX5_DIR)/files_6.f
+	@status=0; $(SIM) -f $(NRX5_DIR)/files_6.f $(SIM_OPTIONS) --top saft_tb +test=offset_nrx5 \
+	  > $(NRX5_DIR)/sim_6.log 2>&1 || status=$$?; \
+	grep -h '^BENCH' $(NRX5_DIR)/sim_6.log || true; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(NRX5_DIR)/sim_6.log; then echo "nrx5-test: the N_RX = 6 design passed"; exit 1; fi; \
+	echo "nrx5-test: the N_RX = 6 design failed the case as expected"
