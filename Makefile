@@ -133,9 +133,7 @@ CI_DIR := build/ci
 CI_VENV ?= $(CI_DIR)/venv
 CI_JOBS ?= 8
 CI_SIGNOFF ?= build/signoff/ci
-CI_ECO_SIGNOFF ?= build/signoff/ci-eco
-CI_STEPS := model cells-test signoff synth place cells floorplan equiv early xcheck scan-shift eco-sources eco-signoff \
-  eco-nrx5
+CI_STEPS := model cells-test signoff nrx5 synth place cells floorplan equiv early xcheck scan-shift
 
 ci.model = $(CI_VENV)/bin/python -m pytest -p no:cacheprovider model
 ci.cells-test = $(MAKE) --no-print-directory check-cells-test check-hold-test
@@ -147,13 +145,8 @@ ci.floorplan = $(PYTHON) scripts/check_floorplan.py $(PLACED_DEF)
 ci.equiv = $(MAKE) --no-print-directory equiv
 ci.xcheck = $(MAKE) --no-print-directory xcheck
 ci.scan-shift = $(MAKE) --no-print-directory scan-shift
+ci.nrx5 = $(MAKE) --no-print-directory nrx5-test
 ci.early = { test -f $(PLACED_DEF) || { echo "early: no $(PLACED_DEF)"; exit 1; }; } && $(MAKE) --no-print-directory early
-
-# the channel-offset ECO, whose sign-off checks before layout read the patched copies
-ci.eco-sources = $(MAKE) --no-print-directory eco-sources
-ci.eco-nrx5 = $(MAKE) --no-print-directory eco-nrx5-test
-ci.eco-signoff = signoff run signoff/$(TOP)_channel_offset.toml --only lock,design,bench,mutants,coverage \
-  --out $(CI_ECO_SIGNOFF) -j $(CI_JOBS)
 
 # $(call ci_step,NAME) runs the step's command with its log, unless a step before it failed
 define ci_step
@@ -195,7 +188,6 @@ ci: $(CI_VENV)/bin/python
 
 -include flow/backend.mk
 -include flow/views.mk
--include eco/eco.mk
 
 # the project's own checks of the targets that sign-off does not measure
 .PHONY: check-hold-test signoff sources
@@ -209,30 +201,16 @@ sources: build/layout/2_pdn.odb
 	$(PYTHON) scripts/power_sources.py --net VPWR build/layout/feeds_VPWR.csv --net VGND build/layout/feeds_VGND.csv \
 	  --out signoff/saft.sources.toml
 
-# checks of the channel-offset ECO, on its patched sources and its own layout
-ECO_PLACED_DEF = $(ECO_LAYOUT)/eco_placed.def
-.PHONY: eco-xcheck eco-scan-shift
-
-eco-xcheck: eco-sources
-	$(MAKE) --no-print-directory xcheck DESIGN=$(ECO_DESIGN) XCHECK_TB=$(ECO)/tb/xcheck_tb.sv XCHECK_DIR=$(SIM_DIR)/eco/xcheck
-
-eco-scan-shift: eco-sources
-	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(ECO_LAYOUT)/final.def SCAN_CHAINS=$(ECO_LAYOUT)/chains.txt \
-	  SCAN_NETLIST=$(ECO_LAYOUT)/final.v SCAN_TB=$(ECO)/tb/scan_shift_tb.sv SCAN_DIR=$(SIM_DIR)/eco/scan
-
-# whole sign-off of release 1.0 and of the channel-offset ECO, each rebuilt, with the project's own checks
-# The two configurations run one after the other, because each sign-off takes every core it is given.
+# whole sign-off of the block, rebuilt, with the project's own checks
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := build/signoff/logs
-SIGNOFF_CONFIGS := $(TOP) $(TOP)_channel_offset
-SIGNOFF_STEPS := signoff utilization-placed utilization-routed hold-buffers cells-final xcheck scan-shift
+SIGNOFF_CONFIGS := $(TOP)
+SIGNOFF_STEPS := signoff utilization-placed utilization-routed hold-buffers cells-final xcheck scan-shift nrx5
 SIGNOFF_STEPS.$(TOP) := $(SIGNOFF_STEPS)
-SIGNOFF_STEPS.$(TOP)_channel_offset := $(SIGNOFF_STEPS) nrx5
 
 # $(call inputs,FILES) stops a step at the first file that is missing
 inputs = for file in $(1); do test -f $$file || { echo "missing $$file"; exit 1; }; done;
 
-# release 1.0
 so.$(TOP).signoff = signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)
 so.$(TOP).utilization-placed = $(PYTHON) scripts/utilization.py build/layout/6_detail_place.def
 so.$(TOP).utilization-routed = $(PYTHON) scripts/utilization.py build/layout/final.def
@@ -241,22 +219,7 @@ so.$(TOP).cells-final = $(CHECK_CELLS) $(NETLIST) build/layout/4_global_place.v 
   build/layout/final.v build/layout/final.def
 so.$(TOP).xcheck = $(MAKE) --no-print-directory xcheck
 so.$(TOP).scan-shift = $(MAKE) --no-print-directory scan-shift
-
-# release 1.1, the channel-offset ECO
-ECO_SIGNED = $(ECO_NETLIST) $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds
-so.$(TOP)_channel_offset.signoff = $(call inputs,$(ECO_SIGNED)) \
-  signoff run signoff/$(TOP)_channel_offset.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_channel_offset
-so.$(TOP)_channel_offset.utilization-placed = $(call inputs,$(ECO_PLACED_DEF)) \
-  SAFT_BUILD=$(ECO_LAYOUT) $(PYTHON) scripts/utilization.py $(ECO_PLACED_DEF)
-so.$(TOP)_channel_offset.utilization-routed = $(call inputs,$(ECO_LAYOUT)/final.def) \
-  SAFT_BUILD=$(ECO_LAYOUT) $(PYTHON) scripts/utilization.py $(ECO_LAYOUT)/final.def
-so.$(TOP)_channel_offset.hold-buffers = $(call inputs,$(ECO_LAYOUT)/final.def) \
-  $(PYTHON) scripts/hold_buffers.py $(ECO_LAYOUT)/final.def
-so.$(TOP)_channel_offset.cells-final = $(call inputs,$(ECO_NETLIST) $(ECO_PLACED_DEF) $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.def) \
-  $(CHECK_CELLS) $(ECO_NETLIST) $(ECO_PLACED_DEF) $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.def
-so.$(TOP)_channel_offset.xcheck = $(MAKE) --no-print-directory eco-xcheck
-so.$(TOP)_channel_offset.scan-shift = $(MAKE) --no-print-directory eco-scan-shift
-so.$(TOP)_channel_offset.nrx5 = $(MAKE) --no-print-directory eco-nrx5-test
+so.$(TOP).nrx5 = $(MAKE) --no-print-directory nrx5-test
 
 # $(call signoff_step,CONFIG,STEP) runs a step of a configuration with its log, and sign-off passes only with its pass line
 define signoff_step
@@ -283,5 +246,5 @@ echo "$$all_passed passed, $$all_failed failed"; \
 [ $$all_failed -eq 0 ]
 endef
 
-signoff: synth count place gds eco-synth eco-layout
+signoff: synth count place gds
 	$(signoff_checks)

@@ -2,8 +2,8 @@ ifndef BACKEND_SETTINGS
 $(error flow/views.mk needs the variables of flow/backend.mk: include it after that file)
 endif
 
-# the views are of release 1.1, the channel-offset ECO, unless VIEWS_BUILD names another layout
-VIEWS_BUILD ?= build/eco/layout
+# the views are of the block's layout, unless VIEWS_BUILD names another
+VIEWS_BUILD ?= build/layout
 VIEWS ?= build/views
 VIEWS_STAMPS := $(VIEWS)/stamps
 VIEWS_CHECKS := $(VIEWS)/checks
@@ -44,7 +44,7 @@ VIEWS_JUDGED = $(TOP).gds:gds $(TOP).lef:lef $(TOP).v:netlists $(TOP).pg.v:netli
   $(TOP)_notch_pins.txt:notch_pins $(TOP)_cells.rst:cells $(TOP)_scan_chains.txt:scan_chains
 VIEWS_REPORTS = $(sort $(foreach pair,$(VIEWS_JUDGED),$(VIEWS_CHECKS)/$(lastword $(subst :, ,$(pair))).rpt))
 
-.PHONY: views views-test views-1.0 views-1.0-test
+.PHONY: views views-test
 
 # every report must end in a summary with no failure
 views: $(VIEWS_FILES) $(VIEWS_REPORTS)
@@ -55,15 +55,6 @@ views: $(VIEWS_FILES) $(VIEWS_REPORTS)
 	  [[ $$summary =~ ^views_check\ [A-Za-z_0-9]+:\ [1-9][0-9]*\ passed,\ 0\ failed ]] || \
 	    { echo "views: $$report does not end in a clean summary"; exit 1; }; \
 	done | tee $(VIEWS_CHECKS)/summary.txt
-
-# release 1.0 from its own layout, beside the views of release 1.1
-VIEWS_RELEASE_1.0 := VIEWS_BUILD=build/layout VIEWS=build/views-1.0
-
-views-1.0:
-	$(MAKE) --no-print-directory views $(VIEWS_RELEASE_1.0)
-
-views-1.0-test:
-	$(MAKE) --no-print-directory views-test $(VIEWS_RELEASE_1.0)
 
 # $(call views_step,NAME,COMMAND) runs a step with its log and adds its run time to times.txt
 define views_step
@@ -118,8 +109,7 @@ $(VIEWS)/$(TOP).lef: $(VIEWS_STAMPS)/lef.sha
 	  --layers $(VIEWS_OBSTRUCTED) --out $@)
 
 # pin order beside the notch, as the floorplan placed it
-# The ECO keeps every pin of release 1.0, so both take the order kept with the sources, and the check
-# below holds it against the layout's own DEF.
+# The order is kept with the sources, and the check below holds it against the layout's own DEF.
 VIEWS_NOTCH_PINS ?= flow/notch_pins.txt
 
 $(VIEWS_STAMPS)/notch_pins.sha: FORCE

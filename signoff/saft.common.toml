@@ -1,4 +1,4 @@
-# modes, macros and crossings of the block, shared by release 1.0 and the channel-offset ECO
+# modes, macros and crossings of the block
 
 [[mode]]
 name = "func"
