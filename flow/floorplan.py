@@ -427,16 +427,25 @@ def plan(settings, netlist_path):
         _, core = polygons(width, notch_x, notch_y)
         return polygon_area(core) - covered_area(core, footprints)
 
-    low, high = -1.0, 1.0
-    if not free(*outline(high)) <= target_free <= free(*outline(low)):
-        raise LayoutError(f"no outline between the reference and the tightest gives {target_free / 1e6:.3f} mm2 of free area")
-    for _ in range(60):
-        middle = (low + high) / 2
-        if free(*outline(middle)) > target_free:
-            low = middle
-        else:
-            high = middle
-    width, notch_x, notch_y = outline((low + high) / 2)
+    fixed = setting(settings, "fixed_outline", list) if "fixed_outline" in settings else []
+    if fixed:
+        width, notch_x, notch_y = (float(v) for v in fixed)
+        low_use, high_use = (float(v) for v in setting(settings, "utilization_window", list))
+        if not low_use <= scan_area / free(width, notch_x, notch_y) <= high_use:
+            raise LayoutError(f"the fixed outline gives {scan_area / free(width, notch_x, notch_y):.1%} utilization, "
+                              f"outside {low_use:.0%} to {high_use:.0%}")
+    else:
+        low, high = -1.0, 1.0
+        if not free(*outline(high)) <= target_free <= free(*outline(low)):
+            raise LayoutError(f"no outline between the reference and the tightest gives {target_free / 1e6:.3f} mm2 "
+                              "of free area")
+        for _ in range(60):
+            middle = (low + high) / 2
+            if free(*outline(middle)) > target_free:
+                low = middle
+            else:
+                high = middle
+        width, notch_x, notch_y = outline((low + high) / 2)
     width = snap(width, site_width)
     notch_x = snap(notch_x, site_width)
     notch_y = snap(notch_y, row_height)

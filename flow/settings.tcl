@@ -36,6 +36,9 @@ set tie_master sky130_fd_sc_hd__conb_1
 # floorplan
 set target_utilization 0.46
 set utilization_window {0.44 0.48}
+# The chip's view of the block is release 1.1's, so the outline stays as it was
+# sized then (width, then the notch corner) and only the utilization is checked.
+set fixed_outline {2114.62 1100.78 843.20}
 set macro_halo 20.0
 set core_margin {2.76 2.72}
 set reference_box {2200.0 1900.0}
