@@ -116,6 +116,15 @@ decided something.
      - 0
      - 0
      - 539,654 (1.1), 536,857 (1.0)
+   * - `power-1 <power-1.rst>`_
+     - 07352ff
+     - power and clock network measured from release-2's sign-off outputs
+     - +0.256 (release-2)
+     - 0
+     - +0.055 (ff)
+     - 0
+     - 0
+     - 539,654
 
 ``runs/signoff.csv`` holds the figures that the record check compares, each
 configuration under its own name: ``saft`` (release 1.0, written by
