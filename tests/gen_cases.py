@@ -1549,6 +1549,177 @@ def run_offset_nrx5(c):
     c.check()
 
 
+# clock gates on the voxel pipeline and on the sample FIFO's storage
+
+GATE_GRID = (-40, 30, 4, 6, 20, 9)
+TRACE_GRID = (-63, 16, 64, 64, 2, 4)
+TRACE_OFFSETS = (0, -100, -50, -150, 50, -200)
+
+
+def varied(sums):
+    """True when every sum is nonzero and most differ, so that a stage that kept one voxel's
+    value for the rest of the frame would change the result."""
+    return all(sums) and len(set(sums)) >= 0.8 * len(sums)
+
+
+def gate_frame(c, grid=GATE_GRID):
+    result = c.frame(*grid, refused=False)
+    assert varied(result.sums), grid
+    return result
+
+
+def trace_frames(c, grid=TRACE_GRID):
+    """Frames at as many offsets as it takes for every sample of every channel to reach a
+    checked sum, so that a sample word lost on its way into the trace banks would show."""
+    x0, z0, nx, nz, x_step, z_step = grid
+    n_rx = c.model.n_rx
+    assert all(c.model.weight[:n_rx])
+    left = [set(range(sm.TRACE_LENGTH)) for _ in range(n_rx)]
+    chosen = []
+    for offset in TRACE_OFFSETS:
+        probe = copy.deepcopy(c.model)
+        probe.offset = offset
+        seen = [set() for _ in range(n_rx)]
+        for i in range(nx):
+            for k in range(nz):
+                for ch, (ok, n, _) in enumerate(lane_detail(probe, x0 + i * x_step, z0 + k * z_step)):
+                    if ok and 0 <= n < sm.TRACE_LENGTH:
+                        seen[ch].add(n)
+        if any(missing & found for missing, found in zip(left, seen)):
+            chosen.append(offset)
+            for missing, found in zip(left, seen):
+                missing -= found
+        if not any(left):
+            break
+    assert not any(left), [len(missing) for missing in left]
+    for offset in chosen:
+        if c.model.offsets != [offset] * 6:
+            c.send(sm.offset_cmd(offset), refused=False)
+        c.frame(*grid, refused=False)
+
+
+def reads_new_trace(c, trace, grid=GATE_GRID):
+    """True when a frame on grid tells trace from the trace in the banks now."""
+    new = copy.deepcopy(c.model)
+    new.send(sm.capture_cmd())
+    assert new.capture(trace)
+    return frame_sums(c.model, grid) != frame_sums(new, grid)
+
+
+def run_gates(c):
+    rng = c.rng
+    c.mark('set-up')
+    c.setup(pairs=10, offset=-6)
+
+    for label, grid in (('1 by 1 frame', (0, 60, 1, 1, 0, 0)),
+                        ('2 by 3 frame', (-30, 50, 2, 3, 10, 5)),
+                        ('64 by 64 frame', (-96, 24, 64, 64, 3, 3))):
+        c.mark(f'{label}, then ready and a second frame')
+        result = c.frame(*grid, refused=False)
+        assert sum(s != 0 for s in result.sums) >= 0.85 * len(result.sums)
+        c.check()
+        gate_frame(c)
+        c.check()
+
+    c.mark('FRAME in the first ready cycle after a frame')
+    gate_frame(c)
+    gate_frame(c, (0, 60, 1, 1, 0, 0))
+    gate_frame(c, (5, 70, 1, 1, 0, 0))
+    gate_frame(c, (-50, 33, 2, 5, 50, 6))
+    c.frame(-10, 20, 3, 2, 7, 11, refused=False, gaps=[3, 5])
+    gate_frame(c)
+    c.check()
+
+    c.mark('FRAME in the first ready cycle after a capture')
+    trace = random_trace(rng)
+    assert reads_new_trace(c, trace)
+    c.capture(trace)
+    gate_frame(c)
+    c.check()
+
+    c.mark('FRAME in the first ready cycle after a fit')
+    c.fit(curve_pairs(rng, (0.9, 1.4, 0.1), 8), accepted=True)
+    gate_frame(c)
+    c.fit(REVIEW_D_OUT_OF_RANGE, accepted=False)
+    gate_frame(c)
+    c.check()
+
+    c.mark('FRAME in the first ready cycle after CALPAIR and after a refused FRAME')
+    c.send(sm.calpair_cmd(*curve_pairs(rng, BASE_CURVE, 1)[0]))
+    gate_frame(c)
+    c.frame(0, 15, 1, 1, 0, 0, refused=True)
+    gate_frame(c)
+    c.check()
+
+    for label, wait, delay in (('core reset 40 sums into a frame', 24 + 40, 3700),
+                               ('core reset near the end of a frame', 24 + 250, 5900)):
+        c.mark(label)
+        c.frame(-96, 24, 16, 16, 12, 12, refused=False)
+        c.op(OP_WAIT_AFTER, wait)
+        c.core_reset(delay=delay, cycles=9, extra=2100)
+        c.reset_wait()
+        c.check()
+        c.setup(pairs=8, offset=-6)
+        gate_frame(c)
+        gate_frame(c, (-60, 40, 3, 8, 30, 7))
+        c.check()
+
+    c.mark('adc reset in a frame')
+    c.frame(-96, 24, 16, 16, 12, 12, refused=False)
+    c.op(OP_WAIT_AFTER, 24 + 60)
+    c.adc_reset(delay=6600, cycles=9, extra=2100)
+    c.reset_wait()
+    c.frame(*GATE_GRID, refused=True)
+    c.check()
+    c.capture(random_trace(rng))
+    gate_frame(c)
+    c.check()
+
+    c.mark('core reset in a capture')
+    c.capture(random_trace(rng), end=END_CUT)
+    c.op(OP_WAIT_AFTER, 2 * (CAPTURE_LEAD + 150))
+    c.core_reset(delay=6100, cycles=8, extra=900)
+    c.reset_wait()
+    c.op(OP_SMP_STOP)
+    c.check()
+    c.setup(pairs=8, offset=-6)
+    gate_frame(c)
+    c.check()
+
+    c.mark('adc reset in a capture')
+    c.capture(random_trace(rng), end=END_ABORT)
+    c.op(OP_WAIT_AFTER, 2 * (CAPTURE_LEAD + 200) + 3)
+    c.adc_reset(delay=2900, cycles=8)
+    c.reset_wait()
+    c.op(OP_SMP_STOP)
+    c.check()
+    trace = random_trace(rng)
+    assert reads_new_trace(c, trace)
+    c.capture(trace)
+    gate_frame(c)
+    c.check()
+
+    c.mark('capture with idle adc cycles between all words')
+    c.capture(random_trace(rng), gaps={k: rng.choice((1, 1, 2, 3)) for k in range(1, 512)})
+    trace_frames(c)
+    c.check()
+
+    c.mark('capture with words back to back')
+    c.capture(random_trace(rng))
+    trace_frames(c)
+    c.check()
+
+    c.mark('capture in bursts of one to four words')
+    gaps = {}
+    k = 0
+    while k < 512:
+        k += rng.randint(1, 4)
+        gaps[k] = rng.randint(1, 3)
+    c.capture(random_trace(rng), gaps=gaps)
+    trace_frames(c)
+    c.check()
+
+
 # name: (builder, seed, N_RX of the model). Every run but offset_nrx5 is for the built N_RX = 6.
 RUNS = {
     'workload': (run_workload, 1, 6),
@@ -1561,6 +1732,7 @@ RUNS = {
     'reset_min': (run_reset_min, 8, 6),
     'offset': (run_offset, 9, 6),
     'offset_nrx5': (run_offset_nrx5, 10, 5),
+    'gates': (run_gates, 11, 6),
     'random_1': (run_random, 101, 6),
     'random_2': (run_random, 102, 6),
     'random_3': (run_random, 103, 6),
