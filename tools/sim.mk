@@ -122,3 +122,15 @@ nrx5-test: nrx5
 	grep -h '^BENCH' $(NRX5_DIR)/sim_6.log || true; \
 	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(NRX5_DIR)/sim_6.log; then echo "nrx5-test: the N_RX = 6 design passed"; exit 1; fi; \
 	echo "nrx5-test: the N_RX = 6 design failed the case as expected"
+
+# the clock-gate cases, a bench run beside the twelve of sign-off's bench
+GATES_DIR := $(SIM_DIR)/gates
+.PHONY: gates
+gates: $(QUIET_SRAMS)
+	@mkdir -p $(GATES_DIR)
+	@printf '%s\n' $(filter rtl/%,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')) \
+	  $(QUIET_SRAMS) tb/sky130_fd_sc_hd__sdlclkp_4.v tb/sky130_fd_sc_hd__mux2_2.v tb/saft_tb.sv > $(GATES_DIR)/files.f
+	@status=0; $(SIM) -f $(GATES_DIR)/files.f $(SIM_OPTIONS) --top saft_tb +test=gates \
+	  > $(GATES_DIR)/sim.log 2>&1 || status=$$?; \
+	grep -h '^BENCH\|^FIGURE' $(GATES_DIR)/sim.log || true; \
+	test $$status -eq 0 && grep -q '^BENCH PASS' $(GATES_DIR)/sim.log
