@@ -109,10 +109,22 @@ close [open $report w]
 read_extracted eco_before
 set ::clock_tree_built 1
 read_constraints $func_sdc
-set before [near_limits [limit_rows] $eco_check_margin]
+
+# Case analysis makes the test controls constants, whose nets the timer gives no
+# slew, while sign-off holds them to the limits too: release 1.2 routed its
+# test_mode net 0.37 ns over the slew limit. Limits are read and repaired with
+# the analysis lifted.
+proc without_case {script} {
+  global case_ports
+  foreach port $case_ports { unset_case_analysis [get_ports $port] }
+  set result [uplevel 1 $script]
+  foreach port $case_ports { set_case_analysis 0 [get_ports $port] }
+  return $result
+}
+set before [without_case { near_limits [limit_rows] $eco_check_margin }]
 set slack_before [failing_slacks $eco_setup_margin $eco_hold_margin]
 stage_report "routed, before the eco" {
-  puts "  pins over a limit [limit_violations], rows within $eco_check_margin% of a limit [llength $before]"
+  puts "  pins over a limit [without_case { limit_violations }], rows within $eco_check_margin% of a limit [llength $before]"
   print_rows $before
   puts "  slack under its margin: [expr {[llength $slack_before] ? [join $slack_before {, }] : {none}}]"
   report_corners
@@ -161,7 +173,7 @@ foreach row $before {
   dict set resized_drivers $name "$master to $larger, for $pin_name"
 }
 
-repair_design -slew_margin $eco_repair_margin -cap_margin $eco_repair_margin
+without_case { repair_design -slew_margin $eco_repair_margin -cap_margin $eco_repair_margin }
 if {[worst_slack -max -scene slow] < $eco_setup_margin} { repair_timing -setup -setup_margin $eco_setup_margin }
 set hold_count 0
 set hold_area 0.0
@@ -253,7 +265,7 @@ set faults [check_wiring]
 
 # limits and timing on the new wires
 read_extracted eco_after
-set rows [limit_rows]
+set rows [without_case { limit_rows }]
 set after [near_limits $rows $eco_check_margin]
 set watched {}
 foreach row $rows {
@@ -268,7 +280,7 @@ set share [expr {100.0 * [hold_buffer_area] / $area}]
 stage_report "after the eco" {
   puts "  checker markers $markers, as routed $routed_markers; wiring faults $faults"
   puts "  antenna violations $antennas, after repair rounds: [join $antenna_rounds {, }]"
-  puts "  pins over a limit [limit_violations], rows within $eco_check_margin% of a limit [llength $after]"
+  puts "  pins over a limit [without_case { limit_violations }], rows within $eco_check_margin% of a limit [llength $after]"
   print_rows $after
   puts "  slack under its margin: [expr {[llength $short_after] ? [join $short_after {, }] : {none}}]"
   puts "  pins of the first list, as they are now"

@@ -271,18 +271,23 @@ stage_report "worst hold paths, fast" {
 }
 stage_report "limits" { report_check_types -max_slew -max_capacitance -max_fanout -violators }
 
-# A layout with antenna violations, pins over a limit or failing timing is
-# not handed on, so its database goes and the stage runs again.
+# A layout with wiring faults, antenna violations, a hold miss or setup under
+# the floor is not handed on, so its database goes and the stage runs again.
+# A few pins over a limit and setup misses above the floor go on to the eco
+# stage, which repairs them on sign-off's extraction.
 set failures {}
 if {$faults > 0} { lappend failures "$faults wiring faults" }
 if {$antennas > 0} { lappend failures "$antennas antenna violations" }
 set limits [limit_violations]
-if {$limits > 0} { lappend failures "$limits pins over a slew, capacitance or fanout limit" }
+if {$limits > $route_limit_pins} { lappend failures "$limits pins over a slew, capacitance or fanout limit" }
+if {$limits > 0} { puts "route: $limits pins over a limit go on to the eco stage" }
 foreach corner $corners {
   foreach check {max min} {
     set slack [worst_slack -$check -scene $corner]
-    if {$slack < 0} {
+    if {$slack < 0 && ($check eq "min" || $slack < $route_wns_floor)} {
       lappend failures "[expr {$check eq "max" ? "setup" : "hold"}] WNS [format %.3f $slack] ns at the $corner corner"
+    } elseif {$slack < 0} {
+      puts "route: setup WNS [format %.3f $slack] ns at the $corner corner goes on to the eco stage"
     }
   }
 }
