@@ -466,6 +466,20 @@ def plan(settings, netlist_path):
         channels.append((curve_east, curve_south, notch_x, height))
     regions = read_regions(settings, places, footprints, bounding(core))
 
+    # The gap between the two curve rows carries the read registers of the ports
+    # that face it and the routes along it. Logic placed beside those registers
+    # overflowed global routing there, so the rest of the gap is a soft blockage.
+    curve_boxes = [b for b, p in zip(footprints, places) if p[1] == curve_master]
+    lower_top = max(b[3] for b in curve_boxes if b[1] == curve_south)
+    upper_bottom = min(b[1] for b in curve_boxes if b[1] > curve_south)
+    if upper_bottom > lower_top:
+        taken = sorted((r[3][0], r[3][2]) for r in regions if r[3][1] < upper_bottom and r[3][3] > lower_top)
+        start = bounding(core)[0]
+        for x0, x1 in taken + [(curve_east, curve_east)]:
+            if x0 > start:
+                channels.append((start, lower_top, x0, upper_bottom))
+            start = max(start, x1)
+
     return {
         "netlist": netlist_path, "cell_area": cell_area, "flops": flop_count, "scan_area": scan_area,
         "cells": sum(n for m, n in counts.items() if m not in sram_masters),
