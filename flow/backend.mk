@@ -20,7 +20,7 @@ gds: $(LAYOUT)/final.gds
 
 # clock trees, then setup and hold repair at both corners
 $(LAYOUT_STAMPS)/7_cts.sha: $(LAYOUT)/6_detail_place.odb $(LAYOUT_DONT_USE) $(LAYOUT_SRAM_LIBS) FORCE
-	$(call stamp,flow/cts.tcl $(BACKEND_SETTINGS) $(LAYOUT)/6_detail_place.odb $(LAYOUT)/6_detail_place.def \
+	$(call stamp,flow/cts.tcl flow/clock_local.tcl flow/clock_trunk.tcl $(BACKEND_SETTINGS) $(LAYOUT)/6_detail_place.odb $(LAYOUT)/6_detail_place.def \
 	  $(BACKEND_TIMING),$(LAYOUT_ENV))
 
 $(LAYOUT)/7_cts.odb $(LAYOUT)/7_cts.def $(LAYOUT)/cts.rpt &: $(LAYOUT_STAMPS)/7_cts.sha
@@ -124,6 +124,28 @@ clock-report-test: $(LAYOUT)/6_detail_place.odb
 	if [ $$status -eq 0 ] || ! grep -q 'missing parasitics' $(LAYOUT)/logs/clock_test_spef.log; then \
 	  echo "clock-report-test: a missing SPEF passed"; exit 1; fi
 	@echo "clock-report-test: both bad inputs stopped the report"
+
+# release targets of the clock on the routed block at ss. A missed target
+# passes only with its row in signoff/pending.
+CLOCK_TARGET_MEAN := 3.5
+CLOCK_TARGET_SKEW := 0.30
+CLOCK_TARGET_PORT := 0.20
+CLOCK_TARGETS = $(PYTHON) scripts/clock_targets.py --mean $(CLOCK_TARGET_MEAN) --skew $(CLOCK_TARGET_SKEW) \
+  --port $(CLOCK_TARGET_PORT)
+.PHONY: clock-targets clock-targets-test
+clock-targets: $(LAYOUT)/clock_slow.rpt
+	$(CLOCK_TARGETS) $<
+
+# the check must stop on a report without its figures, and on a miss that no row lists
+clock-targets-test: $(LAYOUT)/clock_slow.rpt
+	@mkdir -p $(LAYOUT)/clock_targets_test
+	@grep -v 'port registers within' $< > $(LAYOUT)/clock_targets_test/unparsed.rpt
+	@status=0; $(CLOCK_TARGETS) $(LAYOUT)/clock_targets_test/unparsed.rpt > $(LAYOUT)/clock_targets_test/unparsed.log || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "clock-targets-test: a report without its port line passed"; exit 1; fi
+	@status=0; $(PYTHON) scripts/clock_targets.py --mean 0.1 --skew 0.01 --port 0.01 --pending /dev/null $< \
+	  > $(LAYOUT)/clock_targets_test/missed.log || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "clock-targets-test: unlisted misses passed"; exit 1; fi
+	@echo "clock-targets-test: both bad inputs failed the check"
 
 # the eco stage on a copy of the routed database with one driver downsized
 ECO_TEST := $(dir $(LAYOUT))eco-test

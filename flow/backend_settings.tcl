@@ -10,13 +10,41 @@ set corner_lib(fast) $fast_lib
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
+# core_clk trunk from the root to the hub and on to one tap for each sink group,
+# with repeaters spaced for about 0.4 ns a millimetre at ss
+set trunk_clock core_clk
+set trunk_buffer sky130_fd_sc_hd__clkbuf_8
+set trunk_repeater_spacing 900.0
+set trunk_hub_offset 60.0
+set trunk_group_margin 30.0
+set trunk_channel_inset 8.0
+# local trees: leaves of up to 32 registers within 200 um, branches of ten.
+# A clock gate drives up to ten branches within 600 um itself, a tap up to
+# sixteen within 1.5 mm.
+set local_leaf_size 32
+set local_leaf_span 200.0
+set local_fanout 10
+set gate_direct_count 10
+set gate_direct_span 600.0
+set tap_direct_count 16
+set tap_direct_span 1500.0
+set local_branch_span 500.0
+set local_leaf_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set local_branch_buffer sky130_fd_sc_hd__clkbuf_8
+set balance_buffer sky130_fd_sc_hd__clkbuf_4
+set balance_step 0.2
 # 2% of the core_clk period. The registers of a port must lie within 300 ps
 # of their mean. A bound of 0.1 ns padded the tree to 7.1 ns of latency,
 # which the reset budgets cannot carry, and 0.5 ns or none gave more skew and
 # a quarter more hold buffers.
 set clock_max_skew 0.25
-# hold margin for the gap between these parasitics and sign-off's extraction
-set hold_margin 0.10
+# setup margin of the repair after the tree, for what routing takes: release
+# 1.2 left the tree stage at +0.065 ns and came to -0.054 ns at global route
+set cts_setup_margin 0.3
+# hold margin for the gap between these parasitics and sign-off's extraction.
+# With 0.10 ns, release 1.2 ended with +0.115 ns of hold at ff in sign-off and
+# hold buffers over 3.4% of the cell area, so the margin is 0.05 ns.
+set hold_margin 0.05
 set hold_buffer_limit 8.0
 
 # global route
@@ -31,8 +59,11 @@ set antenna_ratio_margin 30
 
 # detailed route
 set route_seed 0
-# repair on routed wires starts only within 2% of the core_clk period of setup
-set route_wns_floor -0.25
+# repair on routed wires starts only within 0.3 ns (2.4% of the core_clk period) of
+# setup, and what it leaves above that floor, with up to ten pins over a limit,
+# goes on to the eco stage
+set route_wns_floor -0.3
+set route_limit_pins 10
 set repair_rounds 4
 
 # extraction after routing, as sign-off extracts

@@ -253,6 +253,44 @@ proc print_path {title sink} {
   return $parts
 }
 
+# each tap of a trunk: the arrival at the first cell of its balance chain
+# (trunk), the chain's delay (balance), and the mean of its registers after the
+# tap's input (local)
+proc report_taps {arrivals} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![regexp {^clock_tap_([a-z]+)} [$inst getName] -> name]} { continue }
+    set input [$inst findITerm A]
+    set first $input
+    while 1 {
+      set driver [driver_iterm [$first getNet]]
+      if {$driver eq "NULL" || ![string match clock_balance_* [[$driver getInst] getName]]} { break }
+      set first [[$driver getInst] findITerm A]
+    }
+    set values {}
+    set nets [list [[driver_iterm_of $inst] getNet]]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+      foreach iterm [[lindex $nets $index] getITerms] {
+        if {[$iterm isOutputSignal]} { continue }
+        set full [get_full_name [sta::db_to_sta_pin $iterm]]
+        if {[dict exists $arrivals $full]} {
+          lappend values [dict get $arrivals $full]
+        } elseif {[tree_cell [$iterm getInst]] ne ""} {
+          set output [driver_iterm_of [$iterm getInst]]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      }
+    }
+    if {![llength $values]} { error "clock_report: tap [$inst getName] reaches no registers" }
+    set trunk [arrival [pin_of $first] 0]
+    set at_tap [arrival [pin_of $input] 0]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "    tap %-10s %5d registers  trunk %6.3f  balance %6.3f  local %6.3f  mean %6.3f  skew %6.3f" \
+      $name [llength $values] $trunk [expr {$at_tap - $trunk}] [expr {$mean - $at_tap}] $mean \
+      [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+  }
+}
+
 proc stats {values} {
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   set low [tcl::mathfunc::min {*}$values]
@@ -317,6 +355,16 @@ proc report_clock {clock} {
   if {[llength $others]} {
     puts [format "  %-8s %-7s %d other loads: %s" $name $corner [llength $others] [join [lrange $others 0 5] " "]]
   }
+  set ports [port_registers]
+  set port_offsets {}
+  foreach pin $registers value $register_values {
+    if {[dict exists $ports [get_full_name $pin]]} { lappend port_offsets [expr {abs($value - $register_mean)}] }
+  }
+  if {[llength $port_offsets]} {
+    puts [format "  %-8s %-7s %d port registers within %.3f of the register mean" $name $corner \
+      [llength $port_offsets] [tcl::mathfunc::max {*}$port_offsets]]
+  }
+  report_taps $arrivals
   set line [format "  %-8s %-7s registers by buffer levels:" $name $corner]
   foreach depth [lsort -integer [dict keys $depths]] { append line " $depth: [dict get $depths $depth]" }
   puts $line

@@ -115,10 +115,55 @@ foreach inst [$block getInsts] {
   }
 }
 
-# trees on both clocks and behind every clock gate, without wider rules, which
-# only add to the crowding in the channels between the SRAMs
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
-  -apply_ndr none
+# The tree builder's own tree from the root beside each port is the default.
+# The trunk to one tap for each sink group (SAFT_CLOCK_TRUNK=1) came out 0.3
+# to 0.7 ns later at ss on this floorplan, and is kept to repeat that run.
+set clock_trunk [expr {[info exists ::env(SAFT_CLOCK_TRUNK)] && $::env(SAFT_CLOCK_TRUNK)}]
+set taps {}
+if {$clock_trunk} {
+  set db [ord::get_db]
+  source flow/clock_local.tcl
+
+  # the trunk from the root to one tap for each group, each tap driving its
+  # group's registers and clock gates
+  source flow/clock_trunk.tcl
+
+  # the registers that hang on a tap itself get a root buffer at their middle, so
+  # that the tap drives only branch roots: these and the clock gates
+  set branch_nets {}
+  foreach {name tap} $taps {
+    set registers {}
+    foreach item [net_loads [output_net $tap]] {
+      set inst [[sta::sta_to_db_pin [get_pins [lindex $item 2]]] getInst]
+      if {![is_tree_cell $inst]} { lappend registers $item }
+    }
+    if {![llength $registers]} { continue }
+    lassign [centroid $registers] x y
+    set root [add_buffer [lmap item $registers { get_pins [lindex $item 2] }] $local_branch_buffer \
+      clock_registers_$name $x $y]
+    lappend branch_nets [[output_net $root] getName]
+    puts "cts: $name tap, [llength $registers] registers of its own"
+  }
+  foreach inst [$block getInsts] {
+    if {[string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+      lappend branch_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+  }
+  detailed_placement
+
+  # trees below every branch root, then the adc_clk tree with the storage
+  # gate's tree as one branch, without wider rules, which only add to the
+  # crowding in the channels between the SRAMs
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+    -apply_ndr none -clk_nets $branch_nets
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+    -apply_ndr none -clk_nets [[[$block findBTerm adc_clk] getNet] getName]
+} else {
+  # trees on both clocks and behind every clock gate, without wider rules, which
+  # only add to the crowding in the channels between the SRAMs
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+    -apply_ndr none
+}
 
 # the tree builder can leave a small clock without a tree, so a root that
 # still drives sinks of its own gets a buffer
@@ -161,6 +206,24 @@ foreach clock [all_clocks] {
       puts "cts: root [$inst getName] from [$inst getLocation] to $x $y"
       $inst setLocation $x $y
     }
+  }
+}
+
+if {$clock_trunk} {
+  detailed_placement
+  estimate_parasitics -placement
+  stage_report "taps before balance" { report_taps slow; report_taps fast }
+  foreach {name tap} $taps {
+    lassign [balance_branches $tap $name] branches added
+    puts "cts: $name tap, $branches branches, $added delay buffers"
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set balanced [balance_taps]
+  stage_report "taps after balance" {
+    report_taps slow
+    report_taps fast
+    dict for {name count} $balanced { puts "  $name tap: $count balance buffers" }
   }
 }
 
@@ -221,7 +284,7 @@ stage_report "tree built, before repair" { report_corners }
 
 repair_design
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $cts_setup_margin
 
 lassign [repair_hold $hold_margin] hold_count hold_area
 

@@ -5,8 +5,11 @@ LAYOUT_SHIFT_SDC ?= constraints/shift.sdc
 LAYOUT_DONT_USE ?= $(DONT_USE)
 LAYOUT_PLAN ?= $(LAYOUT)/floorplan_plan.tcl
 LAYOUT_SETTINGS := flow/settings.tcl
+# CLOCK_TRUNK=1 builds core_clk as a trunk to one tap for each sink group
+CLOCK_TRUNK ?= 0
 LAYOUT_ENV = SAFT_BUILD=$(LAYOUT) SAFT_NETLIST=$(LAYOUT_NETLIST) SAFT_SDC=$(LAYOUT_SDC) \
-  SAFT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) SAFT_DONT_USE=$(LAYOUT_DONT_USE) SAFT_PLAN=$(LAYOUT_PLAN)
+  SAFT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) SAFT_DONT_USE=$(LAYOUT_DONT_USE) SAFT_PLAN=$(LAYOUT_PLAN) \
+  SAFT_CLOCK_TRUNK=$(CLOCK_TRUNK)
 LAYOUT_STAMPS := $(LAYOUT)/stamps
 
 # the pin order beside the notch is kept with the sources, from the main build only
