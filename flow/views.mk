@@ -316,3 +316,21 @@ views-test: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS_LIBS) $(VIEWS)/$(TOP)_
 	  --def $(VIEWS_BUILD)/final.def --lef $(VIEWS_LEFS) --count $(VIEWS_SCAN_CHAINS) --clocks $(VIEWS_SCAN_CLOCKS) \
 	  --stitched $(VIEWS_BAD)/swapped_chains.txt,FAIL  each flop in its stitched place)
 	@echo "views-test: every check rejected its broken input"
+
+# the chip's view: the built abstract equals release 1.1's but for its antenna
+# figures, which follow the routing of the port nets
+ABSTRACT_COMMITTED := abstract/saft.lef
+.PHONY: abstract-check abstract-check-test
+abstract-check: $(VIEWS)/$(TOP).lef
+	$(PYTHON) scripts/abstract_check.py $(ABSTRACT_COMMITTED) $<
+
+# the check must fail on an abstract with one pin moved by a site
+abstract-check-test: $(VIEWS)/$(TOP).lef
+	@mkdir -p $(VIEWS)/abstract_test
+	@awk '!done && /^    PORT/ { port = 1 } port && !done && /RECT/ { $$2 = sprintf("%.2f", $$2 + 0.46); $$4 = sprintf("%.2f", $$4 + 0.46); done = 1; $$0 = "        " $$0 } 1' \
+	  $< > $(VIEWS)/abstract_test/moved.lef
+	@! cmp -s $< $(VIEWS)/abstract_test/moved.lef || { echo "abstract-check-test: no pin was moved"; exit 1; }
+	@status=0; $(PYTHON) scripts/abstract_check.py $(ABSTRACT_COMMITTED) $(VIEWS)/abstract_test/moved.lef \
+	  > $(VIEWS)/abstract_test/moved.log || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "abstract-check-test: a moved pin passed"; exit 1; fi
+	@echo "abstract-check-test: the moved pin failed the check"

@@ -126,6 +126,9 @@ def main():
             lines.append(f"{indent}   RECT  {corners} ;")
     lines.append(f"{indent}END")
     shaped = text[:found.start()] + "\n".join(lines) + "\n" + text[found.end():]
+    # the router's stamp of its own build is no part of the view, and would
+    # make two equal abstracts differ
+    shaped = re.sub(r"\A(#[^\n]*\n)+", "", shaped)
     with open(args.out, "w") as handle:
         handle.write(shaped)
 
