@@ -133,7 +133,7 @@ CI_DIR := build/ci
 CI_VENV ?= $(CI_DIR)/venv
 CI_JOBS ?= 8
 CI_SIGNOFF ?= build/signoff/ci
-CI_STEPS := model cells-test signoff nrx5 synth place cells floorplan equiv early xcheck scan-shift
+CI_STEPS := model cells-test signoff nrx5 gates synth place cells floorplan equiv early xcheck scan-shift
 
 ci.model = $(CI_VENV)/bin/python -m pytest -p no:cacheprovider model
 ci.cells-test = $(MAKE) --no-print-directory check-cells-test check-hold-test
@@ -146,6 +146,7 @@ ci.equiv = $(MAKE) --no-print-directory equiv
 ci.xcheck = $(MAKE) --no-print-directory xcheck
 ci.scan-shift = $(MAKE) --no-print-directory scan-shift
 ci.nrx5 = $(MAKE) --no-print-directory nrx5-test
+ci.gates = $(MAKE) --no-print-directory gates
 ci.early = { test -f $(PLACED_DEF) || { echo "early: no $(PLACED_DEF)"; exit 1; }; } && $(MAKE) --no-print-directory early
 
 # $(call ci_step,NAME) runs the step's command with its log, unless a step before it failed
@@ -205,7 +206,8 @@ sources: build/layout/2_pdn.odb
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_CONFIGS := $(TOP)
-SIGNOFF_STEPS := signoff utilization-placed utilization-routed hold-buffers cells-final xcheck scan-shift nrx5
+SIGNOFF_STEPS := signoff utilization-placed utilization-routed hold-buffers clock-targets abstract-check cells-final xcheck \
+  scan-shift nrx5 gates
 SIGNOFF_STEPS.$(TOP) := $(SIGNOFF_STEPS)
 
 # $(call inputs,FILES) stops a step at the first file that is missing
@@ -214,12 +216,16 @@ inputs = for file in $(1); do test -f $$file || { echo "missing $$file"; exit 1;
 so.$(TOP).signoff = signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)
 so.$(TOP).utilization-placed = $(PYTHON) scripts/utilization.py build/layout/6_detail_place.def
 so.$(TOP).utilization-routed = $(PYTHON) scripts/utilization.py build/layout/final.def
-so.$(TOP).hold-buffers = $(PYTHON) scripts/hold_buffers.py build/layout/final.def
+so.$(TOP).hold-buffers = $(PYTHON) scripts/hold_buffers.py --limit $(HOLD_BUFFER_TARGET) --pending signoff/pending \
+  build/layout/final.def
+so.$(TOP).clock-targets = $(MAKE) --no-print-directory clock-targets
 so.$(TOP).cells-final = $(CHECK_CELLS) $(NETLIST) build/layout/4_global_place.v build/layout/6_detail_place.v \
   build/layout/final.v build/layout/final.def
 so.$(TOP).xcheck = $(MAKE) --no-print-directory xcheck
 so.$(TOP).scan-shift = $(MAKE) --no-print-directory scan-shift
 so.$(TOP).nrx5 = $(MAKE) --no-print-directory nrx5-test
+so.$(TOP).gates = $(MAKE) --no-print-directory gates
+so.$(TOP).abstract-check = $(MAKE) --no-print-directory abstract-check
 
 # $(call signoff_step,CONFIG,STEP) runs a step of a configuration with its log, and sign-off passes only with its pass line
 define signoff_step
@@ -246,5 +252,8 @@ echo "$$all_passed passed, $$all_failed failed"; \
 [ $$all_failed -eq 0 ]
 endef
 
-signoff: synth count place gds
+# release 1.2 target: hold buffers at most release 1.1's share of the cell area
+HOLD_BUFFER_TARGET := 2.88
+
+signoff: synth count place gds views clock-report
 	$(signoff_checks)

@@ -75,7 +75,6 @@
       "+test=adc_reset",
       "+test=reset_min",
       "+test=offset",
-      "+test=gates",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

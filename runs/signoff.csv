@@ -3,20 +3,21 @@ saft,bench_burst_cycles,4096
 saft,bench_burst_sums,4096
 saft,bench_cycles,11553
 saft,bench_voxel_latency_max,24
-saft,cell_area_um2,536857
+saft,cell_area_um2,538179
 saft,core_area_um2,4.07309e+06
 saft,die_area_um2,4.09526e+06
 saft,excepted_endpoints,340
 saft,exceptions,19
-saft,hold_slack_ns,0.098714
+saft,hold_slack_ns,0.111721
+saft,logic_power_mw,22.2117
 saft,max_delays_ns,12.5
 saft,period_ns,12.5
-saft,power_mw,120.272
-saft,setup_slack_ns,0.310708
-saft,synth_cells,37238
-saft,timed_endpoints,28932
+saft,power_mw,117.941
+saft,setup_slack_ns,0.120535
+saft,synth_cells,37153
+saft,timed_endpoints,29136
 saft,voxel_sums_per_cycle,1
-saft,wire_length_um,2.32402e+06
+saft,wire_length_um,2.31763e+06
 saft_channel_offset,bench_burst_cycles,4096
 saft_channel_offset,bench_burst_sums,4096
 saft_channel_offset,bench_cycles,11553

@@ -28,7 +28,7 @@ def main():
     parser.add_argument("--skew", type=float, required=True, help="largest skew over the registers, ns")
     parser.add_argument("--port", type=float, required=True, help="largest port-register offset from the mean, ns")
     parser.add_argument("--pending", default="signoff/pending")
-    parser.add_argument("--key", default="saft:clock-targets")
+    parser.add_argument("--key", default="targets:clock")
     args = parser.parse_args()
 
     with open(args.report) as handle:
@@ -46,6 +46,7 @@ def main():
                ("port_register_skew", float(ports.group(1)), args.port)]
     rows = pending_rows(args.pending, args.key)
     failed = 0
+    opened = 0
     for item, value, limit in figures:
         met = value <= limit
         if met and item in rows:
@@ -55,11 +56,13 @@ def main():
             verdict = "met"
         elif item in rows:
             verdict = f"OPEN ({rows[item]})"
+            opened += 1
         else:
             verdict = "FAIL (missed and not listed)"
             failed += 1
         print(f"{item:20s} {value:7.3f} ns  target at most {limit:.3f} ns  {verdict}")
-    print(f"clock_targets: {'FAIL' if failed else 'PASS'}, {failed} of {len(figures)} failed")
+    verdict = "FAIL" if failed else ("OPEN" if opened else "PASS")
+    print(f"clock_targets: {verdict}, {failed} of {len(figures)} failed, {opened} open and listed")
     return 1 if failed else 0
 
 

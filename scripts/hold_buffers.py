@@ -49,6 +49,8 @@ def main():
     parser.add_argument("--prefix", default="hold", help="name prefix of the instances that hold repair inserts")
     parser.add_argument("--limit", type=float, default=8.0, help="largest share of the cell area, in percent")
     parser.add_argument("--lef", action="append")
+    parser.add_argument("--pending", help="open-items file whose row KEY may list a miss of the limit")
+    parser.add_argument("--key", default="targets:hold-buffers:share")
     args = parser.parse_args()
 
     pdk = os.environ.get("PDK_ROOT")
@@ -77,8 +79,21 @@ def main():
     print(f"hold buffer area      {hold_area:.1f} um2")
     print(f"cell area             {cell_area:.1f} um2")
     print(f"share                 {share:.2f} % (limit {args.limit:g} %)")
+    listed = ""
+    if args.pending and os.path.exists(args.pending):
+        with open(args.pending) as handle:
+            for line in handle:
+                name, _, reason = line.strip().partition(" ")
+                if name == args.key:
+                    listed = reason.strip() or "listed"
+    if share >= args.limit and listed:
+        print(f"hold_buffers: OPEN, the share is at or over the limit and listed ({listed})")
+        return
     if share >= args.limit:
         print("hold_buffers: FAIL, the share is at or over the limit")
+        sys.exit(1)
+    if listed:
+        print("hold_buffers: FAIL, the share is under the limit but listed as open")
         sys.exit(1)
     print("hold_buffers: PASS")
 

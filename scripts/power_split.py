@@ -353,6 +353,9 @@ def main():
              ("core_clk", False, "sram"), ("core_clk", False, "load"), ("core_clk", False, "gate"),
              ("core_clk", True, "branch"), ("core_clk", True, "leaf"),
              ("adc_clk", False, "root"), ("adc_clk", False, "branch"), ("adc_clk", False, "leaf")]
+    # parts that only some layouts have, such as gates on adc_clk or antenna loads behind a gate
+    order += sorted({(entry["clock"], entry["gate"] is not None and entry["role"] != "gate", entry["role"])
+                     for entry in tree.values()} - set(order))
     part_power = collections.Counter()
     part_kinds = collections.defaultdict(collections.Counter)
     chained = collections.Counter()
@@ -368,7 +371,7 @@ def main():
             chained_power[part] += power[name][4]
     for part in order:
         clock, gated_part, role = part
-        label = f"{clock} {'below' if gated_part else 'above'} gates, {labels[role]}" if clock == "core_clk" else f"{clock} {labels[role]}"
+        label = f"{clock} {'below' if gated_part else 'above'} gates, {labels[role]}"
         print(f"  {label:44s}" + "".join(f"{part_kinds[part][kind]:>11d}" for kind in kinds)
               + f"  {part_power[part]:10.3f}  {100 * part_power[part] / figures['clock_power_mw']:5.1f}%"
               + (f"  {chained[part]:9d}  {chained_power[part]:14.3f}" if part[2] == "branch" else ""))
@@ -398,7 +401,8 @@ def main():
     gate_names = sorted(name for name, entry in tree.items() if entry["role"] == "gate")
     below_types = collections.Counter()
     for gate in gate_names:
-        members = [name for name, entry in tree.items() if entry["gate"] == gate and entry["role"] != "gate"]
+        members = [name for name, entry in tree.items()
+                   if entry["gate"] == gate and entry["role"] not in ("gate", "load")]
         types = collections.Counter(short(tree[name]["cell"]) for name in members)
         below_types.update(types)
         if set(types) - {"clkbuf_4", "clkbuf_8"}:
