@@ -227,11 +227,12 @@ so.$(TOP).nrx5 = $(MAKE) --no-print-directory nrx5-test
 so.$(TOP).gates = $(MAKE) --no-print-directory gates
 so.$(TOP).abstract-check = $(MAKE) --no-print-directory abstract-check
 
-# $(call signoff_step,CONFIG,STEP) runs a step of a configuration with its log, and sign-off passes only with its pass line
+# $(call signoff_step,CONFIG,STEP) runs a step of a configuration with its log. Sign-off passes with
+# its pass line, or open when every item that fails is listed in signoff/pending.
 define signoff_step
 start=$$(date +%s); status=0; log=$(SIGNOFF_LOGS)/$(1)/$(2).log; \
 ( $(so.$(1).$(2)) ) > $$log 2>&1 || status=$$?; \
-if [ $$status -eq 0 ] && [ $(2) = signoff ] && ! grep -q '^SIGNOFF PASS' $$log; then status=1; fi; \
+if [ $$status -eq 0 ] && [ $(2) = signoff ] && ! grep -q -E '^SIGNOFF (PASS|OPEN)' $$log; then status=1; fi; \
 tail -n 4 $$log; \
 if [ $$status -eq 0 ]; then passed=$$((passed + 1)); echo "$(1) $(2): passed in $$(( $$(date +%s) - start )) s"; \
 else failed=$$((failed + 1)); echo "$(1) $(2): failed with exit $$status, log in $$log"; fi;

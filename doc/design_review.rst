@@ -207,3 +207,68 @@ that exercises the fix.
        FIGURE ``voxel_latency_max``, and the ECO leaves it unchanged.
      - The bench latency figure of the channel-offset configuration, equal to
        release 1.0's.
+
+Release 1.2 plan
+----------------
+
+Release 1.2 is a new implementation of release 1.1's function, with the
+clock and power recovered on the same abstract. Each finding below on its
+plan was fixed in the plan. The cover column names the run or check that
+exercises the fix, and its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - PWR-1
+     - A pipeline gate held open only until 24 cycles after the frame's last
+       word closes when the first sum leaves. A frame of nx = 2, nz = 3 would
+       freeze after one sum, ``vox_last`` would never leave and ``cmd_ready``
+       would stay low.
+     - high
+     - A new or changed pipeline gate is open from the cycle in which the
+       frame command is taken until ``frame_busy`` falls after the
+       ``vox_last`` cycle, in reset and in scan shift. The ``vox_`` output
+       registers stay ungated.
+     - Run ``gates`` (``make gates``, and sign-off's extra bench): frames of
+       1, 6 and 4,096 voxels each followed by a second frame, a frame in the
+       first ready cycle after a frame, a capture, a fit, a CALPAIR and a
+       refused frame, core and sample resets in mid-frame and mid-capture, all
+       sums checked against the model. Result: passes on release 1.2, and
+       fails on copies whose gate closes at the first sum or whose storage
+       gate drops writes. The reset term of the frame gate's enable is not
+       shown by any case file (listed in the README).
+   * - PWR-2
+     - Had the plan locked release 1.0's bench, the ``offset`` run would be
+       lost and new decoder mutants would survive.
+     - medium
+     - ``tb/`` is release 1.1's bench, locked as it stands. The case files
+       moved to ``tests/cases`` with release 1.1's expectations, and every run
+       stays; new tests are case files and runs.
+     - Sign-off's bench with the ``offset`` run, ``make nrx5-test`` for the
+       N_RX = 5 case and the lock check of ``tb/``. Result: 12 runs pass,
+       the lock check passes, mutants and coverage pass (run signoff-6).
+   * - PWR-3
+     - One east branch over the strip north of the trace banks misses the
+       port-0 side of each bank, 760 um lower.
+     - medium
+     - Taps are set from the placed sink groups, the south channel and the
+       north strip each on its own tap.
+     - The trunk variant (``CLOCK_TRUNK=1``) builds the four taps; run clock-2
+       gives each tap's parts. Result: the trunk was not kept, because it came
+       out later than the tree builder's tree, so the release has no taps.
+   * - PWR-4
+     - With the southwest tap feeding the others, the southwest registers lead
+       the rest by 0.5 to 0.75 ns.
+     - medium
+     - A hub with one segment to each tap, the southwest tap included, and
+       balance delay in front of the early taps.
+     - Run clock-2: the hub with one head buffer for each segment balanced the
+       taps within 0.11 ns at ss on the placed block. Result: not kept, as
+       under PWR-3; the hold buffers of the release are 3.45% of the cell
+       area, over the target of 2.88% (open item).

@@ -4,12 +4,24 @@ Integration notes
 ``saft`` is delivered as one hardened block on sky130hd. Its signals use met1
 to met4 and its supply pins are met4 straps, so the chip grid on met5 passes
 over it and lands on those straps. The block needs only ``VPWR`` and ``VGND``.
-The block delivered is release 1.1, which adds a trace offset for each
-receive channel to release 1.0 by an ECO on its routed layout (run
-eco-offset-1). Ports, pins, pin order and outline are those of release 1.0,
-and no cell of release 1.0 moved. Figures below come from the layout of run
-eco-offset-1 unless another run is named; release 1.0's are given where they
-differ.
+The block delivered is release 1.2, a new implementation of release 1.1's
+function from the RTL, with two more clock gates (run signoff-6). Figures
+below come from the layout of run signoff-6 unless another run is named.
+
+What the chip sees of the block is release 1.1's: the outline, every signal
+pin with its layer, place and shape, the notch pin order and the met4 supply
+straps. The abstract ``saft.lef`` equals release 1.1's in every line but its
+antenna figures (``ANTENNAPARTIALMETALAREA``, ``ANTENNAGATEAREA`` and their
+kin on the signal pins), which follow the new routing of each port net; the
+chip's antenna check must take release 1.2's. These change as well, and the
+chip must take them from release 1.2's views:
+
+* the timing models, whose port arcs follow the new clock tree and port
+  buffers;
+* the clock insertion delay to which the chip balances its own flops (below),
+  4.92 ns at ss against release 1.1's 4.60 ns;
+* the scan chain lengths, so a tester program of release 1.1 must be
+  generated again.
 
 Outline and placement
 ---------------------
@@ -57,8 +69,8 @@ Supplies and power
 The static drop is judged at ss_100C_1v60 from feed points where the chip's
 met5 straps cross these straps, assuming one met5 strap of each rail every
 180 um. With the workload's power and 10 mW assumed for each SRAM it is 1.16%
-on ``VGND`` and 1.49% (23.8 mV) on ``VPWR``, against a limit of 3%. A coarser
-chip grid raises the block's drop. The workload power is 120.4 mW at ss, of
+on ``VGND`` and 1.48% (23.6 mV) on ``VPWR``, against a limit of 3%. A coarser
+chip grid raises the block's drop. The workload power is 117.9 mW at ss, of
 which about 96 mW is the assumed SRAM power, so the figure is an estimate.
 
 Clocks
@@ -70,20 +82,21 @@ sign-off's parasitics, one corner a session:
 =============  ======  =================  ======  ======  =======  ======
 Clock          Corner  Sinks              Mean    Least   Largest  Skew
 =============  ======  =================  ======  ======  =======  ======
-``core_clk``   ss      6,406 registers    4.601   4.519   4.973    0.454
-``core_clk``   ss      14 SRAM clocks     4.747   4.585   4.883    0.299
-``core_clk``   ff      6,406 registers    1.638   1.602   1.768    0.167
-``core_clk``   ff      14 SRAM clocks     1.693   1.624   1.755    0.130
-``adc_clk``    ss      678 registers      2.004   1.988   2.032    0.043
-``adc_clk``    ff      678 registers      0.724   0.715   0.737    0.022
+``core_clk``   ss      6,406 registers    4.922   4.789   5.246    0.457
+``core_clk``   ss      14 SRAM clocks     5.038   4.843   5.127    0.284
+``core_clk``   ff      6,406 registers    1.754   1.699   1.860    0.162
+``core_clk``   ff      14 SRAM clocks     1.801   1.718   1.839    0.121
+``adc_clk``    ss      678 registers      2.936   2.905   3.026    0.121
+``adc_clk``    ff      678 registers      1.049   1.038   1.080    0.042
 =============  ======  =================  ======  ======  =======  ======
 
-All figures are in ns. The latest ``core_clk`` registers are the 50 channel
-offset registers of release 1.1, which load from ``cmd_data`` on the gated
-configuration subtree; release 1.0's register skew was 0.322 ns at ss and
-0.135 ns at ff. The chip should balance its own flops on each clock to
-the register mean. The clock slew at the registers is at most 118 ps at
-tt_025C_1v80. ``adc_clk`` is asynchronous to ``core_clk`` and the block
+All figures are in ns. Release 1.1's were 4.601 ns mean and 0.454 ns skew at
+ss and 1.638 ns and 0.167 ns at ff for ``core_clk``, and 2.004 ns at ss for
+``adc_clk``, whose tree is now one gate deeper over the sample FIFO's
+storage. The port registers lie within 0.126 ns of the ``core_clk`` register
+mean at ss (0.371 ns in release 1.1). The chip should balance its own flops on
+each clock to the register mean. The clock slew at the registers is at most
+127 ps at tt_025C_1v80. ``adc_clk`` is asynchronous to ``core_clk`` and the block
 crosses it internally.
 
 Port budgets and resets
@@ -106,9 +119,9 @@ scan ports, in shift           40 ns            10 ns
 ``core_rst_n`` and ``adc_rst_n`` are asynchronous, active low, and must be
 held low for at least 8 ``core_clk`` cycles with ``core_clk`` running. Each
 reaches only synchronizer first stages and clears, within 12.5 ns of its
-source. The block's own part at ss_100C_1v60 is 1.78 ns from the
-``core_rst_n`` pin and 0.62 ns from the ``adc_rst_n`` pin to the farthest
-synchronizer, so the chip must bring each reset from its source to the pin
+source. The block's own part at ss_100C_1v60 is 1.59 ns from the
+``core_rst_n`` pin and 0.57 ns from the ``adc_rst_n`` pin to the farthest
+synchronizer (release 1.1: 1.78 and 0.62 ns), so the chip must bring each reset from its source to the pin
 within 12.5 ns less that, with no hold or removal check. The timing models
 cannot carry these bounds, because they name inner pins.
 
@@ -118,10 +131,11 @@ Scan
 With ``scan_en`` and ``test_mode`` high, both clocks at 40 ns shift nine scan
 chains, each from ``scan_in[N]`` to ``scan_out[N]``. Chain 0 holds the 678
 ``adc_clk`` flops and chains 1 to 8 the 6,406 ``core_clk`` flops, so no chain
-crosses a clock. The chains hold 678, 794, 795, 794, 795, 799, 836, 798 and
-795 flops. Release 1.1 put its 50 new flops into chains 5, 6 and 7, so the
-chain lengths differ from release 1.0's (794 or 795 in each of chains 1
-to 8), and a tester program of release 1.0 must be regenerated. In ``test_mode`` every SRAM chip select is
+crosses a clock. The chains hold 678, 800, 801, 801, 801, 800, 801, 801 and
+801 flops, stitched anew by placement, so the chain lengths and orders differ
+from release 1.1's (678, 794, 795, 794, 795, 799, 836, 798 and 795) and a
+tester program of release 1.1 must be generated again. In ``test_mode`` every
+SRAM chip select is
 inactive, so shifting cannot write a memory, and the sample side's
 asynchronous resets come straight from ``adc_rst_n``. The chains, with their
 flops in shift order, are in the views as ``saft_scan_chains.txt``.

@@ -47,7 +47,26 @@ wrappers      ``sram_curve``, ``sram_trace``,  macros, clock gates, synchroniser
 
 The receive count ``N_RX`` is a parameter of ``saft``, planned 6. Seven
 channels would need a fourth trace bank, so only 5 and 6 are usable. The
-planned size is 38,000 cells.
+planned size is 38,000 cells, which the units share as follows. The counts
+are from module-level synthesis of each unit (run synth-1):
+
+=============  ===========  ===========  =========================================
+Unit           Plan         Synthesized  Note
+=============  ===========  ===========  =========================================
+fit            10,660       10,660       planned at 7,000 at first; corrected to
+                                         its measured size, which its 33 by 33
+                                         multiplier (2,889 cells) and the exact
+                                         58-bit sums set
+time unit      3,300 (x7)   2,426 (x7)
+lane           450 (x6)     549 (x6)
+tree           800          416
+reciprocal     1,500        1,515
+sequencer      400          407
+=============  ===========  ===========  =========================================
+
+The decoder, capture, sample FIFO, memory wrappers and flag lines take the
+rest. The whole design synthesized to 36,995 logic cells in run synth-1 and
+36,915 in release 1.2. No unit is padded or cut to meet its plan.
 
 Per-voxel pipeline
 ------------------
@@ -307,12 +326,69 @@ Scan and clock gating
 Flops are swapped for scan flops after the floorplan and stitched by placement
 into nine chains. Chain 0 holds the ``adc_clk`` flops and chains 1 to 8 the
 ``core_clk`` flops, balanced, so no chain crosses a clock and no lockup latch
-is needed. No chain ends on a synchroniser's first stage. Clock gates are
-``sky130_fd_sc_hd__sdlclkp`` cells behind ``clock_gate``, one for each time
-unit, each lane, the tree, the fit, capture and the configuration registers,
-with the test enable on ``scan_en``. In ``test_mode`` the asynchronous resets
-of the sample input stage come straight from ``adc_rst_n`` and every SRAM chip
-select is inactive.
+is needed. No chain ends on a synchroniser's first stage. In ``test_mode`` the
+asynchronous resets of the sample input stage come straight from
+``adc_rst_n`` and every SRAM chip select is inactive.
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``clock_gate``, with
+the test enable on ``scan_en``, so every gate is open in scan shift. Each
+enable also holds the gate open in reset, because the synchronous resets
+behind it need their edge. Release 1.2 adds the last two of the 19 gates:
+
+=========================  ==============  ===============================================
+Gate                       Clock           Registers and enable besides reset
+=========================  ==============  ===============================================
+``u_time[*]`` (7)          ``core_clk``    time unit pipeline, ``frame_busy``
+``u_lane[*]`` (6)          ``core_clk``    lane pipeline, ``frame_busy``
+``u_tree``                 ``core_clk``    adder tree, ``frame_busy``
+``u_fit``                  ``core_clk``    fit unit, busy, a pair, a start, a clear or
+                                           the sums still clearing
+``u_capture``              ``core_clk``    capture write stage, busy or armed
+``u_decode``               ``core_clk``    configuration registers, a command taken
+``u_frame_gate``           ``core_clk``    sequencer, reciprocal and the voxel flag
+                                           lines, ``frame_start`` or ``frame_busy``
+``u_fifo.u_storage_gate``  ``adc_clk``     the eight sample FIFO words, a write
+                                           (``push`` with the FIFO not full)
+=========================  ==============  ===============================================
+
+A pipeline gate is open from the cycle in which the frame command is taken
+until ``frame_busy`` falls after the ``vox_last`` cycle, which is also when
+``stat_busy`` falls. The first sum leaves 24 cycles after the frame's last
+word, so a gate that closed then would freeze the rest of the frame. The
+``vox_`` output registers are ungated, so the edge that clears ``vox_valid``
+after the last sum always comes. The reciprocal and the flag lines hold the
+last voxel's values while their gate is closed, and only valid voxels reach a
+sum. Enable paths into the gates are timed against the gate's own clock.
+
+The clock of ``core_clk`` is the tree builder's tree from a root buffer beside
+the port, with every SRAM clock pin on a leaf buffer of its own beside the leaf
+of its read registers. A trunk to one tap for each group of sinks was built and
+came out later (run clock-2). On the routed block of release 1.2 the mean
+insertion delay over the registers is 4.92 ns at ss_100C_1v60 and 1.75 ns at
+ff_n40C_1v95, with 0.46 ns and 0.16 ns of skew, and the port registers lie
+within 0.13 ns of the mean (run signoff-6).
+
+Power
+-----
+
+Sign-off's power check runs the bench's workload on the final netlist at the
+signed-off period. Logic power is the power less the SRAM macros' figure:
+
+==================================  ===========  ===========  =========
+Figure (mW), ss_100C_1v60           Release 1.1  Release 1.2  Target
+==================================  ===========  ===========  =========
+logic power                         24.64        22.19        20.94
+clock network                       8.07         7.00         6.05
+sequential                          11.12        9.77
+combinational                       5.45         5.42
+==================================  ===========  ===========  =========
+
+The release 1.1 figures are from run power-1 and the release 1.2 figures from
+run signoff-6. The storage gate takes the sample FIFO's 584 storage registers
+off a clock that runs in every ``adc_clk`` cycle while samples arrive in one
+in eleven, and the frame gate stops the 421 registers of the sequencer, the
+reciprocal and the flag lines outside frames. Both power targets are missed
+and stay open.
 
 Memories
 --------

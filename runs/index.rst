@@ -125,11 +125,37 @@ decided something.
      - 0
      - 0
      - 539,654
+   * - `clock-2 <clock-2.rst>`_
+     - 74d0c8a
+     - clock tree stage, trunk variants, not kept
+     - see record
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `signoff-6 <signoff-6.rst>`_
+     - f5f6018
+     - sign-off of release 1.2, OPEN (goals, rebuilt)
+     - +0.121
+     - 0
+     - +0.112 (ff)
+     - 0
+     - 0
+     - 538,179
+   * - `release-3 <release-3.rst>`_
+     - 4e232ee
+     - clean-checkout make signoff, SIGNOFF OPEN
+     - +0.121
+     - 0
+     - +0.112 (ff)
+     - 0
+     - 0
+     - 538,179
 
-``runs/signoff.csv`` holds the figures that the record check compares, each
-configuration under its own name: ``saft`` (release 1.0, written by
-``signoff run signoff/saft.toml --record`` in run signoff-5) and
-``saft_channel_offset`` (release 1.1, written in run eco-offset-1). A run
-compares and renews only its own configuration's rows.
+``runs/signoff.csv`` holds the figures that the record check compares, the
+``saft`` rows of release 1.2, written by ``signoff run signoff/saft.toml
+--record`` in run signoff-6. Release 1.0's rows (run signoff-5) and release
+1.1's (run eco-offset-1) are in the file at those releases' commits.
 
 Verification runs: `mutants-1 <mutants-1.rst>`_ (mutants and coverage).
