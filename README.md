@@ -11,8 +11,9 @@ SRAM macros, on an L-shaped outline.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of release 1.2 (run signoff-6), drawn by
-`flow/finish.tcl` in the flow's finish stage.
+The picture is a routed release 1.2 layout drawn by `flow/finish.tcl` in the
+flow's finish stage, from the run before signoff-6, whose flow differed only in
+a hold margin of 0.10 ns; the picture of signoff-6's own layout was not kept.
 
 ## Release 1.2
 
