@@ -36,7 +36,7 @@ $(LAYOUT)/8_global_route.odb $(LAYOUT)/8_global_route.def $(LAYOUT)/route_global
 	@sed -n '/== global routes$$/,/^$$/p' $(LAYOUT)/route_global.rpt
 
 $(LAYOUT_STAMPS)/9_route.sha: $(LAYOUT)/8_global_route.odb FORCE
-	$(call stamp,flow/route.tcl $(BACKEND_SETTINGS) $(LAYOUT)/8_global_route.odb $(BACKEND_TIMING) \
+	$(call stamp,flow/route.tcl $(BACKEND_SETTINGS) $(LAYOUT)/8_global_route.odb $(LAYOUT_PLAN) $(BACKEND_TIMING) \
 	  $(EXTRACTION),$(LAYOUT_ENV))
 
 $(LAYOUT)/9_route.odb $(LAYOUT)/9_route.def $(LAYOUT)/route_detail.rpt $(LAYOUT)/route_check.rpt &: $(LAYOUT_STAMPS)/9_route.sha

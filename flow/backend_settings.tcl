@@ -59,6 +59,9 @@ set antenna_ratio_margin 30
 
 # detailed route
 set route_seed 0
+# the width at which metal takes the wide spacing (met2 and met3 from 3 um),
+# given to the notch obstructions for the detailed router
+set notch_wide_width 3.1
 # repair on routed wires starts only within 0.3 ns (2.4% of the core_clk period) of
 # setup, and what it leaves above that floor, with up to ten pins over a limit,
 # goes on to the eco stage

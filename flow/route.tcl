@@ -136,7 +136,12 @@ if {$step eq "global"} {
     report_corners
     report_latency
   }
-  lassign [repair_round {design setup hold} $hold_margin] edges tracks
+  # Hold waits for the extracted wires of the detailed route. The global
+  # routes detour the clock nets round the crowded channels and read up to
+  # 0.8 ns of skew that the detailed route does not keep, and hold repair on
+  # them took 3.45% of the cell area in buffers (run signoff-6) against 1.6%
+  # on the routed wires.
+  lassign [repair_round {design setup} $hold_margin] edges tracks
 
   # a second setup round, on the routes of the first
   estimate_parasitics -global_routing
@@ -178,6 +183,28 @@ if {$step eq "global"} {
 
 close [open $report w]
 
+# The notch obstructions of the floorplan lie in pieces, so that the pins on
+# the notch edges keep their windows, and the router gives each thin piece
+# the spacing of narrow metal. Sign-off's routing check reads the notch as
+# one wide shape: a hold buffer's met2 wire 0.12 um under the notch's south
+# edge broke its wide spacing there. Every piece inside the notch therefore
+# takes the spacing of wide metal for the detailed router. The global router
+# would read the same width as tracks lost along the notch edges, so the
+# pieces are widened only after global routing.
+source $floorplan_plan
+set notch_wide [ord::microns_to_dbu $notch_wide_width]
+set widened 0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getType] ne "ROUTING"} { continue }
+  lassign $notch_corner notch_x notch_y
+  if {[$box xMin] <= [ord::microns_to_dbu $notch_x] || [$box yMin] <= [ord::microns_to_dbu $notch_y]} { continue }
+  $obstruction setEffectiveWidth $notch_wide
+  incr widened
+}
+if {$widened == 0} { error "route: no notch obstruction to widen" }
+puts "route: $widened notch obstructions take the spacing of [format %.2f $notch_wide_width] um metal"
+
 # nothing on met5, which belongs to the chip grid
 lassign $signal_layers bottom_layer top_layer
 proc route_in_detail {} {
@@ -206,7 +233,7 @@ proc repair_antenna_rounds {} {
 }
 
 # Repair on the extracted wires, after which the router mends the nets that
-# it touched. Hold now needs no margin. A single round once left a buffer
+# it touched. Hold is repaired here, with no margin. A single round once left a buffer
 # pair whose new net the incremental route took 3.5 mm round the curve
 # SRAMs, 0.56 pF on a buf_2, so the rounds go on until no pin is over a
 # limit on the wires of the last route.
