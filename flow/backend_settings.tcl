@@ -38,6 +38,15 @@ set balance_step 0.2
 # which the reset budgets cannot carry, and 0.5 ns or none gave more skew and
 # a quarter more hold buffers.
 set clock_max_skew 0.25
+# The trace banks' clock pins come one buffer after their read registers'
+# clock: their read paths, from the clock's falling edge, have 3.8 ns or
+# more at ss, and the lanes' read selects into them bind setup, launched from
+# registers behind the lane gates that the routed tree reaches 0.4 to 0.5 ns
+# after the banks (run signoff-7). Such a pin may lie up to sram_late_limit
+# after its registers' mean.
+set sram_late_pattern u_trace*
+set sram_late_buffer sky130_fd_sc_hd__clkbuf_4
+set sram_late_limit 0.6
 # setup margin of the repair after the tree, for what routing takes: release
 # 1.2 left the tree stage at +0.065 ns and came to -0.054 ns at global route
 set cts_setup_margin 0.3
@@ -59,6 +68,9 @@ set antenna_ratio_margin 30
 
 # detailed route
 set route_seed 0
+# repairs of the tree and route stages run more rounds and may rebuild the
+# arithmetic on the worst paths
+set repair_effort high
 # the width at which metal takes the wide spacing (met2 and met3 from 3 um),
 # given to the notch obstructions for the detailed router
 set notch_wide_width 3.1
@@ -76,12 +88,13 @@ set extract_command {openroad -no_splash -no_init -threads 1 -exit}
 set eco_repair_margin 5
 set eco_check_margin 2
 set eco_report_rows 200
-# The slack that the eco keeps on sign-off's extraction. The earlier stages
-# repair hold to 0.10 ns on estimated wires, which leaves hundreds of
-# endpoints a few ps short of that once extracted, so the eco's own hold
-# margin is a net for real misses and not a second round of that repair.
+# The slack that the eco keeps on sign-off's extraction. The route stage
+# repairs hold on the extracted wires with no margin, and its hold slack
+# came within 2 ps of sign-off's (run signoff-7), so the eco's own hold
+# margin is a net for real misses and not a second round of that repair: at
+# 0.05 ns it once took 1,228 hold buffers to lift 0.047 ns to 0.068 ns.
 set eco_setup_margin 0.0
-set eco_hold_margin 0.05
+set eco_hold_margin 0.02
 set eco_driver_steps {buf_1 buf_2 buf_4 buf_6 buf_8 buf_12 buf_16}
 
 # finish

@@ -8,6 +8,7 @@ read_corners
 read_constraints $func_sdc
 source $platform_dir/setRC.tcl
 set_dont_use [dont_use_cells]
+set_opt_config -effort $repair_effort
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_placement_padding -masters $tie_master -left 1 -right 1
 set block [ord::get_db_block]
@@ -73,7 +74,7 @@ proc sram_peers {name port} {
 }
 
 proc check_sram_balance {} {
-  global corners clock_max_skew
+  global corners clock_max_skew sram_late_limit
   set worst 0.0
   foreach cell [get_cells -filter "ref_name =~ sky130_sram_*" *] {
     set name [get_full_name $cell]
@@ -90,6 +91,10 @@ proc check_sram_balance {} {
         foreach pin $peers { set sum [expr {$sum + [rise_arrival $pin $corner]}] }
         set offset [expr {$sram - $sum / [llength $peers]}]
         append line [format "  %s %6.3f (%+.3f)" $corner $sram $offset]
+        # a late bank's pin may lie up to sram_late_limit after its registers
+        if {[dict exists $::sram_late_pins $name/clk$port] && $offset > 0} {
+          set offset [expr {max(0.0, $offset - $sram_late_limit + $clock_max_skew)}]
+        }
         set worst [expr {max($worst, abs($offset))}]
       }
       puts $line
@@ -232,6 +237,7 @@ if {$clock_trunk} {
 # nearest leaf for an unused port. It is the largest clock buffer, since the
 # pin lies across the halo.
 set sram_leaf 0
+set sram_late_pins {}
 foreach entry $sram_clocks {
   lassign $entry name port root_name
   set tree [buffer_tree [$block findNet $root_name]]
@@ -261,9 +267,19 @@ foreach entry $sram_clocks {
   set parent [[$leaf_buffer findITerm A] getNet]
   lassign [$leaf_buffer getLocation] x y
   connect_pin [$parent getName] $name/clk$port
-  insert_buffer -load_pins [get_pins $name/clk$port] -buffer_cell $clock_root_buffer \
+  set sram_buffer [insert_buffer -load_pins [get_pins $name/clk$port] -buffer_cell $clock_root_buffer \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name sram_clock_$sram_leaf -net_name sram_clock_net_$sram_leaf
+    -buffer_name sram_clock_$sram_leaf -net_name sram_clock_net_$sram_leaf]
+  # A late bank's pin takes a delay buffer in front of its own, so that its
+  # clock comes a stage after its read registers' (see sram_late_pattern).
+  if {[string match $sram_late_pattern $name]} {
+    set input [get_pins -quiet [get_full_name $sram_buffer]/A]
+    if {$input eq ""} { error "cts: no input pin on the clock buffer of $name/clk$port" }
+    insert_buffer -load_pins $input -buffer_cell $sram_late_buffer \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name sram_late_$sram_leaf -net_name sram_late_net_$sram_leaf
+    dict set sram_late_pins $name/clk$port 1
+  }
   puts "cts: $name/clk$port beside [$leaf_buffer getName]"
   incr sram_leaf
 }

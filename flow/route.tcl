@@ -16,6 +16,7 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 source $platform_dir/setRC.tcl
 set_dont_use [dont_use_cells]
+set_opt_config -effort $repair_effort
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # The SRAM views give each input 0.06 um2 of gate, which allows about 15 um
