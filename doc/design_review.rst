@@ -252,7 +252,8 @@ exercises the fix, and its result.
        stays; new tests are case files and runs.
      - Sign-off's bench with the ``offset`` run, ``make nrx5-test`` for the
        N_RX = 5 case and the lock check of ``tb/``. Result: 12 runs pass,
-       the lock check passes, mutants and coverage pass (run signoff-6).
+       the lock check passes, mutants and coverage pass (runs signoff-6 and
+       signoff-8).
    * - PWR-3
      - One east branch over the strip north of the trace banks misses the
        port-0 side of each bank, 760 um lower.
@@ -270,5 +271,7 @@ exercises the fix, and its result.
        balance delay in front of the early taps.
      - Run clock-2: the hub with one head buffer for each segment balanced the
        taps within 0.11 ns at ss on the placed block. Result: not kept, as
-       under PWR-3; the hold buffers of the release are 3.45% of the cell
-       area, over the target of 2.88% (open item).
+       under PWR-3. The tree builder's tree balances the southwest registers
+       with the rest (port registers within 0.111 ns of the mean at ss), and
+       with hold repaired on the routed wires the hold buffers are 1.68% of
+       the cell area, under the target of 2.88% (runs signoff-7, signoff-8).

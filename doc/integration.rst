@@ -5,8 +5,10 @@ Integration notes
 to met4 and its supply pins are met4 straps, so the chip grid on met5 passes
 over it and lands on those straps. The block needs only ``VPWR`` and ``VGND``.
 The block delivered is release 1.2, a new implementation of release 1.1's
-function from the RTL, with two more clock gates (run signoff-6). Figures
-below come from the layout of run signoff-6 unless another run is named.
+function from the RTL, with two more clock gates, hold repaired on the
+routed wires and the trace banks clocked one buffer late (run signoff-8).
+Figures below come from the layout of run signoff-8 unless another run is
+named.
 
 What the chip sees of the block is release 1.1's: the outline, every signal
 pin with its layer, place and shape, the notch pin order and the met4 supply
@@ -19,7 +21,7 @@ chip must take them from release 1.2's views:
 * the timing models, whose port arcs follow the new clock tree and port
   buffers;
 * the clock insertion delay to which the chip balances its own flops (below),
-  4.92 ns at ss against release 1.1's 4.60 ns;
+  4.87 ns at ss against release 1.1's 4.60 ns;
 * the scan chain lengths, so a tester program of release 1.1 must be
   generated again.
 
@@ -69,8 +71,8 @@ Supplies and power
 The static drop is judged at ss_100C_1v60 from feed points where the chip's
 met5 straps cross these straps, assuming one met5 strap of each rail every
 180 um. With the workload's power and 10 mW assumed for each SRAM it is 1.16%
-on ``VGND`` and 1.48% (23.6 mV) on ``VPWR``, against a limit of 3%. A coarser
-chip grid raises the block's drop. The workload power is 117.9 mW at ss, of
+on ``VGND`` and 1.47% (23.6 mV) on ``VPWR``, against a limit of 3%. A coarser
+chip grid raises the block's drop. The workload power is 117.6 mW at ss, of
 which about 96 mW is the assumed SRAM power, so the figure is an estimate.
 
 Clocks
@@ -82,21 +84,23 @@ sign-off's parasitics, one corner a session:
 =============  ======  =================  ======  ======  =======  ======
 Clock          Corner  Sinks              Mean    Least   Largest  Skew
 =============  ======  =================  ======  ======  =======  ======
-``core_clk``   ss      6,406 registers    4.922   4.789   5.246    0.457
-``core_clk``   ss      14 SRAM clocks     5.038   4.843   5.127    0.284
-``core_clk``   ff      6,406 registers    1.754   1.699   1.860    0.162
-``core_clk``   ff      14 SRAM clocks     1.801   1.718   1.839    0.121
-``adc_clk``    ss      678 registers      2.936   2.905   3.026    0.121
-``adc_clk``    ff      678 registers      1.049   1.038   1.080    0.042
+``core_clk``   ss      6,406 registers    4.871   4.756   5.414    0.658
+``core_clk``   ss      14 SRAM clocks     5.159   4.861   5.437    0.575
+``core_clk``   ff      6,406 registers    1.740   1.687   1.931    0.244
+``core_clk``   ff      14 SRAM clocks     1.845   1.746   1.940    0.194
+``adc_clk``    ss      678 registers      2.890   2.853   2.986    0.133
+``adc_clk``    ff      678 registers      1.035   1.022   1.074    0.051
 =============  ======  =================  ======  ======  =======  ======
 
 All figures are in ns. Release 1.1's were 4.601 ns mean and 0.454 ns skew at
 ss and 1.638 ns and 0.167 ns at ff for ``core_clk``, and 2.004 ns at ss for
 ``adc_clk``, whose tree is now one gate deeper over the sample FIFO's
-storage. The port registers lie within 0.126 ns of the ``core_clk`` register
+storage. The port registers lie within 0.111 ns of the ``core_clk`` register
 mean at ss (0.371 ns in release 1.1). The chip should balance its own flops on
-each clock to the register mean. The clock slew at the registers is at most
-127 ps at tt_025C_1v80. ``adc_clk`` is asynchronous to ``core_clk`` and the block
+each clock to the register mean. The trace banks' clock pins lie 0.16 to
+0.27 ns after their registers at ss on purpose (the block's own setup), and
+the curve banks' read registers are the latest sinks, 0.54 ns after the mean.
+The clock slew at the registers is at most 118 ps at tt_025C_1v80. ``adc_clk`` is asynchronous to ``core_clk`` and the block
 crosses it internally.
 
 Port budgets and resets
@@ -119,9 +123,12 @@ scan ports, in shift           40 ns            10 ns
 ``core_rst_n`` and ``adc_rst_n`` are asynchronous, active low, and must be
 held low for at least 8 ``core_clk`` cycles with ``core_clk`` running. Each
 reaches only synchronizer first stages and clears, within 12.5 ns of its
-source. The block's own part at ss_100C_1v60 is 1.59 ns from the
-``core_rst_n`` pin and 0.57 ns from the ``adc_rst_n`` pin to the farthest
-synchronizer (release 1.1: 1.78 and 0.62 ns), so the chip must bring each reset from its source to the pin
+source. The block's own part at ss_100C_1v60 is 1.66 ns from the
+``core_rst_n`` pin (sign-off's setup report of run signoff-8) and 0.53 ns from
+the ``adc_rst_n`` pin (the flow's timer on sign-off's parasitics of the same
+layout, since sign-off's report lists only the core reset's path to that
+synchronizer) to the farthest synchronizer (release 1.1: 1.78 and 0.62 ns), so
+the chip must bring each reset from its source to the pin
 within 12.5 ns less that, with no hold or removal check. The timing models
 cannot carry these bounds, because they name inner pins.
 

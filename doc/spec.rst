@@ -362,11 +362,16 @@ sum. Enable paths into the gates are timed against the gate's own clock.
 
 The clock of ``core_clk`` is the tree builder's tree from a root buffer beside
 the port, with every SRAM clock pin on a leaf buffer of its own beside the leaf
-of its read registers. A trunk to one tap for each group of sinks was built and
-came out later (run clock-2). On the routed block of release 1.2 the mean
-insertion delay over the registers is 4.92 ns at ss_100C_1v60 and 1.75 ns at
-ff_n40C_1v95, with 0.46 ns and 0.16 ns of skew, and the port registers lie
-within 0.13 ns of the mean (run signoff-6).
+of its read registers. The trace banks' pins take one ``clkbuf_4`` more, which
+puts them 0.16 to 0.27 ns after their registers at ss: their read paths, from
+the falling edge, have 3.8 ns to spare, and the lanes' read selects into them
+bind setup (run setup-1). A trunk to one tap for each group of sinks was built
+and came out later (run clock-2). On the routed block of release 1.2 the mean
+insertion delay over the registers is 4.87 ns at ss_100C_1v60 and 1.74 ns at
+ff_n40C_1v95, with 0.66 ns and 0.24 ns of skew, and the port registers lie
+within 0.11 ns of the mean (run signoff-8). Hold is repaired on the extracted
+wires of the detailed route, where the clock nets no longer read the detours
+of the global routes (run signoff-7).
 
 Power
 -----
@@ -377,18 +382,19 @@ signed-off period. Logic power is the power less the SRAM macros' figure:
 ==================================  ===========  ===========  =========
 Figure (mW), ss_100C_1v60           Release 1.1  Release 1.2  Target
 ==================================  ===========  ===========  =========
-logic power                         24.64        22.19        20.94
-clock network                       8.07         7.00         6.05
+logic power                         24.64        21.86        20.94
+clock network                       8.07         6.80         6.05
 sequential                          11.12        9.77
-combinational                       5.45         5.42
+combinational                       5.45         5.29
 ==================================  ===========  ===========  =========
 
 The release 1.1 figures are from run power-1 and the release 1.2 figures from
-run signoff-6. The storage gate takes the sample FIFO's 584 storage registers
+run signoff-8. The storage gate takes the sample FIFO's 584 storage registers
 off a clock that runs in every ``adc_clk`` cycle while samples arrive in one
 in eleven, and the frame gate stops the 421 registers of the sequencer, the
 reciprocal and the flag lines outside frames. Both power targets are missed
-and stay open.
+and stay open; runs power-2, clock-2 and clock-3 give the levers that were
+tried and not kept.
 
 Memories
 --------

@@ -152,10 +152,55 @@ decided something.
      - 0
      - 0
      - 538,179
+   * - `signoff-7 <signoff-7.rst>`_
+     - 9e957c9
+     - sign-off, hold repaired on routed wires, OPEN (goals, rebuilt)
+     - +0.112
+     - 0
+     - +0.099 (ff)
+     - 0
+     - 0
+     - 528,252
+   * - `power-2 <power-2.rst>`_
+     - 9e957c9, 8fb5f7a
+     - four power levers, not kept
+     - -0.406 to +0.037
+     - not read
+     - not read
+     - 0
+     - not run
+     - 542,271 (trial B)
+   * - `clock-3 <clock-3.rst>`_
+     - 9e957c9, 8fb5f7a
+     - routed, four clock trials, not kept
+     - +0.119 to +0.169
+     - 0
+     - +0.027 to +0.094 (ff)
+     - 0
+     - 0 (router)
+     - 533,619 to 539,176
+   * - `setup-1 <setup-1.rst>`_
+     - 8fb5f7a
+     - routed, setup trials
+     - +0.140 to +0.383
+     - 0
+     - +0.047 to +0.068 (ff)
+     - 0
+     - 0 (router)
+     - 536,850 to 544,154
+   * - `signoff-8 <signoff-8.rst>`_
+     - 8fb5f7a
+     - sign-off of release 1.2, OPEN (goals, rebuilt)
+     - +0.340
+     - 0
+     - +0.048 (ff)
+     - 0
+     - 0
+     - 537,304
 
 ``runs/signoff.csv`` holds the figures that the record check compares, the
 ``saft`` rows of release 1.2, written by ``signoff run signoff/saft.toml
---record`` in run signoff-6. Release 1.0's rows (run signoff-5) and release
+--record`` in run signoff-8. Release 1.0's rows (run signoff-5) and release
 1.1's (run eco-offset-1) are in the file at those releases' commits.
 
 Verification runs: `mutants-1 <mutants-1.rst>`_ (mutants and coverage).

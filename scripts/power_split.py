@@ -97,6 +97,7 @@ def trace_clocks(cells):
     tree = {}
     sinks = {}
     others = []
+    diodes = []
     for clock in CLOCKS:
         if clock not in loads:
             fail(f"no net on port {clock}")
@@ -116,6 +117,9 @@ def trace_clocks(cells):
                         tree[name] = {"clock": clock, "gate": gate, "role": role if outputs else "load",
                                       "cell": cell, "output": outputs[0] if outputs else None}
                         following.extend((out, gate, False) for out in outputs)
+                    elif "__diode_" in cell and pin == "DIODE":
+                        # an antenna diode that the router's repair put on a clock net
+                        diodes.append(name)
                     elif pin in SINK_PINS:
                         sinks[name if pin == "CLK" else f"{name}/{pin}"] = {"clock": clock, "gate": gate, "cell": cell, "pin": pin}
                     else:
@@ -132,7 +136,7 @@ def trace_clocks(cells):
             entry["role"] = "sram"
         elif entry["role"] == "branch" and not any(load in tree and tree[load]["role"] not in ("gate", "load") for load in driven):
             entry["role"] = "leaf"
-    return tree, sinks, others
+    return tree, sinks, others, diodes
 
 
 def unit_of(name):
@@ -240,9 +244,12 @@ def main():
     off_netlist = sum(power[name][4] for name in power if name not in cells)
     print(f"  their power {off_netlist * 1e3:.3f} uW")
 
-    tree, sinks, others = trace_clocks(cells)
+    tree, sinks, others, diodes = trace_clocks(cells)
     if others:
         fail(f"{len(others)} clock loads are neither tree cells nor clock pins: {' '.join(others[:5])}")
+    if diodes:
+        print(f"antenna diodes on clock nets {len(diodes)} ({' '.join(sorted(diodes)[:5])}), "
+              f"{sum(power[name][4] for name in diodes) * 1e3:.3f} uW, classed as combinational")
     registers = {name for name in cells if is_register(cells[name][0])}
     unclocked = registers - set(sinks)
     if unclocked:
@@ -269,10 +276,10 @@ def main():
         print(f"  {group:20s}  {expected:12.3f}  {sums[group]:10.3f}  {100 * off:+6.3f}%  {parts[group]['internal']:8.3f}"
               f"  {parts[group]['switching']:9.3f}  {parts[group]['leakage']:7.3f}  {counts[group]}")
     by_name = sum(entry[4] for name, entry in power.items()
-                  if is_gate(entry[0]) or name.startswith(("clkbuf_", "sram_clock_", "clock_root_")))
+                  if is_gate(entry[0]) or name.startswith(("clkbuf_", "sram_clock_", "sram_late_", "clock_root_")))
     print(f"  clock by name only    {figures['clock_power_mw']:12.3f}  {by_name:10.3f}  "
           f"{100 * (by_name - figures['clock_power_mw']) / figures['clock_power_mw']:+6.3f}%  "
-          f"(clkbuf_*, sram_clock_*, clock_root_* and gates)")
+          f"(clkbuf_*, sram_clock_*, sram_late_*, clock_root_* and gates)")
     for name, entry in sorted(tree.items()):
         if entry["role"] == "load":
             print(f"  traced tree cell without an output: {name} {short(entry['cell'])} {power[name][4] * 1e3:.3f} uW")
