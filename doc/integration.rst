@@ -7,8 +7,8 @@ over it and lands on those straps. The block needs only ``VPWR`` and ``VGND``.
 The block delivered is release 1.2, a new implementation of release 1.1's
 function from the RTL, with two more clock gates, hold repaired on the
 routed wires and the trace banks clocked one buffer late (run signoff-8).
-Figures below come from the layout of run signoff-8 unless another run is
-named.
+Figures below come from the layout of run signoff-8, which run release-4
+rebuilt from a clean checkout of 16b1cc3, unless another run is named.
 
 What the chip sees of the block is release 1.1's: the outline, every signal
 pin with its layer, place and shape, the notch pin order and the met4 supply

@@ -197,6 +197,15 @@ decided something.
      - 0
      - 0
      - 537,304
+   * - `release-4 <release-4.rst>`_
+     - 16b1cc3
+     - clean-checkout make signoff, SIGNOFF OPEN; --release FAIL (open items)
+     - +0.340
+     - 0
+     - +0.048 (ff)
+     - 0
+     - 0
+     - 537,304
 
 ``runs/signoff.csv`` holds the figures that the record check compares, the
 ``saft`` rows of release 1.2, written by ``signoff run signoff/saft.toml

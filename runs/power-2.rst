@@ -1,7 +1,7 @@
 power-2: more power levers, tried and not kept
 ==============================================
 
-Four more power levers were tried after run signoff-6, each in an
+Five more power levers were tried after run signoff-6, each in an
 experiment checkout whose build folder stood apart from the main one. None of
 them is on main, and each change is described here in full. Trials A and B
 were built from synthesis to the GDS on the flow of commit 9e957c9 (hold
@@ -95,3 +95,43 @@ session, it took 1,540 cells down a size and one up, spent all the setup slack
 (+0.382 to +0.000 ns) and lowered the tool's own power estimate (random
 activity) from 248 to 247 mW. Not kept: the setup goal needs that slack, and
 the saving by the tool's estimate is under 0.5%.
+
+Trial E: enable gates in the fit alone
+--------------------------------------
+
+Trial A's gates outside the fit sat on the ungated tree, where their balance
+cost runs in every cycle. On the flow of commit 8fb5f7a, synthesis was given
+the same ``set_clock_gating`` for the fit's registers only (``u_fit``): 22
+gates over 693 bits, with the scan step's tie to ``scan_en`` as in trial A.
+Once more the netlist placed differently (1,084 gcell edges over capacity at
+global route, against 479 for signoff-8). A second build added, in synthesis
+only, a margin of 1.0 ns (``set_path_margin``) on the lanes' read selects and
+addresses into the trace banks, which bound setup in the first.
+
+=====================================  ===========  ==========  ===========
+Figure                                 signoff-8    trial E     trial E and
+                                       (neither)                the margin
+=====================================  ===========  ==========  ===========
+logic power, mW                        21.861       20.957      21.862
+clock network, mW                      6.797        6.655       7.274
+sequential, mW                         9.771        9.000       9.047
+combinational, mW                      5.294        5.302       5.541
+setup at ss after the eco stage, ns    +0.340       -0.120      +0.377
+core_clk mean insertion at ss, ns      4.871        5.527       5.250
+cell area, um2                         537,304      531,033     556,167
+hold buffers                           1.68%        2.28%       2.08%
+=====================================  ===========  ==========  ===========
+
+The signoff-8 column is sign-off's own reading; the others are the eco
+stage's on sign-off's extraction and sign-off's power check alone. Trial E
+came within 0.014 mW of the logic power goal, but missed setup at ss by
+0.120 ns, on the read select into trace bank 0, which no locked limit allows.
+With the margin, setup was met, but that netlist placed differently again:
+the setup repair at global route spent 0.9% of the area on the reset path
+into ``u_adc_reset_sync``, which sits under its 0.3 ns aim by design, and the
+logic power, clock power and cell area all missed their goals. Not kept.
+
+Between these builds the clock power moved by 0.6 mW and the logic power by
+0.9 mW. Most of that comes from the placement, which changes with any change
+to the netlist, so a single build does not show what a lever is worth to
+within that much.
