@@ -206,6 +206,15 @@ decided something.
      - 0
      - 0
      - 537,304
+   * - `rebuild-1 <rebuild-1.rst>`_
+     - 07352ff, 29c34d6
+     - releases 1.1 and 1.0 from clean clones, SIGNOFF PASS each
+     - +0.256, +0.311
+     - 0
+     - +0.055, +0.099 (ff)
+     - 0
+     - 0
+     - 539,654, 536,857
 
 ``runs/signoff.csv`` holds the figures that the record check compares, the
 ``saft`` rows of release 1.2, written by ``signoff run signoff/saft.toml
