@@ -17,6 +17,16 @@ PYTHON ?= python3
 TOP := saft
 DESIGN ?= design.json
 
+# speed grade
+# The SDCs read the periods and port budgets from the mode variables of the grade's sign-off configuration,
+# so every tool that reads them gets the same values as sign-off. GRADE=saft_100mhz builds the 100 MHz grade.
+GRADE ?= $(TOP)
+GRADE_VARS := $(shell $(PYTHON) scripts/grade_vars.py signoff/$(GRADE).toml || echo GRADE_ERROR)
+ifneq ($(filter GRADE_ERROR,$(GRADE_VARS)),)
+$(error no speed grade variables in signoff/$(GRADE).toml)
+endif
+$(foreach var,$(GRADE_VARS),$(eval export $(var)))
+
 SC_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SC_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -94,7 +104,7 @@ RTL_INCLUDES = $(call design_field,inc)
 $(SYNTH_DIR)/synth.sha: $(DONT_USE) $(SRAM_LIBS) FORCE
 	@test -f $(DESIGN) || { echo "synth: $(DESIGN) is missing"; exit 1; }
 	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN) lists no files"; exit 1; }
-	$(call stamp,$(DESIGN) $(RTL_FILES) tools/synth.tcl constraints/func.sdc $(DONT_USE) $(SRAM_LIBS) $(SRAM_LEFS),$(TOP) $(RTL_INCLUDES))
+	$(call stamp,$(DESIGN) $(RTL_FILES) tools/synth.tcl constraints/func.sdc $(DONT_USE) $(SRAM_LIBS) $(SRAM_LEFS),$(TOP) $(RTL_INCLUDES) $(GRADE_VARS))
 
 $(NETLIST): $(SYNTH_DIR)/synth.sha
 	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.txt
@@ -120,9 +130,11 @@ count: $(SYNTH_DIR)/count.txt
 # constraints and taps before routing
 EARLY_DATABASE = $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(NETLIST))
 
+EARLY_CONFIG ?= $(TOP)
+
 early:
 	@test -f $(EARLY_DATABASE) || { echo "early: neither $(PLACED_DEF) nor $(NETLIST) exists"; exit 1; }
-	signoff run signoff/$(TOP).toml -j 4 --early $(EARLY_DATABASE) --out build/signoff/early
+	signoff run signoff/$(EARLY_CONFIG).toml -j 4 --early $(EARLY_DATABASE) --out build/signoff/early-$(EARLY_CONFIG)
 
 include tools/equiv.mk
 include tools/sim.mk
@@ -133,11 +145,13 @@ CI_DIR := build/ci
 CI_VENV ?= $(CI_DIR)/venv
 CI_JOBS ?= 8
 CI_SIGNOFF ?= build/signoff/ci
-CI_STEPS := model cells-test signoff nrx5 gates synth place cells floorplan equiv early xcheck scan-shift
+CI_STEPS := model cells-test signoff signoff-100mhz nrx5 gates synth place cells floorplan equiv early early-100mhz xcheck \
+  scan-shift
 
 ci.model = $(CI_VENV)/bin/python -m pytest -p no:cacheprovider model
 ci.cells-test = $(MAKE) --no-print-directory check-cells-test check-hold-test
 ci.signoff = signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(CI_SIGNOFF) -j $(CI_JOBS)
+ci.signoff-100mhz = signoff run signoff/$(TOP)_100mhz.toml --only lock,design,bench --out $(CI_SIGNOFF)-100mhz -j $(CI_JOBS)
 ci.synth = $(MAKE) --no-print-directory synth
 ci.place = $(MAKE) --no-print-directory ci-place
 ci.cells = $(CHECK_CELLS) $(NETLIST) build/layout/4_global_place.v build/layout/6_detail_place.v $(PLACED_DEF)
@@ -148,6 +162,8 @@ ci.scan-shift = $(MAKE) --no-print-directory scan-shift
 ci.nrx5 = $(MAKE) --no-print-directory nrx5-test
 ci.gates = $(MAKE) --no-print-directory gates
 ci.early = { test -f $(PLACED_DEF) || { echo "early: no $(PLACED_DEF)"; exit 1; }; } && $(MAKE) --no-print-directory early
+ci.early-100mhz = { test -f $(PLACED_DEF) || { echo "early: no $(PLACED_DEF)"; exit 1; }; } && \
+  $(MAKE) --no-print-directory early EARLY_CONFIG=$(TOP)_100mhz
 
 # $(call ci_step,NAME) runs the step's command with its log, unless a step before it failed
 define ci_step

@@ -1,7 +1,28 @@
+# speed grade
+# The shift period, the tester budgets and the function's core_clk period, which bounds the crossings below,
+# come from the mode's variables, which each grade's sign-off configuration sets and the flow takes from the
+# same file. A missing value stops the read, so no grade falls back to another.
+proc grade_value {name} {
+  if {[info exists ::$name]} {
+    set value [set ::$name]
+  } elseif {[info exists ::env($name)]} {
+    set value $::env($name)
+  } else {
+    error "the speed grade variable $name is not set"
+  }
+  if {![string is double -strict $value] || $value <= 0} {
+    error "the speed grade variable $name is '$value', not a time in ns"
+  }
+  return $value
+}
+set shift_period [grade_value SAFT_SHIFT_PERIOD_NS]
+set tester_budget [grade_value SAFT_TESTER_NS]
+set function_core_period [grade_value SAFT_CORE_PERIOD_NS]
+
 # clocks
 # both clocks come from the tester at 25 MHz in shift
-create_clock -name core_clk -period 40.0 [get_ports core_clk]
-create_clock -name adc_clk -period 40.0 [get_ports adc_clk]
+create_clock -name core_clk -period $shift_period [get_ports core_clk]
+create_clock -name adc_clk -period $shift_period [get_ports adc_clk]
 set_clock_uncertainty -setup 0.375 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -47,17 +68,17 @@ set adc [at_mean_arrival adc_clk]
 
 # adc_clk side: samples, its reset and chain 0
 set adc_inputs [get_ports {smp_valid smp_first smp_data[*] scan_in[0]}]
-set_input_delay {*}$adc -max 10.0 $adc_inputs
+set_input_delay {*}$adc -max $tester_budget $adc_inputs
 set_input_delay {*}$adc -min 0.0 $adc_inputs
-set_output_delay {*}$adc -max 10.0 [get_ports {scan_out[0]}]
+set_output_delay {*}$adc -max $tester_budget [get_ports {scan_out[0]}]
 set_output_delay {*}$adc -min 0.0 [get_ports {scan_out[0]}]
 
 # core_clk side: every other port and chains 1 to 8
 set core_inputs [get_ports {cmd_valid cmd_data[*] scan_en test_mode scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
-set_input_delay {*}$core -max 10.0 $core_inputs
+set_input_delay {*}$core -max $tester_budget $core_inputs
 set_input_delay {*}$core -min 0.0 $core_inputs
 set core_outputs [get_ports {cmd_ready stat_* vox_valid vox_first vox_last vox_data[*] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
-set_output_delay {*}$core -max 10.0 $core_outputs
+set_output_delay {*}$core -max $tester_budget $core_outputs
 set_output_delay {*}$core -min 0.0 $core_outputs
 
 # sample crossing
@@ -66,11 +87,11 @@ set_output_delay {*}$core -min 0.0 $core_outputs
 # that are not balanced against each other.
 set sync_first_stages [get_pins {u_fifo.u_wr_gray_sync.stage1*/D u_fifo.u_rd_gray_sync.stage1*/D u_fifo.u_active_sync.stage1*/D}]
 # the synchronised FIFO signals are deselected in shift and keep their bound of one core_clk period from function
-set_max_delay 12.5 -ignore_clock_latency -to $sync_first_stages
+set_max_delay $function_core_period -ignore_clock_latency -to $sync_first_stages
 # the first synchroniser stages are deselected in shift, so hold does not apply
 set_false_path -hold -to $sync_first_stages
 set fifo_storage [get_cells {u_fifo.storage*}]
 # the FIFO read path is deselected in shift and keeps its bound of one core_clk period from function
-set_max_delay 12.5 -ignore_clock_latency -from $fifo_storage -to [get_clocks core_clk]
+set_max_delay $function_core_period -ignore_clock_latency -from $fifo_storage -to [get_clocks core_clk]
 # the FIFO read path is deselected in shift, so hold does not apply
 set_false_path -hold -from $fifo_storage -to [get_clocks core_clk]

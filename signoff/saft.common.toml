@@ -1,12 +1,18 @@
-# modes, macros and crossings of the block
+# the layout, macros and crossings of the block, the same in every speed grade
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
+[vars]
+layout = "build/layout"
 
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+[files]
+synth = "build/synth/saft.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# the chip's view: release 1.1's abstract, which the chip's floorplan and grid
+# are built on
+[[rebuilt]]
+committed = "abstract/saft.lef"
+built = "build/views/saft.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"

@@ -2,13 +2,17 @@ include = ["signoff/saft.limits.toml", "signoff/saft.sources.toml", "signoff/saf
 design = "design.json"
 patience = 3
 
-[vars]
-layout = "build/layout"
+# the 80 MHz grade's periods and port budgets, which the SDCs read and the flow
+# takes from here
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { SAFT_CORE_PERIOD_NS = "12.5", SAFT_ADC_PERIOD_NS = "25.0", SAFT_SAMPLE_INPUT_NS = "9.0", SAFT_COMMAND_INPUT_NS = "5.0", SAFT_OUTPUT_NS = "6.0" }
 
-[files]
-synth = "build/synth/saft.v"
-def = "$layout/final.def"
-gds = "$layout/final.gds"
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { SAFT_CORE_PERIOD_NS = "12.5", SAFT_SHIFT_PERIOD_NS = "40.0", SAFT_TESTER_NS = "10.0" }
 
 # The clock-gate cases run as a bench of their own, since the main bench holds
 # the twelve runs that sign-off allows. make signoff runs them as well.
@@ -16,12 +20,6 @@ gds = "$layout/final.gds"
 top = "saft_tb"
 files = ["tb/saft_tb.sv"]
 plusargs = ["+test=gates"]
-
-# the chip's view: release 1.1's abstract, which the chip's floorplan and grid
-# are built on
-[[rebuilt]]
-committed = "abstract/saft.lef"
-built = "build/views/saft.lef"
 
 # release 1.2 targets, against release 1.1 as run power-1 measured it from
 # sign-off run release-2: logic power 24.639 mW, clock power 8.068 mW, cell
