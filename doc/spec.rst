@@ -13,15 +13,20 @@ commands and status are defined in ``interface.rst``.
 Clocks and modes
 ----------------
 
-==========  ======================  ==============================================
-Clock       Period                  Domain
-==========  ======================  ==============================================
-core_clk    12.5 ns (80 MHz)        everything except the sample input stage
-adc_clk     25 ns (40 MHz), async   sample input registers, FIFO write side
-==========  ======================  ==============================================
+The block has two speed grades on one layout. Release 1.2 is signed off in
+the 80 MHz grade. The 100 MHz grade gives a 50 MS/s sample rate, and its
+implementation is planned for release 1.3.
 
-The mode ``func`` runs these clocks with ``scan_en`` and ``test_mode`` low.
-The mode ``shift`` has both high and both clocks at 40 ns (25 MHz).
+==========  =====================  =====================  =======================================
+Clock       80 MHz grade           100 MHz grade          Domain
+==========  =====================  =====================  =======================================
+core_clk    12.5 ns (80 MHz)       10.0 ns (100 MHz)      everything except the sample input stage
+adc_clk     25 ns (40 MHz), async  20 ns (50 MHz), async  sample input registers, FIFO write side
+==========  =====================  =====================  =======================================
+
+The clock ratio is 2:1 in both grades. The mode ``func`` runs these clocks
+with ``scan_en`` and ``test_mode`` low. The mode ``shift`` has both high and
+both clocks at 40 ns (25 MHz) in both grades.
 
 Units
 -----
@@ -298,8 +303,9 @@ and the next 511 words at addresses 0 to 511 of all three trace banks through
 port 0. Bank j holds channel 2j in bits 11:0 and channel 2j+1 in bits 27:16.
 A capture counts ``core_clk`` cycles from its arming and times out at 16,384.
 
-The pointer crossings and the FIFO data path are bounded by
-``set_max_delay 12.5 -ignore_clock_latency`` with ``set_false_path -hold``.
+The pointer crossings and the FIFO data path are bounded by one
+``core_clk`` period without clock latency (12.5 ns in the 80 MHz grade and
+10.0 ns in the 100 MHz grade), with no hold check.
 The FIFO data is a qualified crossing, held stable by the write pointer's
 synchroniser.
 
@@ -431,32 +437,40 @@ Timing constraints
 ------------------
 
 The constraints are in ``constraints/func.sdc`` and ``constraints/shift.sdc``.
-Every port budget counts from the mean clock arrival at the registers that
-serve the port.
+Both read the grade's periods and budgets from the mode variables of the
+grade's sign-off configuration (``signoff/saft.toml`` for 80 MHz and
+``signoff/saft_100mhz.toml`` for 100 MHz), and the flow builds with the
+variables of ``GRADE`` (default ``saft``). Every port budget counts from the
+mean clock arrival at the registers that serve the port, and keeps its share
+of the period in both grades.
 
-============================  ===========  =============================================
-Item                          Value        Note
-============================  ===========  =============================================
-core_clk                      12.5 ns      setup uncertainty 375 ps, hold 50 ps
-adc_clk                       25 ns        asynchronous to core_clk
-shift clocks                  40 ns        both clocks
-``smp_`` input delay          9.0 ns       of the 25 ns adc_clk period
-``cmd_`` input delay          5.0 ns
-``stat_``, ``cmd_ready``,     6.0 ns
+============================  ===========  ===========  ==================================
+Item                          80 MHz       100 MHz      Note
+============================  ===========  ===========  ==================================
+core_clk                      12.5 ns      10.0 ns      setup uncertainty 375 ps, hold 50 ps
+adc_clk                       25 ns        20 ns        asynchronous to core_clk
+shift clocks                  40 ns        40 ns        both clocks
+``smp_`` input delay          9.0 ns       7.2 ns       36% of the adc_clk period
+``cmd_`` input delay          5.0 ns       4.0 ns       40% of the core_clk period
+``stat_``, ``cmd_ready``,     6.0 ns       4.8 ns       48% of the core_clk period
 ``vox_`` output delay
-scan ports in ``shift``       10 ns        input and output
-drivers and loads                          ``sky130_fd_sc_hd__buf_2``, 20 fF
-derates                                    5% early and late on cells and nets,
-                                           10% on the SRAMs (typical view only)
-corners                                    ss_100C_1v60 for setup, ss_100C_1v60
-                                           and ff_n40C_1v95 for hold
-============================  ===========  =============================================
+scan ports in ``shift``       10 ns        10 ns        input and output
+crossing and reset bounds     12.5 ns      10.0 ns      one core_clk period, no latency
+drivers and loads                                       ``sky130_fd_sc_hd__buf_2``, 20 fF
+derates                                                 5% early and late on cells and nets,
+                                                        10% on the SRAMs (typical view only)
+corners                                                 ss_100C_1v60 for setup, ss_100C_1v60
+                                                        and ff_n40C_1v95 for hold
+============================  ===========  ===========  ==================================
 
-The only exceptions are on the crossings: the sample FIFO's pointer
-synchronisers and data path are bounded by a maximum delay of 12.5 ns without
-clock latency and have no hold check, and the asynchronous reset inputs are
-bounded in the same way to their synchronisers. The block is one flat level,
-so flat timing across a hierarchy does not apply.
+Uncertainty stays in picoseconds in the faster grade, because the jitter of
+the clock source does not scale with the period. The only exceptions are on
+the crossings: the sample FIFO's pointer synchronisers and data path are
+bounded by a maximum delay of one ``core_clk`` period without clock latency
+and have no hold check, and the asynchronous reset inputs are bounded in the
+same way to their synchronisers. In ``shift`` the crossings keep the bound of
+their grade's ``func`` mode. The block is one flat level, so flat timing
+across a hierarchy does not apply.
 
 Cell list
 ---------

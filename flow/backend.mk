@@ -173,3 +173,17 @@ eco-test-clean: $(LAYOUT)/9_eco.odb
 	@sed -n '/== after the eco/,/^$$/p' $(ECO_TEST)/eco.rpt
 	@grep -q 'nothing to change' $(ECO_TEST)/eco.rpt || { echo "eco-test-clean: the eco changed its own result"; exit 1; }
 	@echo "eco-test-clean: nothing to change"
+
+# the global-routed block timed in a speed grade, by default the build's own: every failing endpoint by unit and
+# pipeline stage, the groups that the grade's plan names, and the congestion beside the SRAM banks
+GRADE_REPORT ?= $(GRADE)
+GRADE_REPORT_DIR = $(LAYOUT)/grade/$(GRADE_REPORT)
+.PHONY: grade-report
+grade-report: $(LAYOUT)/8_global_route.odb
+	$(call layout_step,grade_$(GRADE_REPORT),$(LAYOUT_ENV) \
+	  $(shell $(PYTHON) scripts/grade_vars.py signoff/$(GRADE_REPORT).toml) GRADE_OUT=$(GRADE_REPORT_DIR) \
+	  $(PNR) flow/grade_report.tcl)
+	$(PYTHON) scripts/grade_paths.py $(GRADE_REPORT_DIR)/setup_failing.rpt > $(GRADE_REPORT_DIR)/setup_groups.txt
+	$(PYTHON) scripts/grade_congestion.py $(GRADE_REPORT_DIR)/read_clocks.txt $(LAYOUT)/route_congestion.rpt \
+	  > $(GRADE_REPORT_DIR)/congestion.txt
+	cat $(GRADE_REPORT_DIR)/summary.rpt $(GRADE_REPORT_DIR)/setup_groups.txt $(GRADE_REPORT_DIR)/congestion.txt
