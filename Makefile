@@ -140,13 +140,33 @@ include tools/equiv.mk
 include tools/sim.mk
 include tools/mutant_equiv.mk
 
+# Mutant 20 of sign-off's default draw changes the fit adder's sum only where the range test rejects the fit.
+# The proof holds the mutant's sum equal to the design's wherever the sum is stored, and must not pass
+# once the store of the fix step loses that guard.
+FORMAL_DIR := build/formal
+
+.PHONY: mutant20-proof mutant20-proof-test
+mutant20-proof:
+	@mkdir -p $(FORMAL_DIR)
+	cd tests/formal && sby -f mutant20.sby -d $(abspath $(FORMAL_DIR))/mutant20_proof proof \
+	  > $(abspath $(FORMAL_DIR))/mutant20_proof.log 2>&1 || { tail -5 $(FORMAL_DIR)/mutant20_proof.log; exit 1; }
+	@grep -q 'DONE (PASS, rc=0)' $(FORMAL_DIR)/mutant20_proof.log || { echo "mutant20-proof: no pass line"; exit 1; }
+	@echo "mutant20-proof: the mutant's sum equals the design's wherever it is stored"
+
+mutant20-proof-test: mutant20-proof
+	@status=0; cd tests/formal && sby -f mutant20.sby -d $(abspath $(FORMAL_DIR))/mutant20_control control \
+	  > $(abspath $(FORMAL_DIR))/mutant20_control.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || grep -q 'DONE (PASS' $(abspath $(FORMAL_DIR))/mutant20_control.log; then \
+	  echo "mutant20-proof-test: the unguarded store passed"; exit 1; fi
+	@echo "mutant20-proof-test: the unguarded store did not pass, as expected"
+
 # continuous integration
 CI_DIR := build/ci
 CI_VENV ?= $(CI_DIR)/venv
 CI_JOBS ?= 8
 CI_SIGNOFF ?= build/signoff/ci
-CI_STEPS := model cells-test signoff signoff-100mhz nrx5 gates synth place cells floorplan equiv early early-100mhz xcheck \
-  scan-shift
+CI_STEPS := model cells-test signoff signoff-100mhz nrx5 gates mutant20 synth place cells floorplan equiv early early-100mhz \
+  xcheck scan-shift
 
 ci.model = $(CI_VENV)/bin/python -m pytest -p no:cacheprovider model
 ci.cells-test = $(MAKE) --no-print-directory check-cells-test check-hold-test
@@ -161,6 +181,7 @@ ci.xcheck = $(MAKE) --no-print-directory xcheck
 ci.scan-shift = $(MAKE) --no-print-directory scan-shift
 ci.nrx5 = $(MAKE) --no-print-directory nrx5-test
 ci.gates = $(MAKE) --no-print-directory gates
+ci.mutant20 = $(MAKE) --no-print-directory mutant20-proof-test
 ci.early = { test -f $(PLACED_DEF) || { echo "early: no $(PLACED_DEF)"; exit 1; }; } && $(MAKE) --no-print-directory early
 ci.early-100mhz = { test -f $(PLACED_DEF) || { echo "early: no $(PLACED_DEF)"; exit 1; }; } && \
   $(MAKE) --no-print-directory early EARLY_CONFIG=$(TOP)_100mhz
