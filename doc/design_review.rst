@@ -275,3 +275,94 @@ exercises the fix, and its result.
        with the rest (port registers within 0.111 ns of the mean at ss), and
        with hold repaired on the routed wires the hold buffers are 1.68% of
        the cell area, under the target of 2.88% (runs signoff-7, signoff-8).
+
+Release 1.3 plan
+----------------
+
+Release 1.3 adds a 100 MHz grade to the same layout: ``core_clk`` at 10 ns
+and ``adc_clk`` at 20 ns, with the port budgets keeping their share of each
+period. Two reads of the plan against the requirements found the entries
+below, and each was fixed in the plan. The groundwork (the grade's
+configuration, bench clock and SDC variables, and run grade-1) covers some of
+them now. The others name the item of the implementation that will.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - GRADE-1
+     - Sign-off's bench check needs a run at each clock's period within 1%,
+       and passes only the first clock's period to the bench. A bench with a
+       fixed 12.5 ns sample half period fails the check at ``adc_clk`` 20 ns,
+       and a design file that states 25 ns would simulate a ratio that the
+       grade never has.
+     - high
+     - The bench takes the sample clock's half period from ``+adc_half_ns``
+       (12.5 ns by default), and the grade's design file,
+       ``design_100mhz.json``, gives 10 and 20 ns and passes 10 ns to every
+       run. Nothing else in ``tb/`` changes.
+     - Sign-off's design and bench checks of both configurations in CI.
+       Result: 12 runs and the gates run pass in both, and the runs apply
+       10.0 and 20.0 ns. A copy of the grade's design file without the
+       plusarg fails the bench check on ``adc_clk`` (25.0 ns applied for
+       20.0 ns).
+   * - GRADE-2
+     - 110% of release 1.2's cell area does not fit the fixed outline. The
+       utilization window of 44 to 48% of the free L area caps the placed
+       cells at about 512,000 um2.
+     - high
+     - The area goal is the placed utilization window. Levers that add area
+       are taken only where grade-1 shows them needed.
+     - The floorplan check in CI on the placed layout, and run grade-1.
+       Result: synthesis for 10 ns places at 48.95% (522,155 um2), and at
+       high effort at 48.07 to 48.21% (512,729 to 514,283 um2), 695 to
+       2,249 um2 over. The implementation must recover that area.
+   * - GRADE-3
+     - Moving a curve bank moves the ends of the met4 straps that form the
+       chip's supply pins, and the abstract check against release 1.1
+       fails.
+     - medium
+     - Macro placement stays release 1.2's. The lane-to-trace paths are
+       closed by their structure and by the placement of the lane logic.
+     - ``make abstract-check`` against the committed release 1.1 abstract,
+       in every whole sign-off. Grade-1 keeps the floorplan script and its
+       macro places. The implementation's sign-off covers the final layout.
+   * - GRADE-4
+     - Pipelining the decoder's frame check sends the first sum at cycle 25
+       and fails the bench, and the check needed 2.24 ns more at 10 ns.
+     - medium
+     - Every cycle count at the ports is fixed. If restructuring alone
+       fails, the product ``nx * x_step`` moves into the cycle that takes the
+       last word.
+     - The bench's first-sum check (``voxel_latency_max`` is 24 in both
+       configurations) and the decoder group in run grade-1. Result: the
+       frame check keeps +0.331 ns at 10 ns (+0.625 ns at high effort)
+       without any change, so the fallback is not needed. The final path
+       report of the implementation covers the routed layout.
+   * - GRADE-5
+     - The 80 MHz power goals of release 1.2 would let a release 1.3 layout
+       be 12.5% and 18% worse than release 1.2 in the 80 MHz product.
+     - medium
+     - The goals become release 1.2's figures plus the spread between builds
+       of run power-2: at most 22.76 mW of logic power and 7.40 mW of clock
+       power at 80 MHz.
+     - Sign-off's goals in ``signoff/saft.toml``, which the implementation
+       sets when it leaves release 1.2. Until then the configuration keeps
+       release 1.2's own goals, which stay missed.
+   * - GRADE-6
+     - A budget of 8.7 ns for the data paths derated them twice and credited
+       the whole skew of the curve path to the late read registers.
+     - low
+     - Each group is budgeted as its slack at 12.5 ns less 2.5 ns, and the
+       curve path is credited at most 0.54 ns.
+     - Run grade-1, with each group's slack at both periods on the same
+       layout. Result: the register groups lose 2.52 to 2.59 ns, the SRAM
+       reads in half a cycle 1.26 ns, the command inputs 1.53 ns and the
+       outputs 1.25 to 1.32 ns, as their budgets scale. The
+       curve read registers were not late in grade-1 at global route
+       (+0.027 ns on average).

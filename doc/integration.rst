@@ -132,6 +132,12 @@ the chip must bring each reset from its source to the pin
 within 12.5 ns less that, with no hold or removal check. The timing models
 cannot carry these bounds, because they name inner pins.
 
+The 100 MHz grade of release 1.3 keeps each budget's share of the period:
+samples 7.2 ns of the 20 ns ``adc_clk``, commands 4.0 ns and outputs 4.8 ns
+of the 10 ns ``core_clk``, scan ports 10 ns of 40 ns, and resets within
+10 ns. Release 1.2 is not signed off at that grade, and its views hold the
+80 MHz budgets only.
+
 Scan
 ----
 

@@ -31,24 +31,24 @@ both clocks at 40 ns (25 MHz) in both grades.
 Units
 -----
 
-============  ===============================  ==========================================
-Unit          Modules                          Function
-============  ===============================  ==========================================
-decoder       ``cmd_decode``                   packet parser, configuration registers,
-                                               frame checks, engine state, status
-fit           ``fit_unit`` and its parts       normal equations, solve, acceptance
-                                               tests, curve tabulation and write
-sequencer     ``voxel_seq``                    one voxel per cycle over the grid
-reciprocal    ``depth_recip``                  pipelined 1/z
-time units    ``time_unit`` (7)                tangent, curve read and interpolation,
-                                               depth scaling
-lanes         ``lane`` (N_RX)                  pair sum, trace address, sample, weight
-tree          ``sum_tree``                     N_RX products to one sum
-capture       ``capture_adc``, ``sample_fifo``,  sample input, crossing, trace writes
+============  ===================================  ==========================================
+Unit          Modules                              Function
+============  ===================================  ==========================================
+decoder       ``cmd_decode``                       packet parser, configuration registers,
+                                                   frame checks, engine state, status
+fit           ``fit_unit`` and its parts           normal equations, solve, acceptance
+                                                   tests, curve tabulation and write
+sequencer     ``voxel_seq``                        one voxel per cycle over the grid
+reciprocal    ``depth_recip``                      pipelined 1/z
+time units    ``time_unit`` (7)                    tangent, curve read and interpolation,
+                                                   depth scaling
+lanes         ``lane`` (N_RX)                      pair sum, trace address, sample, weight
+tree          ``sum_tree``                         N_RX products to one sum
+capture       ``capture_adc``, ``sample_fifo``,    sample input, crossing, trace writes
               ``capture_core``
-wrappers      ``sram_curve``, ``sram_trace``,  macros, clock gates, synchronisers
+wrappers      ``sram_curve``, ``sram_trace``,      macros, clock gates, synchronisers
               ``clock_gate``, ``sync_cell``
-============  ===============================  ==========================================
+============  ===================================  ==========================================
 
 The receive count ``N_RX`` is a parameter of ``saft``, planned 6. Seven
 channels would need a fourth trace bank, so only 5 and 6 are usable. The

@@ -2,7 +2,11 @@ Runs
 ====
 
 Each run is named in the README's figures and has a record here when it
-decided something.
+decided something. The overflow column counts the gcell edges at global route
+that are short of real tracks, after which the flow stops. The global
+router's own overflow, edges over the capacity that the layer adjustments
+leave, is given in brackets where a record reads it. The detailed router
+may still use those tracks.
 
 .. list-table::
    :header-rows: 1
@@ -13,7 +17,7 @@ decided something.
      - WNS (ns)
      - TNS (ns)
      - Hold (ns)
-     - Overflow
+     - Overflow (real tracks)
      - DRC
      - Cell area (um2)
    * - `synth-1 <synth-1.rst>`_
@@ -40,7 +44,7 @@ decided something.
      - +0.39
      - 0
      - not run
-     - 0
+     - 0 (675 edges over the adjusted capacity)
      - not run
      - 46.8% of free L
    * - `signoff-1 <signoff-1.rst>`_
@@ -167,7 +171,7 @@ decided something.
      - -0.406 to +0.037
      - not read
      - not read
-     - 0
+     - 0 (1,084 and 1,455 edges over the adjusted capacity in trials E and B)
      - not run
      - 542,271 (trial B)
    * - `clock-3 <clock-3.rst>`_
@@ -194,7 +198,7 @@ decided something.
      - +0.340
      - 0
      - +0.048 (ff)
-     - 0
+     - 0 (479 edges over the adjusted capacity, by 649 tracks)
      - 0
      - 537,304
    * - `release-4 <release-4.rst>`_
@@ -215,10 +219,30 @@ decided something.
      - 0
      - 0
      - 539,654, 536,857
+   * - `signoff-9 <signoff-9.rst>`_
+     - c37da6c
+     - sign-off of release 1.2 after the speed grade variables, OPEN (goals, rebuilt)
+     - +0.340
+     - 0
+     - +0.048 (ff)
+     - 0 (479 edges over the adjusted capacity, by 649 tracks)
+     - 0
+     - 537,304
+   * - `grade-1 <grade-1.rst>`_
+     - c37da6c, 68a13dc
+     - 100 MHz grade, global route, no sign-off
+     - -1.308 at 10 ns
+     - -3.083
+     - -0.037 (ff, before hold repair)
+     - 0 (388 edges over the adjusted capacity, by 423 tracks)
+     - not run
+     - 548,499 (522,155 placed, 48.95%)
 
 ``runs/signoff.csv`` holds the figures that the record check compares, the
 ``saft`` rows of release 1.2, written by ``signoff run signoff/saft.toml
 --record`` in run signoff-8. Release 1.0's rows (run signoff-5) and release
 1.1's (run eco-offset-1) are in the file at those releases' commits.
 
-Verification runs: `mutants-1 <mutants-1.rst>`_ (mutants and coverage).
+Verification runs: `mutants-1 <mutants-1.rst>`_ (mutants and coverage),
+`mutants-2 <mutants-2.rst>`_ and `mutants-3 <mutants-3.rst>`_ (the
+survivors, and the proof that mutant 20 is masked).

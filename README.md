@@ -55,6 +55,48 @@ The chip takes release 1.2's Liberty models, the new clock insertion delay and
 the new scan chains; [doc/integration.rst](doc/integration.rst) gives what
 moved and what stays.
 
+## The 100 MHz grade
+
+Release 1.2 at 80 MHz is still the release. Release 1.3 will sign the same
+layout off in a second speed grade, with `core_clk` at 100 MHz and `adc_clk`
+at 50 MHz (a 50 MS/s sample rate), the port budgets keeping their share of
+each period and scan shift at 25 MHz. Its groundwork is in place, and its
+implementation has not started:
+
+- `signoff/saft_100mhz.toml` is the grade's sign-off configuration. It
+  includes the grade's limits (`signoff/saft_100mhz.limits.toml`) with the
+  project's own sources and settings, and judges the same layout as
+  `signoff/saft.toml`. Its design file, `design_100mhz.json`, gives 10 and
+  20 ns and passes the sample clock's half period to the bench
+  (`+adc_half_ns=10.0`; the default is 12.5 ns, so every 80 MHz run is as
+  before).
+- Both SDCs read the periods, port budgets and crossing bounds from the mode
+  variables of the grade's configuration (9.0, 5.0 and 6.0 ns at 80 MHz,
+  7.2, 4.0 and 4.8 ns at 100 MHz). `make GRADE=saft_100mhz ...` builds with
+  the 100 MHz grade's variables; the default `GRADE=saft` rebuilds release
+  1.2 byte for byte (netlist, routed DEF and clock reports).
+- CI runs the lock, design, bench and early checks of both configurations.
+  `make signoff` still signs off release 1.2 at 80 MHz only, and the grade's
+  whole sign-off comes with the implementation.
+- Run grade-1 built release 1.2's RTL and flow with the 100 MHz SDC through
+  the clock tree and global route. With synthesis for 10 ns, 8 endpoints
+  fail at global route (WNS -1.300 ns, TNS -3.283 ns): five reset bounds,
+  two trace bank addresses by 0.11 ns and one fit path by 0.016 ns. The
+  decoder's frame check keeps +0.331 ns. The cells place at 48.95% of the
+  free L area (522,155 um2), and at 48.21% with synthesis at high effort,
+  2,249 um2 over the 48% edge of the window. A build with synthesis at high
+  effort and the reset fix below, routed in detail, missed setup only at
+  trace bank 1's read select, by 0.052 ns, held +0.078 ns of hold at ff and
+  placed at 48.07% (695 um2 over). The judgement is that 100 MHz is
+  reachable with the fixed cycle counts, that the placed-area bound binds,
+  and that the lanes' selects and addresses into the trace banks are the
+  binding paths.
+- The reset bounds miss by 1.30 ns at 100 MHz because the reset inputs'
+  delays count from the mean clock arrival with the command budget, which
+  puts 9.4 ns of launch into the 10 ns bound. The fix (zero delays on the
+  bare clocks) changes synthesis at 80 MHz as well, so it waits for the
+  implementation, and release 1.2's layout stays as it was.
+
 ## Releases 1.1 and 1.0
 
 Release 1.1 is commit 07352ff (run release-2), release 1.0 is commit 29c34d6
@@ -170,22 +212,33 @@ These stand open as well:
   span far apart registers, which sets the tree's depth (clock-2).
 - Sign-off's mutants caught 29 of 30 and 20 of 20 control mutants in
   release 1.2, and coverage is 100% of lines and 99.7% of branches
-  (signoff-8). Mutant 20, a bit of the fit adder's shift clamp, survives as in
-  release 1.1: a clamp of 59 in place of 63 shifts the smaller operand out of
-  its 58 bits either way, which could not be proved in the time allowed
-  (mutants-2). Mutant 13 of release 1.1 is caught now.
+  (signoff-8, signoff-9). Mutant 20 survives: it sets bit 2 of the fit
+  adder's clamp for a negative exponent difference. A fit can take that arm
+  (mutants-3 gives two), but only in the fix step of a coefficient that the
+  range test rejects in the same cycle, so no case file can catch it. `make
+  mutant20-proof` proves on the fit unit that the mutant's sum equals the
+  design's wherever the sum is stored. The step from there to the ports is
+  argued, not proved, and a check of two whole fit units was undecided
+  (mutants-3). Mutant 13 of release 1.1 is caught now.
 - Sign-off's RTL check compares 1,102 of 21,698 points over 20,000 random
   cycles only (signoff-8), and its DRC leaves density unchecked, as its notes say.
 - The flow's timer reads the reset bound from `core_rst_n` tighter than
   sign-off's, and the stages before the eco read the port budgets before the
   extracted wires (extract-1).
 - The placement is fragile. Every netlist change tried in release 1.2 placed
-  differently, with 900 to 1,455 gcell edges over capacity at global route
-  and setup down to -2.2 ns there (power-2); the release's own global route
-  has 479. A change of RTL or synthesis therefore needs its own look at the
+  differently, with 900 to 1,455 gcell edges over the router's adjusted
+  capacity at global route and setup down to -2.2 ns there (power-2); the
+  release's own global route has 479, and none is short of real tracks. The
+  overflow column of the run table counts the edges short of real tracks
+  and gives the adjusted figure beside it. A change of RTL or synthesis therefore needs its own look at the
   placement, not only at its timing. Between such builds the clock power
   moved by 0.6 mW and the logic power by 0.9 mW, so one build does not show
   what a power lever is worth to within that much (power-2).
+- The 100 MHz grade is measured only at global route (grade-1): no build of
+  it has been routed in detail or signed off, so its hold, routed clock skew
+  and power are not known. Its area by unit is attributed by fan-out from a
+  flat netlist. The grade report routes the database afresh for its
+  parasitics, so its overflow figures differ from the route stage's.
 - Hold at ff is +0.048 ns, thinner than release 1.1's +0.055 ns, since hold
   is now repaired on sign-off's extraction with no margin and the eco keeps
   0.02 ns (setup-1).
@@ -208,7 +261,10 @@ N_RX = 5 case (`make nrx5-test`) and the gates cases (`make gates`),
 synthesis, the layout flow through placement with its own checks, the cell,
 floorplan and scan checks of the placed layout, the equivalence check of the
 placed netlist against the RTL, sign-off's early check on the placed layout,
-and the four-state and scan-shift simulations. `CI_JOBS` defaults to 8.
+and the four-state and scan-shift simulations. It also runs the lock,
+design and bench checks and the early check of the 100 MHz configuration,
+and the proof of mutant 20 with its bad input.
+`CI_JOBS` defaults to 8.
 `.ci/run` passed on 16b1cc3 from a clean clone with an empty HOME in 278 s
 (run release-4).
 
@@ -226,8 +282,11 @@ there, as it must while items are open.
 `make views` writes the hand-off views to `build/views` and checks each.
 
 Other targets: `make synth count`, `make place`, `make cts route eco finish
-gds`, `make cts CLOCK_TRUNK=1` (the trunk variant), `make clock-report`,
-`make clock-targets`, `make abstract-check`, `make eco-test`, `make
+gds`, `make cts CLOCK_TRUNK=1` (the trunk variant), `make GRADE=saft_100mhz
+...` (any target in the 100 MHz grade), `make grade-report` (the
+global-routed block by unit and pipeline stage, in the grade that
+`GRADE_REPORT` names), `make early EARLY_CONFIG=saft_100mhz`, `make clock-report`,
+`make clock-targets`, `make mutant20-proof`, `make abstract-check`, `make eco-test`, `make
 eco-test-clean`, `make views-test`, `make xcheck`, `make scan-shift`, `make
 equiv`, `make nrx5` and `make gates`.
 
@@ -235,8 +294,10 @@ The tools the project needs are the sign-off command `signoff`, the
 synthesis, place-and-route, simulation and equivalence tools named in
 [tools/](tools/README.rst) with their versions, OpenROAD, KLayout, Verilator,
 Python 3 and the sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros.
-Only SIGNOFF PASS from `signoff run signoff/saft.toml` signs the design off;
-release 1.2 stands at SIGNOFF OPEN with the items above.
+Only SIGNOFF PASS from `signoff run signoff/saft.toml` signs the design off
+at 80 MHz, and from `signoff/saft_100mhz.toml` at 100 MHz; release 1.2
+stands at SIGNOFF OPEN with the items above, and the 100 MHz grade has been
+run only through its lock, design, bench and early checks.
 
 ## The project's own checks
 
@@ -258,6 +319,7 @@ once on a bad input. Release 1.2's results are those of run release-4.
 | equivalence of the placed netlist | `make equiv` | equivalent | a copy with one gate changed |
 | ECO stage on a planted miss and on its own result | `make eco-test eco-test-clean` | mended; nothing to change (eco-2) | the test fails if the stage changes nothing on the planted copy or anything on its own result |
 | mutant against the design | `make mutant-equiv MUTANT=N` | 20 undecided after 929 s (mutants-2) | mutant 103 of the default draw (differs at `cmd_ready`) |
+| mutant 20 masked in the fit unit | `make mutant20-proof` | proved in 10 s (mutants-3) | `make mutant20-proof-test`: the fix step's store without its guard is not proved |
 | clock report | `make clock-report` | see the integration notes | `make clock-report-test` |
 | the bench at N_RX = 5 | `make nrx5` | an `OFFSET` to channel 5 refused | `make nrx5-test`: the same case at N_RX = 6 |
 | clock-gate cases | `make gates` | pass, 76,938 cycles | copies of the RTL whose frame gate closes at the first sum or whose storage gate drops writes (the gates run's cases) |
