@@ -265,8 +265,8 @@ and the four-state and scan-shift simulations. It also runs the lock,
 design and bench checks and the early check of the 100 MHz configuration,
 and the proof of mutant 20 with its bad input.
 `CI_JOBS` defaults to 8.
-`.ci/run` passed on 16b1cc3 from a clean clone with an empty HOME in 278 s
-(run release-4).
+`.ci/run` passed on 4d849c3 from a clean clone with an empty HOME in 270 s,
+16 steps (before that on 16b1cc3 in 278 s, run release-4).
 
 `make signoff` builds release 1.2 from the RTL to the GDS (synthesis,
 floorplan, power grid, scan, placement, clock trees, routing, the eco stage,
