@@ -1,4 +1,4 @@
-array set option {threads 4 inc {} macro_lefs {}}
+array set option {threads 4 inc {} macro_lefs {} effort medium}
 foreach {key value} $argv { set option($key) $value }
 set required {top macro_libs}
 if {[info exists option(netlist)]} {
@@ -64,7 +64,7 @@ if {[info exists option(netlist)]} {
     file delete -force $option(stages)
     set stage_args [list -stages $option(stages)]
   }
-  synthesize {*}$stage_args
+  synthesize -effort $option(effort) {*}$stage_args
 
   # results
   file mkdir $option(out)

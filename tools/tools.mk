@@ -1,6 +1,9 @@
 # synthesis: $(SYNTH) SCRIPT WORDS
 SYNTH_THREADS ?= 4
 SYNTH = gatesyn
+# high effort left run grade-1 one failing endpoint fewer at 10 ns and 1.5% less cell area than medium;
+# max effort and four tries gave the same netlist
+SYNTH_EFFORT ?= high
 
 # place and route: $(PNR) SCRIPT
 PNR_THREADS ?= 4
