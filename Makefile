@@ -20,7 +20,8 @@ DESIGN ?= design.json
 # speed grade
 # The SDCs read the periods and port budgets from the mode variables of the grade's sign-off configuration,
 # so every tool that reads them gets the same values as sign-off. GRADE=saft_100mhz builds the 100 MHz grade.
-GRADE ?= $(TOP)
+# The one layout of release 1.3 is built for the 100 MHz grade, and both grades' configurations judge it.
+GRADE ?= $(TOP)_100mhz
 GRADE_VARS := $(shell $(PYTHON) scripts/grade_vars.py signoff/$(GRADE).toml || echo GRADE_ERROR)
 ifneq ($(filter GRADE_ERROR,$(GRADE_VARS)),)
 $(error no speed grade variables in signoff/$(GRADE).toml)
@@ -104,12 +105,13 @@ RTL_INCLUDES = $(call design_field,inc)
 $(SYNTH_DIR)/synth.sha: $(DONT_USE) $(SRAM_LIBS) FORCE
 	@test -f $(DESIGN) || { echo "synth: $(DESIGN) is missing"; exit 1; }
 	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN) lists no files"; exit 1; }
-	$(call stamp,$(DESIGN) $(RTL_FILES) tools/synth.tcl constraints/func.sdc $(DONT_USE) $(SRAM_LIBS) $(SRAM_LEFS),$(TOP) $(RTL_INCLUDES) $(GRADE_VARS))
+	$(call stamp,$(DESIGN) $(RTL_FILES) tools/synth.tcl constraints/func.sdc $(DONT_USE) $(SRAM_LIBS) $(SRAM_LEFS),$(TOP) $(RTL_INCLUDES) $(GRADE_VARS) $(SYNTH_EFFORT))
 
 $(NETLIST): $(SYNTH_DIR)/synth.sha
 	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.txt
 	$(SYNTH) tools/synth.tcl top $(TOP) files $(SYNTH_DIR)/files.txt inc "$(RTL_INCLUDES)" sdc constraints/func.sdc \
 	  dont_use $(DONT_USE) macro_libs "$(SRAM_LIBS)" macro_lefs "$(SRAM_LEFS)" threads $(SYNTH_THREADS) out $(SYNTH_DIR) \
+	  effort $(SYNTH_EFFORT) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	tail -n 12 $(SYNTH_DIR)/synth.log
 	$(CHECK_CELLS) $@

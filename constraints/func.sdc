@@ -95,11 +95,15 @@ set_output_delay {*}$adc -max $output_budget [get_ports {scan_out[0]}]
 set_output_delay {*}$adc -min 0.0 [get_ports {scan_out[0]}]
 
 # resets
-# the input delays only give the reset bounds below a start
-set_input_delay {*}$core -max $command_input [get_ports core_rst_n]
-set_input_delay {*}$core -min 0.0 [get_ports core_rst_n]
-set_input_delay {*}$adc -max $command_input [get_ports adc_rst_n]
-set_input_delay {*}$adc -min 0.0 [get_ports adc_rst_n]
+# core_rst_n and adc_rst_n are asynchronous: they have no timing relation to either clock tree, and their input
+# delays only give the one-period bounds below a start. So they count from the bare clock edge, not from the
+# mean clock arrival at the registers, which would charge the tree's insertion delay (about 5 ns at ss) to a
+# path that never meets the tree. The bound from the port to each synchroniser is then the period less the
+# command budget: 7.5 ns in the 80 MHz grade and 6.0 ns in the 100 MHz grade.
+set_input_delay -clock core_clk -max $command_input [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 0.0 [get_ports core_rst_n]
+set_input_delay -clock adc_clk -max $command_input [get_ports adc_rst_n]
+set_input_delay -clock adc_clk -min 0.0 [get_ports adc_rst_n]
 set core_reset_sync [get_pins {u_core_reset_sync.stage1*/D}]
 set adc_reset_core_sync [get_pins {u_adc_reset_core_sync.stage1*/D}]
 set adc_reset_sync [get_pins {u_adc_reset_sync.stage*/RESET_B}]

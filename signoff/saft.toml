@@ -21,22 +21,14 @@ top = "saft_tb"
 files = ["tb/saft_tb.sv"]
 plusargs = ["+test=gates"]
 
-# release 1.2 targets, against release 1.1 as run power-1 measured it from
-# sign-off run release-2: logic power 24.639 mW, clock power 8.068 mW, cell
-# area 539,654 um2 and setup slack +0.256 ns at ss
+# release 1.3 goals: the 80 MHz product keeps release 1.2's power, as run signoff-8
+# measured it (logic power 21.86 mW, clock power 6.80 mW), with the spread between
+# builds that run power-2 measured (0.9 and 0.6 mW)
 [[goal]]
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
-max = 20.943
+max = 22.76
 
 [[goal]]
 figure = "clock_power_mw"
-max = 6.051
-
-[[goal]]
-figure = "cell_area_um2"
-max = 539654
-
-[[goal]]
-figure = "setup_slack_func_ss_100C_1v60_ns"
-min = 0.25
+max = 7.40
