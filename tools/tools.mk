@@ -8,6 +8,8 @@ SYNTH_EFFORT ?= high
 # place and route: $(PNR) SCRIPT
 PNR_THREADS ?= 4
 PNR = laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
+# settings of the router's own that setup repair on the placement takes
+PNR_PLACE_REPAIR := tools/place_repair.tcl
 
 # open tools, for pictures and what the router cannot read
 OPENROAD = openroad -exit -no_init -threads $(PNR_THREADS)
