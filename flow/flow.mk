@@ -7,9 +7,11 @@ LAYOUT_PLAN ?= $(LAYOUT)/floorplan_plan.tcl
 LAYOUT_SETTINGS := flow/settings.tcl
 # CLOCK_TRUNK=1 builds core_clk as a trunk to one tap for each sink group
 CLOCK_TRUNK ?= 0
+# LANE_REGIONS=1 holds each lane's trace index sum to the rows north of its trace bank
+LANE_REGIONS ?= 0
 LAYOUT_ENV = SAFT_BUILD=$(LAYOUT) SAFT_NETLIST=$(LAYOUT_NETLIST) SAFT_SDC=$(LAYOUT_SDC) \
   SAFT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) SAFT_DONT_USE=$(LAYOUT_DONT_USE) SAFT_PLAN=$(LAYOUT_PLAN) \
-  SAFT_CLOCK_TRUNK=$(CLOCK_TRUNK) $(GRADE_VARS)
+  SAFT_CLOCK_TRUNK=$(CLOCK_TRUNK) SAFT_LANE_REGIONS=$(LANE_REGIONS) SAFT_PLACE_REPAIR=$(PNR_PLACE_REPAIR) $(GRADE_VARS)
 LAYOUT_STAMPS := $(LAYOUT)/stamps
 
 # the pin order beside the notch is kept with the sources, from the main build only
@@ -98,7 +100,7 @@ $(LAYOUT)/3_scan_swap.odb $(LAYOUT)/3_scan_swap.def &: $(LAYOUT_STAMPS)/3_scan_s
 	$(call layout_step,3_scan_swap,$(LAYOUT_ENV) $(PNR) flow/scan_swap.tcl)
 
 # global placement, the chains stitched by place, then repair and legal places
-GLOBAL_PLACE_INPUTS = flow/place.tcl flow/read_regions.tcl flow/checks.tcl $(LAYOUT_SETTINGS) $(LAYOUT_PLAN) \
+GLOBAL_PLACE_INPUTS = flow/place.tcl flow/read_regions.tcl flow/lane_regions.tcl flow/checks.tcl $(LAYOUT_SETTINGS) $(LAYOUT_PLAN) \
   $(LAYOUT)/3_scan_swap.odb $(LAYOUT_TIMING)
 
 $(LAYOUT_STAMPS)/4_global_place.sha: $(LAYOUT)/3_scan_swap.odb $(LAYOUT_PLAN) $(LAYOUT_DONT_USE) $(LAYOUT_SRAM_LIBS) FORCE
@@ -114,7 +116,8 @@ $(LAYOUT)/5_scan_stitch.odb $(LAYOUT)/5_scan_stitch.def $(LAYOUT)/chains.txt &: 
 	$(call layout_step,5_scan_stitch,$(LAYOUT_ENV) $(PNR) flow/scan_stitch.tcl)
 
 $(LAYOUT_STAMPS)/6_detail_place.sha: $(LAYOUT)/5_scan_stitch.odb $(LAYOUT_DONT_USE) $(LAYOUT_SRAM_LIBS) FORCE
-	$(call stamp,flow/place.tcl flow/checks.tcl $(LAYOUT_SETTINGS) $(LAYOUT)/5_scan_stitch.odb $(LAYOUT_TIMING),$(LAYOUT_ENV))
+	$(call stamp,flow/place.tcl flow/checks.tcl $(LAYOUT_SETTINGS) $(LAYOUT)/5_scan_stitch.odb $(LAYOUT_TIMING) \
+	  $(PNR_PLACE_REPAIR),$(LAYOUT_ENV))
 
 $(LAYOUT)/6_detail_place.odb $(LAYOUT)/6_detail_place.def $(LAYOUT)/6_detail_place.v &: $(LAYOUT_STAMPS)/6_detail_place.sha
 	$(call layout_step,6_detail_place,$(LAYOUT_ENV) PLACE_STEP=detail $(PNR) flow/place.tcl)

@@ -36,6 +36,7 @@ if {$step eq "global"} {
   source $floorplan_plan
   check_macros $core_polygon $macro_halo
   source flow/read_regions.tcl
+  if {$lane_regions} { source flow/lane_regions.tcl }
   global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0 -overflow $place_overflow
   write_db $build_dir/4_global_place.odb
   write_def $build_dir/4_global_place.def
@@ -117,6 +118,7 @@ detailed_placement
 # setup repair from legal places. Cells that it moves from places that are not
 # legal can land far from where it timed them, over the macros for one
 estimate_parasitics -placement
+if {$place_repair_settings ne ""} { source $place_repair_settings }
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_connect

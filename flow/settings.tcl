@@ -129,6 +129,10 @@ set place_density 0.50
 set place_overflow 0.05
 set setup_margin 0.0
 set case_ports {scan_en test_mode}
+set lane_regions 0
+if {[info exists ::env(SAFT_LANE_REGIONS)]} { set lane_regions $::env(SAFT_LANE_REGIONS) }
+set place_repair_settings ""
+if {[info exists ::env(SAFT_PLACE_REPAIR)]} { set place_repair_settings $::env(SAFT_PLACE_REPAIR) }
 set port_buffer sky130_fd_sc_hd__buf_4
 # an SRAM input whose driver is further than this from the pin gets a buffer
 # just outside the halo
@@ -143,3 +147,9 @@ set derate_late 1.05
 set sram_derate 0.10
 set setup_uncertainty 0.375
 set report_paths 10
+
+# lane index sums beside their trace banks, with LANE_REGIONS=1
+set lane_region_banks {u_trace0 u_trace1 u_trace2}
+set lane_region_pins {^(addr|csb)[01]}
+set lane_region_least 20.0
+set lane_region_share 0.5
