@@ -32,15 +32,39 @@ VIEWS_SCAN_ENABLE := $(shell sed -n 's/^set scan_enable_port \([a-z_]*\)$$/\1/p'
 VIEWS_SCAN_CHAINS := $(shell sed -n 's/^set scan_chains \([0-9]*\)$$/\1/p' flow/settings.tcl)
 VIEWS_SCAN_CLOCKS := $(shell sed -n 's/^set chain_clocks {\(.*\)}$$/\1/p' flow/settings.tcl)
 
-VIEWS_FILES = $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).pg.v $(VIEWS)/$(TOP).lef $(VIEWS_LIBS) \
-  $(VIEWS_SPEFS) $(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(TOP)_$(mode).sdc) $(VIEWS)/$(TOP)_notch_pins.txt \
-  $(VIEWS)/$(TOP)_cells.rst $(VIEWS)/$(TOP)_scan_chains.txt
+# speed grades of the hand-off constraints, each with its sign-off configuration
+VIEWS_GRADES := 80mhz 100mhz
+VIEWS_GRADE_CONFIG_80mhz := signoff/$(TOP).toml
+VIEWS_GRADE_CONFIG_100mhz := signoff/$(TOP)_100mhz.toml
+$(foreach grade,$(VIEWS_GRADES),$(eval VIEWS_GRADE_VARS_$(grade) := \
+  $(shell $(PYTHON) scripts/grade_vars.py $(VIEWS_GRADE_CONFIG_$(grade)) || echo GRADE_ERROR)))
+ifneq ($(filter GRADE_ERROR,$(foreach grade,$(VIEWS_GRADES),$(VIEWS_GRADE_VARS_$(grade)))),)
+$(error no speed grade variables in $(foreach grade,$(VIEWS_GRADES),$(VIEWS_GRADE_CONFIG_$(grade))))
+endif
+VIEWS_SDCS = $(foreach grade,$(VIEWS_GRADES),$(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(TOP)_$(grade)_$(mode).sdc))
+
+# $(call views_grade_value,GRADE,NAME) is one variable of the grade
+views_grade_value = $(patsubst $(2)=%,%,$(filter $(2)=%,$(VIEWS_GRADE_VARS_$(1))))
+
+# the periods and bounds that each mode's constraints must carry, from the grade's variables
+views_grade_check_func = --clock core_clk=$(call views_grade_value,$(1),SAFT_CORE_PERIOD_NS) \
+  adc_clk=$(call views_grade_value,$(1),SAFT_ADC_PERIOD_NS) \
+  --input-max $(call views_grade_value,$(1),SAFT_SAMPLE_INPUT_NS) $(call views_grade_value,$(1),SAFT_COMMAND_INPUT_NS) \
+  --output-max $(call views_grade_value,$(1),SAFT_OUTPUT_NS) --max-delay $(call views_grade_value,$(1),SAFT_CORE_PERIOD_NS)
+views_grade_check_shift = --clock core_clk=$(call views_grade_value,$(1),SAFT_SHIFT_PERIOD_NS) \
+  adc_clk=$(call views_grade_value,$(1),SAFT_SHIFT_PERIOD_NS) --input-max $(call views_grade_value,$(1),SAFT_TESTER_NS) \
+  --output-max $(call views_grade_value,$(1),SAFT_TESTER_NS) --max-delay $(call views_grade_value,$(1),SAFT_CORE_PERIOD_NS)
+
+VIEWS_FILES = $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).pg.v $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_pins.lef \
+  $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_SDCS) $(VIEWS)/$(TOP)_notch_pins.txt $(VIEWS)/$(TOP)_cells.rst \
+  $(VIEWS)/$(TOP)_scan_chains.txt
 
 # each view and the checks that judge it, as VIEW:REPORT
 VIEWS_JUDGED = $(TOP).gds:gds $(TOP).lef:lef $(TOP).v:netlists $(TOP).pg.v:netlists \
   $(foreach corner,$(VIEWS_CORNERS),$(TOP)_$(corner).lib:liberty $(TOP)_$(corner).lib:models \
     $(TOP)_$(corner).lib:wrapper_$(corner) $(TOP)_$(corner).spef:timing_$(corner)) \
-  $(foreach mode,$(VIEWS_MODES),$(TOP)_$(mode).sdc:constraints_$(mode)) \
+  $(foreach grade,$(VIEWS_GRADES),$(foreach mode,$(VIEWS_MODES),$(TOP)_$(grade)_$(mode).sdc:constraints_$(grade)_$(mode) \
+    $(TOP)_$(grade)_$(mode).sdc:grade_$(grade)_$(mode))) \
   $(TOP)_notch_pins.txt:notch_pins $(TOP)_cells.rst:cells $(TOP)_scan_chains.txt:scan_chains
 VIEWS_REPORTS = $(sort $(foreach pair,$(VIEWS_JUDGED),$(VIEWS_CHECKS)/$(lastword $(subst :, ,$(pair))).rpt))
 
@@ -51,7 +75,7 @@ views: $(VIEWS_FILES) $(VIEWS_REPORTS)
 	@for pair in $(VIEWS_JUDGED); do \
 	  view=$${pair%%:*}; report=$(VIEWS_CHECKS)/$${pair#*:}.rpt; \
 	  summary=$$(tail -n 1 $$report); \
-	  printf '%-26s %-24s %s\n' $$view $${report##*/} "$$summary"; \
+	  printf '%-26s %-28s %s\n' $$view $${report##*/} "$$summary"; \
 	  [[ $$summary =~ ^views_check\ [A-Za-z_0-9]+:\ [1-9][0-9]*\ passed,\ 0\ failed ]] || \
 	    { echo "views: $$report does not end in a clean summary"; exit 1; }; \
 	done | tee $(VIEWS_CHECKS)/summary.txt
@@ -108,6 +132,13 @@ $(VIEWS)/$(TOP).lef: $(VIEWS_STAMPS)/lef.sha
 	$(call views_step,lef,$(PYTHON) flow/views_lef.py --abstract $(VIEWS)/abstract.lef --def $(VIEWS_BUILD)/final.def \
 	  --layers $(VIEWS_OBSTRUCTED) --out $@)
 
+# the abstract without the pins' antenna figures, which sign-off holds against the committed one
+$(VIEWS_STAMPS)/pins_lef.sha: $(VIEWS)/$(TOP).lef FORCE
+	$(call stamp,scripts/abstract_view.py $(VIEWS)/$(TOP).lef)
+
+$(VIEWS)/$(TOP)_pins.lef: $(VIEWS_STAMPS)/pins_lef.sha
+	$(call views_step,pins_lef,$(PYTHON) scripts/abstract_view.py --lef $(VIEWS)/$(TOP).lef --out $@)
+
 # pin order beside the notch, as the floorplan placed it
 # The order is kept with the sources, and the check below holds it against the layout's own DEF.
 VIEWS_NOTCH_PINS ?= flow/notch_pins.txt
@@ -156,23 +187,33 @@ $(VIEWS)/$(TOP)_$(1).lib $(VIEWS_CHECKS)/timing_$(1).rpt $(VIEWS_CHECKS)/boundar
 endef
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_corner,$(corner))))
 
-# constraints of each mode, written out after the tree at every corner, then read back
+# constraints of each grade and mode, written out after the tree at every corner, then read back
+# $(call views_mode,GRADE,MODE,SDC)
 define views_mode
-$(VIEWS_STAMPS)/constraints_$(1).sha: $(VIEWS_LAYOUT) $(VIEWS_SPEFS) $(VIEWS_SRAM_LIBS) FORCE
-	$$(call stamp,$$(VIEWS_SCRIPT) $$(VIEWS_LAYOUT) $$(VIEWS_SPEFS) $(2) $$(SIGNOFF_HOME)/sdc.tcl $$(VIEWS_SRAM_LIBS) \
-	  $$(foreach corner,$$(VIEWS_CORNERS),$$(call VIEWS_CELL_LIB,$$(corner))),$$(VIEWS_ENV) $(1))
+$(VIEWS_STAMPS)/constraints_$(1)_$(2).sha: $(VIEWS_LAYOUT) $(VIEWS_SPEFS) $(VIEWS_SRAM_LIBS) FORCE
+	$$(call stamp,$$(VIEWS_SCRIPT) $$(VIEWS_LAYOUT) $$(VIEWS_SPEFS) $(3) $$(SIGNOFF_HOME)/sdc.tcl $$(VIEWS_SRAM_LIBS) \
+	  $$(foreach corner,$$(VIEWS_CORNERS),$$(call VIEWS_CELL_LIB,$$(corner))),$$(VIEWS_ENV) $$(VIEWS_GRADE_VARS_$(1)) $(1) $(2))
 
-$(VIEWS)/$(TOP)_$(1).sdc $(VIEWS_CHECKS)/constraints_$(1).tcl &: $(VIEWS_STAMPS)/constraints_$(1).sha
-	$$(call views_step,constraints_$(1),$$(VIEWS_ENV) VIEWS_STEP=constraints VIEWS_MODE=$(1) $$(PNR) flow/views.tcl)
+$(VIEWS)/$(TOP)_$(1)_$(2).sdc $(VIEWS_CHECKS)/constraints_$(1)_$(2).tcl &: $(VIEWS_STAMPS)/constraints_$(1)_$(2).sha
+	$$(call views_step,constraints_$(1)_$(2),$$(VIEWS_ENV) $$(VIEWS_GRADE_VARS_$(1)) VIEWS_STEP=constraints VIEWS_GRADE=$(1) \
+	  VIEWS_MODE=$(2) $$(PNR) flow/views.tcl)
 
-$(VIEWS_STAMPS)/constraints_check_$(1).sha: $(VIEWS)/$(TOP)_$(1).sdc FORCE
-	$$(call stamp,$$(VIEWS_SCRIPT) $$(VIEWS)/$$(TOP)_$(1).sdc $$(VIEWS_CHECKS)/constraints_$(1).tcl,$$(VIEWS_ENV) $(1))
+$(VIEWS_STAMPS)/constraints_check_$(1)_$(2).sha: $(VIEWS)/$(TOP)_$(1)_$(2).sdc FORCE
+	$$(call stamp,$$(VIEWS_SCRIPT) $$(VIEWS)/$$(TOP)_$(1)_$(2).sdc $$(VIEWS_CHECKS)/constraints_$(1)_$(2).tcl,$$(VIEWS_ENV) $(1) $(2))
 
-$(VIEWS_CHECKS)/constraints_$(1).rpt: $(VIEWS_STAMPS)/constraints_check_$(1).sha
-	$$(call views_step,constraints_check_$(1),$$(VIEWS_ENV) VIEWS_STEP=constraints_check VIEWS_MODE=$(1) $$(PNR) flow/views.tcl)
+$(VIEWS_CHECKS)/constraints_$(1)_$(2).rpt: $(VIEWS_STAMPS)/constraints_check_$(1)_$(2).sha
+	$$(call views_step,constraints_check_$(1)_$(2),$$(VIEWS_ENV) VIEWS_STEP=constraints_check VIEWS_GRADE=$(1) \
+	  VIEWS_MODE=$(2) $$(PNR) flow/views.tcl)
+
+$(VIEWS_STAMPS)/grade_check_$(1)_$(2).sha: $(VIEWS)/$(TOP)_$(1)_$(2).sdc FORCE
+	$$(call stamp,flow/views_check.py $$(VIEWS)/$$(TOP)_$(1)_$(2).sdc,$$(call views_grade_check_$(2),$(1)))
+
+$(VIEWS_CHECKS)/grade_$(1)_$(2).rpt: $(VIEWS_STAMPS)/grade_check_$(1)_$(2).sha
+	$$(call views_check,grade_check_$(1)_$(2),$$(PYTHON) flow/views_check.py grade --sdc $$(VIEWS)/$$(TOP)_$(1)_$(2).sdc \
+	  --config $$(VIEWS_GRADE_CONFIG_$(1)) $$(call views_grade_check_$(2),$(1)))
 endef
-$(eval $(call views_mode,func,$(LAYOUT_SDC)))
-$(eval $(call views_mode,shift,$(LAYOUT_SHIFT_SDC)))
+$(foreach grade,$(VIEWS_GRADES),$(eval $(call views_mode,$(grade),func,$(LAYOUT_SDC))))
+$(foreach grade,$(VIEWS_GRADES),$(eval $(call views_mode,$(grade),shift,$(LAYOUT_SHIFT_SDC))))
 
 # the abstract and the layout against the DEF, and the models read back by the open tool
 $(VIEWS_STAMPS)/lef_check.sha: $(VIEWS)/$(TOP).lef FORCE
@@ -267,7 +308,7 @@ define views_bad
 endef
 
 views-test: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS_LIBS) $(VIEWS)/$(TOP)_notch_pins.txt $(VIEWS)/$(TOP)_cells.rst \
-    $(VIEWS)/$(TOP)_scan_chains.txt $(APPROVED)
+    $(VIEWS)/$(TOP)_scan_chains.txt $(VIEWS)/$(TOP)_80mhz_func.sdc $(APPROVED)
 	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
 # the first notch pin moved half a micron into the notch
 	@first=$$(awk '!/^#/ { print $$2; exit }' $(VIEWS)/$(TOP)_notch_pins.txt); \
@@ -315,6 +356,9 @@ views-test: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS_LIBS) $(VIEWS)/$(TOP)_
 	$(call views_bad,scan_stitched,$(PYTHON) flow/views_check.py scan --chains $(VIEWS)/$(TOP)_scan_chains.txt \
 	  --def $(VIEWS_BUILD)/final.def --lef $(VIEWS_LEFS) --count $(VIEWS_SCAN_CHAINS) --clocks $(VIEWS_SCAN_CLOCKS) \
 	  --stitched $(VIEWS_BAD)/swapped_chains.txt,FAIL  each flop in its stitched place)
+# the 80 MHz functional constraints judged by the 100 MHz grade's values
+	$(call views_bad,grade,$(PYTHON) flow/views_check.py grade --sdc $(VIEWS)/$(TOP)_80mhz_func.sdc \
+	  --config $(VIEWS_GRADE_CONFIG_100mhz) $(call views_grade_check_func,100mhz),FAIL  core_clk period)
 	@echo "views-test: every check rejected its broken input"
 
 # the chip's view: the built abstract equals release 1.1's but for its antenna
@@ -334,3 +378,64 @@ abstract-check-test: $(VIEWS)/$(TOP).lef
 	  > $(VIEWS)/abstract_test/moved.log || status=$$?; \
 	if [ $$status -eq 0 ]; then echo "abstract-check-test: a moved pin passed"; exit 1; fi
 	@echo "abstract-check-test: the moved pin failed the check"
+
+# the committed view without antenna figures, written again from the committed abstract
+ABSTRACT_VIEW := abstract/$(TOP)_pins.lef
+ABSTRACT_VIEW_DIR := $(VIEWS)/abstract_view
+.PHONY: abstract-view abstract-view-check abstract-view-test
+abstract-view:
+	$(PYTHON) scripts/abstract_view.py --lef $(ABSTRACT_COMMITTED) --out $(ABSTRACT_VIEW)
+
+abstract-view-check:
+	@mkdir -p $(ABSTRACT_VIEW_DIR)
+	@$(PYTHON) scripts/abstract_view.py --lef $(ABSTRACT_COMMITTED) --out $(ABSTRACT_VIEW_DIR)/$(TOP)_pins.lef
+	@cmp $(ABSTRACT_VIEW) $(ABSTRACT_VIEW_DIR)/$(TOP)_pins.lef || \
+	  { echo "abstract-view-check: $(ABSTRACT_VIEW) is not the view of $(ABSTRACT_COMMITTED), run make abstract-view"; exit 1; }
+	@echo "abstract-view-check: $(ABSTRACT_VIEW) is the view of $(ABSTRACT_COMMITTED)"
+
+# the script must refuse an abstract whose first pin has lost its PORT
+abstract-view-test:
+	@mkdir -p $(ABSTRACT_VIEW_DIR) && rm -f $(ABSTRACT_VIEW_DIR)/no_port_pins.lef
+	@awk '!done && /^ *PORT *$$/ { skip = 1 } skip { if (/^ *END *$$/) { skip = 0; done = 1 } next } { print }' \
+	  $(ABSTRACT_COMMITTED) > $(ABSTRACT_VIEW_DIR)/no_port.lef
+	@! cmp -s $(ABSTRACT_COMMITTED) $(ABSTRACT_VIEW_DIR)/no_port.lef || { echo "abstract-view-test: no PORT was removed"; exit 1; }
+	@status=0; $(PYTHON) scripts/abstract_view.py --lef $(ABSTRACT_VIEW_DIR)/no_port.lef \
+	  --out $(ABSTRACT_VIEW_DIR)/no_port_pins.lef > $(ABSTRACT_VIEW_DIR)/no_port.log 2>&1 || status=$$?; \
+	cat $(ABSTRACT_VIEW_DIR)/no_port.log; \
+	if [ $$status -ne 1 ]; then echo "abstract-view-test: expected exit 1, got $$status"; exit 1; fi; \
+	grep -q 'has no PORT' $(ABSTRACT_VIEW_DIR)/no_port.log || { echo "abstract-view-test: the refusal does not name the pin"; exit 1; }; \
+	test ! -e $(ABSTRACT_VIEW_DIR)/no_port_pins.lef || { echo "abstract-view-test: a view was written"; exit 1; }
+	@echo "abstract-view-test: the abstract without a PORT was refused"
+
+# tables of the integration notes, from the views and clock reports of the build
+INTEGRATION_FIGURES := doc/integration_figures.rst
+INTEGRATION_BUILD ?= the $(GRADE) build of commit $(shell git describe --always --dirty 2>/dev/null || echo unknown)
+INTEGRATION_INPUTS = $(VIEWS)/$(TOP).lef $(VIEWS_BUILD)/clock_slow.rpt $(VIEWS_BUILD)/clock_fast.rpt \
+  $(VIEWS)/$(TOP)_scan_chains.txt
+INTEGRATION_TEST := $(VIEWS)/integration_test
+
+# $(call integration_figures,SLOW_REPORT,CHAINS,OUT)
+integration_figures = $(PYTHON) scripts/integration_figures.py --lef $(VIEWS)/$(TOP).lef \
+  --clock ss_100C_1v60=$(1) ff_n40C_1v95=$(VIEWS_BUILD)/clock_fast.rpt --chains $(2) --build "$(INTEGRATION_BUILD)" --out $(3)
+
+.PHONY: integration-figures integration-figures-test
+integration-figures: $(INTEGRATION_INPUTS)
+	$(call integration_figures,$(VIEWS_BUILD)/clock_slow.rpt,$(VIEWS)/$(TOP)_scan_chains.txt,$(INTEGRATION_FIGURES))
+
+# the generator must stop on a clock report without its register lines, and on a missing chain list
+integration-figures-test: $(INTEGRATION_INPUTS)
+	@rm -rf $(INTEGRATION_TEST) && mkdir -p $(INTEGRATION_TEST)
+	@grep -v ' registers  *mean ' $(VIEWS_BUILD)/clock_slow.rpt > $(INTEGRATION_TEST)/clock_slow.rpt
+	@for case in unparsed missing; do \
+	  if [ $$case = unparsed ]; then report=$(INTEGRATION_TEST)/clock_slow.rpt; chains=$(VIEWS)/$(TOP)_scan_chains.txt; \
+	    expected='lacks its register'; \
+	  else report=$(VIEWS_BUILD)/clock_slow.rpt; chains=$(INTEGRATION_TEST)/no_chains.txt; expected='No such file'; fi; \
+	  status=0; $(call integration_figures,$$report,$$chains,$(INTEGRATION_TEST)/$$case.rst) \
+	    > $(INTEGRATION_TEST)/$$case.log 2>&1 || status=$$?; \
+	  cat $(INTEGRATION_TEST)/$$case.log; \
+	  if [ $$status -ne 1 ]; then echo "integration-figures-test: $$case input gave exit $$status, not 1"; exit 1; fi; \
+	  grep -q "$$expected" $(INTEGRATION_TEST)/$$case.log || \
+	    { echo "integration-figures-test: $$case input failed without '$$expected'"; exit 1; }; \
+	  test ! -e $(INTEGRATION_TEST)/$$case.rst || { echo "integration-figures-test: $$case input wrote tables"; exit 1; }; \
+	done
+	@echo "integration-figures-test: the unparsed report and the missing chain list both stopped the generator"

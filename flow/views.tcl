@@ -162,11 +162,13 @@ if {$step eq "corner"} {
   exit
 }
 
-# the constraints of a mode as signed off, written out after the tree with every
-# corner loaded, so that each reference register is the one nearest the mean at
-# all three
+# the constraints of a grade and mode as signed off, written out after the tree
+# with every corner loaded, so that each reference register is the one nearest
+# the mean at all three
 if {$step in {constraints constraints_check}} {
+  set grade $::env(VIEWS_GRADE)
   set mode $::env(VIEWS_MODE)
+  set name ${grade}_$mode
   read_db $build_dir/10_finish.odb
   define_corners {*}$view_corners
   foreach corner $view_corners {
@@ -176,10 +178,10 @@ if {$step in {constraints constraints_check}} {
     read_spef -corner $corner $views_dir/${design}_$corner.spef
   }
   set ::clock_tree_built 1
-  set record $check_dir/constraints_$mode.tcl
+  set record $check_dir/constraints_$name.tcl
   if {$step eq "constraints"} {
     read_constraints [expr {$mode eq "func" ? $func_sdc : $shift_sdc}]
-    set written $views_dir/${design}_$mode.sdc
+    set written $views_dir/${design}_$name.sdc
     write_sdc $written
 
     # write_sdc names the first corner's library in every driving cell, so the
@@ -202,9 +204,9 @@ if {$step in {constraints constraints_check}} {
   }
 
   # the written file read back must give the same slacks
-  read_constraints $views_dir/${design}_$mode.sdc
+  read_constraints $views_dir/${design}_$name.sdc
   source $record
-  set report $check_dir/constraints_$mode.rpt
+  set report $check_dir/constraints_$name.rpt
   close [open $report w]
   set failed 0
   set lines {}
@@ -217,10 +219,10 @@ if {$step in {constraints constraints_check}} {
     lappend lines [format "  %-13s setup %7.3f against %7.3f   hold %7.3f against %7.3f   %s" $corner \
       $written_setup $setup $written_hold $hold [expr {$same ? "same" : "DIFFERENT"}]]
   }
-  report_section "$mode constraints, as written against the source" $lines
-  report_summary constraints_$mode [expr {[llength $view_corners] - $failed}] $failed
+  report_section "$grade $mode constraints, as written against the source" $lines
+  report_summary constraints_$name [expr {[llength $view_corners] - $failed}] $failed
   if {$failed} {
-    error "views: the written $mode constraints time $failed corners differently"
+    error "views: the written $grade $mode constraints time $failed corners differently"
   }
   exit
 }

@@ -970,6 +970,42 @@ def check_scan(args):
     return report.failed == 0
 
 
+def sdc_commands(path):
+    """The commands of a written SDC as word lists, with continued lines joined."""
+    text = re.sub(r"\\\n", " ", open(path).read())
+    return [line.split() for line in text.splitlines() if line.strip() and not line.lstrip().startswith("#")]
+
+
+def check_grade(args):
+    clocks = {}
+    bounds = {"set_input_delay": set(), "set_output_delay": set(), "set_max_delay": set()}
+    for words in sdc_commands(args.sdc):
+        if words[0] == "create_clock" and "-name" in words and "-period" in words:
+            clocks[words[words.index("-name") + 1]] = float(words[words.index("-period") + 1])
+        elif words[0] in ("set_input_delay", "set_output_delay") and "-min" not in words:
+            bounds[words[0]].add(round(float(words[1]), 4))
+        elif words[0] == "set_max_delay":
+            bounds[words[0]].add(round(float(words[-1]), 4))
+    expected = {}
+    for item in args.clock:
+        name, _, period = item.partition("=")
+        expected[name] = float(period)
+    report = Report()
+
+    print(f"{args.sdc} against the values of {args.config}")
+    for name, period in expected.items():
+        report.expect(name in clocks and abs(clocks[name] - period) < 1e-4, f"{name} period {period:g} ns",
+                      f"{clocks.get(name, 'no clock')} in the SDC")
+    report.expect(set(clocks) == set(expected), f"clocks {' '.join(sorted(expected))} alone", " ".join(sorted(clocks)))
+    for command, values in (("set_input_delay", args.input_max), ("set_output_delay", args.output_max),
+                            ("set_max_delay", args.max_delay)):
+        wanted = {round(value, 4) for value in values}
+        report.expect(bounds[command] == wanted, f"{command} bounds {' '.join(f'{value:g}' for value in sorted(wanted))}",
+                      f"{' '.join(f'{value:g}' for value in sorted(bounds[command])) or 'none'} in the SDC")
+    print(f"views_check grade: {report.passed} passed, {report.failed} failed")
+    return report.failed == 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -1022,11 +1058,19 @@ def main():
     scan.add_argument("--count", type=int, required=True)
     scan.add_argument("--clocks", nargs="+", required=True)
     scan.add_argument("--stitched", help="the chain list that the layout flow wrote")
+    grade = commands.add_parser("grade", help="a speed grade's hand-off constraints against the grade's values")
+    grade.add_argument("--sdc", required=True)
+    grade.add_argument("--config", required=True, help="the grade's sign-off configuration, for the report")
+    grade.add_argument("--clock", nargs="+", required=True, help="NAME=PERIOD for each clock, ns")
+    grade.add_argument("--input-max", nargs="+", type=float, required=True, help="every late input budget, ns")
+    grade.add_argument("--output-max", nargs="+", type=float, required=True, help="every late output budget, ns")
+    grade.add_argument("--max-delay", nargs="+", type=float, required=True, help="every set_max_delay bound, ns")
     args = parser.parse_args()
     if getattr(args, "corners", None) and len(args.corners) != len(args.libs):
         parser.error("one corner for each model")
     checks = {"lef": check_lef, "gds": check_gds, "netlists": check_netlists, "wrapper": write_wrapper,
-              "notch": check_notch, "models": check_models, "cells": check_cells, "scan": check_scan}
+              "notch": check_notch, "models": check_models, "cells": check_cells, "scan": check_scan,
+              "grade": check_grade}
     try:
         passed = checks[args.command](args)
     except (ViewError, OSError, ValueError, IndexError, KeyError) as error:

@@ -8,11 +8,12 @@ synth = "build/synth/saft.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# the chip's view: release 1.1's abstract, which the chip's floorplan and grid
-# are built on
+# The chip's floorplan and grid are built on release 1.1's abstract. Both sides
+# are compared without the pins' antenna figures, which follow each new routing
+# of the port nets and reach the chip through the views of each release.
 [[rebuilt]]
-committed = "abstract/saft.lef"
-built = "build/views/saft.lef"
+committed = "abstract/saft_pins.lef"
+built = "build/views/saft_pins.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
