@@ -167,14 +167,15 @@ CI_DIR := build/ci
 CI_VENV ?= $(CI_DIR)/venv
 CI_JOBS ?= 8
 CI_SIGNOFF ?= build/signoff/ci
-CI_STEPS := model cells-test signoff signoff-100mhz nrx5 gates mutant20 synth place cells floorplan equiv early early-100mhz \
-  xcheck scan-shift
+CI_STEPS := model cells-test abstract-view signoff signoff-100mhz nrx5 gates mutant20 synth place cells floorplan equiv \
+  early early-100mhz xcheck scan-shift
 
 ci.model = $(CI_VENV)/bin/python -m pytest -p no:cacheprovider model
 ci.cells-test = $(MAKE) --no-print-directory check-cells-test check-hold-test
 ci.signoff = signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(CI_SIGNOFF) -j $(CI_JOBS)
 ci.signoff-100mhz = signoff run signoff/$(TOP)_100mhz.toml --only lock,design,bench --out $(CI_SIGNOFF)-100mhz -j $(CI_JOBS)
 ci.synth = $(MAKE) --no-print-directory synth
+ci.abstract-view = $(MAKE) --no-print-directory abstract-view-check abstract-view-test
 ci.place = $(MAKE) --no-print-directory ci-place
 ci.cells = $(CHECK_CELLS) $(NETLIST) build/layout/4_global_place.v build/layout/6_detail_place.v $(PLACED_DEF)
 ci.floorplan = $(PYTHON) scripts/check_floorplan.py $(PLACED_DEF)
@@ -228,6 +229,7 @@ ci: $(CI_VENV)/bin/python
 
 -include flow/backend.mk
 -include flow/views.mk
+-include flow/figures.mk
 
 # the project's own checks of the targets that sign-off does not measure
 .PHONY: check-hold-test signoff sources
@@ -244,10 +246,12 @@ sources: build/layout/2_pdn.odb
 # whole sign-off of the block, rebuilt, with the project's own checks
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := build/signoff/logs
-SIGNOFF_CONFIGS := $(TOP)
-SIGNOFF_STEPS := signoff utilization-placed utilization-routed hold-buffers clock-targets abstract-check cells-final xcheck \
-  scan-shift nrx5 gates
+SIGNOFF_CONFIGS := $(TOP) $(TOP)_100mhz
+SIGNOFF_STEPS := signoff utilization-placed utilization-routed hold-buffers figures abstract-check abstract-view-check \
+  cells-final xcheck scan-shift nrx5 gates
 SIGNOFF_STEPS.$(TOP) := $(SIGNOFF_STEPS)
+# the 100 MHz grade judges the same layout, so only its sign-off runs again
+SIGNOFF_STEPS.$(TOP)_100mhz := signoff
 
 # $(call inputs,FILES) stops a step at the first file that is missing
 inputs = for file in $(1); do test -f $$file || { echo "missing $$file"; exit 1; }; done;
@@ -257,7 +261,9 @@ so.$(TOP).utilization-placed = $(PYTHON) scripts/utilization.py build/layout/6_d
 so.$(TOP).utilization-routed = $(PYTHON) scripts/utilization.py build/layout/final.def
 so.$(TOP).hold-buffers = $(PYTHON) scripts/hold_buffers.py --limit $(HOLD_BUFFER_TARGET) --pending signoff/pending \
   build/layout/final.def
-so.$(TOP).clock-targets = $(MAKE) --no-print-directory clock-targets
+so.$(TOP).figures = $(MAKE) --no-print-directory figures
+so.$(TOP).abstract-view-check = $(MAKE) --no-print-directory abstract-view-check
+so.$(TOP)_100mhz.signoff = signoff run signoff/$(TOP)_100mhz.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_100mhz
 so.$(TOP).cells-final = $(CHECK_CELLS) $(NETLIST) build/layout/4_global_place.v build/layout/6_detail_place.v \
   build/layout/final.v build/layout/final.def
 so.$(TOP).xcheck = $(MAKE) --no-print-directory xcheck
@@ -292,7 +298,7 @@ echo "$$all_passed passed, $$all_failed failed"; \
 [ $$all_failed -eq 0 ]
 endef
 
-# release 1.2 target: hold buffers at most release 1.1's share of the cell area
+# hold buffers at most release 1.1's share of the cell area, the target of release 1.2, kept below the 8% limit
 HOLD_BUFFER_TARGET := 2.88
 
 signoff: synth count place gds views clock-report

@@ -440,9 +440,11 @@ The constraints are in ``constraints/func.sdc`` and ``constraints/shift.sdc``.
 Both read the grade's periods and budgets from the mode variables of the
 grade's sign-off configuration (``signoff/saft.toml`` for 80 MHz and
 ``signoff/saft_100mhz.toml`` for 100 MHz), and the flow builds with the
-variables of ``GRADE`` (default ``saft``). Every port budget counts from the
+variables of ``GRADE`` (default ``saft_100mhz``, since one layout is built
+for the faster grade and judged in both). Every port budget counts from the
 mean clock arrival at the registers that serve the port, and keeps its share
-of the period in both grades.
+of the period in both grades. The reset inputs are the exception: they are
+asynchronous, so their input delays count from the bare clock edge.
 
 ============================  ===========  ===========  ==================================
 Item                          80 MHz       100 MHz      Note
@@ -456,6 +458,7 @@ shift clocks                  40 ns        40 ns        both clocks
 ``vox_`` output delay
 scan ports in ``shift``       10 ns        10 ns        input and output
 crossing and reset bounds     12.5 ns      10.0 ns      one core_clk period, no latency
+reset port to synchroniser    7.5 ns       6.0 ns       the bound less the ``cmd_`` budget
 drivers and loads                                       ``sky130_fd_sc_hd__buf_2``, 20 fF
 derates                                                 5% early and late on cells and nets,
                                                         10% on the SRAMs (typical view only)
@@ -468,7 +471,11 @@ the clock source does not scale with the period. The only exceptions are on
 the crossings: the sample FIFO's pointer synchronisers and data path are
 bounded by a maximum delay of one ``core_clk`` period without clock latency
 and have no hold check, and the asynchronous reset inputs are bounded in the
-same way to their synchronisers. In ``shift`` the crossings keep the bound of
+same way to their synchronisers. A reset input's delay is the ``cmd_`` budget
+from the bare clock edge, so the wire and buffers from ``core_rst_n`` or
+``adc_rst_n`` to every synchroniser stage and clear they reach get 7.5 ns in
+the 80 MHz grade and 6.0 ns in the 100 MHz grade, less the stage's setup or
+recovery time. In ``shift`` the crossings keep the bound of
 their grade's ``func`` mode. The block is one flat level, so flat timing
 across a hierarchy does not apply.
 

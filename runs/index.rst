@@ -6,7 +6,8 @@ decided something. The overflow column counts the gcell edges at global route
 that are short of real tracks, after which the flow stops. The global
 router's own overflow, edges over the capacity that the layer adjustments
 leave, is given in brackets where a record reads it. The detailed router
-may still use those tracks.
+may still use those tracks. The column holds the route stage's figures, not
+those of the grade report's own global route.
 
 .. list-table::
    :header-rows: 1

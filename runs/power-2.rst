@@ -27,16 +27,15 @@ cell area, um2                        528,250      (not read)     542,271
 Trial A: enable gates from synthesis
 ------------------------------------
 
-Run power-1 counted 1,481 registers (1.528 mW) that hold their value behind
-an open gate, most of them the fit's operands and results (``fixed``,
-``det``, ``a``, ``b``, ``raw``, the divider's and the square root's words),
-which load under an enable. Synthesis was given
-``set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_1 -min_bits 8 -max_bits 64
--except {u_decode u_capture}`` (the configuration and capture registers stand
-behind gates that are open in under 10% of the cycles), and the flow's scan
-step tied each new gate's test enable to ``scan_en``. Synthesis built 30
-gates over 862 register bits in the fit, the sequencer and the FIFO's read
-side.
+Run power-1 counted 1,481 registers (1.528 mW) that hold their value behind an
+open gate, most of them the fit's operands and results (``fixed``, ``det``,
+``a``, ``b``, ``raw``, the divider's and the square root's words), which load
+under an enable. Synthesis was set to infer clock gates
+(``sky130_fd_sc_hd__sdlclkp_1``) over groups of 8 to 64 register bits, except
+in ``u_decode`` and ``u_capture``, whose configuration and capture registers
+stand behind gates that are open in under 10% of the cycles. The flow's scan
+step tied each new gate's test enable to ``scan_en``. Synthesis built 30 gates
+over 862 register bits in the fit, the sequencer and the FIFO's read side.
 
 The registers' power fell by 1.09 mW, but the clock network rose by 0.77 mW:
 the tree builder balances each new gate's branch against the rest of the
@@ -79,11 +78,12 @@ not taken further, and its power was not measured.
 Trial C: placement that prices power
 ------------------------------------
 
-laypnr's ``set_opt_config -area_per_power 1`` before global placement prices
-the registers' clock pins by their clocks and lines registers up for their
-clock tree. On signoff-7's netlist and flow the placement changed so much that setup
-read -2.20 ns at global route, and the route stage stopped at its floor with
--1.64 ns on the first detailed route. Not kept.
+Before ``global_placement``, the placer was set to trade 1% of cell area for
+each 1% of power. It then prices the registers' clock pins by their clocks and
+lines registers up for their clock tree. OpenROAD's placer has no such
+setting. On signoff-7's netlist and flow the placement changed so much that
+setup read -2.20 ns at global route, and the route stage stopped at its floor
+with -1.64 ns on the first detailed route. Not kept.
 
 Trial D: power recovery on the routed block
 -------------------------------------------
@@ -100,13 +100,13 @@ Trial E: enable gates in the fit alone
 --------------------------------------
 
 Trial A's gates outside the fit sat on the ungated tree, where their balance
-cost runs in every cycle. On the flow of commit 8fb5f7a, synthesis was given
-the same ``set_clock_gating`` for the fit's registers only (``u_fit``): 22
-gates over 693 bits, with the scan step's tie to ``scan_en`` as in trial A.
-Once more the netlist placed differently (1,084 gcell edges over capacity at
-global route, against 479 for signoff-8). A second build added, in synthesis
-only, a margin of 1.0 ns (``set_path_margin``) on the lanes' read selects and
-addresses into the trace banks, which bound setup in the first.
+cost runs in every cycle. On the flow of commit 8fb5f7a, synthesis was set to
+infer the same clock gates for the fit's registers only (``u_fit``): 22 gates
+over 693 bits, with the scan step's tie to ``scan_en`` as in trial A. Once
+more the netlist placed differently (1,084 gcell edges over capacity at global
+route, against 479 for signoff-8). A second build added, in synthesis only, a
+path margin of 1.0 ns on the lanes' read selects and addresses into the trace
+banks, which bound setup in the first.
 
 =====================================  ===========  ==========  ===========
 Figure                                 signoff-8    trial E     trial E and

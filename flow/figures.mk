@@ -1,0 +1,41 @@
+# figures of the final layout in each speed grade
+FIGURES_DIR := build/figures
+FIGURES_CONFIGS := signoff/$(TOP).toml signoff/$(TOP)_100mhz.toml
+FIGURES_RANGE := 6.0 20.0
+FIGURES_HOLD_LIMIT := $(shell sed -n 's/^set hold_buffer_limit \([0-9.]*\)$$/\1/p' flow/backend_settings.tcl)
+FIGURES = $(LAYOUT_ENV) $(PYTHON) scripts/grade_figures.py --pnr "$(PNR)" --layout $(LAYOUT) --range $(FIGURES_RANGE) \
+  --hold-limit $(FIGURES_HOLD_LIMIT) --clock-targets $(CLOCK_TARGET_MEAN) $(CLOCK_TARGET_SKEW) $(CLOCK_TARGET_PORT)
+
+.PHONY: figures figures-test
+
+# Every grade judges the one layout, so the figures read the build as it
+# stands and list no layout stage as a prerequisite, which would rebuild it
+# in the grade of the call.
+figures:
+	@test -n "$(FIGURES_HOLD_LIMIT)" || { echo "figures: no hold_buffer_limit in flow/backend_settings.tcl"; exit 1; }
+	$(FIGURES) --out $(FIGURES_DIR) $(FIGURES_CONFIGS)
+	@echo "figures: $(FIGURES_DIR)/figures.rst and $(FIGURES_DIR)/figures.csv"
+
+# $(call figures_stop,CASE,OPTIONS,MESSAGE) passes when the figures fail with the message
+FIGURES_TEST := $(FIGURES_DIR)-test
+define figures_stop
+	@status=0; $(FIGURES) --out $(FIGURES_TEST)/$(1) $(2) > $(FIGURES_TEST)/$(1).log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q '$(3)' $(FIGURES_TEST)/$(1).log; then \
+	  tail -5 $(FIGURES_TEST)/$(1).log; echo "figures-test: $(1) did not stop the figures"; exit 1; fi; \
+	echo "figures-test: $(1), exit $$status: $$(tail -1 $(FIGURES_TEST)/$(1).log)"
+endef
+
+# a layout without its ff parasitics, a final DEF without components, and a
+# range whose short end already meets setup
+figures-test:
+	rm -rf $(FIGURES_TEST)
+	mkdir -p $(FIGURES_TEST)/layouts/missing $(FIGURES_TEST)/layouts/unparsed
+	for name in 10_finish.odb clock_slow.spef 6_detail_place.def final.def; do \
+	  ln -s $(abspath $(LAYOUT))/$$name $(FIGURES_TEST)/layouts/missing/$$name; done
+	for name in 10_finish.odb clock_slow.spef clock_fast.spef 6_detail_place.def lef lib; do \
+	  ln -s $(abspath $(LAYOUT))/$$name $(FIGURES_TEST)/layouts/unparsed/$$name; done
+	sed '/^COMPONENTS /,$$d' $(LAYOUT)/final.def > $(FIGURES_TEST)/layouts/unparsed/final.def
+	$(call figures_stop,missing,--layout $(FIGURES_TEST)/layouts/missing $(FIGURES_CONFIGS),missing .*clock_fast.spef)
+	$(call figures_stop,unparsed,--layout $(FIGURES_TEST)/layouts/unparsed $(FIGURES_CONFIGS),no hold buffer share)
+	$(call figures_stop,bracket,--range 13.0 14.0 $(FIGURES_CONFIGS),does not bracket)
+	@echo "figures-test: every bad input stopped the figures"
