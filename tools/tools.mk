@@ -8,8 +8,9 @@ SYNTH_EFFORT ?= high
 # place and route: $(PNR) SCRIPT
 PNR_THREADS ?= 4
 PNR = laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
-# settings of the router's own that setup repair on the placement takes
-PNR_PLACE_REPAIR := tools/place_repair.tcl
+# settings of the router's own that setup repair on the placement can take,
+# with PNR_PLACE_REPAIR=tools/place_repair.tcl (runs area-1 and rtl-1)
+PNR_PLACE_REPAIR ?=
 
 # open tools, for pictures and what the router cannot read
 OPENROAD = openroad -exit -no_init -threads $(PNR_THREADS)
