@@ -256,14 +256,16 @@ SIGNOFF_STEPS.$(TOP)_100mhz := signoff
 # $(call inputs,FILES) stops a step at the first file that is missing
 inputs = for file in $(1); do test -f $$file || { echo "missing $$file"; exit 1; }; done;
 
-so.$(TOP).signoff = signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)
+# SIGNOFF_FLAGS=--record renews the configurations' rows of runs/signoff.csv
+SIGNOFF_FLAGS ?=
+so.$(TOP).signoff = signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
 so.$(TOP).utilization-placed = $(PYTHON) scripts/utilization.py build/layout/6_detail_place.def
 so.$(TOP).utilization-routed = $(PYTHON) scripts/utilization.py build/layout/final.def
 so.$(TOP).hold-buffers = $(PYTHON) scripts/hold_buffers.py --limit $(HOLD_BUFFER_TARGET) --pending signoff/pending \
   build/layout/final.def
 so.$(TOP).figures = $(MAKE) --no-print-directory figures
 so.$(TOP).abstract-view-check = $(MAKE) --no-print-directory abstract-view-check
-so.$(TOP)_100mhz.signoff = signoff run signoff/$(TOP)_100mhz.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_100mhz
+so.$(TOP)_100mhz.signoff = signoff run signoff/$(TOP)_100mhz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_100mhz
 so.$(TOP).cells-final = $(CHECK_CELLS) $(NETLIST) build/layout/4_global_place.v build/layout/6_detail_place.v \
   build/layout/final.v build/layout/final.def
 so.$(TOP).xcheck = $(MAKE) --no-print-directory xcheck

@@ -319,6 +319,9 @@ if {$step eq "wrapper"} {
         set delay [expr {$delay - ($side eq "max" ? $early : $late)}]
       }
       eval [list $command $delay] $middle $rest
+    } elseif {[regexp {^set_input_delay [-0-9.]+ -clock \[get_clocks \{[a-z_]+\}\] -(min|max) -add_delay \[get_ports \{[a-z_]+_rst_n\}\]$} $line]} {
+      # the asynchronous resets count from the bare clock edge, which the wrapper's clocks share
+      eval $line
     } elseif {[regexp {^set_(input|output)_delay } $line]} {
       error "views: no reference register in $line"
     }
