@@ -221,10 +221,13 @@ def main():
             period = float(values["SAFT_CORE_PERIOD_NS"])
             crossing = high - high_wns * (high - low) / (high_wns - low_wns)
             implied = period - crossing
-            if abs(own["setup_wns"] - implied) > args.tolerance:
-                raise FigureError(f"{grade}: setup WNS at {period} ns is {own['setup_wns']:+.4f} ns, but the "
+            # no path's slack grows faster than the period, and the sign must agree with the bisection
+            wrong_sign = (period >= high and own["setup_wns"] < -args.tolerance) or \
+                (period <= low and own["setup_wns"] > args.tolerance)
+            if wrong_sign or own["setup_wns"] > implied + args.tolerance:
+                raise FigureError(f"{grade}: setup WNS at {period} ns is {own['setup_wns']:+.4f} ns, which the "
                                   f"bisection's end points ({low:.3f} ns {low_wns:+.4f}, {high:.3f} ns "
-                                  f"{high_wns:+.4f}) imply {implied:+.4f} ns")
+                                  f"{high_wns:+.4f}) do not allow: at most {implied:+.4f} ns, with their sign")
             figures[grade] = {"period": period, "own": own, "hold": hold, "share": share, "low": low,
                               "low_wns": low_wns, "high": high, "high_wns": high_wns, "implied": implied,
                               "trials": trials}
@@ -258,7 +261,7 @@ def main():
         [f"{figures[grade]['high']:.3f}" for grade in names])
     add("highest_frequency_ss", "highest core_clk frequency with setup met", "ss", "MHz",
         [f"{1000.0 / figures[grade]['high']:.2f}" for grade in names])
-    add("setup_wns_implied_ss", "setup WNS implied by the bisection", "ss", "ns",
+    add("setup_wns_implied_ss", "largest setup WNS that the bisection allows", "ss", "ns",
         [f"{figures[grade]['implied']:+.3f}" for grade in names])
 
     with open(os.path.join(out, "figures.csv"), "w", newline="") as handle:
@@ -305,16 +308,17 @@ def main():
         f"where it must be met, and halves the interval on a grid of {1000 * args.step:g} ps until the two ends "
         "are one step apart. The shortest period is the end that meets setup.",
         "",
-        "The setup WNS at a grade's own period must come within "
-        f"{1000 * args.tolerance:g} ps of the WNS that the end points imply, which is the grade's period less "
-        "the period at which the slack crosses zero between them.",
+        "The setup WNS at a grade's own period must agree in sign with the bisection and may exceed by at most "
+        f"{1000 * args.tolerance:g} ps the WNS that the end points imply, the grade's period less the period at "
+        "which the slack crosses zero between them, since no path's slack grows faster than the period. It is "
+        "smaller where another path binds at that period, such as an SRAM read in half a cycle.",
         "",
     ]
     for grade in names:
         entry = figures[grade]
         text += [f"For {grade}, setup is met at {entry['high']:.3f} ns ({entry['high_wns']:+.4f} ns) and fails at "
                  f"{entry['low']:.3f} ns ({entry['low_wns']:+.4f} ns). At {entry['period']:g} ns the grade's own "
-                 f"session reads {entry['own']['setup_wns']:+.4f} ns and the end points imply "
+                 f"session reads {entry['own']['setup_wns']:+.4f} ns and the end points allow at most "
                  f"{entry['implied']:+.4f} ns.", ""]
     for grade in (names[:1] if shared else names):
         trials = [["core_clk period (ns)", "setup WNS at ss (ns)"]]
