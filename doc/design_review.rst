@@ -283,8 +283,9 @@ Release 1.3 adds a 100 MHz grade to the same layout: ``core_clk`` at 10 ns
 and ``adc_clk`` at 20 ns, with the port budgets keeping their share of each
 period. Two reads of the plan against the requirements found the entries
 below, and each was fixed in the plan. The groundwork (the grade's
-configuration, bench clock and SDC variables, and run grade-1) covers some of
-them now. The others name the item of the implementation that will.
+configuration, bench clock and SDC variables, and run grade-1) and the
+implementation (runs impl-1, area-1, lane-1, rtl-1 and the release's sign-off,
+run signoff-10) cover them.
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +322,9 @@ them now. The others name the item of the implementation that will.
      - The floorplan check in CI on the placed layout, and run grade-1.
        Result: synthesis for 10 ns places at 48.95% (522,155 um2), and at
        high effort at 48.07 to 48.21% (512,729 to 514,283 um2), 695 to
-       2,249 um2 over. The implementation must recover that area.
+       2,249 um2 over. Runs area-1 and rtl-1 recovered it: the carry-save
+       lanes and time units place at 46.90% (500,336 um2), and the floorplan
+       check and sign-off of run signoff-10 pass on that layout.
    * - GRADE-3
      - Moving a curve bank moves the ends of the met4 straps that form the
        chip's supply pins, and the abstract check against release 1.1
@@ -331,7 +334,9 @@ them now. The others name the item of the implementation that will.
        closed by their structure and by the placement of the lane logic.
      - ``make abstract-check`` against the committed release 1.1 abstract,
        in every whole sign-off. Grade-1 keeps the floorplan script and its
-       macro places. The implementation's sign-off covers the final layout.
+       macro places. Run signoff-10: ``make abstract-check`` passes on the
+       release 1.3 abstract, and sign-off's ``rebuilt`` check passes on the
+       view without antenna figures.
    * - GRADE-4
      - Pipelining the decoder's frame check sends the first sum at cycle 25
        and fails the bench, and the check needed 2.24 ns more at 10 ns.
@@ -342,8 +347,10 @@ them now. The others name the item of the implementation that will.
      - The bench's first-sum check (``voxel_latency_max`` is 24 in both
        configurations) and the decoder group in run grade-1. Result: the
        frame check keeps +0.331 ns at 10 ns (+0.625 ns at high effort)
-       without any change, so the fallback is not needed. The final path
-       report of the implementation covers the routed layout.
+       without any change, so the fallback is not needed. In the routed
+       layout of run signoff-10 the decoder's ``state`` registers are not
+       among the ten worst ``core_clk`` endpoints, which end at +0.49 ns, and
+       the bench holds the first sum at 24 cycles in both grades.
    * - GRADE-5
      - The 80 MHz power goals of release 1.2 would let a release 1.3 layout
        be 12.5% and 18% worse than release 1.2 in the 80 MHz product.
@@ -351,9 +358,9 @@ them now. The others name the item of the implementation that will.
      - The goals become release 1.2's figures plus the spread between builds
        of run power-2: at most 22.76 mW of logic power and 7.40 mW of clock
        power at 80 MHz.
-     - Sign-off's goals in ``signoff/saft.toml``, which the implementation
-       sets when it leaves release 1.2. Until then the configuration keeps
-       release 1.2's own goals, which stay missed.
+     - Sign-off's goals in ``signoff/saft.toml`` (commit 50ff91f), judged
+       in run signoff-10. Release 1.2's own goals stay missed in its README
+       column.
    * - GRADE-6
      - A budget of 8.7 ns for the data paths derated them twice and credited
        the whole skew of the curve path to the late read registers.
@@ -365,4 +372,6 @@ them now. The others name the item of the implementation that will.
        reads in half a cycle 1.26 ns, the command inputs 1.53 ns and the
        outputs 1.25 to 1.32 ns, as their budgets scale. The
        curve read registers were not late in grade-1 at global route
-       (+0.027 ns on average).
+       (+0.027 ns on average). Run impl-1 timed one routed layout in both
+       grades: setup +1.694 ns at 12.5 ns, where another group is the worst,
+       and +0.087 ns at 10 ns.

@@ -125,17 +125,17 @@ Port budgets and resets
 Every input is assumed to be driven by ``sky130_fd_sc_hd__buf_2`` and every
 output to drive 20 fF. The budgets of the grade (under Speed grades) count
 from the mean clock arrival at the registers that serve each port, on the
-port's own clock.
+port's own clock. The reset inputs are the exception.
 
 ``core_rst_n`` and ``adc_rst_n`` are asynchronous, active low, and must be
 held low for at least 8 ``core_clk`` cycles with ``core_clk`` running. Each
-reaches only synchronizer first stages and clears, within the grade's reset
-bound of its source. On release 1.2 at ss_100C_1v60 the block's own part is
-1.66 ns from the ``core_rst_n`` pin (sign-off's setup report of run
-signoff-8) and 0.53 ns from the ``adc_rst_n`` pin (the flow's timer on
-sign-off's parasitics of the same layout) to the farthest synchronizer. The
-chip must bring each reset from its source to the pin within the bound less
-that part, with no hold or removal check. The timing models cannot carry these
+reaches only synchronizer first stages and clears. Their input delays count
+from the bare clock edge, so each has 7.5 ns in the 80 MHz grade and 6.0 ns
+in the 100 MHz grade from the pin to every synchronizer it reaches. In
+release 1.3 the block's own part is up to 2.48 ns (the flow's timer at
+ss_100C_1v60 on the routed layout of run signoff-10). The chip must bring
+each reset from its source to the pin within the grade's bound less that
+part, with no hold or removal check. The timing models cannot carry these
 bounds, because they name inner pins.
 
 Scan

@@ -238,12 +238,49 @@ those of the grade report's own global route.
      - 0 (388 edges over the adjusted capacity, by 423 tracks)
      - not run
      - 548,499 (522,155 placed, 48.95%)
+   * - `impl-1 <impl-1.rst>`_
+     - 50ff91f
+     - first 100 MHz build, routed, sign-off's timing and power groups only
+     - +0.087 at 10 ns, +1.694 at 12.5 ns
+     - 0
+     - +0.103 (ff)
+     - 0 (445 edges over the adjusted capacity, by 550 tracks)
+     - 0
+     - 542,728 (514,283 placed, 48.21%)
+   * - `area-1 <area-1.rst>`_
+     - 50ff91f, b8fd64f
+     - placement repair trials; the kept one routed, eco stage stopped
+     - +0.199 at 10 ns (flow, before the eco)
+     - 0
+     - +0.062 (ff, flow)
+     - 0 (731 edges over the adjusted capacity, by 986 tracks)
+     - not run
+     - 537,646 (506,755 placed, 47.51%)
+   * - `lane-1 <lane-1.rst>`_
+     - 50ff91f
+     - lanes' sums held beside the trace banks, detailed placement
+     - +0.20 (placement)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 514,600 placed, 48.24%
+   * - `rtl-1 <rtl-1.rst>`_
+     - 78d1f06
+     - carry-save lanes and time units, routed twice
+     - +0.100 at 10 ns (flow); -0.959 with the area-1 settings
+     - 0
+     - +0.079 (ff, flow)
+     - 0 (1,146 edges over the adjusted capacity, by 2,021 tracks)
+     - 0
+     - 536,729 (500,336 placed, 46.90%)
 
 ``runs/signoff.csv`` holds the figures that the record check compares, the
 ``saft`` rows of release 1.2, written by ``signoff run signoff/saft.toml
 --record`` in run signoff-8. Release 1.0's rows (run signoff-5) and release
 1.1's (run eco-offset-1) are in the file at those releases' commits.
 
-Verification runs: `mutants-1 <mutants-1.rst>`_ (mutants and coverage),
+Verification runs: `rebuild-2 <rebuild-2.rst>`_ (release 1.2 from a clean
+clone, SIGNOFF OPEN as released), `mutants-1 <mutants-1.rst>`_ (mutants and coverage),
 `mutants-2 <mutants-2.rst>`_ and `mutants-3 <mutants-3.rst>`_ (the
 survivors, and the proof that mutant 20 is masked).
