@@ -274,10 +274,20 @@ those of the grade report's own global route.
      - 0 (1,146 edges over the adjusted capacity, by 2,021 tracks)
      - 0
      - 536,729 (500,336 placed, 46.90%)
+   * - `signoff-10 <signoff-10.rst>`_
+     - ad89b75
+     - release 1.3's layout, SIGNOFF PASS in both grades, working checkout
+     - +0.069 at 10 ns, +2.390 at 12.5 ns
+     - 0
+     - +0.081 (ff)
+     - 0 (1,146 edges over the adjusted capacity, by 2,021 tracks)
+     - 0
+     - 536,729 (500,336 placed, 46.90%)
 
 ``runs/signoff.csv`` holds the figures that the record check compares, the
-``saft`` rows of release 1.2, written by ``signoff run signoff/saft.toml
---record`` in run signoff-8. Release 1.0's rows (run signoff-5) and release
+``saft`` and ``saft_100mhz`` rows of release 1.3's layout, written by ``make
+signoff SIGNOFF_FLAGS=--record`` in run signoff-10. Release 1.2's rows (run
+signoff-8) are in the file at its commit. Release 1.0's rows (run signoff-5) and release
 1.1's (run eco-offset-1) are in the file at those releases' commits.
 
 Verification runs: `rebuild-2 <rebuild-2.rst>`_ (release 1.2 from a clean
