@@ -25,8 +25,9 @@ define figures_stop
 	echo "figures-test: $(1), exit $$status: $$(tail -1 $(FIGURES_TEST)/$(1).log)"
 endef
 
-# a layout without its ff parasitics, a final DEF without components, and a
-# range whose short end already meets setup
+# a layout without its ff parasitics, a final DEF without components, a
+# range whose short end already meets setup, and a timer whose setup slack
+# grows three times as fast as the period (tests/figures/fast_slack_timer.py)
 figures-test:
 	rm -rf $(FIGURES_TEST)
 	mkdir -p $(FIGURES_TEST)/layouts/missing $(FIGURES_TEST)/layouts/unparsed
@@ -38,4 +39,5 @@ figures-test:
 	$(call figures_stop,missing,--layout $(FIGURES_TEST)/layouts/missing $(FIGURES_CONFIGS),missing .*clock_fast.spef)
 	$(call figures_stop,unparsed,--layout $(FIGURES_TEST)/layouts/unparsed $(FIGURES_CONFIGS),no hold buffer share)
 	$(call figures_stop,bracket,--range 13.0 14.0 $(FIGURES_CONFIGS),does not bracket)
+	$(call figures_stop,fast-slack,--pnr "$(PYTHON) tests/figures/fast_slack_timer.py" $(FIGURES_CONFIGS),do not allow)
 	@echo "figures-test: every bad input stopped the figures"

@@ -213,8 +213,7 @@ rebuild-2.
 - The placement repair's area settings (area-1) and the lanes' regions
   (lane-1) are flow options that are not used.
 - `make figures` takes its frequency from the flow's timer, which read setup
-  0.042 ns above OpenROAD's on release 1.2's layout, and its consistency rule
-  between the bisection and each grade's own slack has no bad-input test.
+  0.042 ns above OpenROAD's on release 1.2's layout.
 - Global routing of the release layout has 1,146 gcell edges over the
   router's adjusted capacity (none short of real tracks), more than release
   1.2's 479.
@@ -340,7 +339,7 @@ once on a bad input. The results are those of run signoff-10.
 |---|---|---|---|
 | utilization of the free L area | `scripts/utilization.py DEF` | 46.90% placed, 50.31% routed | a DEF without its outline or macros |
 | hold buffers against the 2.88% target | `scripts/hold_buffers.py --limit 2.88 DEF` | 1.58%, met | `make check-hold-test` |
-| figures of both grades at ss and ff, and the highest frequency | `make figures` | 101.0 MHz; the step failed in signoff-10 on a wrong rule of its own, and passes since | `make figures-test`: a missing SPEF, an unparsed DEF and an unbracketed range |
+| figures of both grades at ss and ff, and the highest frequency | `make figures` | 101.0 MHz; the step failed in signoff-10 on a wrong rule of its own, and passes since | `make figures-test`: a missing SPEF, an unparsed DEF, an unbracketed range, and a stand-in timer whose setup slack grows three times as fast as the period (the consistency rule) |
 | abstract against release 1.1's | `make abstract-check` | equal but for the antenna figures | `make abstract-check-test`: a pin moved by one site |
 | the committed abstract view | `make abstract-view-check` | `abstract/saft_pins.lef` is the view of `abstract/saft.lef` | `make abstract-view-test`: an abstract with a pin without its PORT |
 | approved cell list | `scripts/check_cells.py` | no cell outside the list in any netlist or routed DEF | `make check-cells-test` |
