@@ -284,8 +284,10 @@ and ``adc_clk`` at 20 ns, with the port budgets keeping their share of each
 period. Two reads of the plan against the requirements found the entries
 below, and each was fixed in the plan. The groundwork (the grade's
 configuration, bench clock and SDC variables, and run grade-1) and the
-implementation (runs impl-1, area-1, lane-1, rtl-1 and the release's sign-off,
-run signoff-10) cover them.
+implementation (runs impl-1, area-1, lane-1, rtl-1, the sign-off of run
+signoff-10 and its repetition from a clean checkout, run release-5) cover
+them. Run release-5 rebuilt the final DEF of signoff-10 byte for byte, so each
+result below that names signoff-10 holds for release-5 as well.
 
 .. list-table::
    :header-rows: 1

@@ -284,6 +284,16 @@ those of the grade report's own global route.
      - 0
      - 536,729 (500,336 placed, 46.90%)
 
+   * - `release-5 <release-5.rst>`_
+     - b23d26c
+     - clean-checkout make signoff, SIGNOFF PASS in both grades; --release PASS in both
+     - +0.069 at 10 ns, +2.390 at 12.5 ns
+     - 0
+     - +0.081 (ff)
+     - 0 (1,146 edges over the adjusted capacity, by 2,021 tracks)
+     - 0
+     - 536,729 (500,336 placed, 46.90%)
+
 ``runs/signoff.csv`` holds the figures that the record check compares, the
 ``saft`` and ``saft_100mhz`` rows of release 1.3's layout, written by ``make
 signoff SIGNOFF_FLAGS=--record`` in run signoff-10. Release 1.2's rows (run

@@ -11,25 +11,32 @@ SRAM macros, on an L-shaped outline. One layout signs off in two speed
 grades: `core_clk` at 80 MHz with `adc_clk` at 40 MHz, and `core_clk` at
 100 MHz with `adc_clk` at 50 MHz.
 
+| Release | Commit | Sign-off | Runs |
+|---|---|---|---|
+| 1.3 | b23d26c | SIGNOFF PASS at 80 MHz and at 100 MHz on one layout, also at `--release` | release-5, signoff-10 |
+| 1.2 | 16b1cc3 | SIGNOFF OPEN: the goals check (two power goals) and the `rebuilt` check (the abstract's antenna figures), both listed as open | release-4, rebuild-2 |
+| 1.1 | 07352ff | SIGNOFF PASS at 80 MHz, with the channel-offset ECO | release-2, rebuild-1 |
+| 1.0 | 29c34d6 | SIGNOFF PASS at 80 MHz | release-1, rebuild-1 |
+
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of release 1.3 (run signoff-10), generated
+The picture is the routed layout of release 1.3 (runs signoff-10 and
+release-5, whose final DEFs are equal), generated
 by `flow/finish.tcl` in the flow's finish stage (`build/layout/routed.png`)
 and copied here.
 
 ## Release 1.3
 
-**Release 1.3 is not declared yet. Its candidate is commit 39d90e9.** Later commits add
-only records and documents. On
-one layout, built for the 100 MHz grade, run signoff-10 gave SIGNOFF PASS in
-both configurations: 30 checks of `signoff/saft.toml` at 80 MHz and
-30 checks of `signoff/saft_100mhz.toml` at 100 MHz, with every locked limit
-and the release's goals met. It ran in the working checkout, not from a clean
-one, and the project's `make figures` step failed there on a consistency rule
-of its own that was wrong (it expected the setup slack to grow with the period
-along one path); the corrected rule passes on the same layout. A clean-checkout
-`make signoff` of the candidate has not been run, so the release is not
-declared; that run is the next step.
+**Release 1.3 is commit b23d26c, at SIGNOFF PASS in both grades (run
+release-5).** One layout, built for the 100 MHz grade, signs off at 80 MHz
+under `signoff/saft.toml` and at 100 MHz under `signoff/saft_100mhz.toml`.
+`make signoff` from a clean clone of b23d26c into an empty build folder gave
+SIGNOFF PASS in both configurations with 31 checks each, the lock and record
+checks among them, and all twelve of the project's steps passed. `signoff
+run --release` then passed for both configurations in the same checkout.
+Every locked limit and the release's goals are met, and `signoff/pending` is
+empty. The layout is that of run signoff-10, equal byte for byte in its
+final DEF, netlist and Liberty models.
 
 The layout is built once, for the 100 MHz grade, and both configurations
 judge it: `signoff/saft.toml` at 80 MHz and `signoff/saft_100mhz.toml` at
@@ -88,11 +95,12 @@ sign-offs and the project's checks. What changed from release 1.2:
 | static IR drop, VPWR | under 3% | 1.47% | 1.60% |
 | cells at synthesis | about 38,000 | 37,785 | the same |
 | mutants caught, all / control | 85% / 70% | 96.7% / 100% | |
-| sign-off | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks |
+| sign-off | SIGNOFF PASS | PASS, 31 checks, also at `--release` | PASS, 31 checks, also at `--release` |
 
-Timing, power, IR and mutant figures are sign-off's (run signoff-10); clock,
-hold-buffer, utilization and frequency figures are `make figures` on the same
-layout. The power goals are judged at 80 MHz only, as the plan sets them.
+Timing, power, IR and mutant figures are sign-off's, clock, hold-buffer,
+utilization and frequency figures those of `make figures`, all from run
+release-5 (commit b23d26c), which repeated run signoff-10's figures exactly.
+The power goals are set in `signoff/saft.toml` and judged at 80 MHz only.
 
 ## Release 1.2
 
@@ -195,12 +203,11 @@ utilization figures the project's own scripts' on the routed DEF.
 ## Open items and weaknesses
 
 `signoff/pending` is empty for release 1.3: nothing that sign-off or the
-project's checks find is open on the candidate layout. Release 1.2's open
-items (its power goals, its clock targets and the abstract's antenna
+project's checks find is open on the release layout (run release-5).
+Release 1.2's open items (its power goals, its clock targets and the abstract's antenna
 figures) are in its column of the targets table and in runs signoff-8 and
 rebuild-2.
 
-- Release 1.3 has not been signed off from a clean checkout (see above).
 - The worst setup path at 100 MHz is still a lane's read select into trace
   bank 0 (+0.10 ns by the flow's timer). Synthesis rebuilt the carry tree
   of the lane's sum as full adders where its own estimate showed slack
@@ -251,8 +258,9 @@ These stand open as well:
   design's wherever the sum is stored. The step from there to the ports is
   argued, not proved, and a check of two whole fit units was undecided
   (mutants-3). Mutant 13 of release 1.1 is caught now.
-- Sign-off's RTL check compares 1,102 of 21,698 points over 20,000 random
-  cycles only (signoff-8), and its DRC leaves density unchecked, as its notes say.
+- Sign-off's RTL check leaves 270 of 21,698 compare points on 20,000 random
+  cycles, not proved (release-5; 1,102 in release 1.2's signoff-8), and its
+  DRC leaves density unchecked, as its notes say.
 - The flow's timer reads the reset bound from `core_rst_n` tighter than
   sign-off's, and the stages before the eco read the port budgets before the
   extracted wires (extract-1).
@@ -306,9 +314,9 @@ project's own checks below, and the whole sign-off of
 every open item is listed in `signoff/pending`. Sign-off runs on
 `SIGNOFF_JOBS` cores (8 by default), synthesis and the layout tools on
 `SYNTH_THREADS` and `PNR_THREADS` threads (4 each); `SIGNOFF_FLAGS=--record`
-renews `runs/signoff.csv`. In run signoff-10 the two sign-offs took 983 s
-and about 800 s at 12 jobs on a 15-core machine, after a layout build of
-about 8 minutes at 4 threads.
+renews `runs/signoff.csv`. From a clean checkout (run release-5) the whole
+command took 2,625 s on a 15-core machine at 12 jobs: the two sign-offs took
+1,008 s and 966 s, after a layout build of about 11 minutes at 4 threads.
 `make views` writes the hand-off views to `build/views` and checks each.
 
 Other targets: `make synth count`, `make place`, `make cts route eco finish
@@ -326,20 +334,20 @@ synthesis, place-and-route, simulation and equivalence tools named in
 Python 3 and the sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros.
 Only SIGNOFF PASS from `signoff run signoff/saft.toml` signs the design off
 at 80 MHz, and from `signoff/saft_100mhz.toml` at 100 MHz; release 1.2
-stands at SIGNOFF OPEN with its items, and release 1.3's candidate has
-SIGNOFF PASS in both from the working checkout (run signoff-10).
+stands at SIGNOFF OPEN with its items, and release 1.3 at SIGNOFF PASS in
+both (run release-5).
 
 ## The project's own checks
 
 Sign-off does not measure every target, so these scripts stand beside it.
 Each reads the run's own files, fails when it cannot run, and was seen to fail
-once on a bad input. The results are those of run signoff-10.
+once on a bad input. The results are those of run release-5.
 
 | Check | Command | Last result | Fails on |
 |---|---|---|---|
 | utilization of the free L area | `scripts/utilization.py DEF` | 46.90% placed, 50.31% routed | a DEF without its outline or macros |
 | hold buffers against the 2.88% target | `scripts/hold_buffers.py --limit 2.88 DEF` | 1.58%, met | `make check-hold-test` |
-| figures of both grades at ss and ff, and the highest frequency | `make figures` | 101.0 MHz; the step failed in signoff-10 on a wrong rule of its own, and passes since | `make figures-test`: a missing SPEF, an unparsed DEF, an unbracketed range, and a stand-in timer whose setup slack grows three times as fast as the period (the consistency rule) |
+| figures of both grades at ss and ff, and the highest frequency | `make figures` | 101.0 MHz (release-5); the step failed in signoff-10 on a wrong rule of its own | `make figures-test`: a missing SPEF, an unparsed DEF, an unbracketed range, and a stand-in timer whose setup slack grows three times as fast as the period (the consistency rule) |
 | abstract against release 1.1's | `make abstract-check` | equal but for the antenna figures | `make abstract-check-test`: a pin moved by one site |
 | the committed abstract view | `make abstract-view-check` | `abstract/saft_pins.lef` is the view of `abstract/saft.lef` | `make abstract-view-test`: an abstract with a pin without its PORT |
 | approved cell list | `scripts/check_cells.py` | no cell outside the list in any netlist or routed DEF | `make check-cells-test` |
