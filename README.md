@@ -260,7 +260,9 @@ These stand open as well:
   (mutants-3). Mutant 13 of release 1.1 is caught now.
 - Sign-off's RTL check leaves 270 of 21,698 compare points on 20,000 random
   cycles, not proved (release-5; 1,102 in release 1.2's signoff-8), and its
-  DRC leaves density unchecked, as its notes say.
+  DRC leaves density unchecked, as its notes say. The project's own
+  equivalence check proves release 1.3's hand-off netlist equal to the RTL
+  (equiv-1), but that is not sign-off's check.
 - The flow's timer reads the reset bound from `core_rst_n` tighter than
   sign-off's, and the stages before the eco read the port budgets before the
   extracted wires (extract-1).
@@ -356,6 +358,7 @@ once on a bad input. The results are those of run release-5.
 | four-state simulation, no control output unknown after reset | `make xcheck` | pass | a copy of the RTL without one status reset |
 | scan shift through every chain | `make scan-shift` | 9 chains | a copy of the netlist with one chain cut |
 | equivalence of the placed netlist | `make equiv` | equivalent | a copy with one gate changed |
+| equivalence of the hand-off netlist, a step of `make signoff` | `make equiv EQUIV_NETLIST=build/views/saft.v` | equivalent in 13 s (equiv-1, on release-5's layout) | a copy with one `or2_1` made an `and2_1`: no proof, exit 2 after 498 s (equiv-1) |
 | ECO stage on a planted miss and on its own result | `make eco-test eco-test-clean` | mended; nothing to change (eco-2) | the test fails if the stage changes nothing on the planted copy or anything on its own result |
 | mutant against the design | `make mutant-equiv MUTANT=N` | 20 undecided after 929 s (mutants-2) | mutant 103 of the default draw (differs at `cmd_ready`) |
 | mutant 20 masked in the fit unit | `make mutant20-proof` | proved in 10 s (mutants-3) | `make mutant20-proof-test`: the fix step's store without its guard is not proved |
