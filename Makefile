@@ -162,6 +162,8 @@ mutant20-proof-test: mutant20-proof
 	  echo "mutant20-proof-test: the unguarded store passed"; exit 1; fi
 	@echo "mutant20-proof-test: the unguarded store did not pass, as expected"
 
+include tests/formal/time_unit.mk
+
 # continuous integration
 CI_DIR := build/ci
 CI_VENV ?= $(CI_DIR)/venv

@@ -301,7 +301,8 @@ signoff-8) are in the file at its commit. Release 1.0's rows (run signoff-5) and
 1.1's (run eco-offset-1) are in the file at those releases' commits.
 
 Verification runs: `equiv-1 <equiv-1.rst>`_ (release 1.3's hand-off netlist
-proved equal to the RTL), `rebuild-2 <rebuild-2.rst>`_ (release 1.2 from a clean
+proved equal to the RTL), `proof-1 <proof-1.rst>`_ (the carry-save time
+unit against the former one, in parts), `rebuild-2 <rebuild-2.rst>`_ (release 1.2 from a clean
 clone, SIGNOFF OPEN as released), `mutants-1 <mutants-1.rst>`_ (mutants and coverage),
 `mutants-2 <mutants-2.rst>`_ and `mutants-3 <mutants-3.rst>`_ (the
 survivors, and the proof that mutant 20 is masked).

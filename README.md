@@ -214,9 +214,11 @@ rebuild-2.
   (run rtl-1), so the margin rests on synthesis, not on the RTL's structure.
 - The fit's multiplier was not restructured; the area came from the lanes
   and time units alone (run rtl-1).
-- The time units' new stage contents were compared with the former units by
-  2 million random cycles, not proved equal; sign-off's RTL check proves the
-  netlist against the new RTL.
+- The time units' new carry-save products are checked against the former
+  units in parts by the model checker (`make time-unit-proof`, run proof-1),
+  but the steps that join the parts (the radix-4 rows summing to the product,
+  the former split products, and the unchanged stages 9 to 12 by their text)
+  are argued by hand, so the whole is not one machine proof.
 - The placement repair's area settings (area-1) and the lanes' regions
   (lane-1) are flow options that are not used.
 - `make figures` takes its frequency from the flow's timer, which read setup
@@ -326,7 +328,7 @@ gds`, `make cts CLOCK_TRUNK=1` (the trunk variant), `make GRADE=saft_100mhz
 ...` (any target in the 100 MHz grade), `make grade-report` (the
 global-routed block by unit and pipeline stage, in the grade that
 `GRADE_REPORT` names), `make early EARLY_CONFIG=saft_100mhz`, `make clock-report`,
-`make clock-targets`, `make mutant20-proof`, `make abstract-check`, `make eco-test`, `make
+`make clock-targets`, `make mutant20-proof`, `make time-unit-proof`, `make abstract-check`, `make eco-test`, `make
 eco-test-clean`, `make views-test`, `make xcheck`, `make scan-shift`, `make
 equiv`, `make nrx5` and `make gates`.
 
@@ -361,6 +363,7 @@ once on a bad input. The results are those of run release-5.
 | equivalence of the hand-off netlist, a step of `make signoff` | `make equiv EQUIV_NETLIST=build/views/saft.v` | equivalent in 13 s (equiv-1, on release-5's layout) | a copy with one `or2_1` made an `and2_1`: no proof, exit 2 after 498 s (equiv-1) |
 | ECO stage on a planted miss and on its own result | `make eco-test eco-test-clean` | mended; nothing to change (eco-2) | the test fails if the stage changes nothing on the planted copy or anything on its own result |
 | mutant against the design | `make mutant-equiv MUTANT=N` | 20 undecided after 929 s (mutants-2) | mutant 103 of the default draw (differs at `cmd_ready`) |
+| time unit against the former one (commit 78d1f06) | `make time-unit-proof` | every part passed in 7 min 27 s (proof-1) | `make time-unit-proof-test`: a flipped row bit, a stage 8 add without its top carry, and a stage 10 register fed from the wrong stage |
 | mutant 20 masked in the fit unit | `make mutant20-proof` | proved in 10 s (mutants-3) | `make mutant20-proof-test`: the fix step's store without its guard is not proved |
 | clock report | `make clock-report` | see the integration notes | `make clock-report-test` |
 | the bench at N_RX = 5 | `make nrx5` | an `OFFSET` to channel 5 refused | `make nrx5-test`: the same case at N_RX = 6 |
