@@ -204,8 +204,8 @@ utilization figures the project's own scripts' on the routed DEF.
 
 `signoff/pending` is empty for release 1.3: nothing that sign-off or the
 project's checks find is open on the release layout (run release-5).
-Release 1.2's open items (its power goals, its clock targets and the abstract's antenna
-figures) are in its column of the targets table and in runs signoff-8 and
+Release 1.2's open items (its power goals, its clock targets and the
+abstract's antenna figures) are in its column of the targets table and in runs signoff-8 and
 rebuild-2.
 
 - The worst setup path at 100 MHz is still a lane's read select into trace
@@ -219,6 +219,11 @@ rebuild-2.
   but the steps that join the parts (the radix-4 rows summing to the product,
   the former split products, and the unchanged stages 9 to 12 by their text)
   are argued by hand, so the whole is not one machine proof.
+  Bad inputs were tried against the row and finish parts and the text
+  comparison only.
+- The hand-off netlist's equivalence step (equiv-1) was added to `make
+  signoff` after release 1.3 was signed off, and its bad input ended without
+  an answer (exit 2) rather than with a found difference.
 - The placement repair's area settings (area-1) and the lanes' regions
   (lane-1) are flow options that are not used.
 - `make figures` takes its frequency from the flow's timer, which read setup
