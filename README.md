@@ -309,9 +309,9 @@ design and bench checks and the early check of the 100 MHz configuration,
 the proof of mutant 20 with its bad input, and the committed abstract view
 with its refusal of a bad abstract.
 `CI_JOBS` defaults to 8.
-`.ci/run` passed on 5400ffb, the declaration of release 1.3, from a clean
-clone with an empty HOME in 405 s, 17 steps (before that on 734f321 in
-346 s, and on 16b1cc3 in 278 s, run release-4).
+`.ci/run` passed on ddc6fa2 from a clean clone with an empty HOME in 373 s,
+17 steps (before that on 5400ffb, the declaration of release 1.3, in 405 s,
+and on 16b1cc3 in 278 s, run release-4).
 
 `make signoff` builds the layout from the RTL to the GDS for the 100 MHz
 grade (synthesis, floorplan, power grid, scan, placement, clock trees,
