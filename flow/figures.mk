@@ -26,8 +26,9 @@ define figures_stop
 endef
 
 # a layout without its ff parasitics, a final DEF without components, a
-# range whose short end already meets setup, and a timer whose setup slack
-# grows three times as fast as the period (tests/figures/fast_slack_timer.py)
+# range whose short end already meets setup, a timer whose setup slack grows
+# three times as fast as the period (tests/figures/fast_slack_timer.py) and
+# the same timer leaving out an endpoint group
 figures-test:
 	rm -rf $(FIGURES_TEST)
 	mkdir -p $(FIGURES_TEST)/layouts/missing $(FIGURES_TEST)/layouts/unparsed
@@ -40,4 +41,5 @@ figures-test:
 	$(call figures_stop,unparsed,--layout $(FIGURES_TEST)/layouts/unparsed $(FIGURES_CONFIGS),no hold buffer share)
 	$(call figures_stop,bracket,--range 13.0 14.0 $(FIGURES_CONFIGS),does not bracket)
 	$(call figures_stop,fast-slack,--pnr "$(PYTHON) tests/figures/fast_slack_timer.py" $(FIGURES_CONFIGS),do not allow)
+	$(call figures_stop,dropped-group,--pnr "$(PYTHON) tests/figures/fast_slack_timer.py --drop-group" $(FIGURES_CONFIGS),1 of its 2 endpoint groups)
 	@echo "figures-test: every bad input stopped the figures"

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import math
 import os
 import re
 import shlex
@@ -35,6 +36,27 @@ def number(pattern, text, what, source):
     return float(match.group(1))
 
 
+def endpoint_groups(text, source):
+    announced = re.search(r"^groups (\d+)$", text, re.M)
+    if announced is None:
+        raise FigureError(f"no endpoint groups in {source}")
+    groups = {}
+    for line in text.splitlines():
+        if not line.startswith("group "):
+            continue
+        match = re.fullmatch(r"group (\S+) (\S+) (\d+) (\S.*)", line)
+        try:
+            setup, hold = float(match.group(1)), float(match.group(2))
+        except (AttributeError, ValueError):
+            raise FigureError(f"{source}: unreadable group line '{line}'") from None
+        if math.isnan(setup) or math.isnan(hold):
+            raise FigureError(f"{source}: unreadable group line '{line}'")
+        groups[match.group(4)] = {"setup": setup, "hold": hold, "endpoints": int(match.group(3))}
+    if len(groups) != int(announced.group(1)):
+        raise FigureError(f"{source} lists {len(groups)} of its {announced.group(1)} endpoint groups")
+    return groups
+
+
 def grade_values(config, log):
     status, text = run([sys.executable, "scripts/grade_vars.py", config], log)
     if status != 0:
@@ -67,17 +89,18 @@ class Timer:
         self.out = out
         self.results = {}
 
-    def time(self, corner, values):
+    def time(self, corner, values, groups=False):
         numbers = {name: round(float(values[name]), 4) for name in FUNC_VARS}
         key = (corner,) + tuple(numbers.values())
-        if key in self.results:
+        if key in self.results and (not groups or "groups" in self.results[key]):
             return self.results[key]
         tag = f"{corner}_{numbers['SAFT_CORE_PERIOD_NS']:.3f}"
         result = os.path.join(self.out, "trials", f"{tag}.txt")
         env = dict(os.environ, FIGURES_CORNER=corner, FIGURES_RESULT=result,
                    SAFT_BUILD=self.layout, FIGURES_DB=os.path.join(self.layout, "10_finish.odb"),
                    FIGURES_SPEF=os.path.join(self.layout, f"clock_{corner}.spef"),
-                   FIGURES_VARS=" ".join(f"{name}={value:g}" for name, value in numbers.items()))
+                   FIGURES_VARS=" ".join(f"{name}={value:g}" for name, value in numbers.items()),
+                   FIGURES_GROUPS="1" if groups else "0")
         log = os.path.join(self.out, "logs", f"timing_{tag}.log")
         status, _ = run(self.pnr + ["flow/figures.tcl"], log, env)
         if status != 0 or not os.path.exists(result):
@@ -91,6 +114,8 @@ class Timer:
             period = number(rf"^period {clock} (\S+)$", text, f"{clock} period", result)
             if abs(period - numbers[name]) > 1e-4:
                 raise FigureError(f"{result}: {clock} was timed at {period} ns, not {numbers[name]} ns")
+        if groups:
+            found["groups"] = endpoint_groups(text, result)
         self.results[key] = found
         return found
 
@@ -158,6 +183,35 @@ def area_figures(layout, out, hold_limit):
     return found
 
 
+def check_groups(grade, own, hold):
+    """The groups of both corners agree and hold the worst endpoint of each."""
+    if {name: group["endpoints"] for name, group in own["groups"].items()} != \
+            {name: group["endpoints"] for name, group in hold["groups"].items()}:
+        raise FigureError(f"{grade}: the endpoint groups at ss and ff differ")
+    for session, check, wns in ((own, "setup", "setup_wns"), (hold, "hold", "hold_wns")):
+        worst = min(group[check] for group in session["groups"].values())
+        if abs(worst - session[wns]) > 1e-4:
+            raise FigureError(f"{grade}: the worst {check} slack of the endpoint groups is {worst:+.4f} ns, "
+                              f"but the {check} WNS is {session[wns]:+.4f} ns")
+
+
+def group_key(name):
+    return re.sub(r"[^a-z0-9]+", "_", name.lower()).strip("_")
+
+
+def literal(name):
+    return " ".join(f"``{word}``" if re.search(r"[_*]", word) else word for word in name.split())
+
+
+def listing(names):
+    names = [literal(name) for name in names]
+    return names[0] if len(names) == 1 else ", ".join(names[:-1]) + " and " + names[-1]
+
+
+def slack_text(value):
+    return "none" if math.isinf(value) else f"{value:+.3f}"
+
+
 def table(rows):
     widths = [max(len(row[index]) for row in rows) for index in range(len(rows[0]))]
     rule = "  ".join("=" * width for width in widths)
@@ -181,6 +235,8 @@ def main():
                         help="largest share of the cell area in hold buffers, %%")
     parser.add_argument("--clock-targets", nargs=3, type=float, default=(3.5, 0.30, 0.20),
                         metavar=("MEAN", "SKEW", "PORT"))
+    parser.add_argument("--metal-fix-slack", type=float, default=0.3,
+                        help="setup slack at ss that a fix in metal with the spare cells needs, ns")
     args = parser.parse_args()
 
     def local(path):
@@ -214,8 +270,9 @@ def main():
         timer = Timer(pnr, layout, out)
         figures = {}
         for grade, values in grades:
-            own = timer.time("slow", values)
-            hold = timer.time("fast", values)
+            own = timer.time("slow", values, groups=True)
+            hold = timer.time("fast", values, groups=True)
+            check_groups(grade, own, hold)
             share = shares(values)
             low, low_wns, high, high_wns, trials = bisect(timer, share, *args.range, args.step)
             period = float(values["SAFT_CORE_PERIOD_NS"])
@@ -233,6 +290,11 @@ def main():
                               "trials": trials}
             for corner in CORNERS:
                 figures[grade]["clock", corner] = clock_figures(pnr, layout, out, grade, values, corner, targets)
+        groups = list(figures[grades[0][0]]["own"]["groups"])
+        if any(list(entry["own"]["groups"]) != groups for entry in figures.values()):
+            raise FigureError("the grades have different endpoint groups")
+        if len({group_key(name) for name in groups}) != len(groups):
+            raise FigureError("two endpoint groups share a key")
     except FigureError as error:
         print(f"grade_figures: FAIL, {error}", file=sys.stderr)
         return 1
@@ -264,15 +326,43 @@ def main():
     add("setup_wns_implied_ss", "largest setup WNS that the bisection allows", "ss", "ns",
         [f"{figures[grade]['implied']:+.3f}" for grade in names])
 
+    group_rows = []
+    for name in groups:
+        key = group_key(name)
+        group_rows.append((f"setup_slack_ss_{key}", "ss", "ns",
+                           [slack_text(figures[grade]["own"]["groups"][name]["setup"]) for grade in names]))
+        group_rows.append((f"hold_slack_ff_{key}", "ff", "ns",
+                           [slack_text(figures[grade]["hold"]["groups"][name]["hold"]) for grade in names]))
+        group_rows.append((f"endpoints_{key}", "", "",
+                           [str(figures[grade]["own"]["groups"][name]["endpoints"]) for grade in names]))
+
     with open(os.path.join(out, "figures.csv"), "w", newline="") as handle:
         writer = csv.writer(handle)
         writer.writerow(["figure", "corner", "unit"] + names)
         for key, _, corner, unit, values in rows:
             writer.writerow([key, corner, unit] + values)
+        for key, corner, unit, values in group_rows:
+            writer.writerow([key, corner, unit] + values)
 
     lines = [["Figure", "Corner"] + [f"{grade}, {figures[grade]['period']:g} ns" for grade in names]]
     for _, label, corner, unit, values in rows:
         lines.append([label + (f" ({unit})" if unit else ""), corner] + values)
+    room = [["Endpoint group"] + [f"{grade} {column}" for grade in names
+                                  for column in ("setup ss (ns)", "hold ff (ns)", "endpoints")]]
+    for name in groups:
+        row = [literal(name)]
+        for grade in names:
+            row += [slack_text(figures[grade]["own"]["groups"][name]["setup"]),
+                    slack_text(figures[grade]["hold"]["groups"][name]["hold"]),
+                    str(figures[grade]["own"]["groups"][name]["endpoints"])]
+        room.append(row)
+    short = []
+    for grade in names:
+        below = [name for name in groups if figures[grade]["own"]["groups"][name]["setup"] < args.metal_fix_slack]
+        if below:
+            short.append(f"more than {listing(below)} {'has' if len(below) == 1 else 'have'} in {grade}")
+        else:
+            short.append(f"less than every group has in {grade}")
     first = figures[names[0]]
     share = first["share"]
     shared = all(figures[grade]["share"] == share for grade in names)
@@ -292,6 +382,18 @@ def main():
         "the registers of the clock, SRAM clock pins aside, and the port-register skew is the largest distance of "
         f"a port register from the register mean. The hold buffers are {'over' if hold_over else 'within'} their "
         f"limit of {args.hold_limit:g} % of the cell area.",
+        "",
+        "Room for a later fix",
+        "--------------------",
+        "",
+        "The endpoints are grouped by unit for the register data pins and clock gate enables, by macro and pin "
+        "kind for the SRAM inputs, and by pin pattern for the outputs. Each group shows its worst setup slack at "
+        "ss and hold slack at ff at the grade's own period, and the number of its endpoints that are timed.",
+        "",
+        table(room),
+        "",
+        f"A fix made in metal only, with the spare cells, needs about {args.metal_fix_slack:g} ns of setup slack "
+        "at ss for a gate and two short wires, which is " + ", and ".join(short) + ".",
         "",
         "Method",
         "------",
