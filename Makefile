@@ -250,7 +250,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_CONFIGS := $(TOP) $(TOP)_100mhz
 SIGNOFF_STEPS := signoff utilization-placed utilization-routed hold-buffers figures abstract-check abstract-view-check \
-  cells-final equiv-final xcheck scan-shift nrx5 gates
+  cells-final equiv-final equiv-final-test xcheck scan-shift nrx5 gates
 SIGNOFF_STEPS.$(TOP) := $(SIGNOFF_STEPS)
 # the 100 MHz grade judges the same layout, so only its sign-off runs again
 SIGNOFF_STEPS.$(TOP)_100mhz := signoff
@@ -271,6 +271,7 @@ so.$(TOP)_100mhz.signoff = signoff run signoff/$(TOP)_100mhz.toml -j $(SIGNOFF_J
 so.$(TOP).cells-final = $(CHECK_CELLS) $(NETLIST) build/layout/4_global_place.v build/layout/6_detail_place.v \
   build/layout/final.v build/layout/final.def
 so.$(TOP).equiv-final = $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(VIEWS)/$(TOP).v EQUIV_DIR=build/equiv/final
+so.$(TOP).equiv-final-test = $(MAKE) --no-print-directory equiv-final-test
 so.$(TOP).xcheck = $(MAKE) --no-print-directory xcheck
 so.$(TOP).scan-shift = $(MAKE) --no-print-directory scan-shift
 so.$(TOP).nrx5 = $(MAKE) --no-print-directory nrx5-test
