@@ -95,11 +95,8 @@ set_output_delay {*}$adc -max $output_budget [get_ports {scan_out[0]}]
 set_output_delay {*}$adc -min 0.0 [get_ports {scan_out[0]}]
 
 # resets
-# core_rst_n and adc_rst_n are asynchronous: they have no timing relation to either clock tree, and their input
-# delays only give the one-period bounds below a start. So they count from the bare clock edge, not from the
-# mean clock arrival at the registers, which would charge the tree's insertion delay (about 5 ns at ss) to a
-# path that never meets the tree. The bound from the port to each synchroniser is then the period less the
-# command budget: 7.5 ns in the 80 MHz grade and 6.0 ns in the 100 MHz grade.
+# The reset inputs are timed from the bare clock edge, since these asynchronous paths never meet the clock
+# tree and would otherwise be charged its insertion delay.
 set_input_delay -clock core_clk -max $command_input [get_ports core_rst_n]
 set_input_delay -clock core_clk -min 0.0 [get_ports core_rst_n]
 set_input_delay -clock adc_clk -max $command_input [get_ports adc_rst_n]
