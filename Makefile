@@ -164,12 +164,41 @@ mutant20-proof-test: mutant20-proof
 
 include tests/formal/time_unit.mk
 
+# spare cells of the placed block: budget, window, both distances and fixed gates
+SPARES = SAFT_BUILD=build/layout $(PYTHON) scripts/spares.py check
+SPARES_TEST := build/spares-test
+
+.PHONY: spares spares-test
+spares:
+	$(SPARES) $(PLACED_DEF)
+
+# the check must fail on the placed block less its busiest full cluster, on a
+# tighter budget, and with a spare gate left free to move
+spares-test: spares
+	rm -rf $(SPARES_TEST) && mkdir -p $(SPARES_TEST)
+	cluster=$$($(SPARES) --busiest $(PLACED_DEF)) && \
+	  awk -v prefix="spare_$${cluster}_" '!($$1 == "-" && index($$2, prefix) == 1)' $(PLACED_DEF) > $(SPARES_TEST)/removed.def
+	awk '!done && $$1 == "-" && $$2 ~ /^spare_.*_nand2_2_/ { sub(/ FIXED /, " PLACED "); done = 1 } 1' $(PLACED_DEF) \
+	  > $(SPARES_TEST)/loose.def
+	@status=0; $(SPARES) $(SPARES_TEST)/removed.def > $(SPARES_TEST)/removed.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q 'from a full cluster, over' $(SPARES_TEST)/removed.log; then \
+	  echo "spares-test: the layout without a cluster passed"; exit 1; fi; \
+	echo "spares-test: removed cluster, $$(grep FAIL $(SPARES_TEST)/removed.log)"
+	@status=0; $(SPARES) --budget 0.002 $(PLACED_DEF) > $(SPARES_TEST)/budget.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q 'over the budget' $(SPARES_TEST)/budget.log; then \
+	  echo "spares-test: a budget of 0.2% passed"; exit 1; fi; \
+	echo "spares-test: tight budget, $$(grep FAIL $(SPARES_TEST)/budget.log)"
+	@status=0; $(SPARES) $(SPARES_TEST)/loose.def > $(SPARES_TEST)/loose.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q 'not held in place' $(SPARES_TEST)/loose.log; then \
+	  echo "spares-test: a spare gate free to move passed"; exit 1; fi; \
+	echo "spares-test: loose gate, $$(grep FAIL $(SPARES_TEST)/loose.log)"
+
 # continuous integration
 CI_DIR := build/ci
 CI_VENV ?= $(CI_DIR)/venv
 CI_JOBS ?= 8
 CI_SIGNOFF ?= build/signoff/ci
-CI_STEPS := model cells-test abstract-view signoff signoff-100mhz nrx5 gates mutant20 synth place cells floorplan equiv \
+CI_STEPS := model cells-test abstract-view signoff signoff-100mhz nrx5 gates mutant20 synth place cells floorplan spares equiv \
   early early-100mhz xcheck scan-shift
 
 ci.model = $(CI_VENV)/bin/python -m pytest -p no:cacheprovider model
@@ -181,6 +210,7 @@ ci.abstract-view = $(MAKE) --no-print-directory abstract-view-check abstract-vie
 ci.place = $(MAKE) --no-print-directory ci-place
 ci.cells = $(CHECK_CELLS) $(NETLIST) build/layout/4_global_place.v build/layout/6_detail_place.v $(PLACED_DEF)
 ci.floorplan = $(PYTHON) scripts/check_floorplan.py $(PLACED_DEF)
+ci.spares = $(MAKE) --no-print-directory spares-test
 ci.equiv = $(MAKE) --no-print-directory equiv
 ci.xcheck = $(MAKE) --no-print-directory xcheck
 ci.scan-shift = $(MAKE) --no-print-directory scan-shift

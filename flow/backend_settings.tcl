@@ -43,10 +43,14 @@ set clock_max_skew 0.25
 # more at ss, and the lanes' read selects into them bind setup, launched from
 # registers behind the lane gates that the routed tree reaches 0.4 to 0.5 ns
 # after the banks (run signoff-7). Such a pin may lie up to sram_late_limit
-# after its registers' mean.
+# after its registers' mean. With the spare cells the routed tree brought bank
+# 0's pin 0.34 ns before lane 0's registers at ss, and the select missed by
+# 0.151 ns at 10 ns, while the banks' read paths kept 3.25 ns or more (run
+# spares-2), so the pins come two stages late.
 set sram_late_pattern u_trace*
 set sram_late_buffer sky130_fd_sc_hd__clkbuf_4
-set sram_late_limit 0.6
+set sram_late_stages 2
+set sram_late_limit 0.9
 # setup margin of the repair after the tree, for what routing takes: release
 # 1.2 left the tree stage at +0.065 ns and came to -0.054 ns at global route
 set cts_setup_margin 0.3

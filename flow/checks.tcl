@@ -100,3 +100,13 @@ proc check_macros {core_polygon halo} {
   }
   puts "macros: [llength $macros] placed legally"
 }
+
+# Spare flops are kept from resizing by every repair. The tree builder must
+# wire their clock pins, so the clock stage lets them go while it builds.
+proc hold_spare_flops {held} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      $inst setDoNotTouch $held
+    }
+  }
+}

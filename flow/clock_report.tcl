@@ -298,6 +298,41 @@ proc stats {values} {
   return [format "mean %6.3f  least %6.3f  largest %6.3f  skew %6.3f" $mean $low $high [expr {$high - $low}]]
 }
 
+# each spare flop's clock arrival against the mean of the registers of its
+# clock within spare_clock_reach of it, or of its spare_clock_neighbors nearest
+proc report_spare_flops {name registers arrivals} {
+  global corner spare_clock_reach spare_clock_neighbors
+  set spares {}
+  set others {}
+  foreach pin $registers {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set box [$inst getBBox]
+    set entry [list [get_full_name $pin] [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    if {[string match spare_* [$inst getName]]} { lappend spares $entry } else { lappend others $entry }
+  }
+  if {![llength $spares]} { return }
+  set reach [ord::microns_to_dbu $spare_clock_reach]
+  set offsets {}
+  foreach spare $spares {
+    lassign $spare full x y
+    set ranked [lsort -real -index 0 [lmap other $others {
+      list [expr {hypot([lindex $other 1] - $x, [lindex $other 2] - $y)}] [lindex $other 0] }]]
+    set values {}
+    foreach entry $ranked {
+      if {[lindex $entry 0] > $reach && [llength $values] >= $spare_clock_neighbors} { break }
+      lappend values [dict get $arrivals [lindex $entry 1]]
+    }
+    if {![llength $values]} { error "clock_report: spare flop $full has no neighbour on $name" }
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set value [dict get $arrivals $full]
+    lappend offsets [expr {$value - $mean}]
+    puts [format "    spare flop %-36s arrival %6.3f  %3d neighbours mean %6.3f  offset %+.3f" $full $value \
+      [llength $values] $mean [expr {$value - $mean}]]
+  }
+  puts [format "  %-8s %-7s %d spare flops from their neighbours' mean %+.3f to %+.3f" $name $corner \
+    [llength $spares] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+
 proc report_clock {clock} {
   global corner
   set name [get_name $clock]
@@ -365,6 +400,7 @@ proc report_clock {clock} {
       [llength $port_offsets] [tcl::mathfunc::max {*}$port_offsets]]
   }
   report_taps $arrivals
+  report_spare_flops $name $registers $arrivals
   set line [format "  %-8s %-7s registers by buffer levels:" $name $corner]
   foreach depth [lsort -integer [dict keys $depths]] { append line " $depth: [dict get $depths $depth]" }
   puts $line

@@ -3,6 +3,7 @@ source flow/checks.tcl
 source flow/backend_settings.tcl
 set_thread_count $threads
 read_db $build_dir/6_detail_place.odb
+hold_spare_flops 0
 
 read_corners
 read_constraints $func_sdc
@@ -273,11 +274,15 @@ foreach entry $sram_clocks {
   # A late bank's pin takes a delay buffer in front of its own, so that its
   # clock comes a stage after its read registers' (see sram_late_pattern).
   if {[string match $sram_late_pattern $name]} {
-    set input [get_pins -quiet [get_full_name $sram_buffer]/A]
-    if {$input eq ""} { error "cts: no input pin on the clock buffer of $name/clk$port" }
-    insert_buffer -load_pins $input -buffer_cell $sram_late_buffer \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name sram_late_$sram_leaf -net_name sram_late_net_$sram_leaf
+    set load [get_full_name $sram_buffer]
+    for {set stage 0} {$stage < $sram_late_stages} {incr stage} {
+      set input [get_pins -quiet $load/A]
+      if {$input eq ""} { error "cts: no input pin on the clock buffer $load of $name/clk$port" }
+      set suffix [expr {$stage ? "${sram_leaf}_$stage" : $sram_leaf}]
+      set load [get_full_name [insert_buffer -load_pins $input -buffer_cell $sram_late_buffer \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name sram_late_$suffix -net_name sram_late_net_$suffix]]
+    }
     dict set sram_late_pins $name/clk$port 1
   }
   puts "cts: $name/clk$port beside [$leaf_buffer getName]"
@@ -298,6 +303,7 @@ read_constraints $func_sdc
 estimate_parasitics -placement
 stage_report "tree built, before repair" { report_corners }
 
+hold_spare_flops 1
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin

@@ -76,9 +76,13 @@ proc failing_slacks {setup_margin hold_margin} {
 # the pin, or the driver of the net, that a limit row names
 proc row_driver {pin_name} {
   set pin [get_pins -quiet $pin_name]
-  if {$pin eq ""} { set pin [get_ports -quiet $pin_name] }
+  if {$pin ne ""} {
+    if {[get_property $pin direction] eq "output"} { return $pin }
+  } else {
+    # an output port is a load: its driver is a cell pin on its net
+    set pin [get_ports -quiet $pin_name]
+  }
   if {$pin eq ""} { error "eco: no pin $pin_name" }
-  if {[get_property $pin direction] eq "output"} { return $pin }
   foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
     if {[get_property $other direction] eq "output"} { return $other }
   }

@@ -43,3 +43,41 @@ figures-test:
 	$(call figures_stop,fast-slack,--pnr "$(PYTHON) tests/figures/fast_slack_timer.py" $(FIGURES_CONFIGS),do not allow)
 	$(call figures_stop,dropped-group,--pnr "$(PYTHON) tests/figures/fast_slack_timer.py --drop-group" $(FIGURES_CONFIGS),1 of its 2 endpoint groups)
 	@echo "figures-test: every bad input stopped the figures"
+
+# tables of the specification's spare cells, from the final layout, its clock
+# reports and the 80 MHz sign-off run
+SPARE_FIGURES := doc/spare_figures.rst
+SPARE_FIGURES_BUILD ?= the $(GRADE) build of commit $(shell git describe --always --dirty 2>/dev/null || echo unknown)
+SPARE_FIGURES_SIGNOFF ?= build/signoff/$(TOP)
+SPARE_FIGURES_INPUTS = $(LAYOUT)/final.def $(LAYOUT)/final.v $(LAYOUT)/clock_slow.rpt $(LAYOUT)/clock_fast.rpt
+SPARE_FIGURES_TEST := $(FIGURES_DIR)/spares-test
+
+# $(call spare_figures,SLOW_REPORT,SIGNOFF_DIR,OUT)
+spare_figures = SAFT_BUILD=$(LAYOUT) $(PYTHON) scripts/spare_figures.py --def $(LAYOUT)/final.def --netlist $(LAYOUT)/final.v \
+  --clock ss_100C_1v60=$(1) ff_n40C_1v95=$(LAYOUT)/clock_fast.rpt --signoff $(2) --build "$(SPARE_FIGURES_BUILD)" --out $(3)
+
+.PHONY: spare-figures spare-figures-test
+spare-figures:
+	$(call inputs,$(SPARE_FIGURES_INPUTS))
+	$(call spare_figures,$(LAYOUT)/clock_slow.rpt,$(SPARE_FIGURES_SIGNOFF),$(SPARE_FIGURES))
+
+# the generator must stop on a clock report without its spare flop lines, and
+# on a sign-off folder without its power table
+spare-figures-test:
+	$(call inputs,$(SPARE_FIGURES_INPUTS))
+	@rm -rf $(SPARE_FIGURES_TEST) && mkdir -p $(SPARE_FIGURES_TEST)/signoff
+	@grep -v 'spare flop' $(LAYOUT)/clock_slow.rpt > $(SPARE_FIGURES_TEST)/clock_slow.rpt
+	@cp $(SPARE_FIGURES_SIGNOFF)/report.json $(SPARE_FIGURES_TEST)/signoff/
+	@for case in unparsed missing; do \
+	  if [ $$case = unparsed ]; then report=$(SPARE_FIGURES_TEST)/clock_slow.rpt; signoff=$(SPARE_FIGURES_SIGNOFF); \
+	    expected='lacks its spare flop lines'; \
+	  else report=$(LAYOUT)/clock_slow.rpt; signoff=$(SPARE_FIGURES_TEST)/signoff; expected='No such file'; fi; \
+	  status=0; $(call spare_figures,$$report,$$signoff,$(SPARE_FIGURES_TEST)/$$case.rst) \
+	    > $(SPARE_FIGURES_TEST)/$$case.log 2>&1 || status=$$?; \
+	  cat $(SPARE_FIGURES_TEST)/$$case.log; \
+	  if [ $$status -ne 1 ]; then echo "spare-figures-test: $$case input gave exit $$status, not 1"; exit 1; fi; \
+	  grep -q "$$expected" $(SPARE_FIGURES_TEST)/$$case.log || \
+	    { echo "spare-figures-test: $$case input failed without '$$expected'"; exit 1; }; \
+	  test ! -e $(SPARE_FIGURES_TEST)/$$case.rst || { echo "spare-figures-test: $$case input wrote tables"; exit 1; }; \
+	done
+	@echo "spare-figures-test: the unparsed report and the missing power table both stopped the generator"

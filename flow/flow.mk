@@ -109,8 +109,22 @@ $(LAYOUT_STAMPS)/4_global_place.sha: $(LAYOUT)/3_scan_swap.odb $(LAYOUT_PLAN) $(
 $(LAYOUT)/4_global_place.odb $(LAYOUT)/4_global_place.def $(LAYOUT)/4_global_place.v &: $(LAYOUT_STAMPS)/4_global_place.sha
 	$(call layout_step,4_global_place,$(LAYOUT_ENV) PLACE_STEP=global $(PNR) flow/place.tcl)
 
-$(LAYOUT_STAMPS)/5_scan_stitch.sha: $(LAYOUT)/4_global_place.odb FORCE
-	$(call stamp,flow/scan_stitch.tcl $(LAYOUT_SETTINGS) $(LAYOUT)/4_global_place.odb,$(LAYOUT_ENV))
+# spare clusters over the bulk and along the channels, from the global places
+SPARE_INPUTS = scripts/spares.py scripts/utilization.py flow/spares.tcl flow/checks.tcl $(LAYOUT_SETTINGS) $(LAYOUT_KIT) \
+  $(LAYOUT_SRAM_LEFS) $(LAYOUT)/4_global_place.odb $(LAYOUT)/4_global_place.def
+
+$(LAYOUT_STAMPS)/4_spares.sha: $(LAYOUT)/4_global_place.odb FORCE
+	$(call stamp,$(SPARE_INPUTS),$(LAYOUT_ENV))
+
+$(LAYOUT)/4_spares.odb $(LAYOUT)/4_spares.def $(LAYOUT)/spare_plan.txt $(LAYOUT)/spares.rpt &: $(LAYOUT_STAMPS)/4_spares.sha
+	$(call layout_step,4_spare_plan,SAFT_BUILD=$(LAYOUT) $(PYTHON) scripts/spares.py plan $(LAYOUT)/4_global_place.def \
+	  --out $(LAYOUT)/spare_plan.txt)
+	$(call layout_step,4_spares,$(LAYOUT_ENV) $(PNR) flow/spares.tcl)
+	@cat $(LAYOUT)/logs/4_spare_plan.log | grep -v '^channel'
+	@tail -1 $(LAYOUT)/logs/4_spares.log
+
+$(LAYOUT_STAMPS)/5_scan_stitch.sha: $(LAYOUT)/4_spares.odb FORCE
+	$(call stamp,flow/scan_stitch.tcl $(LAYOUT_SETTINGS) $(LAYOUT)/4_spares.odb,$(LAYOUT_ENV))
 
 $(LAYOUT)/5_scan_stitch.odb $(LAYOUT)/5_scan_stitch.def $(LAYOUT)/chains.txt &: $(LAYOUT_STAMPS)/5_scan_stitch.sha
 	$(call layout_step,5_scan_stitch,$(LAYOUT_ENV) $(PNR) flow/scan_stitch.tcl)

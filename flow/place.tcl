@@ -51,6 +51,7 @@ if {$step eq "global"} {
 }
 
 set_placement_padding -masters $tie_master -left 1 -right 1
+hold_spare_flops 1
 estimate_parasitics -placement
 
 # a buffer at every port. Case analysis hides the test controls from
@@ -114,6 +115,13 @@ puts "place: $sram_input_count SRAM inputs buffered in front of their pins"
 # buffer trees for the scan enable and the other wide nets, then legal places
 repair_design
 detailed_placement
+
+# spare gates and ties stay where the first legalization put them
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst isDoNotTouch]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # setup repair from legal places. Cells that it moves from places that are not
 # legal can land far from where it timed them, over the macros for one

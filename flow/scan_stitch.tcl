@@ -1,6 +1,6 @@
 source flow/settings.tcl
 set_thread_count $threads
-read_db $build_dir/4_global_place.odb
+read_db $build_dir/4_spares.odb
 
 set block [ord::get_db_block]
 set band [ord::microns_to_dbu $scan_band_height]
@@ -139,6 +139,25 @@ set adc_clock [lindex $chain_clocks 0]
 set core_clock [lindex $chain_clocks 1]
 set chains [list [ordered $by_clock($adc_clock)]]
 lappend chains {*}[cut [ordered $by_clock($core_clock)] [expr {$scan_chains - 1}]]
+
+# A spare flop is held from resizing, and the repairs leave its output net
+# alone, so none ends a chain: its Q would drive the wire to scan_out
+# unbuffered. Trailing spare flops move ahead of the chain's last other flop,
+# or ahead of its synchroniser pair.
+set moved_spares 0
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  set chain [lindex $chains $index]
+  set last [expr {[llength $chain] - 1}]
+  while {$last >= 0 && [string match spare_* [[lindex $chain $last] getName]]} { incr last -1 }
+  if {$last < 0} { error "scan_stitch: chain $index holds spare flops only" }
+  if {$last < [llength $chain] - 1} {
+    set at [expr {[info exists is_second([lindex $chain $last])] ? $last - 1 : $last}]
+    set chain [concat [lrange $chain 0 [expr {$at - 1}]] [lrange $chain [expr {$last + 1}] end] [lrange $chain $at $last]]
+    lset chains $index $chain
+    incr moved_spares
+  }
+}
+puts "scan_stitch: $moved_spares chains ended at a spare flop, each now ends at its last other flop"
 set chain_clock [list $adc_clock]
 for {set index 1} {$index < $scan_chains} {incr index} {
   lappend chain_clock $core_clock

@@ -141,6 +141,24 @@ set sram_input_clearance 3.0
 set sram_input_buffer sky130_fd_sc_hd__buf_4
 set grt_layer_adjustments {{met1 0.45} {met2 0.35} {met3 0.10} {met4 0.10}}
 
+# spare cells
+# A free strip narrower than spare_channel_width between macro halos, or
+# between a halo and the core edge, is a channel. Full clusters cover the bulk
+# at spare_bulk_reach less a margin for the detailed placer's moves.
+set spare_budget 0.005
+set spare_channel_width 50.0
+set spare_bulk_reach 200.0
+set spare_reach_margin 15.0
+set spare_channel_pitch 300.0
+set spare_channel_reach 170.0
+set spare_clock_reach 60.0
+set spare_clock_neighbors 8
+set spare_tie_fanout 16
+set spare_fence_fill 0.7
+set spare_full {inv_2 2 nand2_2 2 nor2_2 2 a21oi_2 1 o21ai_2 1 mux2_2 1 xor2_2 1 buf_2 1 sdfxtp_2 1 diode_2 2}
+set spare_small {inv_2 1 nand2_2 1 mux2_2 1 sdfxtp_2 1 diode_2 1}
+set spare_flop sdfxtp_2
+
 # timing report
 set derate_early 0.95
 set derate_late 1.05
