@@ -279,8 +279,8 @@ sources: build/layout/2_pdn.odb
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_CONFIGS := $(TOP) $(TOP)_100mhz
-SIGNOFF_STEPS := signoff utilization-placed utilization-routed hold-buffers figures abstract-check abstract-view-check \
-  cells-final equiv-final equiv-final-test xcheck scan-shift nrx5 gates
+SIGNOFF_STEPS := signoff utilization-placed utilization-routed hold-buffers figures spares spare-figures spare-figures-test \
+  abstract-check abstract-view-check cells-final equiv-final equiv-final-test xcheck scan-shift nrx5 gates
 SIGNOFF_STEPS.$(TOP) := $(SIGNOFF_STEPS)
 # the 100 MHz grade judges the same layout, so only its sign-off runs again
 SIGNOFF_STEPS.$(TOP)_100mhz := signoff
@@ -296,6 +296,9 @@ so.$(TOP).utilization-routed = $(PYTHON) scripts/utilization.py build/layout/fin
 so.$(TOP).hold-buffers = $(PYTHON) scripts/hold_buffers.py --limit $(HOLD_BUFFER_TARGET) --pending signoff/pending \
   build/layout/final.def
 so.$(TOP).figures = $(MAKE) --no-print-directory figures
+so.$(TOP).spares = $(MAKE) --no-print-directory spares
+so.$(TOP).spare-figures = $(MAKE) --no-print-directory spare-figures SPARE_FIGURES=$(FIGURES_DIR)/spare_figures.rst
+so.$(TOP).spare-figures-test = $(MAKE) --no-print-directory spare-figures-test
 so.$(TOP).abstract-view-check = $(MAKE) --no-print-directory abstract-view-check
 so.$(TOP)_100mhz.signoff = signoff run signoff/$(TOP)_100mhz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_100mhz
 so.$(TOP).cells-final = $(CHECK_CELLS) $(NETLIST) build/layout/4_global_place.v build/layout/6_detail_place.v \
