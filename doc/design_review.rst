@@ -377,3 +377,106 @@ result below that names signoff-10 holds for release-5 as well.
        (+0.027 ns on average). Run impl-1 timed one routed layout in both
        grades: setup +1.694 ns at 12.5 ns, where another group is the worst,
        and +0.087 ns at 10 ns.
+
+Release 1.4 plan
+----------------
+
+Release 1.4 is a new base of release 1.3's function with spare cells spread
+over the logic, so that a later fix can be made in the metal and via layers
+alone. Two reads of the plan against the requirements, the budgets, the
+sign-off checks, scan and reset, and a later metal-only fix found the entries
+below, and each was fixed in the plan. The implementation (runs spares-1 to
+spares-3 and the sign-off of run signoff-11) covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - SPARE-1
+     - One cluster in every 150 um square that holds registers needs far
+       more than the plan's count: the free L area needs at least 48 squares
+       and the thin rows between the macros touch 80 to 110, and 100 clusters
+       of 125 um2 place at 48.07%, over the window's edge. Held at 35
+       clusters, the read registers above the top curve row are about 440 um
+       from the nearest one.
+     - high
+     - A spare budget of at most 0.5% of the free L area. Full clusters in the
+       bulk, every register within 200 um of one; small clusters at most
+       about 300 um apart along each channel. The count is derived from the
+       placed design.
+     - ``make spares`` on the placed design, in CI with its bad inputs
+       (``make spares-test``: the busiest full cluster removed, a budget of
+       0.2%, a loose spare gate) and as a step of ``make signoff``. Result
+       (run signoff-11): 21 full and 22 small clusters, 3,786 um2 of the
+       5,334 um2 budget, placed utilization 47.03% with spares and 46.68%
+       without, farthest bulk register 183.3 um from a full cluster,
+       farthest channel register 158.2 um from a small one. The check
+       failed on each bad input.
+   * - SPARE-2
+     - A spare flop on the ungated ``core_clk`` among gated neighbours needs
+       a branch and padding of its own, 0.2 to 0.8 mW of clock power against
+       a margin of 0.44 mW, or, unpadded, arrives about 1 ns early at ss and
+       leaves a later fix about -0.15 ns of hold.
+     - medium
+     - Each spare flop joins, before the tree is built, the clock net (gated
+       or not) that most registers within its reach use. A fix that needs
+       another clock moves the pin in metal. Power is given with the
+       spares' share.
+     - Sign-off's clock-power goal at 80 MHz and the clock report's spare
+       flop lines (``make clock-report``, ``make spare-figures``). Result
+       (run signoff-11): the 38 ``core_clk`` spare flops arrive within
+       -0.092 to +0.073 ns of their neighbours' mean at ss and -0.032 to
+       +0.029 ns at ff, the 5 ``adc_clk`` ones within -0.020 to +0.011 ns
+       and -0.008 to +0.002 ns;
+       clock power 6.72 mW against the goal of 7.40 mW, of which the
+       spare flops' leaves are an estimated 0.026 mW.
+   * - SPARE-3
+     - At 100 MHz the lanes' trace selects and addresses had +0.069 ns, so a
+       fix on them with a spare gate and up to 150 um of wire each way lands
+       at about -0.18 ns, and one layout is signed off in both grades.
+     - medium
+     - No new timing goal for the base. The figures give each endpoint
+       group's setup and hold slack in both grades, and the specification
+       states that a metal-only fix needs about 0.3 ns at ss, so a fix on the
+       lane selects and addresses needs the 80 MHz grade alone or new base
+       layers. A ``buf_2`` joins each full cluster.
+     - The endpoint-group table of ``make figures`` on the final layout, in
+       the specification's section Room for a later fix. Result (run
+       signoff-11): ``u_trace*`` SRAM address and select +0.053 ns at
+       100 MHz (+2.553 ns at 80 MHz) is the only group under 0.3 ns; the
+       next is ``u_fit`` at +0.306 ns.
+   * - SPARE-4
+     - A spare ``sdfrtp_2`` whose reset is later wired to the synchronized
+       core reset is cleared during shift, since the synchronizer's flops
+       carry chain data, so its chain reads back wrong; the raw
+       ``core_rst_n`` fails the crossings check.
+     - medium
+     - The spare flop is ``sdfxtp_2``, the design's own kind, and a spare bit
+       resets through its data logic with a spare gate, as the
+       specification says.
+     - The scan shift simulation through every chain with the spare flops in
+       them (``make scan-shift``) and the cell report's spare kinds. Result
+       (run signoff-11): 9 chains, chain 0 of 683 flops with 5 spare flops
+       and chains 1 to 8 of 805 or 806 with 38, every bit shifted out and
+       matched; the only spare flop kind is ``sdfxtp_2``.
+   * - SPARE-5
+     - A square over the gap between trace banks 1 and 0 holds only fenced
+       read registers, so a cluster there falls inside a read-data fence and
+       the detailed placer moves it out, or placement fails. A cluster with
+       one tie cell has about 22 tied pins.
+     - low
+     - A small cluster inside a read-data fence is placed as a member of that
+       fence's group, and each fence is checked for the room. A tie cell
+       holds at most 16 inputs, so a full cluster has two. Two ``diode_2``
+       join each full cluster and one each small cluster.
+     - Detailed placement with no spare moved out of a fence, the distance
+       figures, and sign-off's slew and capacitance checks. Result (run
+       signoff-11): no cluster anchor fell inside a fence, so the fence
+       path of the spare stage has not run on this layout; every cluster
+       has its ties (two a full cluster, one a small one), and sign-off's
+       electrical checks passed in both grades.

@@ -4,9 +4,12 @@ Integration notes
 ``saft`` is delivered as one hardened block on sky130hd. Its signals use met1
 to met4 and its supply pins are met4 straps, so the chip grid on met5 passes
 over it and lands on those straps. The block needs only ``VPWR`` and ``VGND``.
-Release 1.3 is one layout, built for the 100 MHz grade and judged by the
+Release 1.4 is one layout, built for the 100 MHz grade and judged by the
 sign-off of both grades, so the chip can run it in either grade with the same
-layout, netlists, parasitics and timing models.
+layout, netlists, parasitics and timing models. It is a new base of release
+1.3's function with spare cells spread over the logic, so that a later fix
+can be made in the metal and via layers alone (the specification's section
+Spare cells).
 
 What the chip sees of the block is release 1.1's: the outline, every signal
 pin with its layer, place and shape, the notch pin order and the met4 supply
@@ -24,6 +27,29 @@ the chip must take them from the views of the release it integrates:
 
 The tables of these figures under Layout figures are generated from a build,
 which their first paragraph names.
+
+What release 1.4 changes for the chip
+-------------------------------------
+
+Release 1.4 keeps release 1.3's pins, outline, notch pin order, met4 straps
+and macro placement, as sign-off's ``rebuilt`` check and ``make
+abstract-check`` show, and its function at every port. The chip takes anew:
+
+* the Liberty models of the three corners, since the spare cells, the new
+  placement and the clock tree change every port arc;
+* the clock insertion delay of both clocks at each corner, to which it
+  balances its own flops (under Layout figures);
+* the scan chains: the 43 spare flops (38 on ``core_clk``, 5 on ``adc_clk``)
+  join the chains of their own clock in placement order, so chain 0 grows by
+  5 flops, chains 1 to 8 share 38 more, and every flop's position may move.
+  A tester program of release 1.3 must be generated again from
+  ``saft_scan_chains.txt`` (lengths under Layout figures);
+* the antenna figures of the signal pins, which follow the new routing of
+  the port nets.
+
+The spare cells have no function until a later fix connects them. A later
+metal-only fix keeps the base layers and so the GDS of every base layer,
+but changes the netlist, the parasitics and the timing models again.
 
 Speed grades
 ------------
@@ -132,8 +158,9 @@ held low for at least 8 ``core_clk`` cycles with ``core_clk`` running. Each
 reaches only synchronizer first stages and clears. Their input delays count
 from the bare clock edge, so each has 7.5 ns in the 80 MHz grade and 6.0 ns
 in the 100 MHz grade from the pin to every synchronizer it reaches. In
-release 1.3 the block's own part is up to 2.48 ns (the flow's timer at
-ss_100C_1v60 on the routed layout of run signoff-10). The chip must bring
+release 1.4 the block's own part is up to 2.57 ns, from ``core_rst_n`` to
+the ``adc_clk`` reset synchronizer's clear (the flow's timer at ss_100C_1v60
+on the routed layout of run spares-3; 2.48 ns in release 1.3). The chip must bring
 each reset from its source to the pin within the grade's bound less that
 part, with no hold or removal check. The timing models cannot carry these
 bounds, because they name inner pins.

@@ -332,7 +332,9 @@ Scan and clock gating
 Flops are swapped for scan flops after the floorplan and stitched by placement
 into nine chains. Chain 0 holds the ``adc_clk`` flops and chains 1 to 8 the
 ``core_clk`` flops, balanced, so no chain crosses a clock and no lockup latch
-is needed. No chain ends on a synchroniser's first stage. In ``test_mode`` the
+is needed. No chain ends on a synchroniser's first stage or on a spare flop.
+From release 1.4 the spare flops are in the chains of their clock, in
+placement order. In ``test_mode`` the
 asynchronous resets of the sample input stage come straight from
 ``adc_rst_n`` and every SRAM chip select is inactive.
 
@@ -368,11 +370,17 @@ sum. Enable paths into the gates are timed against the gate's own clock.
 
 The clock of ``core_clk`` is the tree builder's tree from a root buffer beside
 the port, with every SRAM clock pin on a leaf buffer of its own beside the leaf
-of its read registers. The trace banks' pins take one ``clkbuf_4`` more, which
-puts them 0.16 to 0.27 ns after their registers at ss: their read paths, from
-the falling edge, have 3.8 ns to spare, and the lanes' read selects into them
-bind setup (run setup-1). A trunk to one tap for each group of sinks was built
-and came out later (run clock-2). On the routed block of release 1.2 the mean
+of its read registers. The trace banks' pins take ``clkbuf_4`` stages more,
+since their read paths, from the falling edge, have 3.2 ns or more to spare,
+and the lanes' read selects into them bind setup: one stage in releases 1.2
+and 1.3, 0.16 to 0.27 ns after their registers at ss (run setup-1), and two
+in release 1.4, 0.39 to 0.54 ns after them at the tree stage, since the tree
+around the spare cells brought bank 0's pin 0.34 ns before lane 0's
+registers with one (runs spares-2 and spares-3). A trunk to one tap for each group of sinks was built
+and came out later (run clock-2). On the routed block of release 1.4 the mean
+insertion delay over the registers is 5.31 ns at ss_100C_1v60 and 1.89 ns at
+ff_n40C_1v95, with 0.57 ns and 0.18 ns of skew, and the port registers lie
+within 0.44 ns and 0.12 ns of the mean (run signoff-11). On the routed block of release 1.2 the mean
 insertion delay over the registers is 4.87 ns at ss_100C_1v60 and 1.74 ns at
 ff_n40C_1v95, with 0.66 ns and 0.24 ns of skew, and the port registers lie
 within 0.11 ns of the mean (run signoff-8). Hold is repaired on the extracted
@@ -385,22 +393,24 @@ Power
 Sign-off's power check runs the bench's workload on the final netlist at the
 signed-off period. Logic power is the power less the SRAM macros' figure:
 
-==================================  ===========  ===========  =========
-Figure (mW), ss_100C_1v60           Release 1.1  Release 1.2  Target
-==================================  ===========  ===========  =========
-logic power                         24.64        21.86        20.94
-clock network                       8.07         6.80         6.05
-sequential                          11.12        9.77
-combinational                       5.45         5.29
-==================================  ===========  ===========  =========
+==================================  ===========  ===========  =========  ===========  ============
+Figure (mW), ss_100C_1v60, 80 MHz   Release 1.1  Release 1.2  1.2 goal   Release 1.4  1.3/1.4 goal
+==================================  ===========  ===========  =========  ===========  ============
+logic power                         24.64        21.86        20.94      22.05        22.76
+clock network                       8.07         6.80         6.05       6.72         7.40
+sequential                          11.12        9.77                    9.79
+combinational                       5.45         5.29                    5.54
+==================================  ===========  ===========  =========  ===========  ============
 
-The release 1.1 figures are from run power-1 and the release 1.2 figures from
-run signoff-8. The storage gate takes the sample FIFO's 584 storage registers
+The release 1.1 figures are from run power-1, the release 1.2 figures from
+run signoff-8 and the release 1.4 figures, with the spare cells, from run
+signoff-11; the spares' own share is under Spare cells. The storage gate takes the sample FIFO's 584 storage registers
 off a clock that runs in every ``adc_clk`` cycle while samples arrive in one
 in eleven, and the frame gate stops the 421 registers of the sequencer, the
-reciprocal and the flag lines outside frames. Both power targets are missed
-and stay open; runs power-2, clock-2 and clock-3 give the levers that were
-tried and not kept.
+reciprocal and the flag lines outside frames. Release 1.2's two power goals
+are missed and stay open for that release; runs power-2, clock-2 and clock-3
+give the levers that were tried and not kept. Releases 1.3 and 1.4 meet the
+80 MHz goals of release 1.3.
 
 Memories
 --------
@@ -561,3 +571,167 @@ block's met4 straps. The chip grid is assumed to have one met5 strap of each
 rail every 180 um. The block is judged from these feed points alone, so the
 3% limit is the block's own and the drop in the chip grid above met5 is the
 chip's.
+
+Spare cells
+-----------
+
+Release 1.4 is a new base with release 1.3's function, chip view and both
+grades, and with spare cells spread over the logic, so that a later fix can
+be made in the metal and via layers alone. Nothing in the RTL, the bench or
+synthesis changes. The spares come in two kinds of cluster, from the approved
+list at the middle drive strengths:
+
+================  ============  =============  =============================================
+Cell              Full cluster  Small cluster  Use
+================  ============  =============  =============================================
+``inv_2``         2             1              polarity, buffering of the new net
+``nand2_2``       2             1              AND terms, with an inverter
+``nor2_2``        2                            OR terms
+``a21oi_2``       1                            a term added to an existing condition
+``o21ai_2``       1                            a term added to an existing condition
+``mux2_2``        1             1              a select or a changed constant
+``xor2_2``        1                            comparisons, polarity by a control bit
+``buf_2``         1                            a hold or load fix on a new net
+``sdfxtp_2``      1             1              a register bit, with scan
+``diode_2``       2             1              antenna repair of a rerouted net
+``conb_1``        2             1              the cluster's tie-offs
+================  ============  =============  =============================================
+
+A full cluster is 16 cells and 122.6 um2, a small one 6 cells and 55.1 um2.
+The cell lists are ``spare_full`` and ``spare_small`` in
+``flow/settings.tcl``.
+
+Full clusters stand in the bulk of the logic, so that every register there
+is within 200 um of one. The thin rows between the macros (the channels
+between the trace banks, between the curve rows, above the top curve row and
+south of the banks) get small clusters at most 300 um apart along each
+channel. The spares together take at most 0.5% of the free L area (5,334 um2
+of 1,066,739 um2), and their count is derived from the placed design inside
+that budget:
+
+* ``scripts/spares.py plan`` reads the globally placed DEF. A channel is a
+  free strip beside a macro halo, at least a row high and narrower than
+  50 um, between halos or between a halo and the core edge. A bulk register
+  is one outside the channels and halos. Full clusters are seeded at the
+  bulk register farthest from those placed so far, each step settled by
+  moving every cluster to the register nearest the centroid of the registers
+  it serves, until every bulk register lies within 185 um (the 200 um less a
+  margin for the detailed placer's moves); clusters that the others make
+  redundant are then dropped. Each full cluster stands on a register outside
+  the read-data fences. Each channel of length L gets ceil(L / 300 um)
+  small clusters at even spacing. The plan fails if it needs more than the
+  budget.
+* ``flow/spares.tcl`` (stage ``4_spares``, after global placement) creates
+  the clusters by query of the registers, rows, fences and clock nets. Every
+  spare input is tied to one of its cluster's ``conb_1`` cells, at most 16
+  inputs a tie cell, and the outputs stay open. A cluster whose anchor lies
+  in a read-data fence joins that fence's group, and the fence must stay
+  under 70% full. In release 1.4's layout no cluster anchor lies in a fence,
+  so this path of the stage has not run. The combinational spares and the ties are marked so that
+  no repair removes or resizes them, and after the first detailed
+  placement they are held in place.
+* The spare flop is ``sdfxtp_2``, the design's own kind. Before the tree is
+  built its clock pin joins the clock net, gated or not, that most registers
+  within 60 um use (at least the 8 nearest vote), so it arrives with them,
+  needs no branch of its own and stops when their gate closes. Its data pin
+  is tied low, its scan enable is ``scan_en``, and it is stitched into a
+  chain of its own clock in placement order. It is held from resizing except
+  while the tree builder wires its clock pin. No chain ends at a spare flop,
+  since the repairs leave a held cell's output net alone and the wire to
+  ``scan_out`` needs them (run spares-1).
+
+``make spares`` checks the placed design against the budget, the floorplan
+window of 44 to 48%, both distances and the hold on the combinational spares,
+and CI runs it with its bad inputs (``make spares-test``): the placed design
+less its busiest full cluster, a budget of 0.2%, and a spare gate left free to
+move.
+
+Using a spare bit
+~~~~~~~~~~~~~~~~~
+
+A fix cuts the tie wire of each spare input that it needs and connects the new
+net in metal; the spare's output is connected to its new load. A spare bit is
+a spare flop:
+
+* Its data is the new logic's output, built from spare gates of the same or a
+  neighbouring cluster.
+* It resets through its data logic, as the design's registers do: the
+  ``core_clk`` domain resets synchronously, so the data pin takes the new
+  value ANDed with ``core_run``, the synchronizer's output that is high out
+  of reset, built from a spare ``nand2_2`` and ``inv_2``, or the reset term is
+  folded into the new logic with an ``a21oi_2`` or ``o21ai_2``. A spare flop
+  is never cleared from the synchronized reset through an asynchronous
+  clear, since that net carries chain data in shift, nor from
+  ``core_rst_n``, which the crossings check holds to the synchronizers.
+* Its clock is its neighbours' clock net. A fix that needs another clock, for
+  instance the ungated ``core_clk`` beside gated registers, moves the clock
+  pin in metal to a nearby leaf of that clock, and times the hold of the new
+  paths, since a metal-only fix cannot add delay cells.
+* It stays in its chain: its scan data and scan enable keep their wiring, and
+  its output already drives the next flop's scan data, so the chains and the
+  tester program do not change.
+
+A metal-only fix cannot resize any cell, so it fits only where a spare gate
+and two short wires, about 0.3 ns at ss, fit in the slack of the paths it
+joins. The table of room for a later fix below gives each endpoint group's
+slack in both grades.
+
+Spare figures
+~~~~~~~~~~~~~
+
+.. include:: spare_figures.rst
+
+Room for a later fix
+~~~~~~~~~~~~~~~~~~~~
+
+The table is the endpoint-group section of ``make figures`` on the release
+layout (run signoff-11). The endpoints are
+grouped by unit for the register data pins and clock gate enables, by macro
+and pin kind for the SRAM inputs, and by pin pattern for the outputs; each
+group gives its worst setup slack at ss and hold slack at ff at the grade's
+own period (``saft`` at 12.5 ns, ``saft_100mhz`` at 10 ns), and the number
+of its timed endpoints.
+
+====================================  ==================  =================  ==============  =========================  ========================  =====================
+Endpoint group                        saft setup ss (ns)  saft hold ff (ns)  saft endpoints  saft_100mhz setup ss (ns)  saft_100mhz hold ff (ns)  saft_100mhz endpoints
+====================================  ==================  =================  ==============  =========================  ========================  =====================
+top level                             +8.812              +0.178             47              +6.312                     +0.178                    47
+``u_adc_reset_core_sync``             +6.475              +0.167             4               +4.975                     +0.167                    4
+``u_adc_reset_sync``                  +4.926              +0.201             5               +3.426                     +0.201                    5
+``u_capture``                         +4.074              +0.135             199             +1.574                     +0.135                    199
+``u_capture_adc``                     +13.405             +0.053             149             +10.205                    +0.053                    149
+``u_core_reset_sync``                 +6.347              +0.143             4               +4.847                     +0.143                    4
+``u_curve*``                          +4.869              +0.141             448             +3.619                     +0.141                    448
+``u_decode``                          +2.053              +0.129             685             +0.553                     +0.129                    685
+``u_fifo``                            +4.130              +0.160             1405            +1.630                     +0.160                    1405
+``u_fit``                             +2.806              +0.091             4227            +0.306                     +0.091                    4227
+``u_flags_*``                         +9.506              +0.121             114             +7.006                     +0.121                    114
+``u_frame_gate``                      +6.546              +0.752             1               +4.046                     +0.752                    1
+``u_lane*``                           +3.005              +0.057             1206            +0.505                     +0.057                    1206
+``u_recip``                           +2.885              +0.121             545             +0.385                     +0.121                    545
+``u_seq``                             +4.160              +0.168             182             +1.660                     +0.168                    182
+``u_time*``                           +3.014              +0.098             4669            +0.514                     +0.098                    4669
+``u_trace*``                          +4.254              +0.099             144             +3.004                     +0.099                    144
+``u_tree``                            +3.502              +0.133             215             +1.002                     +0.133                    215
+``u_curve*`` SRAM address and select  +6.218              +0.183             63              +3.718                     +0.183                    63
+``u_curve*`` SRAM data and write      +6.782              +0.173             132             +4.282                     +0.173                    132
+``u_trace*`` SRAM address and select  +2.553              +0.174             60              +0.053                     +0.174                    60
+``u_trace*`` SRAM data and write      +8.986              +0.036             75              +6.486                     +0.036                    75
+``cmd_*``                             +4.241              +0.215             1               +2.941                     +0.215                    1
+``scan_out*``                         +2.940              +0.192             9               +1.640                     +0.192                    9
+``stat_*``                            +4.092              +0.166             5               +2.792                     +0.166                    5
+``vox_*``                             +4.001              +0.181             35              +2.701                     +0.181                    35
+====================================  ==================  =================  ==============  =========================  ========================  =====================
+
+A fix made in metal alone with the spare cells needs about 0.3 ns of setup
+at ss for a gate and two short wires. Every group has that in the 80 MHz
+grade, where the least is ``u_decode`` at +2.053 ns. In the 100 MHz grade
+``u_trace*`` SRAM address and select, the lanes' trace selects and addresses
+into the banks, has +0.053 ns, and ``u_fit`` (+0.306 ns) and ``u_recip``
+(+0.385 ns) have little more than that. A fix on the lanes' trace selects or
+addresses therefore needs either the 80 MHz grade alone, signed off for that
+fix, or new base layers in which the select path is rebuilt; a fix in
+``u_fit`` or ``u_recip`` at 100 MHz has to keep its added wire short. Hold
+at ff is at least +0.036 ns in every group, and a metal-only fix cannot add
+delay cells, so a fix that makes a short path needs a ``buf_2`` of a
+cluster in it.

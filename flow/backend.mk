@@ -82,7 +82,7 @@ $(LAYOUT)/routed_timing_shift.rpt: $(LAYOUT_STAMPS)/report_routed.sha
 $(LAYOUT_STAMPS)/routed_picture.sha: $(LAYOUT)/final.def FORCE
 	$(call stamp,flow/finish.tcl $(BACKEND_SETTINGS) $(LAYOUT)/final.def $(LAYOUT_KIT) $(LAYOUT_SRAM_LEFS),$(LAYOUT))
 
-$(LAYOUT)/routed.png: $(LAYOUT_STAMPS)/routed_picture.sha
+$(LAYOUT)/routed.png $(LAYOUT)/spares.png &: $(LAYOUT_STAMPS)/routed_picture.sha
 	$(call layout_step,routed_picture,SAFT_BUILD=$(LAYOUT) FINISH_STEP=picture QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/finish.tcl)
 
 # GDS of the final DEF with the cell and SRAM layouts

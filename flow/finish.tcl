@@ -24,6 +24,26 @@ if {$step eq "picture"} {
   set area [list [expr {[ord::dbu_to_microns [$die xMin]] - $margin}] [expr {[ord::dbu_to_microns [$die yMin]] - $margin}] \
     [expr {[ord::dbu_to_microns [$die xMax]] + $margin}] [expr {[ord::dbu_to_microns [$die yMax]] + $margin}]]
   save_image -area $area -width $picture_width $build_dir/routed.png
+
+  # the spare clusters over the outline and the macros, each named at its
+  # first tie cell
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Misc/Labels" visible true
+  select -type Inst -name "spare_*" -highlight 1
+  set labels 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^spare_([fs][0-9]+)_tie_0$} [$inst getName] -> cluster]} { continue }
+    set box [$inst getBBox]
+    add_label -position [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [expr {[$box yMax] + 5000}]]] \
+      -anchor center -color yellow -size 10 $cluster
+    incr labels
+  }
+  if {$labels == 0} { error "finish: the final DEF has no spare cluster" }
+  save_image -area $area -width $picture_width $build_dir/spares.png
   exit
 }
 

@@ -294,13 +294,52 @@ those of the grade report's own global route.
      - 0
      - 536,729 (500,336 placed, 46.90%)
 
+   * - `spares-1 <spares-1.rst>`_
+     - before c746959
+     - first layout with spare cells, stopped in the eco stage
+     - -0.071 at 10 ns (flow, routed)
+     - -0.071
+     - +0.013 (ff, flow)
+     - 0 (1,445 edges over the adjusted capacity, by 2,761 tracks)
+     - 0
+     - 540,984 (47.03% placed)
+   * - `spares-2 <spares-2.rst>`_
+     - before c746959
+     - no chain ends at a spare flop; select missed, eco stage stopped
+     - -0.151 at 10 ns (flow, routed)
+     - -0.151
+     - +0.060 (ff, flow)
+     - 0 (1,425 edges over the adjusted capacity, by 2,932 tracks)
+     - 0
+     - 529,478 (47.03% placed)
+   * - `spares-3 <spares-3.rst>`_
+     - c746959
+     - trace banks' clock pins two stages late; routed, sign-off's timing and power groups
+     - +0.053 at 10 ns (flow); +0.038 at 10 ns, +2.054 at 12.5 ns (sign-off)
+     - 0
+     - +0.036 (ff)
+     - 0 (1,385 edges over the adjusted capacity, by 2,426 tracks)
+     - 0
+     - 547,116 (501,733 placed, 47.03%)
+   * - `signoff-11 <signoff-11.rst>`_
+     - 2e60aa5
+     - release 1.4's layout, SIGNOFF PASS in both grades, working checkout, --record
+     - +0.038 at 10 ns, +2.054 at 12.5 ns
+     - 0
+     - +0.036 (ff)
+     - 0 (1,385 edges over the adjusted capacity, by 2,426 tracks)
+     - 0
+     - 547,116 (501,733 placed, 47.03%)
+
 ``runs/signoff.csv`` holds the figures that the record check compares, the
-``saft`` and ``saft_100mhz`` rows of release 1.3's layout, written by ``make
-signoff SIGNOFF_FLAGS=--record`` in run signoff-10. Release 1.2's rows (run
-signoff-8) are in the file at its commit. Release 1.0's rows (run signoff-5) and release
+``saft`` and ``saft_100mhz`` rows of release 1.4's layout, written by ``make
+signoff SIGNOFF_FLAGS=--record`` in run signoff-11. Release 1.3's rows (run
+signoff-10) and release 1.2's rows (run signoff-8) are in the file at their
+commits. Release 1.0's rows (run signoff-5) and release
 1.1's (run eco-offset-1) are in the file at those releases' commits.
 
-Verification runs: `equiv-1 <equiv-1.rst>`_ (release 1.3's hand-off netlist
+Verification runs: `rebuild-3 <rebuild-3.rst>`_ (release 1.3 from a clean
+clone, SIGNOFF PASS in both grades as released), `equiv-1 <equiv-1.rst>`_ (release 1.3's hand-off netlist
 proved equal to the RTL), `proof-1 <proof-1.rst>`_ (the carry-save time
 unit against the former one, in parts), `rebuild-2 <rebuild-2.rst>`_ (release 1.2 from a clean
 clone, SIGNOFF OPEN as released), `mutants-1 <mutants-1.rst>`_ (mutants and coverage),

@@ -3,36 +3,36 @@ saft,bench_burst_cycles,4096
 saft,bench_burst_sums,4096
 saft,bench_cycles,11553
 saft,bench_voxel_latency_max,24
-saft,cell_area_um2,536729
+saft,cell_area_um2,547116
 saft,core_area_um2,4.07309e+06
 saft,die_area_um2,4.09526e+06
 saft,excepted_endpoints,340
 saft,exceptions,19
-saft,hold_slack_ns,0.080938
-saft,logic_power_mw,22.0593
+saft,hold_slack_ns,0.035982
+saft,logic_power_mw,22.0547
 saft,max_delays_ns,12.5
 saft,period_ns,12.5
-saft,power_mw,117.787
-saft,setup_slack_ns,2.38965
+saft,power_mw,117.783
+saft,setup_slack_ns,2.05401
 saft,synth_cells,37785
-saft,timed_endpoints,29136
+saft,timed_endpoints,29222
 saft,voxel_sums_per_cycle,1
-saft,wire_length_um,2.31473e+06
+saft,wire_length_um,2.37747e+06
 saft_100mhz,bench_burst_cycles,4096
 saft_100mhz,bench_burst_sums,4096
 saft_100mhz,bench_cycles,11553
 saft_100mhz,bench_voxel_latency_max,24
-saft_100mhz,cell_area_um2,536729
+saft_100mhz,cell_area_um2,547116
 saft_100mhz,core_area_um2,4.07309e+06
 saft_100mhz,die_area_um2,4.09526e+06
 saft_100mhz,excepted_endpoints,340
 saft_100mhz,exceptions,19
-saft_100mhz,hold_slack_ns,0.080938
+saft_100mhz,hold_slack_ns,0.035982
 saft_100mhz,max_delays_ns,10
 saft_100mhz,period_ns,10
-saft_100mhz,power_mw,129.631
-saft_100mhz,setup_slack_ns,0.069114
+saft_100mhz,power_mw,129.624
+saft_100mhz,setup_slack_ns,0.038384
 saft_100mhz,synth_cells,37785
-saft_100mhz,timed_endpoints,29136
+saft_100mhz,timed_endpoints,29222
 saft_100mhz,voxel_sums_per_cycle,1
-saft_100mhz,wire_length_um,2.31473e+06
+saft_100mhz,wire_length_um,2.37747e+06
