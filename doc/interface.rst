@@ -170,7 +170,7 @@ rejects it, leaving the previous curve in use, when any of these holds:
 
 * fewer than three pairs are held;
 * a pivot of the elimination is below 2^-12 of its own diagonal entry;
-* a coefficient does not fit its fixed-point range (|A|, |B|, |C| at least
+* a coefficient does not fit its fixed-point range (``|A|``, ``|B|``, ``|C|`` at least
   1024), or the model is not positive definite (A > 0, B > 0, AB > C^2);
 * ``D^2(tau) = A tau^2 + 2 C tau + B`` lies outside [1/256, 256] at
   ``tau = -2``, at ``tau = 2``, or at its vertex ``tau = -C/A`` where that lies

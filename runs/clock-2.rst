@@ -27,7 +27,8 @@ trunk, own level-by-level trees below the taps  7.698     2.603
 trunk, gates hung on the taps, tree builder     5.080     0.232     966
 below each gate (with register boxes, below)
 same without the time-unit box                  5.472     0.231
-same without any box                            SRAM check failed (0.653 ns)
+same without any box                            failed    failed
+(the SRAM check failed at 0.653 ns)
 ==============================================  ========  ========  ========
 
 Two causes set the figure. Every stage costs 0.40 to 0.50 ns at ss with the

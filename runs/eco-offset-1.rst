@@ -1,5 +1,5 @@
 eco-offset-1: per-channel trace offsets on the routed layout of release 1.0
-==========================================================================
+===========================================================================
 
 Release 1.1 gives each receive channel its own trace offset. The change was
 made as a functional ECO on the database of release 1.0 after its closure
@@ -91,33 +91,33 @@ Release 1.0's figures are those of run release-1 (commit 29c34d6); release
 1.1's are of this run. Clock figures come from ``make clock-report`` and
 ``make eco-clock-report`` on the final layouts.
 
-=====================================  =====================  =====================
-Figure                                 release 1.0            release 1.1
-=====================================  =====================  =====================
-setup, func, ss_100C_1v60              +0.311 ns              +0.256 ns
-hold, func, ss_100C_1v60               +0.425 ns              +0.345 ns
-setup, func, ff_n40C_1v95              +5.103 ns              +5.072 ns
-hold, func, ff_n40C_1v95               +0.099 ns              +0.055 ns
-setup, shift, ss_100C_1v60             +7.705 ns              +7.705 ns
-hold, shift, ss_100C_1v60              +0.425 ns              +0.345 ns
-setup, shift, ff_n40C_1v95             +11.176 ns             +11.176 ns
-hold, shift, ff_n40C_1v95              +0.099 ns              +0.055 ns
-core_clk insertion, mean, ss           4.583 ns               4.601 ns
-core_clk skew over registers, ss       0.322 ns               0.454 ns
-core_clk insertion, mean, ff           1.633 ns               1.638 ns
-core_clk skew over registers, ff       0.135 ns               0.167 ns
-port-register skew, core_clk, ss       0.159 ns (limit 0.5)   0.371 ns (limit 0.5)
-registers                              7,034                  7,084
-cells placed                           44,314                 44,547
-cell area                              536,857 um2            539,654 um2
-hold buffers, share of cell area       2.82%                  2.88%
-utilization of the free L, routed      50.33%                 50.59%
-static IR drop, VPWR / VGND            1.49% / 1.16%          1.49% / 1.16%
-power (estimate)                       120.3 mW               120.4 mW
-wire length                            2.324 m                2.362 m
-cells added / removed / moved          (start)                251 / 18 / 0
-voxel latency, throughput              24 cycles, 1 per cycle 24 cycles, 1 per cycle
-=====================================  =====================  =====================
+=====================================  ======================  ======================
+Figure                                 release 1.0             release 1.1
+=====================================  ======================  ======================
+setup, func, ss_100C_1v60              +0.311 ns               +0.256 ns
+hold, func, ss_100C_1v60               +0.425 ns               +0.345 ns
+setup, func, ff_n40C_1v95              +5.103 ns               +5.072 ns
+hold, func, ff_n40C_1v95               +0.099 ns               +0.055 ns
+setup, shift, ss_100C_1v60             +7.705 ns               +7.705 ns
+hold, shift, ss_100C_1v60              +0.425 ns               +0.345 ns
+setup, shift, ff_n40C_1v95             +11.176 ns              +11.176 ns
+hold, shift, ff_n40C_1v95              +0.099 ns               +0.055 ns
+core_clk insertion, mean, ss           4.583 ns                4.601 ns
+core_clk skew over registers, ss       0.322 ns                0.454 ns
+core_clk insertion, mean, ff           1.633 ns                1.638 ns
+core_clk skew over registers, ff       0.135 ns                0.167 ns
+port-register skew, core_clk, ss       0.159 ns (limit 0.5)    0.371 ns (limit 0.5)
+registers                              7,034                   7,084
+cells placed                           44,314                  44,547
+cell area                              536,857 um2             539,654 um2
+hold buffers, share of cell area       2.82%                   2.88%
+utilization of the free L, routed      50.33%                  50.59%
+static IR drop, VPWR / VGND            1.49% / 1.16%           1.49% / 1.16%
+power (estimate)                       120.3 mW                120.4 mW
+wire length                            2.324 m                 2.362 m
+cells added / removed / moved          (start)                 251 / 18 / 0
+voxel latency, throughput              24 cycles, 1 per cycle  24 cycles, 1 per cycle
+=====================================  ======================  ======================
 
 The added cells are 50 sdfxtp_2, 60 mux2_2, 78 clkbuf_2 delay cells, six leaf
 clock buffers, 53 gates of decode, reset and inversion, and the four buffers

@@ -23,30 +23,30 @@ the clock report and the hand-off SPEFs read the result
 Capacitance per net, ss, against sign-off's SPEF of the same layout
 (``scripts/spef_compare.py``, nets of 1 fF or more):
 
-=====================================  ==============  ==============  ==========
-Extraction (layout)                    least / most    1st / 99th      total
-                                                       percentile
-=====================================  ==============  ==============  ==========
-routed repair before (signoff-3)       0.662 / 1.609   0.860 / 1.383   1.011
-eco stage before (signoff-3)           0.709 / 1.626   0.924 / 1.436   1.071
-flow now, 9_route database (signoff-4) 1.0000 / 1.0000 1.0000 / 1.0000 1.0000
-flow now at ff (signoff-4)             1.0000 / 1.0000 1.0000 / 1.0000 1.0000
-=====================================  ==============  ==============  ==========
+======================================  ===============  ===============  ==========
+Extraction (layout)                     least / most     1st / 99th       total
+                                                         percentile
+======================================  ===============  ===============  ==========
+routed repair before (signoff-3)        0.662 / 1.609    0.860 / 1.383    1.011
+eco stage before (signoff-3)            0.709 / 1.626    0.924 / 1.436    1.071
+flow now, 9_route database (signoff-4)  1.0000 / 1.0000  1.0000 / 1.0000  1.0000
+flow now at ff (signoff-4)              1.0000 / 1.0000  1.0000 / 1.0000  1.0000
+======================================  ===============  ===============  ==========
 
 Timing read by the router's timer on each extraction, against sign-off's
 figures (``flow/correlate.tcl``, one corner a session):
 
-=================================  ============  ============  ============  ============
-Figure                             routed        eco stage     flow now      sign-off
-                                   repair before before                      (same layout)
-=================================  ============  ============  ============  ============
-signoff-3 layout: core_clk setup,  +0.483        +0.374        n/a           +0.593
+=================================  ==============  ============  ============  =============
+Figure                             routed repair   eco stage     flow now      sign-off
+                                   before          before                      (same layout)
+=================================  ==============  ============  ============  =============
+signoff-3 layout: core_clk setup,  +0.483          +0.374        n/a           +0.593
 ss (u_trace1 csb0)
-signoff-3 layout: worst slew, ss   1.320         1.421         n/a           1.476
+signoff-3 layout: worst slew, ss   1.320           1.421         n/a           1.476
 (u_curve2 addr1[3])
-signoff-4 layout: setup WNS, ss    n/a           n/a           +0.310        +0.311
-signoff-4 layout: hold WNS, ff     n/a           n/a           +0.099        +0.099
-=================================  ============  ============  ============  ============
+signoff-4 layout: setup WNS, ss    n/a             n/a           +0.310        +0.311
+signoff-4 layout: hold WNS, ff     n/a             n/a           +0.099        +0.099
+=================================  ==============  ============  ============  =============
 
 Two differences remain between the flow's timer and sign-off's on the same
 parasitics. The reset bound from ``core_rst_n`` reads 0.45 ns tighter in the

@@ -15,14 +15,14 @@ on the RTL and on both netlists from random and all-ones starts, coverage
 logic), equivalence, the RTL comparison (731 of 21,548 points on 20,000 random
 cycles), crossings, clocks, slack, IR drop and the goals.
 
-===========================  ===========  ===========  ==========
-Slack (ns)                   ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-===========================  ===========  ===========  ==========
-setup, func                  +0.002       +3.81        +5.02
-hold, func                   +0.392       +0.184       +0.105
-setup, shift                 +7.46        +10.15       +11.15
-hold, shift                  +0.392       +0.184       +0.105
-===========================  ===========  ===========  ==========
+===========================  ============  ============  ============
+Slack (ns)                   ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+===========================  ============  ============  ============
+setup, func                  +0.002        +3.81         +5.02
+hold, func                   +0.392        +0.184        +0.105
+setup, shift                 +7.46         +10.15        +11.15
+hold, shift                  +0.392        +0.184        +0.105
+===========================  ============  ============  ============
 
 The worst setup path runs from ``u_trace2.p0_rdata[0]`` into lane 4's product
 (the SRAM read register to the weight multiply, which rests on the

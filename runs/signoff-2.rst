@@ -14,14 +14,14 @@ nothing under their pending rows; those rows were removed. Routing (no
 marker, no open or short), antenna, DRC (236 KLayout rules) and LVS (125,383
 instances, 50,841 nets, 174 ports) now pass.
 
-===========================  ===========  ===========  ==========
-Slack (ns)                   ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-===========================  ===========  ===========  ==========
-setup, func                  +0.400       +3.59        +4.93
-hold, func                   +0.381       +0.187       +0.104
-setup, shift                 +7.34        +10.10       +11.15
-hold, shift                  +0.381       +0.187       +0.104
-===========================  ===========  ===========  ==========
+===========================  ============  ============  ============
+Slack (ns)                   ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+===========================  ============  ============  ============
+setup, func                  +0.400        +3.59         +4.93
+hold, func                   +0.381        +0.187        +0.104
+setup, shift                 +7.34         +10.10        +11.15
+hold, shift                  +0.381        +0.187        +0.104
+===========================  ============  ============  ============
 
 ==================================  ======================================
 Figure                              Value

@@ -23,14 +23,14 @@ now with the record compared, and the project's own checks::
     scan-shift: passed              (9 chains, 1,590 shifts)
     7 passed, 0 failed
 
-===========================  ===========  ===========  ==========
-Slack (ns)                   ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-===========================  ===========  ===========  ==========
-setup, func                  +0.550       +3.68        +4.99
-hold, func                   +0.325       +0.145       +0.104
-setup, shift                 +7.34        +10.10       +11.15
-hold, shift                  +0.325       +0.145       +0.104
-===========================  ===========  ===========  ==========
+===========================  ============  ============  ============
+Slack (ns)                   ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+===========================  ============  ============  ============
+setup, func                  +0.550        +3.68         +4.99
+hold, func                   +0.325        +0.145        +0.104
+setup, shift                 +7.34         +10.10        +11.15
+hold, shift                  +0.325        +0.145        +0.104
+===========================  ============  ============  ============
 
 ==================================  ======================================
 Figure                              Value
