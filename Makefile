@@ -193,6 +193,35 @@ spares-test: spares
 	  echo "spares-test: a spare gate free to move passed"; exit 1; fi; \
 	echo "spares-test: loose gate, $$(grep FAIL $(SPARES_TEST)/loose.log)"
 
+# The release layout has no cluster inside a read-data fence, so the fence
+# path of the spare stage runs on a copy of the global placement with a small
+# cluster planned at the middle of the first fence. Three full clusters in the
+# same fence must overfill it and stop the stage.
+SPARES_FENCE := build/spares-fence
+SPARES_FENCE_STAGE = $(LAYOUT_ENV) SAFT_BUILD=$(SPARES_FENCE) $(PNR) flow/spares.tcl
+
+.PHONY: spares-fence-test
+spares-fence-test: build/layout/4_global_place.odb
+	rm -rf $(SPARES_FENCE) && mkdir -p $(SPARES_FENCE)
+	for file in build/layout/*; do case $$(basename $$file) in \
+	  4_spares.*|spare_plan.txt|spares.rpt|stamps|logs) ;; *) ln -s $(abspath $$file) $(SPARES_FENCE)/ ;; esac; done
+	awk '/^REGIONS/ { on = 1; next } on && $$1 == "-" { printf "s0 small %.3f %.3f fence-test\n", \
+	  ($$4 + $$8) / 2000, ($$5 + $$9) / 2000; exit }' build/layout/4_global_place.def > $(SPARES_FENCE)/one.txt
+	@test -s $(SPARES_FENCE)/one.txt || { echo "spares-fence-test: no fence in the global placement"; exit 1; }
+	cp $(SPARES_FENCE)/one.txt $(SPARES_FENCE)/spare_plan.txt
+	$(SPARES_FENCE_STAGE) > $(SPARES_FENCE)/stage.log 2>&1
+	@awk '$$1 == "s0" && $$NF ~ /^read_/ { found = 1 } END { exit !found }' $(SPARES_FENCE)/spares.rpt || \
+	  { cat $(SPARES_FENCE)/spares.rpt; echo "spares-fence-test: the cluster did not join its fence"; exit 1; }
+	$(LAYOUT_ENV) SAFT_BUILD=$(SPARES_FENCE) $(PNR) tests/spares/fence_place.tcl > $(SPARES_FENCE)/place.log 2>&1 || \
+	  { tail -5 $(SPARES_FENCE)/place.log; exit 1; }
+	@grep 'fence_place:' $(SPARES_FENCE)/place.log
+	awk '{ print; sub(/^s0 small/, "f0 full"); print; sub(/^f0/, "f1"); print; sub(/^f1/, "f2"); print }' \
+	  $(SPARES_FENCE)/one.txt | tail -n 3 > $(SPARES_FENCE)/spare_plan.txt
+	@status=0; $(SPARES_FENCE_STAGE) > $(SPARES_FENCE)/full.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q 'would be .* full' $(SPARES_FENCE)/full.log; then \
+	  echo "spares-fence-test: three full clusters in one fence passed"; exit 1; fi; \
+	echo "spares-fence-test: overfilled fence, $$(grep -o 'spares: fence .*' $(SPARES_FENCE)/full.log)"
+
 # continuous integration
 CI_DIR := build/ci
 CI_VENV ?= $(CI_DIR)/venv
@@ -210,7 +239,7 @@ ci.abstract-view = $(MAKE) --no-print-directory abstract-view-check abstract-vie
 ci.place = $(MAKE) --no-print-directory ci-place
 ci.cells = $(CHECK_CELLS) $(NETLIST) build/layout/4_global_place.v build/layout/6_detail_place.v $(PLACED_DEF)
 ci.floorplan = $(PYTHON) scripts/check_floorplan.py $(PLACED_DEF)
-ci.spares = $(MAKE) --no-print-directory spares-test
+ci.spares = $(MAKE) --no-print-directory spares-test spares-fence-test
 ci.equiv = $(MAKE) --no-print-directory equiv
 ci.xcheck = $(MAKE) --no-print-directory xcheck
 ci.scan-shift = $(MAKE) --no-print-directory scan-shift

@@ -476,7 +476,10 @@ spares-3 and the sign-off of run signoff-11) covers them.
        join each full cluster and one each small cluster.
      - Detailed placement with no spare moved out of a fence, the distance
        figures, and sign-off's slew and capacitance checks. Result (run
-       signoff-11): no cluster anchor fell inside a fence, so the fence
-       path of the spare stage has not run on this layout; every cluster
-       has its ties (two a full cluster, one a small one), and sign-off's
+       signoff-11): no cluster anchor fell inside a fence on this layout.
+       ``make spares-fence-test`` (in CI) plans a small cluster in a fence
+       of a copy of the global placement: its 6 cells joined the fence and
+       stayed inside it after detailed placement, and three full clusters in
+       the same fence stopped the stage at 86% fill. Every cluster has its
+       ties (two a full cluster, one a small one), and sign-off's
        electrical checks passed in both grades.

@@ -626,8 +626,11 @@ that budget:
   spare input is tied to one of its cluster's ``conb_1`` cells, at most 16
   inputs a tie cell, and the outputs stay open. A cluster whose anchor lies
   in a read-data fence joins that fence's group, and the fence must stay
-  under 70% full. In release 1.4's layout no cluster anchor lies in a fence,
-  so this path of the stage has not run. The combinational spares and the ties are marked so that
+  under 70% full. In release 1.4's layout no cluster anchor lies in a fence.
+  ``make spares-fence-test`` runs this path on a copy of the global
+  placement with a small cluster planned in the first fence: its cells must
+  join the fence and stay inside it after detailed placement, and three full
+  clusters in one fence must stop the stage. The combinational spares and the ties are marked so that
   no repair removes or resizes them, and after the first detailed
   placement they are held in place.
 * The spare flop is ``sdfxtp_2``, the design's own kind. Before the tree is

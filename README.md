@@ -325,9 +325,10 @@ runs signoff-8 and rebuild-2.
   differ only after the scan stitch. The cause was not traced. The routed
   cell area is 10,400 um2 above release 1.3's, of which the spares are
   3,786 um2; hold at ff is +0.036 ns (release 1.3: +0.081 ns).
-- No spare cluster's anchor fell inside a read-data fence on this layout, so
-  the spare stage's fence path (membership of the fence's group and the
-  room check) has not run.
+- No spare cluster's anchor fell inside a read-data fence on the release
+  layout, so the spare stage's fence path (membership of the fence's group
+  and the room check) runs only in `make spares-fence-test`, on a copy of
+  the global placement with a cluster planned in a fence.
 - The spare flops' share of the clock power (0.026 mW) is an estimate: the
   switching power of each driving tree cell apportioned by the number of
   loads on its net. The spares' own power (0.048 mW) is summed from
@@ -429,7 +430,8 @@ inputs, sign-off's lock, design, bench, mutant and coverage checks, the
 N_RX = 5 case (`make nrx5-test`) and the gates cases (`make gates`),
 synthesis, the layout flow through placement with its own checks, the cell,
 floorplan and scan checks of the placed layout, the spare check of the
-placed layout with its bad inputs (`make spares-test`), the equivalence check of the
+placed layout with its bad inputs (`make spares-test`) and the spare
+stage's fence path (`make spares-fence-test`), the equivalence check of the
 placed netlist against the RTL, sign-off's early check on the placed layout,
 and the four-state and scan-shift simulations. It also runs the lock,
 design and bench checks and the early check of the 100 MHz configuration,
@@ -495,6 +497,7 @@ once on a bad input. The results are those of run signoff-11 (commit
 | hold buffers against the 2.88% target | `scripts/hold_buffers.py --limit 2.88 DEF` | 1.60%, met | `make check-hold-test` |
 | figures of both grades at ss and ff, and the highest frequency | `make figures` | 100.5 MHz, and the endpoint groups of both grades | `make figures-test`: a missing SPEF, an unparsed DEF, an unbracketed range, a stand-in timer whose setup slack grows three times as fast as the period (the consistency rule), and the same timer leaving out an endpoint group |
 | spare cells of the placed design: budget, window, both distances, held gates | `make spares` | 3,786 of 5,334 um2, 47.03%, 183.3 and 158.2 um | `make spares-test`: the placed design less its busiest full cluster, a budget of 0.2%, a spare gate left free to move |
+| spare stage's fence path | `make spares-fence-test` | a small cluster in a fence joins it and stays inside after detailed placement | three full clusters in one fence stop the stage (86% fill) |
 | spare figures of the specification | `make spare-figures` | `doc/spare_figures.rst` | `make spare-figures-test`: a clock report without its spare flop lines, a sign-off folder without its power table |
 | abstract against release 1.1's | `make abstract-check` | equal but for the antenna figures | `make abstract-check-test`: a pin moved by one site |
 | the committed abstract view | `make abstract-view-check` | `abstract/saft_pins.lef` is the view of `abstract/saft.lef` | `make abstract-view-test`: an abstract with a pin without its PORT |
