@@ -386,7 +386,10 @@ over the logic, so that a later fix can be made in the metal and via layers
 alone. Two reads of the plan against the requirements, the budgets, the
 sign-off checks, scan and reset, and a later metal-only fix found the entries
 below, and each was fixed in the plan. The implementation (runs spares-1 to
-spares-3 and the sign-off of run signoff-11) covers them.
+spares-3, the sign-off of run signoff-11 and its repetition from a clean
+checkout, run release-6) covers them. Run release-6 rebuilt the final DEF of
+signoff-11 byte for byte, so each result below that names signoff-11 holds
+for release-6 as well.
 
 .. list-table::
    :header-rows: 1

@@ -624,7 +624,9 @@ that budget:
 * ``flow/spares.tcl`` (stage ``4_spares``, after global placement) creates
   the clusters by query of the registers, rows, fences and clock nets. Every
   spare input is tied to one of its cluster's ``conb_1`` cells, at most 16
-  inputs a tie cell, and the outputs stay open. A cluster whose anchor lies
+  inputs a tie cell, which keeps each tie net short inside its cluster (the
+  tie output's own limit, 1.92 pF at ss, is far off), and the outputs stay
+  open. A cluster whose anchor lies
   in a read-data fence joins that fence's group, and the fence must stay
   under 70% full. In release 1.4's layout no cluster anchor lies in a fence.
   ``make spares-fence-test`` runs this path on a copy of the global
@@ -688,7 +690,7 @@ Room for a later fix
 ~~~~~~~~~~~~~~~~~~~~
 
 The table is the endpoint-group section of ``make figures`` on the release
-layout (run signoff-11). The endpoints are
+layout (run signoff-11, which run release-6 repeated). The endpoints are
 grouped by unit for the register data pins and clock gate enables, by macro
 and pin kind for the SRAM inputs, and by pin pattern for the outputs; each
 group gives its worst setup slack at ss and hold slack at ff at the grade's

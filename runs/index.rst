@@ -331,6 +331,16 @@ those of the grade report's own global route.
      - 0
      - 547,116 (501,733 placed, 47.03%)
 
+   * - `release-6 <release-6.rst>`_
+     - 96de606
+     - clean-checkout make signoff, SIGNOFF PASS in both grades
+     - +0.038 at 10 ns, +2.054 at 12.5 ns
+     - 0
+     - +0.036 (ff)
+     - 0 (1,385 edges over the adjusted capacity, by 2,426 tracks)
+     - 0
+     - 547,116 (501,733 placed, 47.03%)
+
 ``runs/signoff.csv`` holds the figures that the record check compares, the
 ``saft`` and ``saft_100mhz`` rows of release 1.4's layout, written by ``make
 signoff SIGNOFF_FLAGS=--record`` in run signoff-11. Release 1.3's rows (run
