@@ -65,7 +65,16 @@ The hand-off equivalence (step ``equiv-final``) proved the hand-off netlist
 equal to the RTL in 16 s, and its bad input (step ``equiv-final-test``,
 ``stat_busy`` through an inverter) was found not equivalent.
 
-The release bars (``signoff run --release``) of both configurations were started in the same checkout after ``make signoff`` ended; their result is added here when they end.
+``signoff run signoff/saft.toml --release -j 12`` and then the same for
+``signoff/saft_100mhz.toml`` ran in the same checkout after ``make
+signoff``, one after the other, each with its own output folder, in about
+900 s and 940 s::
+
+    SIGNOFF PASS saft: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS saft_100mhz: 31 passed; not applicable: frozen, levels, faults
+
+At ``--release`` nothing may be open and only the design's own bench counts
+towards coverage and mutants; the figures did not change.
 
 Not run here: ``.ci/run``, which passed on ed73afd (407 s, the default 8
 jobs) and on 5e08e36 (433 s at ``CI_JOBS=4``) from clean clones with an

@@ -13,7 +13,7 @@ grades: `core_clk` at 80 MHz with `adc_clk` at 40 MHz, and `core_clk` at
 
 | Release | Commit | Sign-off | Runs |
 |---|---|---|---|
-| 1.4 | 96de606 | SIGNOFF PASS at 80 MHz and at 100 MHz on one layout with spare cells | release-6, signoff-11 |
+| 1.4 | 96de606 | SIGNOFF PASS at 80 MHz and at 100 MHz on one layout with spare cells, also at `--release` | release-6, signoff-11 |
 | 1.3 | b23d26c | SIGNOFF PASS at 80 MHz and at 100 MHz on one layout, also at `--release` | release-5, signoff-10 |
 | 1.2 | 16b1cc3 | SIGNOFF OPEN: the goals check (two power goals) and the `rebuilt` check (the abstract's antenna figures), both listed as open | release-4, rebuild-2 |
 | 1.1 | 07352ff | SIGNOFF PASS at 80 MHz, with the channel-offset ECO | release-2, rebuild-1 |
@@ -43,7 +43,8 @@ synthesis changed. One layout, built for the 100 MHz grade, signs off at
 SIGNOFF PASS in both configurations with 31 checks each, the lock and record
 checks among them, and all 17 of the project's steps passed (run
 release-6). The layout is that of run signoff-11, equal byte for byte in
-its final DEF, netlists and Liberty model. What changed from release 1.3:
+its final DEF, netlists and Liberty model. `signoff run --release` then
+passed for both configurations in the same checkout. What changed from release 1.3:
 
 - Spare cells, created after global placement (stage `4_spares`): 21 full
   clusters over the bulk of the logic (16 cells, 122.6 um2 each) and 22 small
@@ -112,7 +113,7 @@ what changes.
 | cells at synthesis | about 38,000 | 37,785 | the same |
 | mutants caught, all / control | 85% / 70% | 96.7% / 100% | |
 | abstract against release 1.1's, macro placement of release 1.2 | unchanged | `make abstract-check`: 0 of 1,618 lines differ but the antenna figures; `rebuilt` passes | the same |
-| sign-off | SIGNOFF PASS | PASS, 31 checks (release-6) | PASS, 31 checks (release-6) |
+| sign-off | SIGNOFF PASS | PASS, 31 checks, also at `--release` (release-6) | PASS, 31 checks, also at `--release` (release-6) |
 
 Timing, power, IR and mutant figures are sign-off's; clock, hold-buffer,
 utilization, frequency and endpoint-group figures those of `make figures`;
