@@ -31,3 +31,14 @@ core_clk registers / adc_clk registers  6,406 / 678      6,406 / 678
 routed cell area (um2)                  536,729          536,729
 ======================================  ===============  ===============
 
+
+``signoff run --release`` of ``signoff/saft.toml`` and then of
+``signoff/saft_100mhz.toml`` ran in the same clone afterwards, one at a time
+and each with its own output folder, and both passed, as in run release-5::
+
+    SIGNOFF PASS saft: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS saft_100mhz: 31 passed; not applicable: frozen, levels, faults
+
+The final DEF of this rebuild was not compared byte for byte with release-5's,
+whose build folder is gone; the figures above and the record check are the
+comparison.

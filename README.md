@@ -14,7 +14,7 @@ grades: `core_clk` at 80 MHz with `adc_clk` at 40 MHz, and `core_clk` at
 | Release | Commit | Sign-off | Runs |
 |---|---|---|---|
 | 1.4 | 96de606 | SIGNOFF PASS at 80 MHz and at 100 MHz on one layout with spare cells, also at `--release` | release-6, signoff-11 |
-| 1.3 | b23d26c | SIGNOFF PASS at 80 MHz and at 100 MHz on one layout, also at `--release` | release-5, signoff-10 |
+| 1.3 | b23d26c | SIGNOFF PASS at 80 MHz and at 100 MHz on one layout, also at `--release` | release-5, signoff-10, rebuild-3 |
 | 1.2 | 16b1cc3 | SIGNOFF OPEN: the goals check (two power goals) and the `rebuilt` check (the abstract's antenna figures), both listed as open | release-4, rebuild-2 |
 | 1.1 | 07352ff | SIGNOFF PASS at 80 MHz, with the channel-offset ECO | release-2, rebuild-1 |
 | 1.0 | 29c34d6 | SIGNOFF PASS at 80 MHz | release-1, rebuild-1 |
@@ -84,8 +84,9 @@ passed for both configurations in the same checkout. What changed from release 1
   of the hand-off netlist, found not equivalent).
 - The reset comment of `constraints/func.sdc` gives the action and its
   reason; the derivation stays in the specification's constraint table.
-- Release 1.3 was rebuilt from a clean clone and still signs off as it did
-  (run rebuild-3).
+- Release 1.3 was rebuilt from a clean clone of b23d26c and still signs off
+  as it did: SIGNOFF PASS in both grades with 31 checks, also at
+  `--release`, with release-5's figures (run rebuild-3).
 
 The chip takes release 1.4's Liberty models, clock insertion delay, scan
 chains and antenna figures; [doc/integration.rst](doc/integration.rst) says
