@@ -291,6 +291,7 @@ ci: $(CI_VENV)/bin/python
 -include flow/backend.mk
 -include flow/views.mk
 -include flow/figures.mk
+-include eco/eco.mk
 
 # the project's own checks of the targets that sign-off does not measure
 .PHONY: check-hold-test signoff sources
@@ -307,12 +308,15 @@ sources: build/layout/2_pdn.odb
 # whole sign-off of the block, rebuilt, with the project's own checks
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := build/signoff/logs
-SIGNOFF_CONFIGS := $(TOP) $(TOP)_100mhz
+SIGNOFF_CONFIGS := $(TOP) $(TOP)_100mhz $(TOP)_fit_eco $(TOP)_fit_eco_100mhz
 SIGNOFF_STEPS := signoff utilization-placed utilization-routed hold-buffers figures spares spare-figures spare-figures-test \
   abstract-check abstract-view-check cells-final equiv-final equiv-final-test xcheck scan-shift nrx5 gates
 SIGNOFF_STEPS.$(TOP) := $(SIGNOFF_STEPS)
 # the 100 MHz grade judges the same layout, so only its sign-off runs again
 SIGNOFF_STEPS.$(TOP)_100mhz := signoff
+# release 1.5, the refused-FIT change on release 1.4's layout, judged after it in both grades
+SIGNOFF_STEPS.$(TOP)_fit_eco := signoff eco-base-test eco-checks-test eco-equiv eco-timing cells-eco
+SIGNOFF_STEPS.$(TOP)_fit_eco_100mhz := signoff
 
 # $(call inputs,FILES) stops a step at the first file that is missing
 inputs = for file in $(1); do test -f $$file || { echo "missing $$file"; exit 1; }; done;
@@ -339,6 +343,14 @@ so.$(TOP).scan-shift = $(MAKE) --no-print-directory scan-shift
 so.$(TOP).nrx5 = $(MAKE) --no-print-directory nrx5-test
 so.$(TOP).gates = $(MAKE) --no-print-directory gates
 so.$(TOP).abstract-check = $(MAKE) --no-print-directory abstract-check
+so.$(TOP)_fit_eco.signoff = signoff run signoff/$(TOP)_fit_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_fit_eco
+so.$(TOP)_fit_eco_100mhz.signoff = signoff run signoff/$(TOP)_fit_eco_100mhz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+  --out build/signoff/$(TOP)_fit_eco_100mhz
+so.$(TOP)_fit_eco.eco-base-test = $(MAKE) --no-print-directory eco-base-test
+so.$(TOP)_fit_eco.eco-equiv = $(MAKE) --no-print-directory eco-equiv
+so.$(TOP)_fit_eco.eco-timing = $(MAKE) --no-print-directory eco-timing
+so.$(TOP)_fit_eco.eco-checks-test = $(MAKE) --no-print-directory eco-checks-test
+so.$(TOP)_fit_eco.cells-eco = $(CHECK_CELLS) build/eco/synth/$(TOP).v build/eco/layout/final.v build/eco/layout/final.def
 
 # $(call signoff_step,CONFIG,STEP) runs a step of a configuration with its log. Sign-off passes with
 # its pass line, or open when every item that fails is listed in signoff/pending.
@@ -369,5 +381,5 @@ endef
 # hold buffers at most release 1.1's share of the cell area, the target of release 1.2, kept below the 8% limit
 HOLD_BUFFER_TARGET := 2.88
 
-signoff: synth count place gds views clock-report
+signoff: synth count place gds views clock-report eco-layout eco-views eco-picture
 	$(signoff_checks)

@@ -1,19 +1,4 @@
-# the layout, macros and crossings of the block, the same in every speed grade
-
-[vars]
-layout = "build/layout"
-
-[files]
-synth = "build/synth/saft.v"
-def = "$layout/final.def"
-gds = "$layout/final.gds"
-
-# The chip's floorplan and grid are built on release 1.1's abstract. Both sides
-# are compared without the pins' antenna figures, which follow each new routing
-# of the port nets and reach the chip through the views of each release.
-[[rebuilt]]
-committed = "abstract/saft_pins.lef"
-built = "build/views/saft_pins.lef"
+# the macros and crossings of the block, the same in every speed grade and release
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"

@@ -2,6 +2,21 @@ include = ["signoff/saft_100mhz.limits.toml", "signoff/saft.sources.toml", "sign
 design = "design_100mhz.json"
 patience = 3
 
+[vars]
+layout = "build/layout"
+
+[files]
+synth = "build/synth/saft.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# The chip's floorplan and grid are built on release 1.1's abstract. Both sides
+# are compared without the pins' antenna figures, which follow each new routing
+# of the port nets and reach the chip through the views of each release.
+[[rebuilt]]
+committed = "abstract/saft_pins.lef"
+built = "build/views/saft_pins.lef"
+
 # the 100 MHz grade's periods and port budgets, which the SDCs read and the flow
 # takes from here
 [[mode]]
