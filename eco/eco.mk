@@ -108,8 +108,12 @@ $(ECO_LAYOUT)/lib/.copied: $(ECO)/base.ok
 	rm -rf $(ECO_LAYOUT)/lib $(ECO_LAYOUT)/lef
 	mkdir -p $(ECO_LAYOUT)
 	cp -r $(LAYOUT)/lib $(LAYOUT)/lef $(ECO_LAYOUT)/
-	cp $(LAYOUT)/chains.txt $(ECO_LAYOUT)/
 	touch $@
+
+# no register is touched, so the scan chains are the base's
+$(ECO_LAYOUT)/chains.txt: $(LAYOUT)/chains.txt $(ECO)/base.ok
+	mkdir -p $(ECO_LAYOUT)
+	cp $< $@
 
 # spares connected by query, the changed nets unrouted
 $(ECO_STAMPS)/plan.sha: $(ECO)/base.ok $(ECO)/endpoints.txt FORCE
@@ -155,7 +159,12 @@ $(ECO_LAYOUT)/final.gds: $(ECO_STAMPS)/gds.sha
 	  $(foreach layout,$(GDS_LAYOUTS),--gds $(layout)) --out $@)
 	@tail -1 $(ECO_LAYOUT)/logs/gds.log
 
-eco-layout: $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/10_finish.odb $(ECO_LAYOUT)/masks.txt
+# the drawn layers that differ from the base's GDS around the change
+$(ECO_LAYOUT)/gds_masks.txt: $(ECO_LAYOUT)/final.gds $(LAYOUT)/final.gds $(ECO_LAYOUT)/masks.txt scripts/gds_masks.py
+	$(GDS_PYTHON) scripts/gds_masks.py --before $(LAYOUT)/final.gds --after $(ECO_LAYOUT)/final.gds --top $(TOP) \
+	  --box $$(awk '$$1 == "window" { print $$2, $$3, $$4, $$5 }' $(ECO_LAYOUT)/masks.txt) --out $@
+
+eco-layout: $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/10_finish.odb $(ECO_LAYOUT)/masks.txt $(ECO_LAYOUT)/gds_masks.txt
 eco-gds: $(ECO_LAYOUT)/final.gds
 
 # the changed netlist against the patched RTL's synthesis
@@ -209,30 +218,44 @@ $(ECO_LAYOUT)/eco_fit.png: $(ECO_LAYOUT)/final.def flow/eco_fit_picture.tcl $(EC
 eco-picture: $(ECO_LAYOUT)/eco_fit.png
 
 # hand-off views of the changed layout, judged as release 1.4's are
-eco-views: eco-layout $(ECO_LAYOUT)/clock_slow.rpt $(ECO_LAYOUT)/clock_fast.rpt
+eco-views: eco-layout $(ECO_LAYOUT)/clock_slow.rpt $(ECO_LAYOUT)/clock_fast.rpt $(ECO_LAYOUT)/chains.txt
 	$(MAKE) --no-print-directory views VIEWS_BUILD=$(ECO_LAYOUT) VIEWS=$(ECO)/views
 
 # the change's own checks must stop on a met4 wire added to a changed net, on a net rerouted
-# outside the plan, and on a list of differing points that is cut short
+# outside the plan, on a met1 wire across the cluster's neighbours, on a li1 box in the GDS
+# and on a list of differing points that is cut short
 ECO_CHECKS_TEST := $(ECO)/checks-test
 ECO_MASKS = $(PYTHON) scripts/eco_def.py masks --before $(LAYOUT)/final.def \
   --tech-lef $(LAYOUT_PLATFORM)/lef/sky130_fd_sc_hd.tlef --planned $(ECO_LAYOUT)/route_nets.txt
 
 .PHONY: eco-checks-test
-eco-checks-test: $(ECO_LAYOUT)/eco_routed.def $(ECO)/endpoints.txt
+eco-checks-test: $(ECO_LAYOUT)/eco_routed.def $(ECO)/endpoints.txt $(ECO_LAYOUT)/10_finish.odb $(ECO_LAYOUT)/final.gds
 	rm -rf $(ECO_CHECKS_TEST) && mkdir -p $(ECO_CHECKS_TEST)
+	cp $(ECO_LAYOUT)/base_check.rpt $(ECO_CHECKS_TEST)/
 	awk '!done && $$1 == "-" && $$2 == "eco_fit_take" { on = 1 } on && /^ *NEW met1 / { print "      NEW met4 ( 250000 620000 ) ( * 625000 )"; done = 1; on = 0 } 1' \
 	  $(ECO_LAYOUT)/eco_routed.def > $(ECO_CHECKS_TEST)/met4.def
 	awk 'FNR == NR { planned[$$1] = 1; next } /^NETS / { nets = 1 } $$1 == "-" { net = $$2 } \
 	  nets && !done && $$1 == "NEW" && $$2 == "met1" && !(net in planned) { sub(/\( [0-9]+ /, "( 10 "); done = 1 } 1' \
 	  $(ECO_LAYOUT)/route_nets.txt $(ECO_LAYOUT)/eco_routed.def > $(ECO_CHECKS_TEST)/outside.def
+	$(GDS_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  x1, y1, x2, y2 = (float(v) / layout.dbu for v in sys.argv[3:7]); \
+	  layout.cell("$(TOP)").shapes(layout.layer(67, 20)).insert(db.Box(int((x1 + x2) / 2), int((y1 + y2) / 2), \
+	  int((x1 + x2) / 2) + 500, int((y1 + y2) / 2) + 170)); layout.write(sys.argv[2])' \
+	  $(ECO_LAYOUT)/final.gds $(ECO_CHECKS_TEST)/li1.gds $$(awk '$$1 == "window" { print $$2, $$3, $$4, $$5 }' $(ECO_LAYOUT)/masks.txt)
+	awk '!done && $$1 == "-" && $$2 == "eco_fit_take" { on = 1 } on && /^ *NEW met1 / { print "      NEW met1 ( 230000 620670 ) ( 260000 * )"; done = 1; on = 0 } 1' \
+	  $(ECO_LAYOUT)/eco_routed.def > $(ECO_CHECKS_TEST)/short.def
 	sed 's/\(points that differ, with registers paired by name or behaviour ([0-9]*): [^,]*\),.*/\1 and 2 more/' \
 	  $(ECO_ENDPOINTS)/run.log > $(ECO_CHECKS_TEST)/cut_run.log
-	@for case in met4 outside cut; do \
+	@for case in met4 outside short li1 cut; do \
 	  case $$case in \
 	    met4) command="$(ECO_MASKS) --after $(ECO_CHECKS_TEST)/met4.def --out $(ECO_CHECKS_TEST)/met4.txt"; expected='held masks changed: met4';; \
 	    outside) command="$(ECO_MASKS) --after $(ECO_CHECKS_TEST)/outside.def --out $(ECO_CHECKS_TEST)/outside.txt"; \
 	      expected='rerouted nets differ from the plan';; \
+	    short) command="env $(ECO_ENV) SAFT_BUILD=$(ECO_CHECKS_TEST) SAFT_ECO_ROUTED=$(ECO_CHECKS_TEST)/short.def \
+	      $(PNR) flow/eco_fit_finish.tcl"; expected='the change adds [1-9][0-9]* checker markers';; \
+	    li1) command="$(GDS_PYTHON) scripts/gds_masks.py --before $(LAYOUT)/final.gds --after $(ECO_CHECKS_TEST)/li1.gds \
+	      --top $(TOP) --box $$(awk '$$1 == "window" { print $$2, $$3, $$4, $$5 }' $(ECO_LAYOUT)/masks.txt) \
+	      --out $(ECO_CHECKS_TEST)/li1.txt"; expected='held layers that differ: li1';; \
 	    cut) command="$(PYTHON) tools/equiv_points.py --log $(ECO_CHECKS_TEST)/cut_run.log --reference $(ECO_ENDPOINTS)/in/ref.v \
 	      --out $(ECO_CHECKS_TEST)/cut.txt"; expected='cut short';; \
 	  esac; \

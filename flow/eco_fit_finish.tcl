@@ -19,7 +19,9 @@ if {$step eq "base"} {
   puts "eco_fit_finish: base checker markers [checker_markers $build_dir/base_check.rpt]"
   exit
 }
-read_def $build_dir/eco_routed.def
+set routed $build_dir/eco_routed.def
+if {[info exists ::env(SAFT_ECO_ROUTED)]} { set routed $::env(SAFT_ECO_ROUTED) }
+read_def $routed
 set block [ord::get_db_block]
 
 proc marker_list {file} {

@@ -241,7 +241,7 @@ def masks(args):
     before_lines, _, _, before = net_entries(args.before)
     after_lines, _, _, after = net_entries(args.after)
     cuts = via_cuts(args.tech_lef, before_lines + after_lines)
-    rerouted, masks_changed = [], Counter()
+    rerouted, masks_changed, points = [], Counter(), []
     for name in sorted(set(before) | set(after)):
         old = split_entry(" ".join(before_lines[slice(before[name][0], before[name][1] + 1)]))[1] if name in before else []
         new = split_entry(" ".join(after_lines[slice(after[name][0], after[name][1] + 1)]))[1] if name in after else []
@@ -253,6 +253,12 @@ def masks(args):
         for statement in list(gone.elements()) + list(added.elements()):
             for mask in shape_layers([statement], cuts):
                 masks_changed[mask] += 1
+            last = None
+            for x, y, _ in POINT.findall(statement):
+                x = last[0] if x == "*" else int(x)
+                y = last[1] if y == "*" else int(y)
+                points.append((x, y))
+                last = (x, y)
     special = [text.splitlines() for text in (Path(args.before).read_text(), Path(args.after).read_text())]
     special = [lines[slice(*sections(lines, "SPECIALNETS"))] for lines in special]
     if special[0] != special[1]:
@@ -262,6 +268,11 @@ def masks(args):
     lines += [f"  {name}" for name in rerouted]
     lines.append("masks changed " + " ".join(f"{mask}:{masks_changed[mask]}" for mask in sorted(masks_changed)))
     lines.append("held masks changed " + (" ".join(held) if held else "none"))
+    if points:
+        margin = 5000
+        lines.append("window " + " ".join(f"{value / 1000:.3f}" for value in (
+            min(p[0] for p in points) - margin, min(p[1] for p in points) - margin,
+            max(p[0] for p in points) + margin, max(p[1] for p in points) + margin)))
     Path(args.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     if args.planned:
