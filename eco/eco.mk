@@ -264,3 +264,37 @@ eco-checks-test: $(ECO_LAYOUT)/eco_routed.def $(ECO)/endpoints.txt $(ECO_LAYOUT)
 	    cat $(ECO_CHECKS_TEST)/$$case.log; echo "eco-checks-test: the $$case case passed"; exit 1; fi; \
 	  echo "eco-checks-test: $$case stopped, $$(tail -n 1 $(ECO_CHECKS_TEST)/$$case.log)"; \
 	done
+
+# tables of the specification's section on the change, from its build
+ECO_FIGURES ?= doc/eco_figures.rst
+ECO_FIGURES_BUILD ?= the build of commit $(shell git describe --always --dirty 2>/dev/null || echo unknown)
+ECO_FIGURES_TEST := $(ECO)/figures-test
+ECO_FIGURES_INPUTS = $(ECO_LAYOUT)/eco_fit.rpt $(ECO_LAYOUT)/masks.txt $(ECO_LAYOUT)/gds_masks.txt \
+  $(ECO_LAYOUT)/eco_timing.rpt $(ECO_LAYOUT)/final.def $(ECO)/endpoints.txt
+
+.PHONY: eco-figures eco-figures-test
+eco-figures:
+	$(call inputs,$(ECO_FIGURES_INPUTS))
+	$(PYTHON) scripts/eco_figures.py --layout $(ECO_LAYOUT) --endpoints $(ECO)/endpoints.txt \
+	  --build "$(ECO_FIGURES_BUILD)" --out $(ECO_FIGURES)
+
+# the tables must stop on release 1.4's DEF, where no spare is connected, and on a timing
+# report without the 100 MHz grade
+eco-figures-test:
+	$(call inputs,$(ECO_FIGURES_INPUTS))
+	rm -rf $(ECO_FIGURES_TEST) && mkdir -p $(ECO_FIGURES_TEST)/base $(ECO_FIGURES_TEST)/grade
+	for name in eco_fit.rpt masks.txt gds_masks.txt eco_timing.rpt; do \
+	  ln -s $(abspath $(ECO_LAYOUT))/$$name $(ECO_FIGURES_TEST)/base/$$name; \
+	  ln -s $(abspath $(ECO_LAYOUT))/$$name $(ECO_FIGURES_TEST)/grade/$$name; done
+	ln -s $(abspath $(LAYOUT))/final.def $(ECO_FIGURES_TEST)/base/final.def
+	ln -s $(abspath $(ECO_LAYOUT))/final.def $(ECO_FIGURES_TEST)/grade/final.def
+	rm $(ECO_FIGURES_TEST)/grade/eco_timing.rpt
+	grep -v '_100mhz ' $(ECO_LAYOUT)/eco_timing.rpt > $(ECO_FIGURES_TEST)/grade/eco_timing.rpt
+	@for case in base grade; do \
+	  if [ $$case = base ]; then expected='no spare is connected'; else expected='12 timing lines, fewer than 24'; fi; \
+	  status=0; $(PYTHON) scripts/eco_figures.py --layout $(ECO_FIGURES_TEST)/$$case --endpoints $(ECO)/endpoints.txt \
+	    --build test --out $(ECO_FIGURES_TEST)/$$case.rst > $(ECO_FIGURES_TEST)/$$case.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q "$$expected" $(ECO_FIGURES_TEST)/$$case.log; then \
+	    cat $(ECO_FIGURES_TEST)/$$case.log; echo "eco-figures-test: the $$case input passed"; exit 1; fi; \
+	  echo "eco-figures-test: $$case stopped, $$(cat $(ECO_FIGURES_TEST)/$$case.log)"; \
+	done

@@ -297,7 +297,7 @@ proc cut_and_connect {inst pin net} {
   set held [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   if {$old ne "NULL"} {
-    lappend cuts "[pin_name $iterm] from [plain [$old getName]]"
+    lappend cuts "[pin_name $iterm] from [plain [$old getName]] to [plain [$net getName]]"
     if {[lsearch -exact $changed [$old getName]] < 0} { lappend changed [$old getName] }
     set old_held [$old isDoNotTouch]
     $old setDoNotTouch 0
