@@ -227,13 +227,16 @@ CI_DIR := build/ci
 CI_VENV ?= $(CI_DIR)/venv
 CI_JOBS ?= 8
 CI_SIGNOFF ?= build/signoff/ci
-CI_STEPS := model cells-test abstract-view signoff signoff-100mhz nrx5 gates mutant20 synth place cells floorplan spares equiv \
-  early early-100mhz xcheck scan-shift
+CI_STEPS := model cells-test abstract-view signoff signoff-100mhz eco eco-100mhz nrx5 gates mutant20 synth place cells \
+  floorplan spares equiv early early-100mhz xcheck scan-shift
 
 ci.model = $(CI_VENV)/bin/python -m pytest -p no:cacheprovider model
 ci.cells-test = $(MAKE) --no-print-directory check-cells-test check-hold-test
 ci.signoff = signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(CI_SIGNOFF) -j $(CI_JOBS)
 ci.signoff-100mhz = signoff run signoff/$(TOP)_100mhz.toml --only lock,design,bench --out $(CI_SIGNOFF)-100mhz -j $(CI_JOBS)
+ci.eco = $(MAKE) --no-print-directory eco-sources eco-cases-check eco-model-test && \
+  signoff run signoff/$(TOP)_fit_eco.toml --only lock,design,bench,mutants,coverage --out $(CI_SIGNOFF)-eco -j $(CI_JOBS)
+ci.eco-100mhz = signoff run signoff/$(TOP)_fit_eco_100mhz.toml --only lock,design,bench --out $(CI_SIGNOFF)-eco-100mhz -j $(CI_JOBS)
 ci.synth = $(MAKE) --no-print-directory synth
 ci.abstract-view = $(MAKE) --no-print-directory abstract-view-check abstract-view-test
 ci.place = $(MAKE) --no-print-directory ci-place

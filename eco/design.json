@@ -61,23 +61,24 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "eco/cases"
     ],
     "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=fit",
+      "+test=fit +cases=eco/cases",
       "+test=frames",
-      "+test=commands",
+      "+test=commands +cases=eco/cases",
       "+test=capture",
       "+test=core_reset",
       "+test=adc_reset",
-      "+test=reset_min",
+      "+test=reset_min +cases=eco/cases",
       "+test=offset",
-      "+test=random +seed=1",
+      "+test=random +seed=1 +cases=eco/cases",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3 +cases=eco/cases"
     ]
   },
   "spec": "doc/spec.rst",

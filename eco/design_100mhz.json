@@ -61,23 +61,24 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "eco/cases"
     ],
     "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +adc_half_ns=10.0",
-      "+test=fit +adc_half_ns=10.0",
+      "+test=fit +cases=eco/cases +adc_half_ns=10.0",
       "+test=frames +adc_half_ns=10.0",
-      "+test=commands +adc_half_ns=10.0",
+      "+test=commands +cases=eco/cases +adc_half_ns=10.0",
       "+test=capture +adc_half_ns=10.0",
       "+test=core_reset +adc_half_ns=10.0",
       "+test=adc_reset +adc_half_ns=10.0",
-      "+test=reset_min +adc_half_ns=10.0",
+      "+test=reset_min +cases=eco/cases +adc_half_ns=10.0",
       "+test=offset +adc_half_ns=10.0",
-      "+test=random +seed=1 +adc_half_ns=10.0",
+      "+test=random +seed=1 +cases=eco/cases +adc_half_ns=10.0",
       "+test=random +seed=2 +adc_half_ns=10.0",
-      "+test=random +seed=3 +adc_half_ns=10.0"
+      "+test=random +seed=3 +cases=eco/cases +adc_half_ns=10.0"
     ]
   },
   "spec": "doc/spec.rst",

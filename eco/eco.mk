@@ -298,3 +298,5 @@ eco-figures-test:
 	    cat $(ECO_FIGURES_TEST)/$$case.log; echo "eco-figures-test: the $$case input passed"; exit 1; fi; \
 	  echo "eco-figures-test: $$case stopped, $$(cat $(ECO_FIGURES_TEST)/$$case.log)"; \
 	done
+
+-include eco/bench.mk

@@ -29,6 +29,12 @@ top = "saft_tb"
 files = ["build/eco/tb/saft_tb.sv"]
 plusargs = ["+test=gates +adc_half_ns=10.0"]
 
+# The decoder refuses a FIT taken with fewer than three pairs, so the fit unit's own count test
+# (reject = pair_count < 7'd3 under op_count) sees three pairs or more from every input. The line
+# still runs, with reject low, and has no branch of its own, so coverage finds no point there to
+# exclude: an exclusion of it matches nothing, which sign-off fails. The default mutant draw
+# places no mutant in it, so no module is kept out of the draw either.
+
 # metal-only change on the signed-off layout of release 1.4
 [frozen]
 start = "build/layout/final.def"
