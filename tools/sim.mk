@@ -134,3 +134,30 @@ gates: $(QUIET_SRAMS)
 	  > $(GATES_DIR)/sim.log 2>&1 || status=$$?; \
 	grep -h '^BENCH\|^FIGURE' $(GATES_DIR)/sim.log || true; \
 	test $$status -eq 0 && grep -q '^BENCH PASS' $(GATES_DIR)/sim.log
+
+# release 1.5: the runs that eco/cases changes, on the patched design from random register
+# states (two-state, seeds 1 to 3), since sign-off's bench starts from zeros
+ECO_RANDOM_DIR := $(SIM_DIR)/eco-random
+ECO_RANDOM_SEEDS := 1 2 3
+.PHONY: eco-random-start
+eco-random-start: $(QUIET_SRAMS) build/eco/rtl/.patched
+	@mkdir -p $(ECO_RANDOM_DIR)
+	@printf '%s\n' $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("eco/design.json"))["files"]))') \
+	  $(QUIET_SRAMS) tb/sky130_fd_sc_hd__sdlclkp_4.v tb/sky130_fd_sc_hd__mux2_2.v build/eco/tb/saft_tb.sv \
+	  > $(ECO_RANDOM_DIR)/files.f
+	@failed=0; runs=0; \
+	for ops in eco/cases/*.ops.hex; do \
+	  run=$$(basename $$ops .ops.hex); \
+	  if [[ $$run =~ ^(.*)_([0-9]+)$$ ]]; then args="+test=$${BASH_REMATCH[1]} +seed=$${BASH_REMATCH[2]}"; else args="+test=$$run"; fi; \
+	  for seed in $(ECO_RANDOM_SEEDS); do \
+	    runs=$$((runs + 1)); log=$(ECO_RANDOM_DIR)/$$run.$$seed.log; status=0; \
+	    $(SIM) -f $(ECO_RANDOM_DIR)/files.f $(SIM_OPTIONS) --two-state=random:$$seed --two-state-module saft \
+	      --top saft_tb $$args +cases=eco/cases > $$log 2>&1 || status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	      echo "eco-random-start: $$run from random state $$seed passed"; \
+	    else failed=$$((failed + 1)); echo "eco-random-start: $$run from random state $$seed failed, log in $$log"; \
+	      grep -m1 'BENCH FAIL' $$log || tail -n 3 $$log; fi; \
+	  done; \
+	done; \
+	echo "eco-random-start: $$runs runs, $$failed failed"; \
+	test $$runs -gt 0 && test $$failed -eq 0
