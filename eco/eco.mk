@@ -130,25 +130,29 @@ $(ECO_STAMPS)/route.sha: $(ECO_LAYOUT)/eco_plan.def $(ECO_LAYOUT)/lib/.copied FO
 	$(call stamp,scripts/eco_def.py flow/eco_fit_route.tcl $(LAYOUT_SETTINGS) flow/backend_settings.tcl \
 	  $(ECO_LAYOUT)/eco_plan.def $(ECO_PLANNED),$(ECO_ENV))
 
-$(ECO_LAYOUT)/eco_routed.def $(ECO_LAYOUT)/masks.txt &: $(ECO_STAMPS)/route.sha
+$(ECO_LAYOUT)/eco_routed.def $(ECO_LAYOUT)/eco_nets.def $(ECO_LAYOUT)/masks.txt &: $(ECO_STAMPS)/route.sha
 	grep -v '^#' $(ECO_PLANNED) > $(ECO_LAYOUT)/route_nets.txt
 	$(call eco_step,eco_hold,$(PYTHON) scripts/eco_def.py hold --def $(ECO_LAYOUT)/eco_plan.def \
 	  --nets $(ECO_LAYOUT)/route_nets.txt --out $(ECO_LAYOUT)/eco_hold.def)
 	$(call eco_step,eco_route,$(ECO_ENV) $(PNR) flow/eco_fit_route.tcl)
 	$(call eco_step,eco_splice,$(PYTHON) scripts/eco_def.py splice --base $(ECO_LAYOUT)/eco_plan.def \
-	  --routed $(ECO_LAYOUT)/eco_routed_scratch.def --nets $(ECO_LAYOUT)/route_nets.txt --out $(ECO_LAYOUT)/eco_routed.def)
+	  --routed $(ECO_LAYOUT)/eco_routed_scratch.def --nets $(ECO_LAYOUT)/route_nets.txt --out $(ECO_LAYOUT)/eco_routed.def \
+	  --nets-out $(ECO_LAYOUT)/eco_nets.def)
 	rm -f $(ECO_LAYOUT)/eco_hold.def
 	$(PYTHON) scripts/eco_def.py masks --before $(LAYOUT)/final.def --after $(ECO_LAYOUT)/eco_routed.def \
 	  --tech-lef $(LAYOUT_PLATFORM)/lef/sky130_fd_sc_hd.tlef --planned $(ECO_LAYOUT)/route_nets.txt --out $(ECO_LAYOUT)/masks.txt
 
 # checker and antennas against the base, then the final DEF, netlist and database
-$(ECO_STAMPS)/finish.sha: $(ECO_LAYOUT)/eco_routed.def FORCE
-	$(call stamp,flow/eco_fit_finish.tcl $(BACKEND_SETTINGS) $(ECO_LAYOUT)/eco_routed.def $(LAYOUT)/final.def,$(ECO_ENV))
+$(ECO_STAMPS)/finish.sha: $(ECO_LAYOUT)/eco_nets.def FORCE
+	$(call stamp,flow/eco_fit_finish.tcl $(BACKEND_SETTINGS) $(ECO_LAYOUT)/eco_nets.def $(ECO_LAYOUT)/eco_plan.def \
+	  $(LAYOUT)/10_finish.odb,$(ECO_ENV))
 
 $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/10_finish.odb &: $(ECO_STAMPS)/finish.sha
 	$(call eco_step,eco_base_check,$(ECO_ENV) ECO_FIT_STEP=base $(PNR) flow/eco_fit_finish.tcl)
 	$(call eco_step,eco_finish,$(ECO_ENV) $(PNR) flow/eco_fit_finish.tcl)
 	@grep '^eco_fit_finish:' $(ECO_LAYOUT)/logs/eco_finish.log
+	$(PYTHON) scripts/eco_def.py masks --before $(ECO_LAYOUT)/eco_routed.def --after $(ECO_LAYOUT)/final.def \
+	  --tech-lef $(LAYOUT_PLATFORM)/lef/sky130_fd_sc_hd.tlef --planned /dev/null --out $(ECO_LAYOUT)/encoded.txt
 
 $(ECO_STAMPS)/gds.sha: $(ECO_LAYOUT)/final.def FORCE
 	$(call stamp,flow/gds.py $(ECO_LAYOUT)/final.def $(LAYOUT_PLATFORM)/sky130hd.lyt $(GDS_LEFS) $(GDS_LAYOUTS))
@@ -231,7 +235,7 @@ ECO_MASKS = $(PYTHON) scripts/eco_def.py masks --before $(LAYOUT)/final.def \
 .PHONY: eco-checks-test
 eco-checks-test: $(ECO_LAYOUT)/eco_routed.def $(ECO)/endpoints.txt $(ECO_LAYOUT)/10_finish.odb $(ECO_LAYOUT)/final.gds
 	rm -rf $(ECO_CHECKS_TEST) && mkdir -p $(ECO_CHECKS_TEST)
-	cp $(ECO_LAYOUT)/base_check.rpt $(ECO_CHECKS_TEST)/
+	cp $(ECO_LAYOUT)/base_check.rpt $(ECO_LAYOUT)/eco_plan.odb $(ECO_CHECKS_TEST)/
 	awk '!done && $$1 == "-" && $$2 == "eco_fit_take" { on = 1 } on && /^ *NEW met1 / { print "      NEW met4 ( 250000 620000 ) ( * 625000 )"; done = 1; on = 0 } 1' \
 	  $(ECO_LAYOUT)/eco_routed.def > $(ECO_CHECKS_TEST)/met4.def
 	awk 'FNR == NR { planned[$$1] = 1; next } /^NETS / { nets = 1 } $$1 == "-" { net = $$2 } \
@@ -243,7 +247,7 @@ eco-checks-test: $(ECO_LAYOUT)/eco_routed.def $(ECO)/endpoints.txt $(ECO_LAYOUT)
 	  int((x1 + x2) / 2) + 500, int((y1 + y2) / 2) + 170)); layout.write(sys.argv[2])' \
 	  $(ECO_LAYOUT)/final.gds $(ECO_CHECKS_TEST)/li1.gds $$(awk '$$1 == "window" { print $$2, $$3, $$4, $$5 }' $(ECO_LAYOUT)/masks.txt)
 	awk '!done && $$1 == "-" && $$2 == "eco_fit_take" { on = 1 } on && /^ *NEW met1 / { print "      NEW met1 ( 230000 620670 ) ( 260000 * )"; done = 1; on = 0 } 1' \
-	  $(ECO_LAYOUT)/eco_routed.def > $(ECO_CHECKS_TEST)/short.def
+	  $(ECO_LAYOUT)/eco_nets.def > $(ECO_CHECKS_TEST)/short.def
 	sed 's/\(points that differ, with registers paired by name or behaviour ([0-9]*): [^,]*\),.*/\1 and 2 more/' \
 	  $(ECO_ENDPOINTS)/run.log > $(ECO_CHECKS_TEST)/cut_run.log
 	@for case in met4 outside short li1 cut; do \

@@ -3,26 +3,87 @@ source flow/checks.tcl
 source flow/backend_settings.tcl
 set_thread_count $threads
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach master $sram_masters {
-  read_lef $::env(SAFT_ECO_LEF_DIR)/$master.lef
-}
 
-# The base is judged the same way first: read from DEF, the die's notch gives markers at the
-# ports on its edge that the flow's own database does not show.
+# the base, judged the same way first
 set step check
 if {[info exists ::env(ECO_FIT_STEP)]} { set step $::env(ECO_FIT_STEP) }
 if {$step eq "base"} {
-  read_def $::env(SAFT_ECO_BASE_DEF)
+  read_db $::env(SAFT_ECO_BASE)
   drt::check_drc -output_file $build_dir/base_check.rpt
   puts "eco_fit_finish: base checker markers [checker_markers $build_dir/base_check.rpt]"
   exit
 }
-set routed $build_dir/eco_routed.def
+# The change's database is the plan's, release 1.4's with the spares connected, so that every
+# view keeps the base's order of pins and cells. The routed wiring of the changed nets is
+# encoded into it from their DEF statements.
+set routed $build_dir/eco_nets.def
 if {[info exists ::env(SAFT_ECO_ROUTED)]} { set routed $::env(SAFT_ECO_ROUTED) }
-read_def $routed
+read_db $build_dir/eco_plan.odb
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+proc encode_net {name statements} {
+  global block tech
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "eco_fit_finish: no net $name in the plan's database" }
+  if {[$net getWire] ne "NULL"} { error "eco_fit_finish: net $name already has wiring" }
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach statement $statements {
+    set layer [$tech findLayer [lindex $statement 0]]
+    if {$layer eq "NULL"} { error "eco_fit_finish: unknown layer in $statement" }
+    if {[regexp {^\S+ \( (\d+) (\d+) \) \( (\d+|\*) (\d+|\*) \)$} $statement -> x1 y1 x2 y2]} {
+      if {$x2 eq "*"} { set x2 $x1 }
+      if {$y2 eq "*"} { set y2 $y1 }
+      $encoder newPath $layer ROUTED
+      $encoder addPoint $x1 $y1
+      $encoder addPoint $x2 $y2
+    } elseif {[regexp {^\S+ \( (\d+) (\d+) \) (\S+)$} $statement -> x y via_name]} {
+      $encoder newPath $layer ROUTED
+      $encoder addPoint $x $y
+      set via [$tech findVia $via_name]
+      if {$via ne "NULL"} {
+        $encoder addTechVia $via
+      } else {
+        set via [$block findVia $via_name]
+        if {$via eq "NULL"} { error "eco_fit_finish: unknown via $via_name" }
+        $encoder addVia $via
+      }
+    } elseif {[regexp {^\S+ \( (\d+) (\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)$} $statement -> x y x1 y1 x2 y2]} {
+      $encoder newPath $layer ROUTED
+      $encoder addPoint $x $y
+      $encoder addRect $x1 $y1 $x2 $y2
+    } else {
+      error "eco_fit_finish: unread routing statement of $name: $statement"
+    }
+  }
+  $encoder end
+}
+
+# nets of the routed DEF: a name line, then one statement a line after ROUTED or NEW
+set name ""
+set statements {}
+set encoded 0
+foreach line [split [read [open $routed]] "\n"] {
+  set line [string trim $line]
+  if {[regexp {^- (\S+) } $line -> next]} {
+    set name $next
+    set statements {}
+    continue
+  }
+  if {$name eq ""} { continue }
+  set ends [string match "*;" $line]
+  set line [string trim [string trimright $line ";"]]
+  if {[regexp {^(\+ ROUTED|NEW) (.*)$} $line -> keyword statement]} { lappend statements [string trim $statement] }
+  if {$ends} {
+    encode_net $name $statements
+    incr encoded
+    set name ""
+  }
+}
+if {$encoded == 0} { error "eco_fit_finish: no routed net in $routed" }
+puts "eco_fit_finish: wiring of $encoded nets encoded from $routed"
 
 proc marker_list {file} {
   set markers {}
