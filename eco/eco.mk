@@ -153,6 +153,8 @@ $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/10_finish.odb &: $(E
 	@grep '^eco_fit_finish:' $(ECO_LAYOUT)/logs/eco_finish.log
 	$(PYTHON) scripts/eco_def.py masks --before $(ECO_LAYOUT)/eco_routed.def --after $(ECO_LAYOUT)/final.def \
 	  --tech-lef $(LAYOUT_PLATFORM)/lef/sky130_fd_sc_hd.tlef --planned /dev/null --out $(ECO_LAYOUT)/encoded.txt
+	$(PYTHON) scripts/eco_def.py masks --before $(LAYOUT)/final.def --after $(ECO_LAYOUT)/final.def \
+	  --tech-lef $(LAYOUT_PLATFORM)/lef/sky130_fd_sc_hd.tlef --planned $(ECO_LAYOUT)/route_nets.txt --out $(ECO_LAYOUT)/final_masks.txt
 
 $(ECO_STAMPS)/gds.sha: $(ECO_LAYOUT)/final.def FORCE
 	$(call stamp,flow/gds.py $(ECO_LAYOUT)/final.def $(LAYOUT_PLATFORM)/sky130hd.lyt $(GDS_LEFS) $(GDS_LAYOUTS))
@@ -226,8 +228,8 @@ eco-views: eco-layout $(ECO_LAYOUT)/clock_slow.rpt $(ECO_LAYOUT)/clock_fast.rpt 
 	$(MAKE) --no-print-directory views VIEWS_BUILD=$(ECO_LAYOUT) VIEWS=$(ECO)/views
 
 # the change's own checks must stop on a met4 wire added to a changed net, on a net rerouted
-# outside the plan, on a met1 wire across the cluster's neighbours, on a li1 box in the GDS
-# and on a list of differing points that is cut short
+# outside the plan, on an mcon blockage added to the DEF, on a met1 wire across the cluster's
+# neighbours, on a li1 box in the GDS and on a list of differing points that is cut short
 ECO_CHECKS_TEST := $(ECO)/checks-test
 ECO_MASKS = $(PYTHON) scripts/eco_def.py masks --before $(LAYOUT)/final.def \
   --tech-lef $(LAYOUT_PLATFORM)/lef/sky130_fd_sc_hd.tlef --planned $(ECO_LAYOUT)/route_nets.txt
@@ -248,13 +250,17 @@ eco-checks-test: $(ECO_LAYOUT)/eco_routed.def $(ECO)/endpoints.txt $(ECO_LAYOUT)
 	  $(ECO_LAYOUT)/final.gds $(ECO_CHECKS_TEST)/li1.gds $$(awk '$$1 == "window" { print $$2, $$3, $$4, $$5 }' $(ECO_LAYOUT)/masks.txt)
 	awk '!done && $$1 == "-" && $$2 == "eco_fit_take" { on = 1 } on && /^ *NEW met1 / { print "      NEW met1 ( 230000 620670 ) ( 260000 * )"; done = 1; on = 0 } 1' \
 	  $(ECO_LAYOUT)/eco_nets.def > $(ECO_CHECKS_TEST)/short.def
+	awk '/^BLOCKAGES / { print "BLOCKAGES " $$2 + 1 " ;"; print "    - LAYER mcon RECT ( 1100500 842920 ) ( 1100780 843200 ) ;"; next } 1' \
+	  $(ECO_LAYOUT)/final.def > $(ECO_CHECKS_TEST)/blockage.def
 	sed 's/\(points that differ, with registers paired by name or behaviour ([0-9]*): [^,]*\),.*/\1 and 2 more/' \
 	  $(ECO_ENDPOINTS)/run.log > $(ECO_CHECKS_TEST)/cut_run.log
-	@for case in met4 outside short li1 cut; do \
+	@for case in met4 outside blockage short li1 cut; do \
 	  case $$case in \
 	    met4) command="$(ECO_MASKS) --after $(ECO_CHECKS_TEST)/met4.def --out $(ECO_CHECKS_TEST)/met4.txt"; expected='held masks changed: met4';; \
 	    outside) command="$(ECO_MASKS) --after $(ECO_CHECKS_TEST)/outside.def --out $(ECO_CHECKS_TEST)/outside.txt"; \
 	      expected='rerouted nets differ from the plan';; \
+	    blockage) command="$(ECO_MASKS) --after $(ECO_CHECKS_TEST)/blockage.def --out $(ECO_CHECKS_TEST)/blockage.txt"; \
+	      expected='outside its nets the DEF differs';; \
 	    short) command="env $(ECO_ENV) SAFT_BUILD=$(ECO_CHECKS_TEST) SAFT_ECO_ROUTED=$(ECO_CHECKS_TEST)/short.def \
 	      $(PNR) flow/eco_fit_finish.tcl"; expected='the change adds [1-9][0-9]* checker markers';; \
 	    li1) command="$(GDS_PYTHON) scripts/gds_masks.py --before $(LAYOUT)/final.gds --after $(ECO_CHECKS_TEST)/li1.gds \

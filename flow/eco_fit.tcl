@@ -364,5 +364,7 @@ puts $out "nets to route [llength $changed_names]: [join $changed_names { }]"
 close $out
 puts [read [open $report]]
 
-write_def $build_dir/eco_plan.def
+# the checker's obstructions at the notch stay in the database and out of the DEF, as in release 1.4
 write_db $build_dir/eco_plan.odb
+foreach obstruction [$block getObstructions] { odb::dbObstruction_destroy $obstruction }
+write_def $build_dir/eco_plan.def

@@ -85,6 +85,15 @@ foreach line [split [read [open $routed]] "\n"] {
 if {$encoded == 0} { error "eco_fit_finish: no routed net in $routed" }
 puts "eco_fit_finish: wiring of $encoded nets encoded from $routed"
 
+# Release 1.4's finish stage ran the checker, which keeps obstructions at the die's notch in the
+# database but leaves them out of its DEF. The database keeps them as release 1.4's does, and
+# the DEF and netlist are written without them, before this session's checker adds its own.
+set physical_cells [list $tap_master {*}$fill_cells {*}$decap_cells]
+write_db $build_dir/10_finish.odb
+foreach obstruction [$block getObstructions] { odb::dbObstruction_destroy $obstruction }
+write_def $build_dir/final.def
+write_verilog -remove_cells $physical_cells $build_dir/final.v
+
 proc marker_list {file} {
   set markers {}
   set kind ""
@@ -110,7 +119,3 @@ if {[llength $new_markers] > 0 || $antennas > 0} {
   error "eco_fit_finish: the change adds [llength $new_markers] checker markers and $antennas antenna violations"
 }
 
-set physical_cells [list $tap_master {*}$fill_cells {*}$decap_cells]
-write_db $build_dir/10_finish.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells $physical_cells $build_dir/final.v

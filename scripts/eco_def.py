@@ -259,10 +259,16 @@ def masks(args):
                 y = last[1] if y == "*" else int(y)
                 points.append((x, y))
                 last = (x, y)
-    special = [text.splitlines() for text in (Path(args.before).read_text(), Path(args.after).read_text())]
-    special = [lines[slice(*sections(lines, "SPECIALNETS"))] for lines in special]
+    texts = [text.splitlines() for text in (Path(args.before).read_text(), Path(args.after).read_text())]
+    special = [lines[slice(*sections(lines, "SPECIALNETS"))] for lines in texts]
     if special[0] != special[1]:
         raise DefError("the supply wiring differs")
+    rest = [lines[:sections(lines, "NETS")[0]] + lines[sections(lines, "NETS")[1]:] for lines in texts]
+    for number, (old, new) in enumerate(zip(rest[0], rest[1])):
+        if old != new:
+            raise DefError(f"outside its nets the DEF differs: {old.strip()[:60]} | {new.strip()[:60]}")
+    if len(rest[0]) != len(rest[1]):
+        raise DefError("outside its nets the DEF differs in length")
     held = sorted(set(masks_changed) - CHANGE_LAYERS)
     lines = [f"nets rerouted {len(rerouted)}"]
     lines += [f"  {name}" for name in rerouted]
