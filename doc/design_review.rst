@@ -486,3 +486,90 @@ for release-6 as well.
        the same fence stopped the stage at 86% fill. Every cluster has its
        ties (two a full cluster, one a small one), and sign-off's
        electrical checks passed in both grades.
+
+Release 1.5 plan
+----------------
+
+Release 1.5 refuses a ``FIT`` taken with fewer than three pairs, by a
+metal-only change on release 1.4's layout. One read of the plan against the
+requirements, hunting faults of the change in ordinary operation, at limits,
+on errors and on mode changes, and against the budgets, found the entries
+below, and each was fixed in the plan. Runs endpoints-1, eco-fit-1 and
+eco-fit-2 and the sign-off of run signoff-12 cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - MECO-1
+     - The change and its frozen check compare against a rebuild of release
+       1.4, not against the layout that was handed off. One cell or filler
+       on another site in the rebuild would pass every check, and the new
+       ``mcon`` and ``met1`` would land on the handed-off base at the wrong
+       places.
+     - high
+     - The SHA-256 of release 1.4's final DEF and netlist from run release-6
+       is committed (``eco/base.sha256``, written by ``make eco-base-hash``),
+       and every stage of the change needs a rebuild equal to it.
+     - ``make eco-base-test`` (a step of ``make signoff``): with one
+       ``fill_1`` moved by a site the change's first stage stops with "the
+       rebuilt layout is not release 1.4's". In run signoff-12 the base
+       check passed on the build of run release-6 before the change ran.
+   * - MECO-2
+     - One gate fed by the count test cannot turn the ``FIT`` branch into
+       ``REFUSED`` without differing from the patched RTL somewhere, and
+       with no non-inverting AND or OR among the spares a changed bit costs
+       0.3 to 0.5 ns against +0.553 ns for the decoder at 100 MHz.
+     - high
+     - Each changed bit takes the header net and the count test ahead of its
+       reset gate, in a form that equals the patched RTL's next state in
+       every state. The cluster is chosen by the late-side wire, and a trial
+       was timed in both grades before the rest of the work.
+     - Run eco-fit-2: the change's netlist is proved equal to the patched
+       RTL's synthesis (``make eco-equiv`` and sign-off's equiv check), and
+       the three registers keep +0.249 ns of setup or more at 100 MHz by the
+       flow's timer. Sign-off's setup slack in both grades is the block's
+       own worst path elsewhere (run signoff-12).
+   * - MECO-3
+     - A clear term added after the synchronous reset term keeps
+       ``stat_fit_reject`` high through a core reset when the flag is high and
+       the count below three.
+     - medium
+     - Every added term goes ahead of its register's reset gate, which the
+       stage finds from the loads of the core reset synchronizer and checks
+       by evaluating the gate.
+     - The ``reset_min`` run's cases 15 to 17: the flag high with two pairs
+       held, a core reset of minimum length alone, a sample-side reset alone
+       and both, then a ``FIT``. They pass on the patched design in
+       sign-off's bench and from three random starts (``make
+       eco-random-start``), and fail on release 1.4's RTL.
+   * - MECO-4
+     - ``stat_cmd_error``, ``cmd_ready`` or ``stat_busy`` may have logic of
+       their own in the netlist, and a change that edits only the state, the
+       start pulse and ``stat_fit_reject`` would leave them wrong.
+     - medium
+     - The registers to change come from an equivalence run of release 1.4's
+       netlist against the patched RTL.
+     - Run endpoints-1: the three registers ``u_decode.state[1]``,
+       ``fit_start`` and ``stat_fit_reject``, with all 503 compare points
+       compared. ``cmd_ready`` and ``stat_busy`` take the same next state for
+       ``FIT`` (6) and ``REFUSED`` (4). The ``commands`` run's case 9 (two
+       pairs, then ``FIT``) checks ``stat_cmd_error`` high after the refusal.
+   * - MECO-5
+     - A goal of "the nets rerouted that the record gives" matches whatever
+       the run did, and a moved ``core_clk`` trunk segment on ``met3`` or a
+       disturbed neighbour would pass.
+     - medium
+     - The nets that the change may reroute are listed before it runs
+       (``eco/fit_nets.txt``, nine nets, none a clock or supply net), and the
+       goal on nets rerouted is exactly that count.
+     - Sign-off's frozen check and goals in both configurations of the
+       change (run signoff-12): 0 cells added, removed, resized or moved, 9
+       nets rerouted, ``via3`` to ``met5`` unchanged. ``make
+       eco-checks-test`` shows the splice stopping on a net rerouted outside
+       the list and on a ``met4`` wire.

@@ -9,7 +9,8 @@ sign-off of both grades, so the chip can run it in either grade with the same
 layout, netlists, parasitics and timing models. It is a new base of release
 1.3's function with spare cells spread over the logic, so that a later fix
 can be made in the metal and via layers alone (the specification's section
-Spare cells).
+Spare cells). Release 1.5 is such a fix on release 1.4's base layers, judged
+in both grades as well.
 
 What the chip sees of the block is release 1.1's: the outline, every signal
 pin with its layer, place and shape, the notch pin order and the met4 supply
@@ -27,6 +28,29 @@ the chip must take them from the views of the release it integrates:
 
 The tables of these figures under Layout figures are generated from a build,
 which their first paragraph names.
+
+What release 1.5 changes for the chip
+-------------------------------------
+
+Release 1.5 refuses a ``FIT`` taken while fewer than three pairs are held
+(the interface description, section Commands). The change is made on release
+1.4's layout in the metal and via layers alone: five spare cells of one
+cluster are connected and nine nets are routed again on met1 to met3. No cell
+is added, removed, resized or moved, and the base layers, ``via3``, ``met4``
+and the supply wiring are release 1.4's. The chip takes from release 1.5:
+
+* the GDS, in which six masks differ from release 1.4's: ``mcon``, ``met1``,
+  ``via``, ``met2``, ``via2`` and ``met3``. The base masks and ``via3`` to
+  ``met5`` are unchanged, so release 1.4's base wafers serve;
+* the netlist, in which the spares carry the new logic;
+* the parasitics and the Liberty models of the three corners, since the
+  decoder's paths from ``cmd_valid`` and ``cmd_data`` changed.
+
+The LEF (pins, obstructions and antenna figures), the notch pin order and
+the scan chains are release 1.4's, equal byte for byte, so a tester program
+of release 1.4 serves. The clock trees are untouched, and the
+new wires' coupling moves their insertion delays by a few picoseconds at
+most (under Layout figures). One mask set serves both grades.
 
 What release 1.4 changes for the chip
 -------------------------------------

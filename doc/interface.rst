@@ -83,14 +83,28 @@ Any other opcode is refused. A command is refused, with no other effect, when:
   it is taken);
 * ``ZMIN`` gives a value below 16;
 * ``CALPAIR`` arrives when 64 pairs are already held;
+* ``FIT`` arrives when fewer than three pairs are held;
 * ``FRAME`` has ``nx`` or ``nz`` equal to 0 or above 4096, or ``z0`` below
   ``z_min``, or a last depth ``z0 + (nz - 1) * z_step`` above 4095, or a last
   position ``x0 + (nx - 1) * x_step`` above 2047, or finds
   ``stat_curve_valid`` or ``stat_trace_valid`` low.
 
 A command with body words takes all of them and is refused after the last.
-A refused frame issues no sum. A ``FIT`` with fewer than three pairs is not
-refused. It runs and is rejected, as described below.
+A refused frame issues no sum.
+
+The pair count that decides a ``FIT`` is the one that the edge taking its
+header sees, after every earlier command has taken effect. A ``FIT`` in the
+first cycle after a ``CALCLR``, or as the first command after a core reset, is
+therefore refused. A ``FIT`` after the third ``CALPAIR`` runs, because
+``CALPAIR`` holds ``cmd_ready`` low until its pair is counted. A refused
+``FIT`` starts no fit and leaves the curve, ``stat_curve_valid`` and
+``stat_fit_reject`` as they were. With three pairs or more a ``FIT`` runs,
+and can still be rejected as described below.
+
+Release 1.4 and earlier ran a ``FIT`` taken with fewer than three pairs. The
+fit was rejected at its first step, so ``stat_fit_reject`` was cleared when
+the header was taken and set again when the fit ended, and ``stat_cmd_error``
+stayed low.
 
 Configuration registers
 -----------------------
@@ -151,7 +165,7 @@ reset.
 after a refused command until the next header word is taken.
 
 ``stat_fit_reject`` is high from the end of a rejected fit until the next
-``FIT`` header is taken.
+``FIT`` header that is not refused is taken.
 
 ``stat_curve_valid`` is low after a core reset. An accepted fit clears it while
 it writes the curve and sets it when it ends. A rejected fit leaves it, and the

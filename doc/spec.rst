@@ -219,6 +219,13 @@ of the signs. The rejection reasons are tested in this order: fewer than three
 pairs, the three pivots, the coefficient range, positive definiteness, the
 end points, the vertex.
 
+From release 1.5 the command decoder refuses a ``FIT`` taken while fewer than
+three pairs are held, so no fit starts, ``stat_fit_reject`` keeps its value
+and ``stat_cmd_error`` is set as for any refused command (see the interface
+description, section Commands). Release 1.4 ran such a fit, which was rejected
+at its first step. The fit's own test of the pair count stays in the gates,
+since the change is made in metal alone, but no input sequence reaches it.
+
 Fixed-point coefficients and acceptance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -690,7 +697,10 @@ Room for a later fix
 ~~~~~~~~~~~~~~~~~~~~
 
 The table is the endpoint-group section of ``make figures`` on the release
-layout (run signoff-11, which run release-6 repeated). The endpoints are
+layout (run signoff-11, which run release-6 repeated). Its slacks are the
+flow's timer's, on parasitics extracted as sign-off extracts them. They differ
+from sign-off's most for ``u_trace*`` SRAM address and select at 100 MHz,
+where sign-off gives +0.038 ns against +0.053 ns here. The endpoints are
 grouped by unit for the register data pins and clock gate enables, by macro
 and pin kind for the SRAM inputs, and by pin pattern for the outputs; each
 group gives its worst setup slack at ss and hold slack at ff at the grade's
@@ -740,3 +750,56 @@ fix, or new base layers in which the select path is rebuilt; a fix in
 at ff is at least +0.036 ns in every group, and a metal-only fix cannot add
 delay cells, so a fix that makes a short path needs a ``buf_2`` of a
 cluster in it.
+
+Release 1.5 change
+~~~~~~~~~~~~~~~~~~
+
+Release 1.5 refuses a ``FIT`` taken while fewer than three pairs are held
+(section Solve in floating point, and the interface description). It is the
+first use of the spare cells, made on release 1.4's routed and filled layout
+in ``mcon``, ``met1``, ``via``, ``met2``, ``via2`` and ``met3`` alone. The
+RTL, bench, model and case generator changes are patches in ``eco/`` that
+``make`` applies to copies, and ``rtl/``, ``tb/`` and ``model/`` stay as
+released.
+
+The change starts only from a rebuild of release 1.4 whose final DEF and
+netlist equal the SHA-256 of ``eco/base.sha256`` (run release-6). An
+equivalence run of that netlist against the patched RTL names the registers
+whose next state differs, and the stage changes exactly those:
+
+* ``u_decode.fit_start``: its data before the synchronous reset becomes
+  "``FIT`` header taken and three pairs or more";
+* ``u_decode.stat_fit_reject``: its clear term takes the same net in place of
+  the header alone;
+* ``u_decode.state[1]``: its data before the reset is forced low where a
+  ``FIT`` header with too few pairs is taken, so the state goes to
+  ``REFUSED`` (4) in place of ``FIT`` (6). Both lie at 4 or above, so
+  ``cmd_ready``, ``stat_busy`` and ``stat_cmd_error`` need no change.
+
+The stage (``flow/eco_fit.tcl``) finds each register's reset gate from the
+loads of the core reset synchronizer, the inverted header net as the data of
+the fit start pulse's reset gate, and the pair count below three by
+evaluating the fit unit's own test over all 128 counts. Every new term sits
+ahead of its register's reset gate. The full cluster with the shortest
+late-side wire, from the header's driver to the spare and on to the farthest
+of the three reset gates, gives the spares. The inverse of the pair count in
+the base runs on ``met4``, so a spare ``nor2_2`` with one input left tied low
+gives a local one (run eco-fit-1).
+
+The nets that the change may reroute are listed in ``eco/fit_nets.txt``
+before it runs: the new nets, the cut tie net, and the nets that lose or gain
+a pin. No clock or supply net is among them. They are routed on ``met1`` to
+``met3`` in a copy of the layout in which every other net is special wiring,
+which the router leaves alone, and their wiring is spliced back. The stage
+stops on a net outside the list, on any wire or via of ``via3`` or above, on
+changed supply wiring, and on a new checker marker or antenna violation. In
+the GDS, only the six masks differ around the change. A new path that misses
+hold would take the cluster's ``buf_2``, and a net that breaks the antenna
+rule a spare diode. Neither was needed.
+
+The fit unit's own test of the pair count stays in the gates, and no input
+sequence reaches its rejecting branch. Sign-off's coverage has no point of its
+own there, so no exclusion can name it, and the default mutant draw places
+no mutant in it.
+
+.. include:: eco_figures.rst

@@ -29,7 +29,9 @@ of wire and 68 vias, and spliced back::
     eco_fit_finish: checker markers 76, 76 in the base, 0 new; antenna violations 0
 
 The 76 markers are the ports on the notch's edge, which the checker shows in
-any design read from DEF, the base included. In the GDS, inside the window of
+any design read from DEF, the base included. From commit 6d0fdc8 the stage
+builds the change's database from release 1.4's and reads 0 markers in both
+(run eco-signoff-1 gives the reason). In the GDS, inside the window of
 the changed wiring, only mcon, met1, via, met2, via2 and met3 differ from
 release 1.4 (``scripts/gds_masks.py``). The new vias' li1 landings lie inside
 the cells' li1 pins. The change's netlist is proved equal to the patched RTL's

@@ -340,15 +340,56 @@ those of the grade report's own global route.
      - 0 (1,385 edges over the adjusted capacity, by 2,426 tracks)
      - 0
      - 547,116 (501,733 placed, 47.03%)
+   * - `eco-fit-1 <eco-fit-1.rst>`_
+     - before aa1781b
+     - release 1.5 trial, stopped: a tapped net's met4 and via3 would change
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 547,116 (no cell changed)
+   * - `eco-fit-2 <eco-fit-2.rst>`_
+     - aa1781b
+     - release 1.5 trial on release 1.4's layout, sign-off timing in both grades
+     - +0.038 at 10 ns, +1.771 at 12.5 ns
+     - 0
+     - +0.036 (ff)
+     - 0
+     - 0 new
+     - 547,116 (no cell changed)
+   * - `eco-signoff-1 <eco-signoff-1.rst>`_
+     - d00a0b2
+     - release 1.5, whole sign-off at 80 MHz, SIGNOFF FAIL: drc at the notch, rebuilt, record
+     - +1.771 at 12.5 ns
+     - 0
+     - +0.036 (ff)
+     - 0
+     - 9 mcon rule markers at the notch
+     - 547,116 (no cell changed)
+   * - `signoff-12 <signoff-12.rst>`_
+     - 49db696
+     - release 1.4 and release 1.5, SIGNOFF PASS in all four configurations, working checkout, --record
+     - +0.038 at 10 ns, +1.771 at 12.5 ns (1.4: +2.054)
+     - 0
+     - +0.036 (ff)
+     - 0 (1,385 edges over the adjusted capacity, by 2,426 tracks)
+     - 0
+     - 547,116 (no cell changed)
 
 ``runs/signoff.csv`` holds the figures that the record check compares, the
 ``saft`` and ``saft_100mhz`` rows of release 1.4's layout, written by ``make
-signoff SIGNOFF_FLAGS=--record`` in run signoff-11. Release 1.3's rows (run
+signoff SIGNOFF_FLAGS=--record`` in run signoff-11 and unchanged by run
+signoff-12, which added the ``saft_fit_eco`` and ``saft_fit_eco_100mhz`` rows
+of release 1.5. Release 1.3's rows (run
 signoff-10) and release 1.2's rows (run signoff-8) are in the file at their
 commits. Release 1.0's rows (run signoff-5) and release
 1.1's (run eco-offset-1) are in the file at those releases' commits.
 
-Verification runs: `rebuild-3 <rebuild-3.rst>`_ (release 1.3 from a clean
+Verification runs: `endpoints-1 <endpoints-1.rst>`_ (the registers whose
+next state release 1.5 changes), `base-trace-1 <base-trace-1.rst>`_ (release
+1.4's area and tree-stage start against release 1.3, a note for the next
+base), `rebuild-3 <rebuild-3.rst>`_ (release 1.3 from a clean
 clone, SIGNOFF PASS in both grades as released), `equiv-1 <equiv-1.rst>`_ (release 1.3's hand-off netlist
 proved equal to the RTL), `proof-1 <proof-1.rst>`_ (the carry-save time
 unit against the former one, in parts), `rebuild-2 <rebuild-2.rst>`_ (release 1.2 from a clean

@@ -36,3 +36,40 @@ saft_100mhz,synth_cells,37785
 saft_100mhz,timed_endpoints,29222
 saft_100mhz,voxel_sums_per_cycle,1
 saft_100mhz,wire_length_um,2.37747e+06
+saft_fit_eco,bench_burst_cycles,4096
+saft_fit_eco,bench_burst_sums,4096
+saft_fit_eco,bench_cycles,11553
+saft_fit_eco,bench_voxel_latency_max,24
+saft_fit_eco,cell_area_um2,547116
+saft_fit_eco,core_area_um2,4.07309e+06
+saft_fit_eco,die_area_um2,4.09526e+06
+saft_fit_eco,excepted_endpoints,340
+saft_fit_eco,exceptions,19
+saft_fit_eco,hold_slack_ns,0.035982
+saft_fit_eco,logic_power_mw,22.0552
+saft_fit_eco,max_delays_ns,12.5
+saft_fit_eco,period_ns,12.5
+saft_fit_eco,power_mw,117.784
+saft_fit_eco,setup_slack_ns,1.77093
+saft_fit_eco,synth_cells,37994
+saft_fit_eco,timed_endpoints,29222
+saft_fit_eco,voxel_sums_per_cycle,1
+saft_fit_eco,wire_length_um,2.37794e+06
+saft_fit_eco_100mhz,bench_burst_cycles,4096
+saft_fit_eco_100mhz,bench_burst_sums,4096
+saft_fit_eco_100mhz,bench_cycles,11553
+saft_fit_eco_100mhz,bench_voxel_latency_max,24
+saft_fit_eco_100mhz,cell_area_um2,547116
+saft_fit_eco_100mhz,core_area_um2,4.07309e+06
+saft_fit_eco_100mhz,die_area_um2,4.09526e+06
+saft_fit_eco_100mhz,excepted_endpoints,340
+saft_fit_eco_100mhz,exceptions,19
+saft_fit_eco_100mhz,hold_slack_ns,0.035982
+saft_fit_eco_100mhz,max_delays_ns,10
+saft_fit_eco_100mhz,period_ns,10
+saft_fit_eco_100mhz,power_mw,129.625
+saft_fit_eco_100mhz,setup_slack_ns,0.038384
+saft_fit_eco_100mhz,synth_cells,37994
+saft_fit_eco_100mhz,timed_endpoints,29222
+saft_fit_eco_100mhz,voxel_sums_per_cycle,1
+saft_fit_eco_100mhz,wire_length_um,2.37794e+06
