@@ -495,7 +495,8 @@ metal-only change on release 1.4's layout. One read of the plan against the
 requirements, hunting faults of the change in ordinary operation, at limits,
 on errors and on mode changes, and against the budgets, found the entries
 below, and each was fixed in the plan. Runs endpoints-1, eco-fit-1 and
-eco-fit-2 and the sign-off of run signoff-12 cover them.
+eco-fit-2, the sign-off of run signoff-12 and its repetition from a clean
+checkout, run release-7, cover them.
 
 .. list-table::
    :header-rows: 1
@@ -519,7 +520,8 @@ eco-fit-2 and the sign-off of run signoff-12 cover them.
      - ``make eco-base-test`` (a step of ``make signoff``): with one
        ``fill_1`` moved by a site the change's first stage stops with "the
        rebuilt layout is not release 1.4's". In run signoff-12 the base
-       check passed on the build of run release-6 before the change ran.
+       check passed on the build of run release-6, and in run release-7 on
+       release 1.4 rebuilt from a clean checkout, before the change ran.
    * - MECO-2
      - One gate fed by the count test cannot turn the ``FIT`` branch into
        ``REFUSED`` without differing from the patched RTL somewhere, and

@@ -793,9 +793,11 @@ a pin. No clock or supply net is among them. They are routed on ``met1`` to
 which the router leaves alone, and their wiring is spliced back. The stage
 stops on a net outside the list, on any wire or via of ``via3`` or above, on
 changed supply wiring, and on a new checker marker or antenna violation. In
-the GDS, only the six masks differ around the change. A new path that misses
-hold would take the cluster's ``buf_2``, and a net that breaks the antenna
-rule a spare diode. Neither was needed.
+the GDS, only the six masks differ. A new path that missed hold would need
+the cluster's ``buf_2``, and a net that broke the antenna rule a spare
+diode. The stage connects neither itself: it stops on an antenna violation,
+and a hold miss would show in the change's timing report and in sign-off.
+Neither arose.
 
 The fit unit's own test of the pair count stays in the gates, and no input
 sequence reaches its rejecting branch. Sign-off's coverage has no point of its

@@ -340,6 +340,24 @@ those of the grade report's own global route.
      - 0 (1,385 edges over the adjusted capacity, by 2,426 tracks)
      - 0
      - 547,116 (501,733 placed, 47.03%)
+   * - `base-trace-1 <base-trace-1.rst>`_
+     - 55bb48a
+     - release 1.3 and 1.4 builds read and the tree stage rerun from copies, a note for the next base
+     - -1.398 at the tree's start (1.3: -0.574)
+     - -23.484 (1.3: -4.697)
+     - not run
+     - not run
+     - not run
+     - 547,116 against 536,729
+   * - `endpoints-1 <endpoints-1.rst>`_
+     - aa1781b
+     - equivalence of release 1.4's netlist against the patched RTL: 3 registers differ
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 547,116
    * - `eco-fit-1 <eco-fit-1.rst>`_
      - before aa1781b
      - release 1.5 trial, stopped: a tapped net's met4 and via3 would change
@@ -370,6 +388,15 @@ those of the grade report's own global route.
    * - `signoff-12 <signoff-12.rst>`_
      - 49db696
      - release 1.4 and release 1.5, SIGNOFF PASS in all four configurations, working checkout, --record
+     - +0.038 at 10 ns, +1.771 at 12.5 ns (1.4: +2.054)
+     - 0
+     - +0.036 (ff)
+     - 0 (1,385 edges over the adjusted capacity, by 2,426 tracks)
+     - 0
+     - 547,116 (no cell changed)
+   * - `release-7 <release-7.rst>`_
+     - 44b88fb
+     - clean-checkout make signoff, SIGNOFF PASS in all four configurations
      - +0.038 at 10 ns, +1.771 at 12.5 ns (1.4: +2.054)
      - 0
      - +0.036 (ff)
