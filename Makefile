@@ -295,6 +295,7 @@ ci: $(CI_VENV)/bin/python
 -include flow/views.mk
 -include flow/figures.mk
 -include eco/eco.mk
+-include rx7/rx7.mk
 
 # the project's own checks of the targets that sign-off does not measure
 .PHONY: check-hold-test signoff sources
@@ -319,7 +320,7 @@ SIGNOFF_STEPS.$(TOP) := $(SIGNOFF_STEPS)
 SIGNOFF_STEPS.$(TOP)_100mhz := signoff
 # release 1.5, the refused-FIT change on release 1.4's layout, judged after it in both grades
 SIGNOFF_STEPS.$(TOP)_fit_eco := signoff eco-base-test eco-checks-test eco-equiv eco-timing eco-figures eco-figures-test \
-  cells-eco eco-cases-check eco-random-start
+  cells-eco eco-cases-check eco-random-start eco-views-check eco-views-test
 SIGNOFF_STEPS.$(TOP)_fit_eco_100mhz := signoff
 
 # $(call inputs,FILES) stops a step at the first file that is missing
@@ -358,6 +359,8 @@ so.$(TOP)_fit_eco.eco-figures = $(MAKE) --no-print-directory eco-figures ECO_FIG
 so.$(TOP)_fit_eco.eco-figures-test = $(MAKE) --no-print-directory eco-figures-test
 so.$(TOP)_fit_eco.eco-cases-check = $(MAKE) --no-print-directory eco-cases-check
 so.$(TOP)_fit_eco.eco-random-start = $(MAKE) --no-print-directory eco-random-start
+so.$(TOP)_fit_eco.eco-views-check = $(MAKE) --no-print-directory eco-views-check
+so.$(TOP)_fit_eco.eco-views-test = $(MAKE) --no-print-directory eco-views-test
 so.$(TOP)_fit_eco.cells-eco = $(CHECK_CELLS) build/eco/synth/$(TOP).v build/eco/layout/final.v build/eco/layout/final.def
 
 # $(call signoff_step,CONFIG,STEP) runs a step of a configuration with its log. Sign-off passes with

@@ -1,0 +1,90 @@
+ifndef ECO
+$(error rx7/rx7.mk needs the variables of eco/eco.mk: include it after that file)
+endif
+
+# release 1.6: the seven-channel derivative
+# The derivative is a patched copy of the project in its own folder: release 1.5's sources with
+# eco/'s patches, then the derivative's own patches, built there by the same make rules. Nothing that
+# builds releases 1.4 and 1.5 changes, and the copy's build folder is its own.
+RX7 := build/rx7
+RX7_STAGE := build/rx7-stage
+RX7_COPY := Makefile design.json design_100mhz.json rtl tb model tests flow scripts tools constraints signoff abstract doc/ranges.rst
+RX7_ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch eco/gen_cases.patch
+RX7_PATCHES = $(wildcard rx7/rtl.patch rx7/tb.patch rx7/checks.patch rx7/model.patch rx7/gen_cases.patch rx7/flow.patch)
+RX7_MAKE = $(MAKE) --no-print-directory -C $(RX7) GRADE=$(TOP)_rx7_100mhz
+
+.PHONY: rx7-sources rx7-synth rx7-count
+
+$(RX7)/sources.sha: FORCE
+	$(call stamp,$(shell find $(filter-out doc/ranges.rst,$(RX7_COPY)) -type f | sort) doc/ranges.rst \
+	  $(RX7_ECO_PATCHES) $(RX7_PATCHES))
+
+# The copy is patched in a staging folder and then brought over by content, so a file whose
+# content is unchanged keeps its date and the copy's own content stamps see no change.
+$(RX7)/.patched: $(RX7)/sources.sha
+	rm -rf $(RX7_STAGE)
+	mkdir -p $(RX7_STAGE)/doc
+	cp -r $(filter-out doc/ranges.rst,$(RX7_COPY)) $(RX7_STAGE)/
+	cp doc/ranges.rst $(RX7_STAGE)/doc/
+	for patch in $(RX7_ECO_PATCHES) $(RX7_PATCHES); do \
+	  patch -d $(RX7_STAGE) -p1 --no-backup-if-mismatch --quiet < $$patch || { echo "rx7: $$patch does not apply"; exit 1; }; \
+	done
+	rsync -rlc --delete --exclude /build/ --exclude /sources.sha --exclude /sources.sha.settings --exclude /.patched \
+	  $(RX7_STAGE)/ $(RX7)/
+	rm -rf $(RX7_STAGE)
+	touch $@
+
+rx7-sources: $(RX7)/.patched
+
+rx7-synth: $(RX7)/.patched
+	$(RX7_MAKE) synth
+
+rx7-count: $(RX7)/.patched
+	$(RX7_MAKE) count
+
+# release 1.5's hand-off views (run release-7)
+# The derivative shares the checkout with the released part, so make signoff checks, after the change
+# has run, that its views are still release 1.5's. GDS and SPEF are read without their write dates.
+ECO_VIEWS_HASH := eco/views.sha256
+ECO_VIEWS_FILES := $(ECO)/views/$(TOP).v $(ECO)/views/$(TOP).pg.v $(ECO_LAYOUT)/final.def $(ECO)/views/$(TOP).lef \
+  $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(ECO)/views/$(TOP)_$(corner).lib $(ECO)/views/$(TOP)_$(corner).spef) \
+  $(ECO)/views/$(TOP).gds
+ECO_VIEWS_ROOT ?= .
+VIEWS_DIGEST = $(PYTHON) scripts/views_digest.py
+
+.PHONY: eco-views-hash eco-views-check eco-views-test
+eco-views-hash:
+	$(VIEWS_DIGEST) write --out $(ECO_VIEWS_HASH) $(ECO_VIEWS_FILES)
+
+eco-views-check:
+	$(VIEWS_DIGEST) --root $(ECO_VIEWS_ROOT) check $(ECO_VIEWS_HASH) || \
+	  { echo "eco-views-check: the views are not release 1.5's"; exit 1; }
+
+# a Liberty view with one arc's value changed, and a GDS whose one text differs, must each stop the check
+ECO_VIEWS_TEST := $(ECO)/views-test
+eco-views-test:
+	rm -rf $(ECO_VIEWS_TEST) && mkdir -p $(ECO_VIEWS_TEST)/liberty $(ECO_VIEWS_TEST)/gds $(ECO_VIEWS_TEST)/date
+	for file in $(ECO_VIEWS_FILES); do for case in liberty gds date; do \
+	  mkdir -p $(ECO_VIEWS_TEST)/$$case/$$(dirname $$file) && ln -s $(abspath $$file) $(ECO_VIEWS_TEST)/$$case/$$file; done; done
+	rm $(ECO_VIEWS_TEST)/liberty/$(ECO)/views/$(TOP)_ss_100C_1v60.lib
+	awk '!done && /values\("[0-9]/ { sub(/values\("/, "values(\"1"); done = 1 } 1' $(ECO)/views/$(TOP)_ss_100C_1v60.lib \
+	  > $(ECO_VIEWS_TEST)/liberty/$(ECO)/views/$(TOP)_ss_100C_1v60.lib
+	rm $(ECO_VIEWS_TEST)/gds/$(ECO)/views/$(TOP).gds
+	$(PYTHON) -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); at = data.find(b"core_clk"); \
+	  assert at > 0; data[at] = ord("k"); open(sys.argv[2], "wb").write(data)' \
+	  $(ECO)/views/$(TOP).gds $(ECO_VIEWS_TEST)/gds/$(ECO)/views/$(TOP).gds
+	rm $(ECO_VIEWS_TEST)/date/$(ECO)/views/$(TOP)_tt_025C_1v80.spef
+	sed '0,/^\*DATE /s/^\*DATE .*/*DATE "00:00:00 Monday January 1, 2029"/' $(ECO)/views/$(TOP)_tt_025C_1v80.spef \
+	  > $(ECO_VIEWS_TEST)/date/$(ECO)/views/$(TOP)_tt_025C_1v80.spef
+	@for case in liberty gds; do \
+	  status=0; $(MAKE) --no-print-directory eco-views-check ECO_VIEWS_ROOT=$(ECO_VIEWS_TEST)/$$case \
+	    > $(ECO_VIEWS_TEST)/$$case.log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] || ! grep -q FAILED $(ECO_VIEWS_TEST)/$$case.log; then \
+	    cat $(ECO_VIEWS_TEST)/$$case.log; echo "eco-views-test: the changed $$case view passed"; exit 1; fi; \
+	  echo "eco-views-test: changed $$case view stopped the check at $$(grep FAILED $(ECO_VIEWS_TEST)/$$case.log)"; \
+	done
+	@$(MAKE) --no-print-directory eco-views-check ECO_VIEWS_ROOT=$(ECO_VIEWS_TEST)/date > $(ECO_VIEWS_TEST)/date.log 2>&1 || \
+	  { cat $(ECO_VIEWS_TEST)/date.log; echo "eco-views-test: a SPEF that differs only in its date failed"; exit 1; }
+	@echo "eco-views-test: a SPEF that differs only in its date passed, as it must"
+
+-include rx7/bench.mk
