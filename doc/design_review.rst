@@ -575,3 +575,98 @@ checkout, run release-7, cover them.
        nets rerouted, ``via3`` to ``met5`` unchanged. ``make
        eco-checks-test`` shows the splice stopping on a net rerouted outside
        the list and on a ``met4`` wire.
+
+Release 1.6 plan
+----------------
+
+Release 1.6 is a derivative of the block for a seven-element receive array,
+built beside the released six-channel part from the same checkout. One read
+of the plan against the requirements, hunting faults of the derivative in
+ordinary operation, at limits, on errors and on mode changes, and against the
+budgets, found the entries below. Each was fixed in the plan except RX7-5, for
+the reason given there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - RX7-1
+     - Release 1.5 is a metal-only change on release 1.4, so the scripts that
+       build both must not change. A floorplan generator edited in place to
+       derive the derivative's outline would also derive the six-channel
+       one, 0.506 mm² / 0.46 = 1.100 mm² of free area against the fixed
+       1.0667 mm², and release 1.4's DEF would differ. CI stops at global
+       placement and would pass, and only the next ``make signoff`` would
+       fail. ``eco/base.sha256`` guards release 1.4's DEF and netlist but not
+       release 1.5's views, so an edited view writer would change release
+       1.5's hand-off unseen.
+     - high
+     - No script or setting that builds releases 1.4 and 1.5 changes. The
+       derivative is a copy of the project in its own build folder with its
+       own patches (``rx7/``). ``eco/views.sha256`` holds release 1.5's
+       hand-off views, with the GDS and SPEF read without their write
+       dates, and ``make signoff`` checks it after the change has run.
+     - ``make eco-views-test``: a changed Liberty value and a changed GDS
+       text stop the check, a SPEF that differs only in its date passes.
+       ``make eco-base-test`` for release 1.4's digest. Both digests in the
+       ``make signoff`` run recorded in runs/index.rst for release 1.6.
+   * - RX7-2
+     - Pin settings written from a plan that put "clocks" on the west edge
+       would put ``adc_clk`` at x = 0, 1.1 mm from the capture input stage at
+       the notch's inner corner. The 86 sample inputs launched at the notch
+       would then be captured on a clock that has crossed the corner square,
+       and the handed-off notch pin order would lack ``adc_clk`` and
+       ``adc_rst_n``.
+     - medium
+     - ``core_clk``, ``core_rst_n``, commands, status and scan on the west
+       edge. ``adc_clk`` and ``adc_rst_n`` at the notch's inner corner, in the
+       derivative's own notch pin order (``rx7/notch_pins.txt``).
+     - The floorplan and pin check in CI on the derivative's placed design
+       (step ``rx7-floorplan``), and ``make rx7-notch-pins-check`` against
+       the floorplan's and the hand-off views' pin order.
+   * - RX7-3
+     - The eight footprints with halos cover 2.230 mm², and about 0.55 mm²
+       of cells gives an L of 3.43 mm². The south row with a fourth bank ends
+       near x = 2,519 µm, so the box is about 2.56 mm by 1.9 mm (4.86 mm²). A
+       quarter notch leaves 39% utilization, outside the window of 44 to 48%,
+       and the formula's own quarter-notch box (2.41 mm wide at 1.9 mm) is
+       shorter than the row.
+     - medium
+     - The notch is derived: the width from the south row, the height from
+       the curve group, and the notch what 46% leaves, about 1.41 mm by
+       1.01 mm (29%), with the corner square kept at its 1.15 mm width.
+     - The derivative's first placement with its outline figures (run
+       rx7-place-1), and the utilization in the project's own check.
+   * - RX7-4
+     - CI takes about 20 minutes for the six-channel part alone. The
+       derivative's bench runs with mutants and a synthesis and placement
+       about 9% larger would take it to about 40 minutes, and leaving them
+       out lets the derivative's patches, the only design that still
+       changes, land unchecked.
+     - medium
+     - CI runs its whole set on the derivative. For the frozen six-channel
+       part it keeps the lock check and the bench, and what leaves CI stays
+       in ``make signoff`` and is listed in the README.
+     - The time of ``.ci/run`` on a clean clone with an empty HOME, in the
+       run record of CI named in runs/index.rst.
+   * - RX7-5
+     - The requirements ask for about 38,000 cells, seven SRAM macros and
+       one design in the repository. The derivative has eight macros and
+       about 41,300 cells, with its own outline, LEF, GDS and notch order.
+     - high
+     - No change of scope. The requirements accept 5 to 7 receive channels,
+       and at 7 the design needs a fourth trace SRAM. The derivative is the
+       same RTL at the other end of that range, a part of its own that adds
+       no stand-in, lab or comparison. The six-channel part keeps the
+       seven-macro and 38,000-cell targets, which it met, and stays as
+       released. The derivative is held to every other target, its own
+       limits lock its cell ceiling (82,600, twice its planned size), and its
+       outline joins them at its RTL freeze.
+     - The derivative's own limits and sign-off configurations
+       (``signoff/saft_rx7.toml``, ``signoff/saft_rx7_100mhz.toml``), and the
+       README's table of both parts.

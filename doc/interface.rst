@@ -287,3 +287,40 @@ at 40 ns shift the nine scan chains from ``scan_in`` to ``scan_out``. Chain 0
 holds the ``adc_clk`` flops and chains 1 to 8 the ``core_clk`` flops. In
 ``test_mode`` every SRAM chip select is inactive and the asynchronous resets of
 the sample input stage come straight from ``adc_rst_n``.
+
+Seven-channel derivative
+------------------------
+
+Release 1.6 is a derivative of the block for a seven-element receive array
+(``N_RX`` = 7). Everything above holds for it, with the differences in the
+table below. Its ports keep their names, clocks, budgets and the reset rules,
+and its sums leave 24 cycles after the frame's last word is taken, as above.
+
+============================  ====================================  ====================================
+Item                          Six-channel part                      Seven-channel derivative
+============================  ====================================  ====================================
+``smp_data``                  72 bits, channels 0 to 5              84 bits, channels 0 to 6,
+                                                                    channel c in bits 12c+11 to 12c
+``ELEMENT`` element           0 to 6 taken, 7 refused               0 to 7 taken (1 to 7 are the
+                                                                    receive elements)
+``WEIGHT`` channel            0 to 5 taken, 6 and 7 refused         0 to 6 taken, 7 refused
+``OFFSET`` channel            0 to 5 taken, 6 and 7 refused         0 to 6 taken, 7 refused
+(bit 27 high)
+``OFFSET`` with bit 27 low    written to channels 0 to 5            written to channels 0 to 6
+registers                     ``x_e[0..6]``, ``weight[0..5]``,      ``x_e[0..7]``, ``weight[0..6]``,
+                              ``offset[0..5]``                      ``offset[0..6]``
+``vox_data``                  sum over channels 0 to 5              sum over channels 0 to 6
+============================  ====================================  ====================================
+
+In the derivative every per-channel bound follows ``N_RX``. A ``WEIGHT``, or
+an ``OFFSET`` with bit 27 high, is refused when its channel is ``N_RX`` or
+above, and an ``ELEMENT`` when its element is above ``N_RX``. A refused
+command holds ``cmd_ready`` low for exactly the one cycle after its last word
+is taken, as the flow-control table above gives, and ``stat_cmd_error`` is
+then high.
+
+The derivative's capture stores channel 6 in a fourth trace bank, and time
+unit 7 reads port 1 of curve copy 3, which the six-channel part leaves idle.
+Capture writes and lane reads still share each bank's port 0 and never
+overlap, because a capture and a frame never run together. Port 1 of trace
+bank 3 is unused, with its chip select inactive.

@@ -81,7 +81,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/saft_model.py",
+  "model": "build/rx7/model/saft_model.py",
   "macros": [
     "sky130_sram_1kbyte_1rw1r_32x256_8",
     "sky130_sram_2kbyte_1rw1r_32x512_8"
