@@ -361,8 +361,8 @@ result below that names signoff-10 holds for release-5 as well.
        of run power-2: at most 22.76 mW of logic power and 7.40 mW of clock
        power at 80 MHz.
      - Sign-off's goals in ``signoff/saft.toml`` (commit 50ff91f), judged
-       in run signoff-10. Release 1.2's own goals stay missed in its README
-       column.
+       in run signoff-10. Release 1.2's own goals stay missed in its column
+       of the release notes' figures.
    * - GRADE-6
      - A budget of 8.7 ns for the data paths derated them twice and credited
        the whole skew of the curve path to the late read registers.

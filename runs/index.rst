@@ -1,9 +1,9 @@
 Runs
 ====
 
-Each run is named in the README's figures and has a record here when it
-decided something. The overflow column counts the gcell edges at global route
-that are short of real tracks, after which the flow stops. The global
+Each run is named in the figures of the release notes and has a record here
+when it decided something. The overflow column counts the gcell edges at
+global route that are short of real tracks, after which the flow stops. The global
 router's own overflow, edges over the capacity that the layer adjustments
 leave, is given in brackets where a record reads it. The detailed router
 may still use those tracks. The column holds the route stage's figures, not

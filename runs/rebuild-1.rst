@@ -3,7 +3,8 @@ rebuild-1: releases 1.1 and 1.0 from clean clones
 
 Releases 1.0 and 1.1 are to stay buildable from their own commits. Each commit
 was cloned on a 15-core machine into an empty build folder, without the lock
-folder beside it, and built with the README's commands.
+folder beside it, and built with the commands that the release notes give
+under Releases 1.1 and 1.0.
 
 Release 1.1, commit 07352ff
 ---------------------------

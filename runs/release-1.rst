@@ -68,8 +68,8 @@ tt_025C_1v80 and ff_n40C_1v95, ``saft_func.sdc``, ``saft_shift.sdc``,
 ``saft_notch_pins.txt``, ``saft_cells.rst`` and ``saft_scan_chains.txt``. The
 three SPEFs took about 7.5 s each and the models about 2 s each.
 
-The other commands that the README gives were then run once in the same
-checkout:
+The other commands that the README of that commit gives were then run once
+in the same checkout:
 
 =================================  ====================================  ====
 Command                            Time                                  Exit

@@ -75,6 +75,6 @@ and 0.081 ns, hold buffers 1.58% of the cell area, 46.90% placed and 50.31%
 routed utilization of the free L area.
 
 Not run here: ``.ci/run`` (run on 5400ffb from a clean clone, see the
-README), and the commits after b23d26c, which add records, documents and a
-bad input of ``make figures-test``, and change neither the layout nor any
-step that ``make signoff`` runs.
+release notes, section Release 1.3), and the commits after b23d26c, which add
+records, documents and a bad input of ``make figures-test``, and change
+neither the layout nor any step that ``make signoff`` runs.
