@@ -13,9 +13,8 @@ commands and status are defined in ``interface.rst``.
 Clocks and modes
 ----------------
 
-The block has two speed grades on one layout. Release 1.2 is signed off in
-the 80 MHz grade. The 100 MHz grade gives a 50 MS/s sample rate, and its
-implementation is planned for release 1.3.
+The block has two speed grades on one layout, both signed off from release
+1.3 on. The 100 MHz grade gives a 50 MS/s sample rate.
 
 ==========  =====================  =====================  =======================================
 Clock       80 MHz grade           100 MHz grade          Domain
@@ -51,7 +50,9 @@ wrappers      ``sram_curve``, ``sram_trace``,      macros, clock gates, synchron
 ============  ===================================  ==========================================
 
 The receive count ``N_RX`` is a parameter of ``saft``, planned 6. Seven
-channels would need a fourth trace bank, so only 5 and 6 are usable. The
+channels need a fourth trace bank, which the seven-macro part cannot have, so
+only 5 and 6 serve it. Seven channels are the derivative of section
+Seven-channel derivative, with eight macros. The
 planned size is 38,000 cells, which the units share as follows. The counts
 are from module-level synthesis of each unit (run synth-1):
 
@@ -805,3 +806,97 @@ own there, so no exclusion can name it, and the default mutant draw places
 no mutant in it.
 
 .. include:: eco_figures.rst
+
+Seven-channel derivative
+------------------------
+
+Release 1.6 is a derivative of the block for a seven-element receive array,
+at ``N_RX`` = 7, the top of the accepted range. It has release 1.5's function,
+the refused ``FIT`` included, with eight time units, seven lanes, four curve
+copies and four trace banks, on an outline of its own, in both grades. Seven
+channels need a fourth trace SRAM, so the derivative is a part of its own
+with eight macros, and the six-channel part keeps the seven-macro and
+38,000-cell targets, which it met. The six-channel part stays as released
+(release 1.4's layout with release 1.5's change) and builds from the same
+checkout unchanged. The derivative is a copy of the project in its own build
+folder, made from release 1.5's sources by the patches of ``rx7/``, and is
+held to every other target of the specification. Its ports and command rules
+are in the interface description, section Seven-channel derivative.
+
+Units and size
+~~~~~~~~~~~~~~
+
+The derivative adds one time unit, one lane, one tree input, twelve bits of
+sample path and FIFO word, and the decoder's eighth element and seventh
+weight and offset. Its first synthesis, with release 1.4's settings at 10 ns,
+gives 41,382 cells (41,109 logic cells, 7,725 registers) and eight macros,
+against 37,792 cells and seven macros for release 1.4's netlist. The plan of
+about 41,300 cells is corrected to this count. The cell area of each unit is
+read from the flat netlist by ``scripts/unit_area.py``, with each
+combinational cell counted for the unit that its output reaches most:
+
+===============  ==================  ==================  ======================================
+Unit             Release 1.4 (um2)   Derivative (um2)    Change
+===============  ==================  ==================  ======================================
+time units       191,066 (7)         218,184 (8)         one unit of about 27,300 um2
+lanes            38,692 (6)          45,322 (7)          one lane of about 6,500 um2
+sample FIFO      28,276              32,989              85-bit words, eight deep
+decoder          18,864              19,974              element 7, weight 6, offset 6
+tree             5,891               6,474               a seventh input
+capture          5,336               6,069               84-bit sample path, four bank words
+curve and trace  6,296               7,232               read registers of the added ports
+wrappers
+fit              126,153             126,411
+reciprocal       17,577              17,559
+sequencer        5,070               5,041
+total            446,657             488,679
+===============  ==================  ==================  ======================================
+
+The flag delay lines, reset synchronizers, frame gate and top-level logic take
+the rest (3,436 um2 and 3,424 um2).
+
+Memories and tree
+~~~~~~~~~~~~~~~~~
+
+Unit u reads port u % 2 of curve copy u / 2, so time unit 7 reads port 1 of
+copy 3, which the six-channel part leaves idle. Lane c reads port c % 2 of
+trace bank c / 2. The fit writes all four curve copies through port 0, and
+capture writes all four trace banks through port 0, four words for each
+sample.
+
+==============  =======================================  ======================================
+Instance        Port 0                                   Port 1
+==============  =======================================  ======================================
+``u_curve3``    time unit 6 reads, the fit writes        time unit 7 reads
+``u_trace3``    lane 6 reads, capture writes             unused, chip select inactive
+==============  =======================================  ======================================
+
+Trace bank 3 holds channel 6 in bits 11:0. Its upper field, bits 27:16, is
+written as zero, as are bits 31:28 and 15:12 of every bank. Capture and
+imaging never use a bank's port 0 at once, because a capture and a frame
+never run together.
+
+The tree sums seven 22-bit products: three pairs and lane 6's product alone
+at its first level, then two, then one. These are the six-channel part's
+three adder levels, in the same two cycles, and its widths grow by no bit,
+since ceil(log2 7) = ceil(log2 6) = 3.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+A frame sends one sum per cycle, seven pair updates per cycle, from its first
+sum to its last with no stall. No stage is added, so the latency is the
+six-channel part's 24 cycles from the frame's last command word to its first
+sum, 22 from the issue register to the ``vox_`` ports, against the limit of
+26. The reciprocal and voxel coordinates fan out to eight time units from the
+same fanout registers.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+The derivative has both grades of section Clocks and modes, with the periods,
+uncertainties, port budgets, crossing bounds, derates and corners of section
+Timing constraints. It reads the same ``constraints/func.sdc`` and
+``constraints/shift.sdc``, which name ports by group, from the mode variables
+of ``signoff/saft_rx7.toml`` (80 MHz) and ``signoff/saft_rx7_100mhz.toml``
+(100 MHz). One layout is built for the 100 MHz grade and judged in both.
