@@ -75,9 +75,9 @@
       "+test=adc_reset +cases=tests/cases/rx7",
       "+test=reset_min +cases=tests/cases/rx7",
       "+test=offset +cases=tests/cases/rx7",
-      "+test=random +cases=tests/cases/rx7 +seed=1",
-      "+test=random +cases=tests/cases/rx7 +seed=2",
-      "+test=random +cases=tests/cases/rx7 +seed=3"
+      "+test=channel6 +cases=tests/cases/rx7",
+      "+test=bank3_reset +cases=tests/cases/rx7",
+      "+test=random +cases=tests/cases/rx7 +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -24,4 +24,4 @@ vars = { SAFT_CORE_PERIOD_NS = "12.5", SAFT_SHIFT_PERIOD_NS = "40.0", SAFT_TESTE
 [[extra_bench]]
 top = "saft_tb"
 files = ["build/rx7/tb/saft_tb.sv"]
-plusargs = ["+test=gates +cases=tests/cases/rx7"]
+plusargs = ["+test=gates +cases=tests/cases/rx7", "+test=random +cases=tests/cases/rx7 +seed=2", "+test=random +cases=tests/cases/rx7 +seed=3"]

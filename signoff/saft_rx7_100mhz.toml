@@ -24,4 +24,4 @@ vars = { SAFT_CORE_PERIOD_NS = "10.0", SAFT_SHIFT_PERIOD_NS = "40.0", SAFT_TESTE
 [[extra_bench]]
 top = "saft_tb"
 files = ["build/rx7/tb/saft_tb.sv"]
-plusargs = ["+test=gates +cases=tests/cases/rx7 +adc_half_ns=10.0"]
+plusargs = ["+test=gates +cases=tests/cases/rx7 +adc_half_ns=10.0", "+test=random +cases=tests/cases/rx7 +seed=2 +adc_half_ns=10.0", "+test=random +cases=tests/cases/rx7 +seed=3 +adc_half_ns=10.0"]
