@@ -161,3 +161,30 @@ eco-random-start: $(QUIET_SRAMS) build/eco/rtl/.patched
 	done; \
 	echo "eco-random-start: $$runs runs, $$failed failed"; \
 	test $$runs -gt 0 && test $$failed -eq 0
+
+# release 1.6: the derivative's reset runs from random register states (two-state, seeds 1 to 3),
+# since sign-off's bench starts from zeros
+RX7_RANDOM_DIR := build/rx7-bench/random
+RX7_RANDOM_RUNS ?= bank3_reset reset_min channel6
+RX7_RANDOM_SEEDS ?= 1 2 3
+.PHONY: rx7-random-start
+rx7-random-start: $(QUIET_SRAMS) build/rx7/.patched
+	@mkdir -p $(RX7_RANDOM_DIR)
+	@printf '%s\n' $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("rx7/design.json"))["files"]))') \
+	  $(QUIET_SRAMS) tb/sky130_fd_sc_hd__sdlclkp_4.v tb/sky130_fd_sc_hd__mux2_2.v build/rx7/tb/saft_tb.sv \
+	  > $(RX7_RANDOM_DIR)/files.f
+	@failed=0; runs=0; \
+	for run in $(RX7_RANDOM_RUNS); do \
+	  if [[ $$run =~ ^(.*)_([0-9]+)$$ ]]; then args="+test=$${BASH_REMATCH[1]} +seed=$${BASH_REMATCH[2]}"; else args="+test=$$run"; fi; \
+	  for seed in $(RX7_RANDOM_SEEDS); do \
+	    runs=$$((runs + 1)); log=$(RX7_RANDOM_DIR)/$$run.$$seed.log; status=0; \
+	    $(SIM) -f $(RX7_RANDOM_DIR)/files.f $(SIM_OPTIONS) --two-state=random:$$seed --two-state-module saft \
+	      --top saft_tb $$args +cases=tests/cases/rx7 $(RX7_RANDOM_PLUSARGS) > $$log 2>&1 || status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	      echo "rx7-random-start: $$run from random state $$seed passed"; \
+	    else failed=$$((failed + 1)); echo "rx7-random-start: $$run from random state $$seed failed, log in $$log"; \
+	      grep -m1 'BENCH FAIL' $$log || tail -n 3 $$log; fi; \
+	  done; \
+	done; \
+	echo "rx7-random-start: $$runs runs, $$failed failed"; \
+	test $$runs -gt 0 && test $$failed -eq 0
