@@ -295,7 +295,6 @@ ci: $(CI_VENV)/bin/python
 -include flow/views.mk
 -include flow/figures.mk
 -include eco/eco.mk
--include rx7/rx7.mk
 
 # the project's own checks of the targets that sign-off does not measure
 .PHONY: check-hold-test signoff sources
@@ -394,3 +393,6 @@ HOLD_BUFFER_TARGET := 2.88
 
 signoff: synth count place gds views clock-report eco-layout eco-views eco-picture
 	$(signoff_checks)
+
+# release 1.6, the seven-channel derivative, after release 1.5's steps
+-include rx7/rx7.mk

@@ -87,4 +87,77 @@ eco-views-test:
 	  { cat $(ECO_VIEWS_TEST)/date.log; echo "eco-views-test: a SPEF that differs only in its date failed"; exit 1; }
 	@echo "eco-views-test: a SPEF that differs only in its date passed, as it must"
 
+# the derivative's layout, made by the copy's own rules
+.PHONY: rx7-layout rx7-notch-pins-check
+RX7_LAYOUT := $(RX7)/build/layout
+RX7_NOTCH_PINS := rx7/notch_pins.txt
+
+rx7-layout: $(RX7)/.patched
+	$(RX7_MAKE) synth count place gds views clock-report
+
+# the notch pin order handed off is the one that the floorplan wrote
+rx7-notch-pins-check:
+	@cmp $(RX7_NOTCH_PINS) $(RX7)/flow/notch_pins.txt || \
+	  { echo "rx7-notch-pins-check: $(RX7_NOTCH_PINS) is not the floorplan's pin order"; exit 1; }
+	@cmp $(RX7_NOTCH_PINS) $(RX7)/build/views/$(TOP)_notch_pins.txt || \
+	  { echo "rx7-notch-pins-check: $(RX7_NOTCH_PINS) is not the hand-off pin order"; exit 1; }
+	@echo "rx7-notch-pins-check: $(RX7_NOTCH_PINS) is the floorplan's and the hand-off's pin order"
+
+# sign-off of the derivative in both grades, on the one layout built for the 100 MHz grade
+RX7_HOLD_BUFFER_LIMIT := 8.0
+RX7_CHECK_CELLS = cd $(RX7) && $(PYTHON) scripts/check_cells.py --approved build/celllist/approved.txt \
+  $(foreach sram,$(SRAMS),--macro $(sram))
+SIGNOFF_CONFIGS += $(TOP)_rx7 $(TOP)_rx7_100mhz
+SIGNOFF_STEPS.$(TOP)_rx7 := signoff utilization-placed utilization-routed hold-buffers spares cells-final equiv-final \
+  xcheck scan-shift notch-pins cases-check random-start
+SIGNOFF_STEPS.$(TOP)_rx7_100mhz := signoff
+so.$(TOP)_rx7.signoff = signoff run signoff/$(TOP)_rx7.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_rx7
+so.$(TOP)_rx7_100mhz.signoff = signoff run signoff/$(TOP)_rx7_100mhz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+  --out build/signoff/$(TOP)_rx7_100mhz
+so.$(TOP)_rx7.utilization-placed = cd $(RX7) && $(PYTHON) scripts/utilization.py build/layout/6_detail_place.def
+so.$(TOP)_rx7.utilization-routed = cd $(RX7) && $(PYTHON) scripts/utilization.py build/layout/final.def
+so.$(TOP)_rx7.hold-buffers = cd $(RX7) && $(PYTHON) scripts/hold_buffers.py --limit $(RX7_HOLD_BUFFER_LIMIT) \
+  --pending signoff/pending --key $(TOP)_rx7-hold-buffers build/layout/final.def
+so.$(TOP)_rx7.spares = $(RX7_MAKE) spares
+so.$(TOP)_rx7.cells-final = $(RX7_CHECK_CELLS) build/synth/$(TOP).v build/layout/4_global_place.v \
+  build/layout/6_detail_place.v build/layout/final.v build/layout/final.def
+so.$(TOP)_rx7.equiv-final = $(RX7_MAKE) equiv EQUIV_NETLIST=build/views/$(TOP).v EQUIV_DIR=build/equiv/final
+so.$(TOP)_rx7.xcheck = $(RX7_MAKE) xcheck
+so.$(TOP)_rx7.scan-shift = $(RX7_MAKE) scan-shift
+so.$(TOP)_rx7.notch-pins = $(MAKE) --no-print-directory rx7-notch-pins-check
+so.$(TOP)_rx7.cases-check = $(MAKE) --no-print-directory rx7-cases-check
+so.$(TOP)_rx7.random-start = $(MAKE) --no-print-directory rx7-random-start
+
+signoff: rx7-layout
+
+# the derivative's sign-off alone, on the layout already built
+.PHONY: rx7-signoff
+rx7-signoff:
+	@all_passed=0; all_failed=0; \
+	$(call signoff_config,$(TOP)_rx7) $(call signoff_config,$(TOP)_rx7_100mhz) \
+	echo "$$all_passed passed, $$all_failed failed"; \
+	[ $$all_failed -eq 0 ]
+
+# continuous integration of the derivative, the part that still changes
+RX7_CI_SIGNOFF := build/signoff/ci-rx7
+CI_STEPS += rx7-model rx7-cases rx7-signoff rx7-signoff-100mhz rx7-synth rx7-place rx7-cells rx7-floorplan \
+  rx7-early rx7-early-100mhz rx7-equiv rx7-xcheck rx7-scan-shift
+ci.rx7-model = $(MAKE) --no-print-directory rx7-model-test
+ci.rx7-cases = $(MAKE) --no-print-directory rx7-cases-check
+ci.rx7-signoff = $(MAKE) --no-print-directory rx7-sources && \
+  signoff run signoff/$(TOP)_rx7.toml --only lock,design,bench,mutants,coverage --out $(RX7_CI_SIGNOFF) -j $(CI_JOBS)
+ci.rx7-signoff-100mhz = signoff run signoff/$(TOP)_rx7_100mhz.toml --only lock,design,bench --out $(RX7_CI_SIGNOFF)-100mhz \
+  -j $(CI_JOBS)
+ci.rx7-synth = $(MAKE) --no-print-directory rx7-synth
+ci.rx7-place = $(RX7_MAKE) ci-place
+ci.rx7-cells = $(RX7_CHECK_CELLS) build/synth/$(TOP).v build/layout/4_global_place.v build/layout/6_detail_place.v \
+  build/layout/6_detail_place.def
+ci.rx7-floorplan = cd $(RX7) && $(PYTHON) scripts/check_floorplan.py build/layout/6_detail_place.def
+ci.rx7-early = signoff run signoff/$(TOP)_rx7.toml -j 4 --early $(RX7_LAYOUT)/6_detail_place.def --out $(RX7_CI_SIGNOFF)-early
+ci.rx7-early-100mhz = signoff run signoff/$(TOP)_rx7_100mhz.toml -j 4 --early $(RX7_LAYOUT)/6_detail_place.def \
+  --out $(RX7_CI_SIGNOFF)-early-100mhz
+ci.rx7-equiv = $(RX7_MAKE) equiv
+ci.rx7-xcheck = $(RX7_MAKE) xcheck
+ci.rx7-scan-shift = $(RX7_MAKE) scan-shift
+
 -include rx7/bench.mk

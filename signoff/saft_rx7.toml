@@ -1,4 +1,4 @@
-include = ["signoff/saft_rx7.limits.toml", "signoff/saft_rx7.common.toml"]
+include = ["signoff/saft_rx7.limits.toml", "signoff/saft_rx7.sources.toml", "signoff/saft_rx7.common.toml"]
 design = "rx7/design.json"
 patience = 3
 

@@ -1,4 +1,4 @@
-include = ["signoff/saft_rx7_100mhz.limits.toml", "signoff/saft_rx7.common.toml"]
+include = ["signoff/saft_rx7_100mhz.limits.toml", "signoff/saft_rx7.sources.toml", "signoff/saft_rx7.common.toml"]
 design = "rx7/design_100mhz.json"
 patience = 3
 
