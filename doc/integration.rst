@@ -251,3 +251,48 @@ Layout figures
 --------------
 
 .. include:: integration_figures.rst
+
+Seven-channel derivative
+------------------------
+
+Release 1.6 is a part of its own for a chip whose ADC capture neighbour
+delivers seven channels. It has eight SRAM macros and its own outline, LEF,
+GDS, timing models and notch pin order, and it is not a drop-in for the
+six-channel part. Its RTL freeze, figures and sign-off state are in the
+release notes, section Release 1.6. The views have the six-channel part's
+names and contents and are written by ``make rx7-layout`` to
+``build/rx7/build/views``, each checked as above against the derivative's
+two grades.
+
+================================  ==========================================
+Item                              Derivative
+================================  ==========================================
+bounding box                      2585.66 um by 1936.64 um (5.0075 mm2)
+notch                             1435.66 um by 1107.04 um at the northeast
+                                  corner, inner corner at (1150.00, 829.60)
+macros                            four curve copies in the northwest arm,
+                                  four trace banks in the south row, 10 mW
+                                  each assumed for the drop
+supply straps                     met4, as the six-channel part
+================================  ==========================================
+
+The derivative has 184 signal pins, twelve more sample inputs than the
+six-channel part:
+
+=====================================  ===================================  =====
+Pins                                   Edge                                 Count
+=====================================  ===================================  =====
+``core_clk``, ``core_rst_n``,          west                                 61
+``cmd_``, ``stat_``, ``scan_``,
+``test_mode``
+``vox_``                               south                                35
+``adc_clk``, ``smp_valid``,            notch south edge, ``adc_clk`` next   51
+``smp_first``, ``smp_data[47:0]``      to the inner corner
+(channels 0 to 3)
+``adc_rst_n``, ``smp_data[83:48]``     notch west edge, ``adc_rst_n`` next  37
+(channels 4 to 6)                      to the inner corner
+=====================================  ===================================  =====
+
+The derivative's notch pin order is ``rx7/notch_pins.txt``, written by the
+floorplan generator, and ``saft_notch_pins.txt`` in its views. ``make
+rx7-notch-pins-check`` holds the committed file equal to both.

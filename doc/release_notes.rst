@@ -6,7 +6,114 @@ a clean clone of that commit into an empty build folder by ``make signoff``,
 and it is signed off only where each of its sign-off configurations gives
 SIGNOFF PASS. Each figure below names the run that measured it and that
 run's commit. The records of the runs are in the run table. Release 1.5 is
-the current release.
+the current release, and release 1.6 is in progress.
+
+Release 1.6, seven channels
+---------------------------
+
+Release 1.6 is a derivative of the block for a seven-element receive array,
+at ``N_RX`` = 7, and is in progress. It has release 1.5's function with eight
+time units, seven lanes, four curve copies and four trace banks, eight SRAM
+macros, and an outline of its own (the specification's section Seven-channel
+derivative, the interface description's section of the same name). It is
+built as a copy of the project in ``build/rx7``, from release 1.5's sources
+with the patches of ``rx7/`` (RTL, bench, model, case generator, the
+four-state and scan-shift benches, and the flow), so that nothing that builds
+releases 1.4 and 1.5 changes. ``eco/base.sha256`` and ``eco/views.sha256``
+hold release 1.4's final DEF and netlist and release 1.5's hand-off views,
+and ``make signoff`` checks both after the change has run.
+
+RTL freeze of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is frozen at ``rx7/rtl.patch`` of commit b2612c3, after
+its first full pass from synthesis to a routed layout with a whole sign-off
+in both grades (runs rx7-place-1 and rx7-signoff-1). A later change of it
+needs a reason from a report, a review or a failing test, given in its
+commit. Its outline, from its first synthesis and placement (run
+rx7-place-1):
+
+==================================  ==========================================
+Figure                              Value
+==================================  ==========================================
+bounding box                        2585.66 um by 1936.64 um
+die area of the bounding box        5.0075 mm2 (5,007,493 um2)
+notch                               1435.66 um by 1107.04 um, 31.7% of the box,
+                                    inner corner at (1150.00, 829.60)
+core L area                         3.3934 mm2
+free L area                         1.1655 mm2
+starting utilization                46.07% of the free L area
+cells at the first synthesis        41,374 standard cells (7,725 registers)
+                                    and eight macros
+==================================  ==========================================
+
+First full pass
+~~~~~~~~~~~~~~~
+
+One layout is built for the 100 MHz grade and judged in both
+(``signoff/saft_rx7.toml``, ``signoff/saft_rx7_100mhz.toml``, run
+rx7-signoff-1, commit 0db7db6). Placed timing met 10 ns with +0.26 ns. The
+routed layout misses 10 ns and meets 12.5 ns, and its first pass hands setup
+misses and the eco stage's limit pins on to sign-off, so that every check
+runs.
+
+=================================  ====================  ========================
+Figure                             80 MHz grade          100 MHz grade
+=================================  ====================  ========================
+setup at ss, 5% OCV, 375 ps        +1.439 ns             -0.544 ns, 44 endpoints
+hold at ff                         +0.032 ns             +0.032 ns
+slew                               one pin at 1.501 ns   the same pin
+                                   (limit 1.5 ns)
+static IR drop, VPWR               1.52%                 1.65%
+DRC                                0                     0
+mutants, all / control             96.7% / 100%          run in one grade
+coverage, lines / branches         100% / 99.71%         run in one grade
+burst, latency                     4,096 sums in         the same
+                                   4,096 cycles, 24
+placed / routed utilization        47.87% / 51.35%       one layout
+                                   of the free L area
+hold buffers                       2.30% of the cell     one layout
+                                   area (limit 8%)
+sign-off                           SIGNOFF FAIL          SIGNOFF FAIL
+                                   (electrical)          (electrical, slack)
+=================================  ====================  ========================
+
+Both misses stand in ``signoff/pending``. Every project step of the
+derivative passed: utilization placed and routed, hold buffers, spares, the
+cell list in every netlist and the routed DEF, equivalence of the hand-off
+netlist to the patched RTL, the four-state simulation, scan shift through the
+nine chains, the notch pin order, the cases and the runs from random states.
+The derivative's SIGNOFF PASS is the next work: the lanes beside their banks
+within the utilization window, the router's repair trading less area for
+slack, and the slew pin by a scripted change on the routed database.
+
+Weaknesses of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The first routed layout misses 10 ns by 0.544 ns (44 endpoints), and the
+  one recipe that met after routing places at 49.13%, over the window (run
+  rx7-place-1).
+* One slew pin is 1 ps over its limit in both modes (run rx7-signoff-1).
+* The strip of about 110 um beside the notch stays soft-blocked under the
+  six-channel rule, about 0.1 mm2 or 8.6% of the free area.
+* The decoder's element and ``WEIGHT`` bounds follow ``N_RX`` in the
+  derivative, so at ``N_RX`` = 5 its RTL and model refuse a ``WEIGHT`` to
+  channel 5, which the six-channel part takes. The derivative is built and
+  tested at 7 only, and ``u_trace3`` is instantiated at every ``N_RX``.
+* A second mutant draw (seed 2) left seven survivors that no test answers:
+  the FIFO's full flag, which legal traffic never reaches, a lost reset of
+  the fit's free-running sums phase, a clock-gate enable held open, the fit's
+  conversion overflow, and three fit internals that were not analysed. The
+  default draw's one survivor is release 1.5's mutant 20.
+* The one uncovered branch, the else of ``if (busy)`` in ``capture_core``,
+  cannot be reached in function mode, because its gated clock runs only when
+  armed or busy.
+* The runs from random states are two-state, and it was not confirmed that
+  the simulator's random start changes every register.
+* Release 1.5's four-state simulation ran on release 1.4's RTL in ``make
+  signoff``. On release 1.5's RTL its expectation for a ``FIT`` with no pairs
+  (rejected) no longer holds, since such a ``FIT`` is refused. The
+  derivative's copy of the bench expects the refusal and passes.
 
 Release 1.5
 -----------

@@ -829,9 +829,9 @@ Units and size
 The derivative adds one time unit, one lane, one tree input, twelve bits of
 sample path and FIFO word, and the decoder's eighth element and seventh
 weight and offset. Its first synthesis, with release 1.4's settings at 10 ns,
-gives 41,382 cells (41,109 logic cells, 7,725 registers) and eight macros,
-against 37,792 cells and seven macros for release 1.4's netlist. The plan of
-about 41,300 cells is corrected to this count. The cell area of each unit is
+gives 41,374 standard cells (41,109 logic cells, 7,725 registers) and eight
+macros, against 37,785 standard cells and seven macros for release 1.4's
+netlist. The plan of about 41,300 cells is corrected to this count. The cell area of each unit is
 read from the flat netlist by ``scripts/unit_area.py``, with each
 combinational cell counted for the unit that its output reaches most:
 
@@ -890,6 +890,52 @@ six-channel part's 24 cycles from the frame's last command word to its first
 sum, 22 from the issue register to the ``vox_`` ports, against the limit of
 26. The reciprocal and voxel coordinates fan out to eight time units from the
 same fanout registers.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's outline is an L with the seven-channel ADC capture
+neighbour in a notch at the northeast corner, derived from its own netlist
+with the six-channel part's rule, 46% of the free L area at the start:
+
+    core L area = macro area with halos + cell area after scan / 0.46
+
+The eight footprints with their 20 um halos cover 2.2279 mm2 and the cells
+after scan 537,006 um2, so the L needs 3.3953 mm2. The notch is what that
+leaves, not a fixed quarter. The width follows from the south row, four
+trace banks in R90 standing 15 um apart for their read registers, bank 3 at
+the east end, and a 20 um east channel for bank 3's port-0 pins. The height
+follows from the curve group, two by two in R0 in the northwest arm, with the
+six-channel part's row spacing. The notch's west edge stays at 1,150 um, so
+that the corner square keeps its width for the eighth time unit, and its
+south edge is placed where the free L area gives 46%. A quarter notch on that
+box would leave about 35%, outside the window of 44 to 48%.
+
+``flow/floorplan.py``, patched by ``rx7/flow.patch``, derives it (run
+rx7-place-1):
+
+================================  ==========================================
+Figure                            Value
+================================  ==========================================
+bounding box                      2585.66 um by 1936.64 um, 5.0075 mm2
+notch                             1435.66 um by 1107.04 um, 31.7% of the box
+core L area                       3.3934 mm2
+free L area                       1.1655 mm2
+starting utilization              46.07%
+================================  ==========================================
+
+The arrangement follows the data flow as in the six-channel part: the curve
+copies in the northwest arm, decoder and fit by the west pins, sequencer,
+reciprocal and the eight time units between the curve group and the trace
+row, the trace banks in the south row, capture and the FIFO under the notch's
+south edge, and the adder tree by the ``vox_`` pins. ``core_clk``,
+``core_rst_n``, the commands, status and scan ports are on the west edge and
+the voxel sums on the south edge. The samples enter on the two notch edges,
+channels 0 to 3 on the south one and 4 to 6 on the west one, with ``adc_clk``
+and ``adc_rst_n`` at the notch's inner corner, in the derivative's own notch
+pin order (``rx7/notch_pins.txt``). The power grid, read-data fences and
+spare cells follow the six-channel part's rules, with 10 mW assumed for each
+of the eight macros.
 
 Clocks and budgets
 ~~~~~~~~~~~~~~~~~~

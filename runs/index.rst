@@ -403,6 +403,24 @@ those of the grade report's own global route.
      - 0 (1,385 edges over the adjusted capacity, by 2,426 tracks)
      - 0
      - 547,116 (no cell changed)
+   * - `rx7-place-1 <rx7-place-1.rst>`_
+     - 0db7db6
+     - derivative, detailed placement (scratch copies to detailed route)
+     - +0.26 placed at 10 ns; -0.544 routed (scratch)
+     - 0 placed
+     - not run
+     - 0 (4,606 edges over the adjusted capacity)
+     - 0 (scratch route)
+     - 557,915 placed, 47.87% of free L
+   * - `rx7-signoff-1 <rx7-signoff-1.rst>`_
+     - 0db7db6
+     - derivative, routed, whole sign-off in both grades: SIGNOFF FAIL (electrical; slack at 10 ns)
+     - -0.544 at 10 ns, +1.439 at 12.5 ns
+     - -8.96 at 10 ns
+     - +0.032 (ff)
+     - 0
+     - 0
+     - 598,459
 
 ``runs/signoff.csv`` holds the figures that the record check compares, the
 ``saft`` and ``saft_100mhz`` rows of release 1.4's layout, written by ``make
@@ -412,6 +430,9 @@ of release 1.5. Release 1.3's rows (run
 signoff-10) and release 1.2's rows (run signoff-8) are in the file at their
 commits. Release 1.0's rows (run signoff-5) and release
 1.1's (run eco-offset-1) are in the file at those releases' commits.
+
+The ``saft_rx7`` and ``saft_rx7_100mhz`` rows, the seven-channel derivative's,
+were written by run rx7-signoff-1.
 
 Verification runs: `endpoints-1 <endpoints-1.rst>`_ (the registers whose
 next state release 1.5 changes), `base-trace-1 <base-trace-1.rst>`_ (release

@@ -9,7 +9,8 @@ partial sum per cycle to the compounding block. The block is one flat level,
 `saft`, on sky130hd with a reduced cell list, about 38,000 cells and seven
 SRAM macros, on an L-shaped outline. One layout signs off in two speed
 grades: `core_clk` at 80 MHz with `adc_clk` at 40 MHz, and `core_clk` at
-100 MHz with `adc_clk` at 50 MHz.
+100 MHz with `adc_clk` at 50 MHz. Release 1.6, in progress, is a
+seven-channel derivative with eight macros, built beside it from `rx7/`.
 
 ![routed layout](doc/layout.png)
 
@@ -48,6 +49,7 @@ The [release notes](doc/release_notes.rst) hold the full table and every earlier
 
 | Release | Commit | What changed | Sign-off | Runs |
 |---|---|---|---|---|
+| 1.6 | in progress, RTL frozen at b2612c3 | a seven-channel derivative with eight macros on its own outline | first pass SIGNOFF FAIL: one slew pin, and setup at 100 MHz (listed in `signoff/pending`) | rx7-place-1, rx7-signoff-1 |
 | 1.5 | 44b88fb | a `FIT` with fewer than three pairs refused, made in six masks on release 1.4's layout | SIGNOFF PASS at 80 MHz and at 100 MHz, for release 1.4's layout and for the change on it | release-7, signoff-12 |
 | 1.4 | 96de606 | a new base of release 1.3's function with 43 spare clusters | SIGNOFF PASS at 80 MHz and at 100 MHz, also at `--release` | release-6, signoff-11 |
 | 1.3 | b23d26c | one layout for both grades, carry-save lanes and time units | SIGNOFF PASS at 80 MHz and at 100 MHz, also at `--release` | release-5, signoff-10, rebuild-3 |
@@ -67,42 +69,18 @@ released, and release 1.5's one function change is the patch `eco/rtl.patch`
 ## Closed and open
 
 At commit 44b88fb all four configurations give SIGNOFF PASS, all 29 project
-steps pass, and `signoff/pending` is empty for releases 1.4 and 1.5, with
+steps pass, and `signoff/pending` has no row for releases 1.4 and 1.5, with
 figures from runs signoff-12 (commit 49db696) and signoff-11 (commit 2e60aa5,
 the base). Release 1.2 stays at SIGNOFF OPEN with its power goals, its clock
 targets and the abstract's antenna figures (runs signoff-8 and rebuild-2,
-[open items](doc/release_notes.rst#open-items)). These weaknesses stand open,
-each written down in the release notes:
+[open items](doc/release_notes.rst#open-items)). These weaknesses stand open, each written down in the release notes:
 
-- The fit unit's own pair-count test is unreachable, so coverage and the mutant draw miss it ([1.5](doc/release_notes.rst#weaknesses-of-release-1-5))
-- The registers to change are the equivalence check's diagnosis (run endpoints-1, [1.5](doc/release_notes.rst#weaknesses-of-release-1-5))
-- The runs from random states are two-state, and the bench is looser than the interface on refusals ([1.5](doc/release_notes.rst#weaknesses-of-release-1-5))
-- The stage connects no spare diode or `buf_2` itself, and that part has not run ([1.5](doc/release_notes.rst#weaknesses-of-release-1-5))
-- The scratch routing session grows odd-size patches of held nets by one database unit ([1.5](doc/release_notes.rst#weaknesses-of-release-1-5))
-- At 100 MHz the touched registers keep +0.249 ns by the flow's timer ([1.5](doc/release_notes.rst#weaknesses-of-release-1-5))
-- The worst 100 MHz path, a lane's select into trace bank 0, has +0.038 ns and rests on the clock tree ([timing](doc/release_notes.rst#timing-and-clocks))
-- `make figures` takes its frequency from the flow's timer, 0.015 ns above sign-off ([timing](doc/release_notes.rst#timing-and-clocks))
-- The flow's timer reads the reset bound tighter than sign-off, and the early stages time the port budgets before extraction (run extract-1, [timing](doc/release_notes.rst#timing-and-clocks))
-- Hold is repaired on sign-off's extraction with no margin (run setup-1, [timing](doc/release_notes.rst#timing-and-clocks))
-- The timing models cannot carry the bounds of the reset inputs ([timing](doc/release_notes.rst#timing-and-clocks))
-- Clock gates that span far apart registers set the tree's depth (run clock-2, [timing](doc/release_notes.rst#timing-and-clocks))
-- The tree stage starts further from setup with the spares, and the area moved between runs (traced in run base-trace-1, [layout](doc/release_notes.rst#placement-and-routing))
-- Global routing has 1,385 gcell edges over the router's adjusted capacity ([layout](doc/release_notes.rst#placement-and-routing))
-- The placement is fragile, and power moves by up to 0.9 mW between builds (run power-2, [layout](doc/release_notes.rst#placement-and-routing))
-- The grade report routes afresh and attributes area by fan-out ([layout](doc/release_notes.rst#placement-and-routing))
-- Two flow options are not used (runs area-1 and lane-1, [layout](doc/release_notes.rst#placement-and-routing))
-- The fit's multiplier was not restructured (run rtl-1, [layout](doc/release_notes.rst#placement-and-routing))
-- The power grid uses met3 only in bars along the macro halos ([layout](doc/release_notes.rst#placement-and-routing))
-- The spare stage's fence path runs only in `make spares-fence-test` ([spares](doc/release_notes.rst#spare-cells))
-- The spare flops' share of the clock power is an estimate ([spares](doc/release_notes.rst#spare-cells))
-- A spare flop's output also drives the next flop's scan data ([spares](doc/release_notes.rst#spare-cells))
-- The time unit proof is in parts, joined by hand (run proof-1, [verification](doc/release_notes.rst#verification))
-- The first bad input of the hand-off equivalence ended without an answer (run equiv-1, [verification](doc/release_notes.rst#verification))
-- Sign-off's RTL check leaves 270 compare points unproved, and its DRC leaves density unchecked ([verification](doc/release_notes.rst#verification))
-- Mutant 20 survives, and its masking is proved in the fit unit only (run mutants-3, [verification](doc/release_notes.rst#verification))
-- No case file shows the reset term of the frame gate's enable ([verification](doc/release_notes.rst#verification))
-- The gates run checks the clock-gate enables from the outside only, as an extra bench that does not count at `--release` ([verification](doc/release_notes.rst#verification))
-- The N_RX = 5 case runs only on a copy of the bench ([verification](doc/release_notes.rst#verification))
+- Release 1.6: the first routed layout misses 10 ns and one slew pin, the strip beside the notch is soft-blocked, the bounds at `N_RX` = 5 differ from the six-channel part's, seven survivors of a second mutant draw, and release 1.5's four-state run on release 1.4's RTL ([1.6](doc/release_notes.rst#weaknesses-of-release-1-6))
+- Release 1.5: the fit unit's own pair-count test is unreachable, the registers to change are the equivalence check's diagnosis (run endpoints-1), the random starts are two-state, the stage connects no spare diode or `buf_2` itself, the scratch session grows odd patches by one unit, and the touched registers keep +0.249 ns at 100 MHz by the flow's timer ([1.5](doc/release_notes.rst#weaknesses-of-release-1-5))
+- Timing and clocks: the worst 100 MHz path has +0.038 ns and rests on the clock tree, `make figures` reads 0.015 ns above sign-off, the flow's timer reads the reset bound tighter and times port budgets before extraction (run extract-1), hold is repaired with no margin (run setup-1), the timing models cannot carry the reset bounds, and far-apart gated registers set the tree's depth (run clock-2) ([timing](doc/release_notes.rst#timing-and-clocks))
+- Layout: release 1.4's tree-stage start and area (traced in run base-trace-1), 1,385 gcell edges over the adjusted capacity, a fragile placement with power moving 0.9 mW between builds (run power-2), the grade report's own routing, two unused flow options (runs area-1, lane-1), the fit's multiplier (run rtl-1), and met3 only in bars ([layout](doc/release_notes.rst#placement-and-routing))
+- Spares: the fence path runs only in its test, the spare flops' clock power is an estimate, and a spare flop drives the next flop's scan data ([spares](doc/release_notes.rst#spare-cells))
+- Verification: the time unit proof is in parts (run proof-1), the first bad input of the hand-off equivalence ended without an answer (run equiv-1), 270 compare points unproved and density unchecked in sign-off, mutant 20 masked in the fit unit only (run mutants-3), no case of the frame gate's reset term, the gates run outside `--release`, and the `N_RX` = 5 case on a copy of the bench ([verification](doc/release_notes.rst#verification))
 - The SRAMs have typical views only, so their paths, the power and the IR drop are estimates ([estimates](doc/release_notes.rst#estimates))
 
 ## Building and testing
@@ -116,13 +94,18 @@ test command:
 It runs the model's tests, sign-off's lock, design, bench, mutant and
 coverage checks, synthesis, the flow through placement with its checks and
 sign-off's early check, the equivalence of the placed netlist and the
-simulations, in both grades and for release 1.5. `.ci/run` passed on 44b88fb
-from a clean clone in 571 s at `CI_JOBS=4`, 20 steps.
+simulations, in both grades, for release 1.5 and for the derivative of
+release 1.6 (its bench in both grades, mutants and coverage, synthesis, the
+flow through placement with the floorplan, scan and early checks, and
+equivalence). No six-channel step has left CI. `.ci/run` passed on 44b88fb
+from a clean clone in 571 s at `CI_JOBS=4`, 20 steps, before the derivative.
 
 `make signoff` builds the layout from the RTL to the GDS for the 100 MHz
 grade, applies release 1.5's change to it and runs the four sign-offs with
-the project's own steps. From a clean checkout (run release-7) it took
-5,252 s on a 15-core machine at 11 jobs, while CI ran beside it. The
+the project's own steps, checks release 1.4's and release 1.5's digests, then
+builds and signs off the derivative in both grades with its own steps. From
+a clean checkout before the derivative (run release-7) it took 5,252 s on a
+15-core machine at 11 jobs, while CI ran beside it. The
 [release notes](doc/release_notes.rst#building-and-checking) give every step
 of both commands, their settings, the other targets and the project's checks.
 
@@ -133,18 +116,35 @@ Python 3 and the sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros.
 Only SIGNOFF PASS from `signoff run signoff/saft.toml` signs the design off at
 80 MHz, and from `signoff/saft_100mhz.toml` at 100 MHz. For release 1.5 the
 same holds of `signoff/saft_fit_eco.toml` and
-`signoff/saft_fit_eco_100mhz.toml`.
+`signoff/saft_fit_eco_100mhz.toml`, and for the derivative of
+`signoff/saft_rx7.toml` and `signoff/saft_rx7_100mhz.toml`.
 
 ## Where things are
 
 - [doc/](doc/): the [specification](doc/spec.rst) (arithmetic, pipeline, resets, floorplan, power grid and clocking), the [interface](doc/interface.rst) (ports, commands, status and every place where requests meet), the [integration notes](doc/integration.rst), the [release notes](doc/release_notes.rst), the [design review](doc/design_review.rst) (the findings and what covers each) and the [range analysis](doc/ranges.rst) of every fixed-point signal
 - [runs/](runs/index.rst): the run table and the run records
 - [signoff/](signoff/): the sign-off configurations of both grades and of release 1.5's change, and `pending`, the open items that `make signoff` accepts
-- [eco/](eco/): release 1.5's patches, cases and base checksum, and its make include
+- [eco/](eco/): release 1.5's patches, cases, the digests of release 1.4's base and release 1.5's views, and its make include
+- [rx7/](rx7/): the derivative's patches, make include, design files and notch pin order, with its cases in `tests/cases/rx7`
 - [tools/](tools/README.rst): the tools, their versions and which runs each step
 - hand-off views: `make views` writes them to `build/views` ([integration notes](doc/integration.rst#hand-off-views))
 - notch pin order: `flow/notch_pins.txt`, and `saft_notch_pins.txt` in the views ([integration notes](doc/integration.rst#pins))
 
 ## Release 1.6, seven channels
 
-The seven-channel derivative, release 1.6, is in progress in `rx7/` and has no figures yet.
+The derivative is release 1.5's design at `N_RX` = 7: eight time units,
+seven lanes, four curve copies and four trace banks, as patches of `rx7/`
+applied to a copy in `build/rx7`, so that releases 1.4 and 1.5 build
+unchanged (`eco/base.sha256` and `eco/views.sha256` hold them).
+**RTL freeze** of the derivative is declared at `rx7/rtl.patch` of commit
+b2612c3, after its first full pass (runs rx7-place-1 and rx7-signoff-1, commit
+0db7db6). Its outline: bounding box 2585.66 by 1936.64 um (die area 5.0075
+mm2), notch 1435.66 by 1107.04 um (31.7% of the box), free L area 1.1655 mm2,
+starting utilization 46.07%.
+
+| Part | Channels | Macros | Standard cells | Bounding box | Sign-off |
+|---|---|---|---|---|---|
+| six-channel, release 1.5 | 6 | 7 | 37,785 | 2114.6 by 1936.6 um | SIGNOFF PASS at 80 and 100 MHz (release-7) |
+| seven-channel, release 1.6 | 7 | 8 | 41,374 | 2585.7 by 1936.6 um | first pass SIGNOFF FAIL at 80 MHz (one slew pin) and at 100 MHz (setup -0.544 ns) (rx7-signoff-1) |
+
+![derivative layout](doc/rx7_layout.png)
