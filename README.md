@@ -91,14 +91,13 @@ test command:
 
     make ci CI_VENV=build/ci/venv
 
-It runs the model's tests, sign-off's lock, design, bench, mutant and
-coverage checks, synthesis, the flow through placement with its checks and
-sign-off's early check, the equivalence of the placed netlist and the
-simulations, in both grades, for release 1.5 and for the derivative of
-release 1.6 (its bench in both grades, mutants and coverage, synthesis, the
-flow through placement with the floorplan, scan and early checks, and
-equivalence). No six-channel step has left CI. `.ci/run` passed on 44b88fb
-from a clean clone in 571 s at `CI_JOBS=4`, 20 steps, before the derivative.
+It runs the model's tests, sign-off's lock, design, bench, mutant and coverage
+checks, synthesis, the flow through placement with its checks and sign-off's
+early check, the equivalence of the placed netlist and the simulations, in
+both grades, for release 1.5 and for the derivative of release 1.6. No
+six-channel step left CI. `.ci/run` passed on 0db7db6 from a clean clone with
+an empty HOME in 1,303 s at `CI_JOBS=4`, 33 steps, beside a sign-off (run
+ci-rx7-1).
 
 `make signoff` builds the layout from the RTL to the GDS for the 100 MHz
 grade, applies release 1.5's change to it and runs the four sign-offs with
