@@ -613,8 +613,9 @@ the reason given there.
        dates, and ``make signoff`` checks it after the change has run.
      - ``make eco-views-test``: a changed Liberty value and a changed GDS
        text stop the check, a SPEF that differs only in its date passes.
-       ``make eco-base-test`` for release 1.4's digest. Both digests in the
-       ``make signoff`` run recorded in runs/index.rst for release 1.6.
+       ``make eco-base-test`` for release 1.4's digest. Both digests
+       matched in the ``make signoff`` of run signoff-13, at the
+       derivative's RTL freeze.
    * - RX7-2
      - Pin settings written from a plan that put "clocks" on the west edge
        would put ``adc_clk`` at x = 0, 1.1 mm from the capture input stage at
@@ -652,8 +653,8 @@ the reason given there.
      - CI runs its whole set on the derivative. For the frozen six-channel
        part it keeps the lock check and the bench, and what leaves CI stays
        in ``make signoff`` and is listed in the README.
-     - The time of ``.ci/run`` on a clean clone with an empty HOME, in the
-       run record of CI named in runs/index.rst.
+     - The time of ``.ci/run`` on a clean clone with an empty HOME: 33 steps
+       in 1,303 s (run ci-rx7-1).
    * - RX7-5
      - The requirements ask for about 38,000 cells, seven SRAM macros and
        one design in the repository. The derivative has eight macros and

@@ -83,7 +83,10 @@ derivative passed: utilization placed and routed, hold buffers, spares, the
 cell list in every netlist and the routed DEF, equivalence of the hand-off
 netlist to the patched RTL, the four-state simulation, scan shift through the
 nine chains, the notch pin order, the cases and the runs from random states.
-The derivative's SIGNOFF PASS is the next work: the lanes beside their banks
+``make signoff`` at the freeze commit (run signoff-13) gave SIGNOFF PASS in
+the six-channel part's four configurations, with both digests matched, and
+SIGNOFF OPEN in the derivative's, its misses being those listed. The
+derivative's SIGNOFF PASS is the next work: the lanes beside their banks
 within the utilization window, the router's repair trading less area for
 slack, and the slew pin by a scripted change on the routed database.
 

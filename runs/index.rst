@@ -421,6 +421,15 @@ those of the grade report's own global route.
      - 0
      - 0
      - 598,459
+   * - `signoff-13 <signoff-13.rst>`_
+     - f7be16b
+     - make signoff: six-channel part SIGNOFF PASS in all four configurations, both digests matched; derivative SIGNOFF OPEN in both grades
+     - +0.038 at 10 ns (six-channel); -0.544 at 10 ns (derivative)
+     - 0; -8.96 (derivative, 10 ns)
+     - +0.036; +0.032 (ff)
+     - as released; 0
+     - 0
+     - 547,116; 598,459
 
 ``runs/signoff.csv`` holds the figures that the record check compares, the
 ``saft`` and ``saft_100mhz`` rows of release 1.4's layout, written by ``make

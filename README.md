@@ -14,11 +14,10 @@ seven-channel derivative with eight macros, built beside it from `rx7/`.
 
 ![routed layout](doc/layout.png)
 
-The routed layout of release 1.4 (runs signoff-11 and release-6, whose final
-DEFs are equal), drawn by `flow/finish.tcl` in the finish stage as
-`build/layout/routed.png` and copied here. Release 1.5 keeps every cell and
-wire of it but nine nets, rerouted on met1 to met3 (the change and the spare
-clusters are pictured in the [release notes](doc/release_notes.rst#release-1-5)).
+Release 1.4's routed layout (runs signoff-11 and release-6), drawn by the
+finish stage. Release 1.5 keeps all of it but nine nets on met1 to met3
+(pictured with the spare clusters in the [release
+notes](doc/release_notes.rst#release-1-5)).
 
 ## Release 1.5 against its targets
 
@@ -104,7 +103,8 @@ grade, applies release 1.5's change to it and runs the four sign-offs with
 the project's own steps, checks release 1.4's and release 1.5's digests, then
 builds and signs off the derivative in both grades with its own steps. From
 a clean checkout before the derivative (run release-7) it took 5,252 s on a
-15-core machine at 11 jobs, while CI ran beside it. The
+15-core machine at 11 jobs. At the derivative's RTL freeze, with the layouts
+built, it took 6,770 s at 10 jobs (run signoff-13). The
 [release notes](doc/release_notes.rst#building-and-checking) give every step
 of both commands, their settings, the other targets and the project's checks.
 
@@ -131,19 +131,20 @@ same holds of `signoff/saft_fit_eco.toml` and
 
 ## Release 1.6, seven channels
 
-The derivative is release 1.5's design at `N_RX` = 7: eight time units,
-seven lanes, four curve copies and four trace banks, as patches of `rx7/`
-applied to a copy in `build/rx7`, so that releases 1.4 and 1.5 build
-unchanged (`eco/base.sha256` and `eco/views.sha256` hold them).
-**RTL freeze** of the derivative is declared at `rx7/rtl.patch` of commit
-b2612c3, after its first full pass (runs rx7-place-1 and rx7-signoff-1, commit
-0db7db6). Its outline: bounding box 2585.66 by 1936.64 um (die area 5.0075
-mm2), notch 1435.66 by 1107.04 um (31.7% of the box), free L area 1.1655 mm2,
-starting utilization 46.07%.
+The derivative is release 1.5's design at `N_RX` = 7 (eight time units, seven
+lanes, four curve copies and four trace banks), as patches of `rx7/` applied
+to a copy in `build/rx7`, so that releases 1.4 and 1.5 build unchanged. **RTL
+freeze** of the derivative is declared at `rx7/rtl.patch` of commit b2612c3,
+after its first full pass (runs rx7-place-1 and rx7-signoff-1). Its outline:
+bounding box 2585.66 by 1936.64 um (die area 5.0075 mm2), notch 1435.66 by
+1107.04 um (31.7% of the box), free L area 1.1655 mm2, starting utilization
+46.07%. `make signoff` at commit f7be16b passed the six-channel part
+unchanged, with both digests, and left the derivative OPEN on its listed
+misses (run signoff-13).
 
 | Part | Channels | Macros | Standard cells | Bounding box | Sign-off |
 |---|---|---|---|---|---|
 | six-channel, release 1.5 | 6 | 7 | 37,785 | 2114.6 by 1936.6 um | SIGNOFF PASS at 80 and 100 MHz (release-7) |
-| seven-channel, release 1.6 | 7 | 8 | 41,374 | 2585.7 by 1936.6 um | first pass SIGNOFF FAIL at 80 MHz (one slew pin) and at 100 MHz (setup -0.544 ns) (rx7-signoff-1) |
+| seven-channel, release 1.6 | 7 | 8 | 41,374 | 2585.7 by 1936.6 um | SIGNOFF OPEN at 80 MHz (one slew pin) and at 100 MHz (that pin, setup -0.544 ns), both listed (rx7-signoff-1, signoff-13) |
 
 ![derivative layout](doc/rx7_layout.png)
