@@ -55,12 +55,14 @@ The derivative's steps of the 80 MHz configuration all passed::
     saft_rx7 hold-buffers: 2595 buffers, 2.30 % (limit 8 %)
     saft_rx7 spares: every limit holds
     check_cells: 316476 instances of 92 masters in 5 files, all approved
-    equiv: eqcheck exit 0 after 14 s on build/views/saft.v
     XCHECK PASS: no output unknown at 16264 samples over 16272 core_clk cycles
     SCAN PASS: 9 chains, 1748 shifts at 40 ns
     rx7-notch-pins-check: rx7/notch_pins.txt is the floorplan's and the hand-off's pin order
     rx7-cases-check: 15 runs in tests/cases/rx7 are up to date and read once by both designs
     rx7-random-start: 9 runs, 0 failed
+
+The equivalence step (``equiv-final``) proved the hand-off netlist
+``build/views/saft.v`` equal to the patched RTL in 14 s.
 
 The SRAM views are typical only, so the SRAM paths, the power and the drop
 are estimates. The 100 MHz grade's mutants and coverage are not run, as in
