@@ -58,6 +58,55 @@ rx7-views-part-test:
 	done
 	@echo "rx7-views-part-test: the changed bank, the narrow bus and the missing view all failed the check"
 
-# the derivative's sign-off holds its views to the part
-SIGNOFF_STEPS.$(TOP)_rx7 += views-part
+# the derivative's chip view, committed as the six-channel part's is and written again from each layout
+RX7_ABSTRACT := abstract/$(TOP)_rx7.lef
+RX7_ABSTRACT_VIEW := abstract/$(TOP)_rx7_pins.lef
+RX7_ABSTRACT_LAYERS := li1 met1 met2 met3 met4
+RX7_ABSTRACT_DIR := $(RX7)/build/abstract
+
+# $(call rx7_abstract,OUT)
+rx7_abstract = $(PYTHON) flow/views_lef.py --abstract $(RX7_VIEWS)/abstract.lef --def $(RX7_LAYOUT)/final.def \
+  --layers $(RX7_ABSTRACT_LAYERS) --out $(1)
+
+.PHONY: rx7-abstract rx7-abstract-check rx7-abstract-test
+rx7-abstract: $(RX7)/.patched
+	$(RX7_VIEWS_MAKE) build/views/abstract.lef
+	$(call rx7_abstract,$(RX7_ABSTRACT))
+	$(PYTHON) scripts/abstract_view.py --lef $(RX7_ABSTRACT) --out $(RX7_ABSTRACT_VIEW)
+
+# the committed abstract must be the current layout's, and the pins view the view of that abstract
+rx7-abstract-check: $(RX7)/.patched
+	@$(RX7_VIEWS_MAKE) build/views/abstract.lef > /dev/null
+	@mkdir -p $(RX7_ABSTRACT_DIR)
+	@$(call rx7_abstract,$(RX7_ABSTRACT_DIR)/$(TOP)_rx7.lef)
+	@cmp $(RX7_ABSTRACT) $(RX7_ABSTRACT_DIR)/$(TOP)_rx7.lef || \
+	  { echo "rx7-abstract-check: $(RX7_ABSTRACT) is not the abstract of $(RX7_LAYOUT), run make rx7-abstract"; exit 1; }
+	@$(PYTHON) scripts/abstract_view.py --lef $(RX7_ABSTRACT) --out $(RX7_ABSTRACT_DIR)/$(TOP)_rx7_pins.lef
+	@cmp $(RX7_ABSTRACT_VIEW) $(RX7_ABSTRACT_DIR)/$(TOP)_rx7_pins.lef || \
+	  { echo "rx7-abstract-check: $(RX7_ABSTRACT_VIEW) is not the view of $(RX7_ABSTRACT), run make rx7-abstract"; exit 1; }
+	@echo "rx7-abstract-check: $(RX7_ABSTRACT) is the layout's abstract and $(RX7_ABSTRACT_VIEW) its view"
+
+# an abstract with one pin moved by a site, and a pins view with one pin's layer changed, must each fail
+RX7_ABSTRACT_TEST := $(RX7)/build/abstract-test
+rx7-abstract-test:
+	@rm -rf $(RX7_ABSTRACT_TEST) && mkdir -p $(RX7_ABSTRACT_TEST)
+	@awk '!done && /^    PORT/ { port = 1 } port && !done && /RECT/ { $$2 = sprintf("%.2f", $$2 + 0.46); \
+	  $$4 = sprintf("%.2f", $$4 + 0.46); done = 1; $$0 = "        " $$0 } 1' $(RX7_ABSTRACT) > $(RX7_ABSTRACT_TEST)/moved.lef
+	@awk '!done && /^      LAYER met2 ;/ { sub(/met2/, "met3"); done = 1 } 1' $(RX7_ABSTRACT_VIEW) \
+	  > $(RX7_ABSTRACT_TEST)/layer_pins.lef
+	@for case in moved layer_pins; do \
+	  if [ $$case = moved ]; then files="RX7_ABSTRACT=$(RX7_ABSTRACT_TEST)/moved.lef"; expected="is not the abstract of"; \
+	    source=$(RX7_ABSTRACT); \
+	  else files="RX7_ABSTRACT_VIEW=$(RX7_ABSTRACT_TEST)/layer_pins.lef"; expected="is not the view of"; \
+	    source=$(RX7_ABSTRACT_VIEW); fi; \
+	  ! cmp -s $$source $(RX7_ABSTRACT_TEST)/$$case.lef || { echo "rx7-abstract-test: $$case.lef is unchanged"; exit 1; }; \
+	  status=0; $(MAKE) --no-print-directory rx7-abstract-check $$files > $(RX7_ABSTRACT_TEST)/$$case.log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] || ! grep -q "$$expected" $(RX7_ABSTRACT_TEST)/$$case.log; then \
+	    cat $(RX7_ABSTRACT_TEST)/$$case.log; echo "rx7-abstract-test: $$case.lef passed or failed for another reason"; exit 1; fi; \
+	  echo "rx7-abstract-test: $$case.lef stopped the check: $$(grep "$$expected" $(RX7_ABSTRACT_TEST)/$$case.log)"; \
+	done
+
+# the derivative's sign-off holds its views to the part, and the committed chip view to the layout
+SIGNOFF_STEPS.$(TOP)_rx7 += views-part abstract-check
 so.$(TOP)_rx7.views-part = $(MAKE) --no-print-directory rx7-views-part
+so.$(TOP)_rx7.abstract-check = $(MAKE) --no-print-directory rx7-abstract-check

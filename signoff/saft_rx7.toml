@@ -10,6 +10,12 @@ synth = "build/rx7/build/synth/saft.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# The derivative's chip view is its own abstract, committed from the layout. Both sides
+# are compared without the pins' antenna figures, as the six-channel part's are.
+[[rebuilt]]
+committed = "abstract/saft_rx7_pins.lef"
+built = "build/rx7/build/views/saft_pins.lef"
+
 # the 80 MHz grade's periods and port budgets, which the SDCs read
 [[mode]]
 name = "func"
