@@ -69,6 +69,7 @@ def main():
     sub = parser.add_subparsers(dest='command', required=True)
     write = sub.add_parser('write')
     write.add_argument('--out', required=True)
+    write.add_argument('--comment', action='append', default=[], help='a line written first, after "# "')
     write.add_argument('files', nargs='+')
     check = sub.add_parser('check')
     check.add_argument('digest')
@@ -78,13 +79,14 @@ def main():
         if args.command == 'write':
             lines = [f'{file_digest(os.path.join(args.root, path))}  {path}\n' for path in args.files]
             with open(args.out, 'w') as handle:
+                handle.writelines(f'# {comment}\n' for comment in args.comment)
                 handle.writelines(lines)
             sys.stdout.writelines(lines)
             return 0
 
         failed = 0
         with open(args.digest) as handle:
-            entries = [line.rstrip('\n').split('  ', 1) for line in handle if line.strip()]
+            entries = [line.rstrip('\n').split('  ', 1) for line in handle if line.strip() and not line.startswith('#')]
         if not entries:
             raise ValueError(f'{args.digest}: no entries')
         for entry in entries:
