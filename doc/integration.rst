@@ -256,28 +256,42 @@ Seven-channel derivative
 ------------------------
 
 Release 1.6 is a part of its own for a chip whose ADC capture neighbour
-delivers seven channels. It has eight SRAM macros and its own outline, LEF,
-GDS, timing models and notch pin order, and it is not a drop-in for the
-six-channel part. Its RTL freeze, figures and sign-off state are in the
-release notes, section Release 1.6. The views have the six-channel part's
-names and contents and are written by ``make rx7-layout`` to
-``build/rx7/build/views``, each checked as above against the derivative's
-two grades.
+delivers seven channels. It has eight SRAM macros and its own outline, pins,
+LEF, GDS, timing models and notch pin order, so it is not a drop-in for the
+six-channel part. Its command rules are in the interface description, section
+Seven-channel derivative, and its RTL freeze and sign-off state in the
+release notes, section Release 1.6, seven channels. The figures below are of
+the derivative's first routed layout (runs rx7-place-1 and rx7-signoff-1).
+The layout will be replaced once more before release, and the chip must take
+its views from the release, not from these tables.
 
-================================  ==========================================
-Item                              Derivative
-================================  ==========================================
-bounding box                      2585.66 um by 1936.64 um (5.0075 mm2)
-notch                             1435.66 um by 1107.04 um at the northeast
-                                  corner, inner corner at (1150.00, 829.60)
-macros                            four curve copies in the northwest arm,
-                                  four trace banks in the south row, 10 mW
-                                  each assumed for the drop
-supply straps                     met4, as the six-channel part
-================================  ==========================================
+Ports
+~~~~~
 
-The derivative has 184 signal pins, twelve more sample inputs than the
-six-channel part:
+The derivative keeps every port name, direction, clock, budget and reset rule
+of the six-channel part. Its pins have the same layers, shapes and pitches,
+and its supply straps are met4 as above. What differs is the sample bus and
+therefore the notch:
+
+=============================  ============================  ============================
+Item                           Six-channel part              Derivative
+=============================  ============================  ============================
+``smp_data``                   72 bits, channels 0 to 5      84 bits, channels 0 to 6,
+                                                             channel c in bits 12c+11 to
+                                                             12c
+signal pins                    172                           184
+pins on the notch south edge   51                            51
+pins on the notch west edge    25 (``adc_rst_n``,            37 (``adc_rst_n``,
+                               ``smp_data[71:48]``)          ``smp_data[83:48]``)
+bounding box                   2114.62 um by 1936.64 um      2585.66 um by 1936.64 um
+                               (4.0953 mm2)                  (5.0075 mm2)
+notch                          1013.84 um by 1093.44 um      1435.66 um by 1107.04 um
+notch inner corner             (1100.78, 843.20) um          (1150.00, 829.60) um
+=============================  ============================  ============================
+
+The derivative's outline and pins are those of run rx7-place-1's floorplan,
+which the routed layout keeps. The west and south pins are the six-channel
+part's:
 
 =====================================  ===================================  =====
 Pins                                   Edge                                 Count
@@ -293,6 +307,126 @@ Pins                                   Edge                                 Coun
 (channels 4 to 6)                      to the inner corner
 =====================================  ===================================  =====
 
+Notch pin order
+~~~~~~~~~~~~~~~
+
 The derivative's notch pin order is ``rx7/notch_pins.txt``, written by the
-floorplan generator, and ``saft_notch_pins.txt`` in its views. ``make
-rx7-notch-pins-check`` holds the committed file equal to both.
+floorplan generator, and ``saft_notch_pins.txt`` in its views. It lists 88
+pins, each with its layer, place and shape, numbered from 0 outward from the
+inner corner, first along the notch's south edge and then up its west edge.
+The neighbour's pins should face them in the same order. ``make
+rx7-notch-pins-check`` holds the committed file equal to the floorplan's and
+to the one in the views. From run rx7-place-1:
+
+===========  =======  =====  ======  ==========================  =========
+Notch edge   Numbers  Pins   Layer   Pin centres (um)            Pitch
+===========  =======  =====  ======  ==========================  =========
+south        0 to 50  51     met2    y = 829.60, x = 1160.35     4.60 um
+                                     to 1390.35
+west         51 to    37     met3    x = 1150.00, y = 840.14     4.76 um
+             87                      to 1011.50
+===========  =======  =====  ======  ==========================  =========
+
+Macros
+~~~~~~
+
+The derivative has eight SRAM macros, each the ``u_macro`` instance of its
+wrapper: four curve copies (``sky130_sram_1kbyte_1rw1r_32x256_8``, 1 KB,
+479.78 um by 397.50 um) in the northwest arm and four trace banks
+(``sky130_sram_2kbyte_1rw1r_32x512_8``, 2 KB, 683.10 um by 416.54 um, turned
+on their side) in the south row. Each keeps a 20 um halo. The places are the
+lower-left corners of run rx7-place-1's floorplan, which the routed layout of
+run rx7-signoff-1 keeps:
+
+============  ================  ==================  ===========  ==============================
+Wrapper       Macro             Place (um)          Orientation  Read by
+============  ================  ==================  ===========  ==============================
+``u_curve0``  1 KB curve copy   (20.24, 1039.04)    R0           time units 0 and 1
+``u_curve1``  1 KB curve copy   (540.04, 1039.04)   R0           time units 2 and 3
+``u_curve2``  1 KB curve copy   (20.24, 1501.44)    R0           time units 4 and 5
+``u_curve3``  1 KB curve copy   (540.04, 1501.44)   R0           time units 6 and 7
+``u_trace2``  2 KB trace bank   (713.00, 48.96)     R90          lanes 4 and 5
+``u_trace1``  2 KB trace bank   (1184.96, 48.96)    R90          lanes 2 and 3
+``u_trace0``  2 KB trace bank   (1656.92, 48.96)    R90          lanes 0 and 1
+``u_trace3``  2 KB trace bank   (2128.88, 48.96)    R90          lane 6, port 1 unused
+============  ================  ==================  ===========  ==============================
+
+Power
+~~~~~
+
+The SRAMs have typical views only, so the power and the drop of the
+derivative are estimates, as for the six-channel part. Both sign-off
+configurations judge the drop at ss_100C_1v60 and add 10 mW to each of the
+eight macros, 80 mW in all, at the feed points where the chip's met5 straps
+cross the block's met4 straps, one strap of each rail every 180 um. The
+workload runs at the grade's ``core_clk`` period. From run rx7-signoff-1:
+
+===============================  ==================  ==================
+Figure at ss_100C_1v60           80 MHz grade        100 MHz grade
+===============================  ==================  ==================
+workload power                   136.6 mW            150.7 mW
+of which the SRAMs               110.2 mW            117.7 mW
+clock power                      8.83 mW             11.03 mW
+static drop (limit 3%)           1.52%               1.65%
+===============================  ==================  ==================
+
+A chip grid coarser than one met5 strap every 180 um raises the drop.
+
+Port budgets
+~~~~~~~~~~~~
+
+The derivative reads the six-channel part's constraints with the mode
+variables of its own sign-off configurations (``signoff/saft_rx7.toml`` and
+``signoff/saft_rx7_100mhz.toml``), whose values are the six-channel part's in
+both grades. The budgets count as under Port budgets and resets:
+
+==========================================  ========================  =========================
+Clock or ports                              80 MHz grade              100 MHz grade
+==========================================  ========================  =========================
+``core_clk`` period                         12.5 ns                   10.0 ns
+``adc_clk`` period                          25.0 ns                   20.0 ns
+``smp_`` inputs                             9.0 ns                    7.2 ns
+``cmd_valid``, ``cmd_data`` inputs          5.0 ns                    4.0 ns
+``cmd_ready``, ``stat_``, ``vox_`` outputs  6.0 ns                    4.8 ns
+resets, to the synchronizers                12.5 ns                   10.0 ns
+both clocks in shift                        40 ns                     40 ns
+scan ports in shift                         10 ns                     10 ns
+==========================================  ========================  =========================
+
+The first routed layout has +1.439 ns of setup at ss in the 80 MHz grade and
+-0.544 ns in the 100 MHz grade, with one pin 1 ps over the slew limit in both
+(run rx7-signoff-1). The chip can rely on a grade only once that grade's
+sign-off passes.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make rx7-views`` writes the derivative's views to ``build/rx7/build/views``
+from the layout in ``build/rx7/build/layout``, whatever its state, and never
+runs synthesis, placement or routing again. The views have the six-channel
+part's names and contents (under Hand-off views above) and pass the same
+checks against the derivative's two grades. A further check holds every view
+to the derivative: ``smp_data[83:0]`` in the LEF, netlists, Liberty, SPEF,
+SDCs and notch pin order, and the eight macros with their masters in the
+netlists, SPEF and GDS.
+
+The chip view is committed as ``abstract/saft_rx7.lef``, the abstract of the
+derivative's layout with its antenna figures, and
+``abstract/saft_rx7_pins.lef`` without them. Their generator commands are in
+Block abstract of release 1.1, section Seven-channel derivative. Sign-off's
+``rebuilt`` check holds the pins view equal to the one in the views in both
+grades. ``rx7/views.sha256`` is the digest of the 19 files handed off, GDS
+and SPEF read without their write dates, which the derivative's sign-off
+checks. The committed chip view and digest are of the first routed layout.
+At release both are written again from the final layout, in this order:
+
+==============================  ================================================
+Target                          Result
+==============================  ================================================
+``make rx7-views``              the views of the final layout, each checked
+``make rx7-abstract``           ``abstract/saft_rx7.lef`` and
+                                ``abstract/saft_rx7_pins.lef`` written again
+``make rx7-views-hash``         ``rx7/views.sha256`` written again
+``make rx7-abstract-check``     the committed chip view is the layout's
+``make rx7-views-check``        the views match the digest
+==============================  ================================================
