@@ -671,3 +671,93 @@ the reason given there.
      - The derivative's own limits and sign-off configurations
        (``signoff/saft_rx7.toml``, ``signoff/saft_rx7_100mhz.toml``), and the
        README's table of both parts.
+
+Release 1.6 lane index register
+-------------------------------
+
+The derivative's 10 ns closure moves the register of each lane's stage 15
+from the two times to the sample index and range flag (section Seven-channel
+derivative of the specification, Throughput and latency). Because it changes
+the pipeline, the change was read once by a reader who had no part in it and
+who had only the specification and the change. The reader also compared the
+old and the new lane in a bounded formal run (12 clock cycles from any state)
+and in 200,000 random cycles of simulation. The entries below are that
+reader's findings with what was done about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - LR-1
+     - The new lane reads the offset one cycle earlier. If an offset could
+       change between a voxel's stage-14 and stage-15 cycles, the index and
+       the select would differ from the six-channel lane's. With the offset
+       free in every cycle the bounded run fails at its first step and the
+       simulation shows 1,676 select mismatches.
+     - note
+     - None needed. The frame rule of section Per-voxel pipeline and the
+       interface's section Where requests meet keep every command out while a
+       frame runs, so an offset changes only between frames. The
+       specification's derivative section states the condition.
+     - The reader's bounded run passes with the offset held, or changing only
+       while no frame runs. The derivative's bench passes its 15 runs of
+       cases unchanged (sign-off of run rx7-signoff-2).
+   * - LR-2
+     - Outside frames the new ``trace_addr`` holds until the lane's gate
+       next opens, and after a reset it may differ for one cycle.
+     - note
+     - None needed. The select is low outside frames, because ``valid_15``
+       is low, and the reset clears the valid flags in its first cycle, so
+       no bank is read with the held address.
+     - The four-state simulation and the runs from random register states of
+       the derivative (``make xcheck`` and ``make rx7-random-start`` on the
+       patched RTL).
+   * - LR-3
+     - The change was read as an edit of ``rtl/lane.sv``, which would change
+       the released six-channel part.
+     - blocking
+     - The change stands in ``rx7/rtl.patch`` and reaches only the
+       derivative's copy. ``rtl/lane.sv`` is unchanged.
+     - ``make signoff`` checks release 1.4's DEF and netlist and release
+       1.5's views against their digests after the derivative has run.
+   * - LR-4
+     - The pipeline table of section Per-voxel pipeline names stage 15 the
+       transfer register for the times, and the derivative's sizes were
+       measured before the change.
+     - should fix
+     - The shared table stays, as it describes the six-channel part. The
+       derivative's section gives its own stage 15 and the netlist's new
+       sizes (41,294 cells, 7,501 registers, 224 fewer).
+     - The specification's section Seven-channel derivative.
+   * - LR-5
+     - The trace select is still the AND of ``valid_15`` and the lane's
+       range flag, so one gate and the flag line's fanout to seven lanes stay
+       ahead of each bank's chip select.
+     - should fix
+     - Not changed. The select path met 10 ns after routing with the lane's
+       index registered (run rx7-close-3), and registering it would bring
+       the stage-14 valid flag into each lane.
+     - Setup of both grades in sign-off (run rx7-signoff-2).
+   * - LR-6
+     - The time units' stage-14 registers now drive the index sum, and
+       ``t_tx`` fans out to seven sums. The trace banks' clocks are delayed
+       for the old path, which makes hold at their address pins tighter now
+       that a register drives them.
+     - should fix
+     - The layout was built and timed again, and both grades signed off
+       with hold at the fast corner.
+     - Runs rx7-close-3 and rx7-signoff-2.
+   * - LR-7
+     - The reasoning rests on offsets being stable during a frame.
+       The bench should assert it and show an ``OFFSET`` between frames, a
+       reset in a frame and the latency of 24.
+     - should fix
+     - The derivative's cases hold ``OFFSET`` commands between frames and
+       resets, and the bench reports the latency as
+       ``voxel_latency_max``, which sign-off holds at 26 or less.
+     - Sign-off's bench figure (24) in run rx7-signoff-2.

@@ -855,6 +855,12 @@ total            446,657             488,679
 The flag delay lines, reset synchronizers, frame gate and top-level logic take
 the rest (3,436 um2 and 3,424 um2).
 
+The table is the first synthesis, at the RTL freeze. The lane's index
+register of the 10 ns closure (section Throughput and latency) replaces 42
+registers of each lane with 10, so the netlist that is laid out has 41,294
+standard cells (41,009 logic cells, 7,501 registers) and 485,466 um2 of cell
+area.
+
 Memories and tree
 ~~~~~~~~~~~~~~~~~
 
@@ -891,6 +897,20 @@ sum, 22 from the issue register to the ``vox_`` ports, against the limit of
 26. The reciprocal and voxel coordinates fan out to eight time units from the
 same fanout registers.
 
+Stage 15 of the lanes differs from section Per-voxel pipeline. Each lane
+registers its 9-bit sample index and its range flag there, formed from the
+time units' stage-14 registers and the lane's offset, in place of the two
+times. The index sum and the range test take the cycle that held only the
+wire to the lane in the six-channel part, and the wire from the lane to its
+trace bank follows a register. With the times registered first, the sum and
+1 to 2 mm of wire shared one cycle and missed 10 ns by 0.544 ns (run
+rx7-signoff-1). The offset is read one cycle earlier than before, which the
+frame rule of section Per-voxel pipeline allows, since no command changes it
+while voxels are in flight. The results at the ports are those of the
+six-channel pipeline cycle for cycle, and no stage is added. Stage 16 is the
+macro's own address register, as before. The trace select is still the AND
+of the flag line's ``valid_15`` and the lane's range flag.
+
 Outline and floorplan
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -901,27 +921,29 @@ with the six-channel part's rule, 46% of the free L area at the start:
     core L area = macro area with halos + cell area after scan / 0.46
 
 The eight footprints with their 20 um halos cover 2.2279 mm2 and the cells
-after scan 537,006 um2, so the L needs 3.3953 mm2. The notch is what that
+after scan 532,392 um2, so the L needs 3.3853 mm2. The notch is what that
 leaves, not a fixed quarter. The width follows from the south row, four
-trace banks in R90 standing 15 um apart for their read registers, bank 3 at
-the east end, and a 20 um east channel for bank 3's port-0 pins. The height
+trace banks in R90 standing 15 um apart for their read registers, in the
+order 0, 1, 2, 3 from the west, and a 20 um east channel for bank 3's port-0
+pins. The tree adds lanes 0 to 3 and lanes 4 to 6 in one cycle, so banks 0
+and 1 and banks 2 and 3 stand side by side. The height
 follows from the curve group, two by two in R0 in the northwest arm, with the
 six-channel part's row spacing. The notch's west edge stays at 1,150 um, so
 that the corner square keeps its width for the eighth time unit, and its
 south edge is placed where the free L area gives 46%. A quarter notch on that
 box would leave about 35%, outside the window of 44 to 48%.
 
-``flow/floorplan.py``, patched by ``rx7/flow.patch``, derives it (run
-rx7-place-1):
+``flow/floorplan.py``, patched by ``rx7/flow.patch``, derives it from the
+netlist that is laid out (run rx7-close-3):
 
 ================================  ==========================================
 Figure                            Value
 ================================  ==========================================
 bounding box                      2585.66 um by 1936.64 um, 5.0075 mm2
-notch                             1435.66 um by 1107.04 um, 31.7% of the box
-core L area                       3.3934 mm2
-free L area                       1.1655 mm2
-starting utilization              46.07%
+notch                             1435.66 um by 1112.48 um, 31.9% of the box
+core L area                       3.3856 mm2
+free L area                       1.1577 mm2
+starting utilization              45.99%
 ================================  ==========================================
 
 The arrangement follows the data flow as in the six-channel part: the curve
