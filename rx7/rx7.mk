@@ -11,7 +11,9 @@ RX7_STAGE := build/rx7-stage
 RX7_COPY := Makefile design.json design_100mhz.json rtl tb model tests flow scripts tools constraints signoff abstract doc/ranges.rst
 RX7_ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch eco/gen_cases.patch
 RX7_PATCHES = $(wildcard rx7/rtl.patch rx7/tb.patch rx7/checks.patch rx7/model.patch rx7/gen_cases.patch rx7/flow.patch)
-RX7_MAKE = $(MAKE) --no-print-directory -C $(RX7) GRADE=$(TOP)_rx7_100mhz
+# The derivative's placement repair gives slack beyond its target to area, which keeps the placed
+# cells inside the utilization window (run rx7-close-3).
+RX7_MAKE = $(MAKE) --no-print-directory -C $(RX7) GRADE=$(TOP)_rx7_100mhz PNR_PLACE_REPAIR=tools/place_repair.tcl
 
 .PHONY: rx7-sources rx7-synth rx7-count
 
