@@ -9,7 +9,8 @@ SYNTH_EFFORT ?= high
 PNR_THREADS ?= 4
 PNR = laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
 # settings of the router's own that setup repair on the placement can take,
-# with PNR_PLACE_REPAIR=tools/place_repair.tcl (runs area-1 and rtl-1)
+# with PNR_PLACE_REPAIR=tools/place_repair.tcl (runs area-1 and rtl-1); the
+# derivative's layout takes them (run rx7-close-3)
 PNR_PLACE_REPAIR ?=
 
 # open tools, for pictures and what the router cannot read
