@@ -14,7 +14,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1160.28 828.6 1160.42 829.6 ;
+        RECT  1160.28 823.16 1160.42 824.16 ;
     END
   END adc_clk
   PIN adc_rst_n
@@ -22,7 +22,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 839.99 1150 840.29 ;
+        RECT  1149 834.55 1150 834.85 ;
     END
   END adc_rst_n
   PIN cmd_data[0]
@@ -470,7 +470,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1174.08 828.6 1174.22 829.6 ;
+        RECT  1174.08 823.16 1174.22 824.16 ;
     END
   END smp_data[0]
   PIN smp_data[10]
@@ -478,7 +478,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1220.08 828.6 1220.22 829.6 ;
+        RECT  1220.08 823.16 1220.22 824.16 ;
     END
   END smp_data[10]
   PIN smp_data[11]
@@ -486,7 +486,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1224.68 828.6 1224.82 829.6 ;
+        RECT  1224.68 823.16 1224.82 824.16 ;
     END
   END smp_data[11]
   PIN smp_data[12]
@@ -494,7 +494,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1229.28 828.6 1229.42 829.6 ;
+        RECT  1229.28 823.16 1229.42 824.16 ;
     END
   END smp_data[12]
   PIN smp_data[13]
@@ -502,7 +502,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1233.88 828.6 1234.02 829.6 ;
+        RECT  1233.88 823.16 1234.02 824.16 ;
     END
   END smp_data[13]
   PIN smp_data[14]
@@ -510,7 +510,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1238.48 828.6 1238.62 829.6 ;
+        RECT  1238.48 823.16 1238.62 824.16 ;
     END
   END smp_data[14]
   PIN smp_data[15]
@@ -518,7 +518,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1243.08 828.6 1243.22 829.6 ;
+        RECT  1243.08 823.16 1243.22 824.16 ;
     END
   END smp_data[15]
   PIN smp_data[16]
@@ -526,7 +526,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1247.68 828.6 1247.82 829.6 ;
+        RECT  1247.68 823.16 1247.82 824.16 ;
     END
   END smp_data[16]
   PIN smp_data[17]
@@ -534,7 +534,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1252.28 828.6 1252.42 829.6 ;
+        RECT  1252.28 823.16 1252.42 824.16 ;
     END
   END smp_data[17]
   PIN smp_data[18]
@@ -542,7 +542,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1256.88 828.6 1257.02 829.6 ;
+        RECT  1256.88 823.16 1257.02 824.16 ;
     END
   END smp_data[18]
   PIN smp_data[19]
@@ -550,7 +550,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1261.48 828.6 1261.62 829.6 ;
+        RECT  1261.48 823.16 1261.62 824.16 ;
     END
   END smp_data[19]
   PIN smp_data[1]
@@ -558,7 +558,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1178.68 828.6 1178.82 829.6 ;
+        RECT  1178.68 823.16 1178.82 824.16 ;
     END
   END smp_data[1]
   PIN smp_data[20]
@@ -566,7 +566,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1266.08 828.6 1266.22 829.6 ;
+        RECT  1266.08 823.16 1266.22 824.16 ;
     END
   END smp_data[20]
   PIN smp_data[21]
@@ -574,7 +574,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1270.68 828.6 1270.82 829.6 ;
+        RECT  1270.68 823.16 1270.82 824.16 ;
     END
   END smp_data[21]
   PIN smp_data[22]
@@ -582,7 +582,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1275.28 828.6 1275.42 829.6 ;
+        RECT  1275.28 823.16 1275.42 824.16 ;
     END
   END smp_data[22]
   PIN smp_data[23]
@@ -590,7 +590,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1279.88 828.6 1280.02 829.6 ;
+        RECT  1279.88 823.16 1280.02 824.16 ;
     END
   END smp_data[23]
   PIN smp_data[24]
@@ -598,7 +598,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1284.48 828.6 1284.62 829.6 ;
+        RECT  1284.48 823.16 1284.62 824.16 ;
     END
   END smp_data[24]
   PIN smp_data[25]
@@ -606,7 +606,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1289.08 828.6 1289.22 829.6 ;
+        RECT  1289.08 823.16 1289.22 824.16 ;
     END
   END smp_data[25]
   PIN smp_data[26]
@@ -614,7 +614,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1293.68 828.6 1293.82 829.6 ;
+        RECT  1293.68 823.16 1293.82 824.16 ;
     END
   END smp_data[26]
   PIN smp_data[27]
@@ -622,7 +622,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1298.28 828.6 1298.42 829.6 ;
+        RECT  1298.28 823.16 1298.42 824.16 ;
     END
   END smp_data[27]
   PIN smp_data[28]
@@ -630,7 +630,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1302.88 828.6 1303.02 829.6 ;
+        RECT  1302.88 823.16 1303.02 824.16 ;
     END
   END smp_data[28]
   PIN smp_data[29]
@@ -638,7 +638,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1307.48 828.6 1307.62 829.6 ;
+        RECT  1307.48 823.16 1307.62 824.16 ;
     END
   END smp_data[29]
   PIN smp_data[2]
@@ -646,7 +646,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1183.28 828.6 1183.42 829.6 ;
+        RECT  1183.28 823.16 1183.42 824.16 ;
     END
   END smp_data[2]
   PIN smp_data[30]
@@ -654,7 +654,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1312.08 828.6 1312.22 829.6 ;
+        RECT  1312.08 823.16 1312.22 824.16 ;
     END
   END smp_data[30]
   PIN smp_data[31]
@@ -662,7 +662,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1316.68 828.6 1316.82 829.6 ;
+        RECT  1316.68 823.16 1316.82 824.16 ;
     END
   END smp_data[31]
   PIN smp_data[32]
@@ -670,7 +670,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1321.28 828.6 1321.42 829.6 ;
+        RECT  1321.28 823.16 1321.42 824.16 ;
     END
   END smp_data[32]
   PIN smp_data[33]
@@ -678,7 +678,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1325.88 828.6 1326.02 829.6 ;
+        RECT  1325.88 823.16 1326.02 824.16 ;
     END
   END smp_data[33]
   PIN smp_data[34]
@@ -686,7 +686,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1330.48 828.6 1330.62 829.6 ;
+        RECT  1330.48 823.16 1330.62 824.16 ;
     END
   END smp_data[34]
   PIN smp_data[35]
@@ -694,7 +694,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1335.08 828.6 1335.22 829.6 ;
+        RECT  1335.08 823.16 1335.22 824.16 ;
     END
   END smp_data[35]
   PIN smp_data[36]
@@ -702,7 +702,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1339.68 828.6 1339.82 829.6 ;
+        RECT  1339.68 823.16 1339.82 824.16 ;
     END
   END smp_data[36]
   PIN smp_data[37]
@@ -710,7 +710,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1344.28 828.6 1344.42 829.6 ;
+        RECT  1344.28 823.16 1344.42 824.16 ;
     END
   END smp_data[37]
   PIN smp_data[38]
@@ -718,7 +718,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1348.88 828.6 1349.02 829.6 ;
+        RECT  1348.88 823.16 1349.02 824.16 ;
     END
   END smp_data[38]
   PIN smp_data[39]
@@ -726,7 +726,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1353.48 828.6 1353.62 829.6 ;
+        RECT  1353.48 823.16 1353.62 824.16 ;
     END
   END smp_data[39]
   PIN smp_data[3]
@@ -734,7 +734,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1187.88 828.6 1188.02 829.6 ;
+        RECT  1187.88 823.16 1188.02 824.16 ;
     END
   END smp_data[3]
   PIN smp_data[40]
@@ -742,7 +742,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1358.08 828.6 1358.22 829.6 ;
+        RECT  1358.08 823.16 1358.22 824.16 ;
     END
   END smp_data[40]
   PIN smp_data[41]
@@ -750,7 +750,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1362.68 828.6 1362.82 829.6 ;
+        RECT  1362.68 823.16 1362.82 824.16 ;
     END
   END smp_data[41]
   PIN smp_data[42]
@@ -758,7 +758,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1367.28 828.6 1367.42 829.6 ;
+        RECT  1367.28 823.16 1367.42 824.16 ;
     END
   END smp_data[42]
   PIN smp_data[43]
@@ -766,7 +766,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1371.88 828.6 1372.02 829.6 ;
+        RECT  1371.88 823.16 1372.02 824.16 ;
     END
   END smp_data[43]
   PIN smp_data[44]
@@ -774,7 +774,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1376.48 828.6 1376.62 829.6 ;
+        RECT  1376.48 823.16 1376.62 824.16 ;
     END
   END smp_data[44]
   PIN smp_data[45]
@@ -782,7 +782,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1381.08 828.6 1381.22 829.6 ;
+        RECT  1381.08 823.16 1381.22 824.16 ;
     END
   END smp_data[45]
   PIN smp_data[46]
@@ -790,7 +790,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1385.68 828.6 1385.82 829.6 ;
+        RECT  1385.68 823.16 1385.82 824.16 ;
     END
   END smp_data[46]
   PIN smp_data[47]
@@ -798,7 +798,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1390.28 828.6 1390.42 829.6 ;
+        RECT  1390.28 823.16 1390.42 824.16 ;
     END
   END smp_data[47]
   PIN smp_data[48]
@@ -806,7 +806,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 844.75 1150 845.05 ;
+        RECT  1149 839.31 1150 839.61 ;
     END
   END smp_data[48]
   PIN smp_data[49]
@@ -814,7 +814,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 849.51 1150 849.81 ;
+        RECT  1149 844.07 1150 844.37 ;
     END
   END smp_data[49]
   PIN smp_data[4]
@@ -822,7 +822,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1192.48 828.6 1192.62 829.6 ;
+        RECT  1192.48 823.16 1192.62 824.16 ;
     END
   END smp_data[4]
   PIN smp_data[50]
@@ -830,7 +830,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 854.27 1150 854.57 ;
+        RECT  1149 848.83 1150 849.13 ;
     END
   END smp_data[50]
   PIN smp_data[51]
@@ -838,7 +838,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 859.03 1150 859.33 ;
+        RECT  1149 853.59 1150 853.89 ;
     END
   END smp_data[51]
   PIN smp_data[52]
@@ -846,7 +846,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 863.79 1150 864.09 ;
+        RECT  1149 858.35 1150 858.65 ;
     END
   END smp_data[52]
   PIN smp_data[53]
@@ -854,7 +854,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 868.55 1150 868.85 ;
+        RECT  1149 863.11 1150 863.41 ;
     END
   END smp_data[53]
   PIN smp_data[54]
@@ -862,7 +862,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 873.31 1150 873.61 ;
+        RECT  1149 867.87 1150 868.17 ;
     END
   END smp_data[54]
   PIN smp_data[55]
@@ -870,7 +870,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 878.07 1150 878.37 ;
+        RECT  1149 872.63 1150 872.93 ;
     END
   END smp_data[55]
   PIN smp_data[56]
@@ -878,7 +878,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 882.83 1150 883.13 ;
+        RECT  1149 877.39 1150 877.69 ;
     END
   END smp_data[56]
   PIN smp_data[57]
@@ -886,7 +886,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 887.59 1150 887.89 ;
+        RECT  1149 882.15 1150 882.45 ;
     END
   END smp_data[57]
   PIN smp_data[58]
@@ -894,7 +894,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 892.35 1150 892.65 ;
+        RECT  1149 886.91 1150 887.21 ;
     END
   END smp_data[58]
   PIN smp_data[59]
@@ -902,7 +902,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 897.11 1150 897.41 ;
+        RECT  1149 891.67 1150 891.97 ;
     END
   END smp_data[59]
   PIN smp_data[5]
@@ -910,7 +910,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1197.08 828.6 1197.22 829.6 ;
+        RECT  1197.08 823.16 1197.22 824.16 ;
     END
   END smp_data[5]
   PIN smp_data[60]
@@ -918,7 +918,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 901.87 1150 902.17 ;
+        RECT  1149 896.43 1150 896.73 ;
     END
   END smp_data[60]
   PIN smp_data[61]
@@ -926,7 +926,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 906.63 1150 906.93 ;
+        RECT  1149 901.19 1150 901.49 ;
     END
   END smp_data[61]
   PIN smp_data[62]
@@ -934,7 +934,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 911.39 1150 911.69 ;
+        RECT  1149 905.95 1150 906.25 ;
     END
   END smp_data[62]
   PIN smp_data[63]
@@ -942,7 +942,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 916.15 1150 916.45 ;
+        RECT  1149 910.71 1150 911.01 ;
     END
   END smp_data[63]
   PIN smp_data[64]
@@ -950,7 +950,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 920.91 1150 921.21 ;
+        RECT  1149 915.47 1150 915.77 ;
     END
   END smp_data[64]
   PIN smp_data[65]
@@ -958,7 +958,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 925.67 1150 925.97 ;
+        RECT  1149 920.23 1150 920.53 ;
     END
   END smp_data[65]
   PIN smp_data[66]
@@ -966,7 +966,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 930.43 1150 930.73 ;
+        RECT  1149 924.99 1150 925.29 ;
     END
   END smp_data[66]
   PIN smp_data[67]
@@ -974,7 +974,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 935.19 1150 935.49 ;
+        RECT  1149 929.75 1150 930.05 ;
     END
   END smp_data[67]
   PIN smp_data[68]
@@ -982,7 +982,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 939.95 1150 940.25 ;
+        RECT  1149 934.51 1150 934.81 ;
     END
   END smp_data[68]
   PIN smp_data[69]
@@ -990,7 +990,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 944.71 1150 945.01 ;
+        RECT  1149 939.27 1150 939.57 ;
     END
   END smp_data[69]
   PIN smp_data[6]
@@ -998,7 +998,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1201.68 828.6 1201.82 829.6 ;
+        RECT  1201.68 823.16 1201.82 824.16 ;
     END
   END smp_data[6]
   PIN smp_data[70]
@@ -1006,7 +1006,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 949.47 1150 949.77 ;
+        RECT  1149 944.03 1150 944.33 ;
     END
   END smp_data[70]
   PIN smp_data[71]
@@ -1014,7 +1014,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 954.23 1150 954.53 ;
+        RECT  1149 948.79 1150 949.09 ;
     END
   END smp_data[71]
   PIN smp_data[72]
@@ -1022,7 +1022,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 958.99 1150 959.29 ;
+        RECT  1149 953.55 1150 953.85 ;
     END
   END smp_data[72]
   PIN smp_data[73]
@@ -1030,7 +1030,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 963.75 1150 964.05 ;
+        RECT  1149 958.31 1150 958.61 ;
     END
   END smp_data[73]
   PIN smp_data[74]
@@ -1038,7 +1038,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 968.51 1150 968.81 ;
+        RECT  1149 963.07 1150 963.37 ;
     END
   END smp_data[74]
   PIN smp_data[75]
@@ -1046,7 +1046,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 973.27 1150 973.57 ;
+        RECT  1149 967.83 1150 968.13 ;
     END
   END smp_data[75]
   PIN smp_data[76]
@@ -1054,7 +1054,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 978.03 1150 978.33 ;
+        RECT  1149 972.59 1150 972.89 ;
     END
   END smp_data[76]
   PIN smp_data[77]
@@ -1062,7 +1062,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 982.79 1150 983.09 ;
+        RECT  1149 977.35 1150 977.65 ;
     END
   END smp_data[77]
   PIN smp_data[78]
@@ -1070,7 +1070,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 987.55 1150 987.85 ;
+        RECT  1149 982.11 1150 982.41 ;
     END
   END smp_data[78]
   PIN smp_data[79]
@@ -1078,7 +1078,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 992.31 1150 992.61 ;
+        RECT  1149 986.87 1150 987.17 ;
     END
   END smp_data[79]
   PIN smp_data[7]
@@ -1086,7 +1086,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1206.28 828.6 1206.42 829.6 ;
+        RECT  1206.28 823.16 1206.42 824.16 ;
     END
   END smp_data[7]
   PIN smp_data[80]
@@ -1094,7 +1094,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 997.07 1150 997.37 ;
+        RECT  1149 991.63 1150 991.93 ;
     END
   END smp_data[80]
   PIN smp_data[81]
@@ -1102,7 +1102,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 1001.83 1150 1002.13 ;
+        RECT  1149 996.39 1150 996.69 ;
     END
   END smp_data[81]
   PIN smp_data[82]
@@ -1110,7 +1110,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 1006.59 1150 1006.89 ;
+        RECT  1149 1001.15 1150 1001.45 ;
     END
   END smp_data[82]
   PIN smp_data[83]
@@ -1118,7 +1118,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met3 ;
-        RECT  1149 1011.35 1150 1011.65 ;
+        RECT  1149 1005.91 1150 1006.21 ;
     END
   END smp_data[83]
   PIN smp_data[8]
@@ -1126,7 +1126,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1210.88 828.6 1211.02 829.6 ;
+        RECT  1210.88 823.16 1211.02 824.16 ;
     END
   END smp_data[8]
   PIN smp_data[9]
@@ -1134,7 +1134,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1215.48 828.6 1215.62 829.6 ;
+        RECT  1215.48 823.16 1215.62 824.16 ;
     END
   END smp_data[9]
   PIN smp_first
@@ -1142,7 +1142,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1169.48 828.6 1169.62 829.6 ;
+        RECT  1169.48 823.16 1169.62 824.16 ;
     END
   END smp_first
   PIN smp_valid
@@ -1150,7 +1150,7 @@ MACRO saft
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1164.88 828.6 1165.02 829.6 ;
+        RECT  1164.88 823.16 1165.02 824.16 ;
     END
   END smp_valid
   PIN stat_busy
@@ -1490,10 +1490,10 @@ MACRO saft
         RECT  1627.14 24.24 1628.74 756.4 ;
         RECT  504.05 2.48 505.65 1934.16 ;
         RECT  15.53 2.48 17.13 1934.16 ;
-        RECT  2566.69 2.48 2568.29 828.6 ;
-        RECT  2078.17 2.48 2079.77 828.6 ;
-        RECT  1643.93 2.48 1645.53 828.6 ;
-        RECT  1155.41 2.48 1157.01 828.6 ;
+        RECT  2566.69 2.48 2568.29 823.16 ;
+        RECT  2078.17 2.48 2079.77 823.16 ;
+        RECT  1643.93 2.48 1645.53 823.16 ;
+        RECT  1155.41 2.48 1157.01 823.16 ;
         RECT  666.89 2.48 668.49 1036.04 ;
         RECT  612.61 2.48 614.21 1036.04 ;
         RECT  558.33 2.48 559.93 1036.04 ;
@@ -1572,29 +1572,29 @@ MACRO saft
         RECT  721.17 2.48 722.77 45.96 ;
         RECT  1101.13 735.06 1102.73 1934.16 ;
         RECT  1046.85 735.06 1048.45 1934.16 ;
-        RECT  2512.41 735.06 2514.01 828.6 ;
-        RECT  2458.13 735.06 2459.73 828.6 ;
-        RECT  2403.85 735.06 2405.45 828.6 ;
-        RECT  2349.57 735.06 2351.17 828.6 ;
-        RECT  2295.29 735.06 2296.89 828.6 ;
-        RECT  2241.01 735.06 2242.61 828.6 ;
-        RECT  2186.73 735.06 2188.33 828.6 ;
-        RECT  2132.45 735.06 2134.05 828.6 ;
-        RECT  2023.89 735.06 2025.49 828.6 ;
-        RECT  1969.61 735.06 1971.21 828.6 ;
-        RECT  1915.33 735.06 1916.93 828.6 ;
-        RECT  1861.05 735.06 1862.65 828.6 ;
-        RECT  1806.77 735.06 1808.37 828.6 ;
-        RECT  1752.49 735.06 1754.09 828.6 ;
-        RECT  1698.21 735.06 1699.81 828.6 ;
-        RECT  1589.65 735.06 1591.25 828.6 ;
-        RECT  1535.37 735.06 1536.97 828.6 ;
-        RECT  1481.09 735.06 1482.69 828.6 ;
-        RECT  1426.81 735.06 1428.41 828.6 ;
-        RECT  1372.53 735.06 1374.13 828.6 ;
-        RECT  1318.25 735.06 1319.85 828.6 ;
-        RECT  1263.97 735.06 1265.57 828.6 ;
-        RECT  1209.69 735.06 1211.29 828.6 ;
+        RECT  2512.41 735.06 2514.01 823.16 ;
+        RECT  2458.13 735.06 2459.73 823.16 ;
+        RECT  2403.85 735.06 2405.45 823.16 ;
+        RECT  2349.57 735.06 2351.17 823.16 ;
+        RECT  2295.29 735.06 2296.89 823.16 ;
+        RECT  2241.01 735.06 2242.61 823.16 ;
+        RECT  2186.73 735.06 2188.33 823.16 ;
+        RECT  2132.45 735.06 2134.05 823.16 ;
+        RECT  2023.89 735.06 2025.49 823.16 ;
+        RECT  1969.61 735.06 1971.21 823.16 ;
+        RECT  1915.33 735.06 1916.93 823.16 ;
+        RECT  1861.05 735.06 1862.65 823.16 ;
+        RECT  1806.77 735.06 1808.37 823.16 ;
+        RECT  1752.49 735.06 1754.09 823.16 ;
+        RECT  1698.21 735.06 1699.81 823.16 ;
+        RECT  1589.65 735.06 1591.25 823.16 ;
+        RECT  1535.37 735.06 1536.97 823.16 ;
+        RECT  1481.09 735.06 1482.69 823.16 ;
+        RECT  1426.81 735.06 1428.41 823.16 ;
+        RECT  1372.53 735.06 1374.13 823.16 ;
+        RECT  1318.25 735.06 1319.85 823.16 ;
+        RECT  1263.97 735.06 1265.57 823.16 ;
+        RECT  1209.69 735.06 1211.29 823.16 ;
         RECT  992.57 735.06 994.17 1036.04 ;
         RECT  938.29 735.06 939.89 1036.04 ;
         RECT  884.01 735.06 885.61 1036.04 ;
@@ -1648,32 +1648,32 @@ MACRO saft
         RECT  802.59 2.48 804.19 49.72 ;
         RECT  748.31 2.48 749.91 49.72 ;
         RECT  531.19 2.48 532.79 1934.16 ;
-        RECT  2539.55 731.3 2541.15 828.6 ;
-        RECT  2485.27 731.3 2486.87 828.6 ;
-        RECT  2430.99 731.3 2432.59 828.6 ;
-        RECT  2376.71 731.3 2378.31 828.6 ;
-        RECT  2322.43 731.3 2324.03 828.6 ;
-        RECT  2268.15 731.3 2269.75 828.6 ;
-        RECT  2213.87 731.3 2215.47 828.6 ;
-        RECT  2159.59 731.3 2161.19 828.6 ;
-        RECT  2105.31 2.48 2106.91 828.6 ;
-        RECT  2051.03 731.3 2052.63 828.6 ;
-        RECT  1996.75 731.3 1998.35 828.6 ;
-        RECT  1942.47 731.3 1944.07 828.6 ;
-        RECT  1888.19 731.3 1889.79 828.6 ;
-        RECT  1833.91 731.3 1835.51 828.6 ;
-        RECT  1779.63 731.3 1781.23 828.6 ;
-        RECT  1725.35 731.3 1726.95 828.6 ;
-        RECT  1671.07 731.3 1672.67 828.6 ;
-        RECT  1616.79 2.48 1618.39 828.6 ;
-        RECT  1562.51 731.3 1564.11 828.6 ;
-        RECT  1508.23 731.3 1509.83 828.6 ;
-        RECT  1453.95 731.3 1455.55 828.6 ;
-        RECT  1399.67 731.3 1401.27 828.6 ;
-        RECT  1345.39 731.3 1346.99 828.6 ;
-        RECT  1291.11 731.3 1292.71 828.6 ;
-        RECT  1236.83 731.3 1238.43 828.6 ;
-        RECT  1182.55 2.48 1184.15 828.6 ;
+        RECT  2539.55 731.3 2541.15 823.16 ;
+        RECT  2485.27 731.3 2486.87 823.16 ;
+        RECT  2430.99 731.3 2432.59 823.16 ;
+        RECT  2376.71 731.3 2378.31 823.16 ;
+        RECT  2322.43 731.3 2324.03 823.16 ;
+        RECT  2268.15 731.3 2269.75 823.16 ;
+        RECT  2213.87 731.3 2215.47 823.16 ;
+        RECT  2159.59 731.3 2161.19 823.16 ;
+        RECT  2105.31 2.48 2106.91 823.16 ;
+        RECT  2051.03 731.3 2052.63 823.16 ;
+        RECT  1996.75 731.3 1998.35 823.16 ;
+        RECT  1942.47 731.3 1944.07 823.16 ;
+        RECT  1888.19 731.3 1889.79 823.16 ;
+        RECT  1833.91 731.3 1835.51 823.16 ;
+        RECT  1779.63 731.3 1781.23 823.16 ;
+        RECT  1725.35 731.3 1726.95 823.16 ;
+        RECT  1671.07 731.3 1672.67 823.16 ;
+        RECT  1616.79 2.48 1618.39 823.16 ;
+        RECT  1562.51 731.3 1564.11 823.16 ;
+        RECT  1508.23 731.3 1509.83 823.16 ;
+        RECT  1453.95 731.3 1455.55 823.16 ;
+        RECT  1399.67 731.3 1401.27 823.16 ;
+        RECT  1345.39 731.3 1346.99 823.16 ;
+        RECT  1291.11 731.3 1292.71 823.16 ;
+        RECT  1236.83 731.3 1238.43 823.16 ;
+        RECT  1182.55 2.48 1184.15 823.16 ;
         RECT  965.43 731.3 967.03 1032.04 ;
         RECT  911.15 731.3 912.75 1032.04 ;
         RECT  856.87 731.3 858.47 1032.04 ;
@@ -1729,20 +1729,20 @@ MACRO saft
   END VGND
   OBS
     LAYER li1 ;
-     RECT  0 0 2585.66 829.6 ;
-     RECT  0 829.6 1150 1936.64 ;
+     RECT  0 0 2585.66 824.16 ;
+     RECT  0 824.16 1150 1936.64 ;
     LAYER met1 ;
-     RECT  0 0 2585.66 829.6 ;
-     RECT  0 829.6 1150 1936.64 ;
+     RECT  0 0 2585.66 824.16 ;
+     RECT  0 824.16 1150 1936.64 ;
     LAYER met2 ;
-     RECT  0 0 2585.66 829.6 ;
-     RECT  0 829.6 1150 1936.64 ;
+     RECT  0 0 2585.66 824.16 ;
+     RECT  0 824.16 1150 1936.64 ;
     LAYER met3 ;
-     RECT  0 0 2585.66 829.6 ;
-     RECT  0 829.6 1150 1936.64 ;
+     RECT  0 0 2585.66 824.16 ;
+     RECT  0 824.16 1150 1936.64 ;
     LAYER met4 ;
-     RECT  0 0 2585.66 829.6 ;
-     RECT  0 829.6 1150 1936.64 ;
+     RECT  0 0 2585.66 824.16 ;
+     RECT  0 824.16 1150 1936.64 ;
   END
 END saft
 END LIBRARY

@@ -95,7 +95,7 @@ RX7_LAYOUT := $(RX7)/build/layout
 RX7_NOTCH_PINS := rx7/notch_pins.txt
 
 rx7-layout: $(RX7)/.patched
-	$(RX7_MAKE) synth count place gds views clock-report
+	$(RX7_MAKE) synth count place gds views clock-report build/layout/routed.png
 
 # the notch pin order handed off is the one that the floorplan wrote
 rx7-notch-pins-check:
