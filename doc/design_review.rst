@@ -704,9 +704,14 @@ reader's findings with what was done about each.
        interface's section Where requests meet keep every command out while a
        frame runs, so an offset changes only between frames. The
        specification's derivative section states the condition.
-     - The reader's bounded run passes with the offset held, or changing only
-       while no frame runs. The derivative's bench passes its 15 runs of
-       cases unchanged (sign-off of run rx7-signoff-2).
+     - ``make rx7-lane-proof`` proves by k-induction (depth 8) that the
+       derivative's lane gives the six-channel lane's select, and its
+       address whenever it selects, while offsets change only outside
+       frames, and ``make rx7-lane-proof-test`` shows the same check failing
+       once an offset may change during a frame. Both run in the
+       derivative's sign-off and in CI. The reader's bounded run passes
+       likewise, and the derivative's bench passes its 15 runs of cases
+       unchanged (run rx7-signoff-2).
    * - LR-2
      - Outside frames the new ``trace_addr`` holds until the lane's gate
        next opens, and after a reset it may differ for one cycle.

@@ -105,13 +105,32 @@ rx7-notch-pins-check:
 	  { echo "rx7-notch-pins-check: $(RX7_NOTCH_PINS) is not the hand-off pin order"; exit 1; }
 	@echo "rx7-notch-pins-check: $(RX7_NOTCH_PINS) is the floorplan's and the hand-off's pin order"
 
+# the derivative's lane index register against the six-channel lane: select and read address equal
+# under the frame rule, and not equal once an offset may change during a frame
+RX7_FORMAL := $(RX7)/build/formal
+
+.PHONY: rx7-lane-proof rx7-lane-proof-test
+rx7-lane-proof: $(RX7)/.patched
+	@mkdir -p $(RX7_FORMAL)
+	cd rx7/formal && sby -f lane_index.sby -d $(abspath $(RX7_FORMAL))/lane_proof proof \
+	  > $(abspath $(RX7_FORMAL))/lane_proof.log 2>&1 || { tail -5 $(RX7_FORMAL)/lane_proof.log; exit 1; }
+	@grep -q 'DONE (PASS, rc=0)' $(RX7_FORMAL)/lane_proof.log || { echo "rx7-lane-proof: no pass line"; exit 1; }
+	@echo "rx7-lane-proof: the derivative's lane selects and addresses its bank as the six-channel lane does"
+
+rx7-lane-proof-test: rx7-lane-proof
+	@status=0; cd rx7/formal && sby -f lane_index.sby -d $(abspath $(RX7_FORMAL))/lane_control control \
+	  > $(abspath $(RX7_FORMAL))/lane_control.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q 'DONE (FAIL' $(abspath $(RX7_FORMAL))/lane_control.log; then \
+	  echo "rx7-lane-proof-test: the lanes matched with the offset free during frames"; exit 1; fi
+	@echo "rx7-lane-proof-test: with the offset free during frames the lanes differ, as expected"
+
 # sign-off of the derivative in both grades, on the one layout built for the 100 MHz grade
 RX7_HOLD_BUFFER_LIMIT := 8.0
 RX7_CHECK_CELLS = cd $(RX7) && $(PYTHON) scripts/check_cells.py --approved build/celllist/approved.txt \
   $(foreach sram,$(SRAMS),--macro $(sram))
 SIGNOFF_CONFIGS += $(TOP)_rx7 $(TOP)_rx7_100mhz
 SIGNOFF_STEPS.$(TOP)_rx7 := signoff utilization-placed utilization-routed hold-buffers spares cells-final equiv-final \
-  xcheck scan-shift notch-pins cases-check random-start
+  xcheck scan-shift notch-pins cases-check random-start lane-proof
 SIGNOFF_STEPS.$(TOP)_rx7_100mhz := signoff
 so.$(TOP)_rx7.signoff = signoff run signoff/$(TOP)_rx7.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_rx7
 so.$(TOP)_rx7_100mhz.signoff = signoff run signoff/$(TOP)_rx7_100mhz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
@@ -129,6 +148,7 @@ so.$(TOP)_rx7.scan-shift = $(RX7_MAKE) scan-shift
 so.$(TOP)_rx7.notch-pins = $(MAKE) --no-print-directory rx7-notch-pins-check
 so.$(TOP)_rx7.cases-check = $(MAKE) --no-print-directory rx7-cases-check
 so.$(TOP)_rx7.random-start = $(MAKE) --no-print-directory rx7-random-start
+so.$(TOP)_rx7.lane-proof = $(MAKE) --no-print-directory rx7-lane-proof-test
 
 signoff: rx7-layout
 
@@ -143,7 +163,7 @@ rx7-signoff:
 # continuous integration of the derivative, the part that still changes
 RX7_CI_SIGNOFF := build/signoff/ci-rx7
 CI_STEPS += rx7-model rx7-cases rx7-signoff rx7-signoff-100mhz rx7-synth rx7-place rx7-cells rx7-floorplan \
-  rx7-early rx7-early-100mhz rx7-equiv rx7-xcheck rx7-scan-shift
+  rx7-early rx7-early-100mhz rx7-equiv rx7-xcheck rx7-scan-shift rx7-lane-proof
 ci.rx7-model = $(MAKE) --no-print-directory rx7-model-test
 ci.rx7-cases = $(MAKE) --no-print-directory rx7-cases-check
 ci.rx7-signoff = $(MAKE) --no-print-directory rx7-sources && \
@@ -161,6 +181,7 @@ ci.rx7-early-100mhz = signoff run signoff/$(TOP)_rx7_100mhz.toml -j 4 --early $(
 ci.rx7-equiv = $(RX7_MAKE) equiv
 ci.rx7-xcheck = $(RX7_MAKE) xcheck
 ci.rx7-scan-shift = $(RX7_MAKE) scan-shift
+ci.rx7-lane-proof = $(MAKE) --no-print-directory rx7-lane-proof-test
 
 -include rx7/bench.mk
 include rx7/views.mk
