@@ -188,3 +188,79 @@ rx7-random-start: $(QUIET_SRAMS) build/rx7/.patched
 	done; \
 	echo "rx7-random-start: $$runs runs, $$failed failed"; \
 	test $$runs -gt 0 && test $$failed -eq 0
+
+# time-zero state of the runs from random register states
+# The runs' own command is repeated for 32 seeds, the runs' seeds among them, and stopped at time zero
+# with every variable dumped. Every register bit that synthesis reads from the RTL must be known in
+# every dump and seen at 0 and at 1, so one constant bit in 32 random starts is a failure. The kit
+# cells' models are read as boxes, because a clock gate's latch is open while its clock is low, as it
+# is at time zero, and holds its enable there rather than a start value. A run stopped by its time
+# limit exits 1, so its status line, not its exit, tells it from a failed run.
+RANDOM_CHECK_SEEDS ?= $(shell seq 1 32)
+RANDOM_CHECK_START ?= --two-state=random:$$seed --two-state-module saft
+RANDOM_CHECK_SRAMS = $(QUIET_SRAMS)
+RANDOM_CHECK_CELLS := tb/sky130_fd_sc_hd__sdlclkp_4.v tb/sky130_fd_sc_hd__mux2_2.v
+
+# $(call random_start_check,NAME,DESIGN,BENCH,ARGUMENTS,DIR)
+define random_start_check
+	@rm -rf $(5) && mkdir -p $(5)
+	@printf '%s\n' $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(2)"))["files"]))') \
+	  $(QUIET_SRAMS) $(RANDOM_CHECK_CELLS) $(3) > $(5)/files.f
+	@yosys -q -l $(5)/registers.log -p "read_verilog -sv -lib $(RANDOM_CHECK_SRAMS) $(RANDOM_CHECK_CELLS); \
+	  read_slang --top saft --ignore-assertions $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(2)"))["files"]))'); \
+	  hierarchy -top saft; proc; flatten; opt_clean; write_json $(5)/registers.json" \
+	  || { tail -5 $(5)/registers.log; echo "$(1): the RTL was not read"; exit 1; }
+	@for seed in $(RANDOM_CHECK_SEEDS); do \
+	  status=0; $(SIM) -f $(5)/files.f $(SIM_OPTIONS) $(RANDOM_CHECK_START) --top saft_tb $(4) \
+	    -vcd $(5)/start_$$seed.vcd +vcd_arrays -timeout 1 --status $(5)/start_$$seed.status --status-ended \
+	    > $(5)/start_$$seed.log 2>&1 || status=$$?; \
+	  if [ $$status -gt 1 ] || ! grep -q '^timeout ' $(5)/start_$$seed.status; then \
+	    tail -3 $(5)/start_$$seed.log; echo "$(1): start $$seed ended with exit $$status, not at the time limit"; exit 1; fi; \
+	done
+	@status=0; $(PYTHON) scripts/random_start.py --netlist $(5)/registers.json --scope saft_tb.dut --label $(1) \
+	  $(foreach seed,$(RANDOM_CHECK_SEEDS),$(5)/start_$(seed).vcd) > $(5)/check.log 2>&1 || status=$$?; \
+	  grep -v 'vcd: [0-9]* register bits known' $(5)/check.log | tail -3; \
+	  echo "$(1): $$(grep -c 'register bits known at time zero' $(5)/check.log) dumps read, log in $(5)/check.log"; \
+	  test $$status -eq 0
+	$(if $(RANDOM_CHECK_KEEP),,@rm -f $(5)/start_*.vcd)
+endef
+
+.PHONY: rx7-random-start-check eco-random-start-check
+RX7_RANDOM_CHECK_DIR := build/rx7-bench/random-check
+rx7-random-start-check: $(QUIET_SRAMS) build/rx7/.patched
+	$(call random_start_check,rx7-random-start-check,rx7/design.json,build/rx7/tb/saft_tb.sv,\
+	  +test=$(firstword $(RX7_RANDOM_RUNS)) +cases=tests/cases/rx7,$(RX7_RANDOM_CHECK_DIR))
+
+ECO_RANDOM_CHECK_DIR := $(SIM_DIR)/eco-random-check
+eco-random-start-check: $(QUIET_SRAMS) build/eco/rtl/.patched
+	$(call random_start_check,eco-random-start-check,eco/design.json,build/eco/tb/saft_tb.sv,\
+	  +test=fit +cases=eco/cases,$(ECO_RANDOM_CHECK_DIR))
+
+# the check must stop on starts without the random state, which leave every register unknown, and
+# on a dump cut short. Two starts alone fail the check, so the dumps of the second case are kept and
+# only the verdict on the cut one is read.
+# $(call random_start_check_test,NAME,DIR VARIABLE,DIR)
+define random_start_check_test
+	@mkdir -p $(3)
+	@status=0; $(MAKE) --no-print-directory $(1) RANDOM_CHECK_START= RANDOM_CHECK_SEEDS='1 2' \
+	  $(2)=$(3)/four-state > $(3)/four-state.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q 'unknown at time zero' $(3)/four-state.log; then \
+	  cat $(3)/four-state.log; echo "$(1)-test: starts without the random state passed"; exit 1; fi
+	@echo "$(1)-test: four-state starts stopped, $$(grep -m1 -o 'start_1.vcd: .*' $(3)/four-state.log)"
+	@$(MAKE) --no-print-directory $(1) RANDOM_CHECK_SEEDS='1 2' RANDOM_CHECK_KEEP=1 $(2)=$(3)/cut \
+	  > $(3)/two-starts.log 2>&1 || true
+	@lines=$$(wc -l < $(3)/cut/start_2.vcd); head -n $$(( lines / 2 )) $(3)/cut/start_2.vcd > $(3)/cut/cut.vcd
+	@status=0; $(PYTHON) scripts/random_start.py --netlist $(3)/cut/registers.json --scope saft_tb.dut \
+	  $(3)/cut/start_1.vcd $(3)/cut/cut.vcd > $(3)/cut.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q 'cut.vcd: ' $(3)/cut.log; then \
+	  cat $(3)/cut.log; echo "$(1)-test: a dump cut short passed"; exit 1; fi
+	@echo "$(1)-test: a dump cut short stopped, $$(tail -n 1 $(3)/cut.log)"
+	@rm -f $(3)/cut/*.vcd
+endef
+
+.PHONY: rx7-random-start-check-test eco-random-start-check-test
+rx7-random-start-check-test: $(QUIET_SRAMS) build/rx7/.patched
+	$(call random_start_check_test,rx7-random-start-check,RX7_RANDOM_CHECK_DIR,$(RX7_RANDOM_CHECK_DIR)-test)
+
+eco-random-start-check-test: $(QUIET_SRAMS) build/eco/rtl/.patched
+	$(call random_start_check_test,eco-random-start-check,ECO_RANDOM_CHECK_DIR,$(ECO_RANDOM_CHECK_DIR)-test)
