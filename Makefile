@@ -295,6 +295,7 @@ ci: $(CI_VENV)/bin/python
 -include flow/views.mk
 -include flow/figures.mk
 -include eco/eco.mk
+-include eco/xcheck.mk
 
 # the project's own checks of the targets that sign-off does not measure
 .PHONY: check-hold-test signoff sources
@@ -361,6 +362,13 @@ so.$(TOP)_fit_eco.eco-random-start = $(MAKE) --no-print-directory eco-random-sta
 so.$(TOP)_fit_eco.eco-views-check = $(MAKE) --no-print-directory eco-views-check
 so.$(TOP)_fit_eco.eco-views-test = $(MAKE) --no-print-directory eco-views-test
 so.$(TOP)_fit_eco.cells-eco = $(CHECK_CELLS) build/eco/synth/$(TOP).v build/eco/layout/final.v build/eco/layout/final.def
+
+# release 1.5's four-state simulation on its own RTL, and the random start of its runs, each with its bad inputs
+SIGNOFF_STEPS.$(TOP)_fit_eco += eco-xcheck eco-xcheck-test eco-random-start-check eco-random-start-check-test
+so.$(TOP)_fit_eco.eco-xcheck = $(MAKE) --no-print-directory eco-xcheck
+so.$(TOP)_fit_eco.eco-xcheck-test = $(MAKE) --no-print-directory eco-xcheck-test
+so.$(TOP)_fit_eco.eco-random-start-check = $(MAKE) --no-print-directory eco-random-start-check
+so.$(TOP)_fit_eco.eco-random-start-check-test = $(MAKE) --no-print-directory eco-random-start-check-test
 
 # $(call signoff_step,CONFIG,STEP) runs a step of a configuration with its log. Sign-off passes with
 # its pass line, or open when every item that fails is listed in signoff/pending.
