@@ -128,6 +128,11 @@ so.$(TOP)_rx7.notch-pins = $(MAKE) --no-print-directory rx7-notch-pins-check
 so.$(TOP)_rx7.cases-check = $(MAKE) --no-print-directory rx7-cases-check
 so.$(TOP)_rx7.random-start = $(MAKE) --no-print-directory rx7-random-start
 
+# the random start reaches every register, and its check stops on a bad input
+SIGNOFF_STEPS.$(TOP)_rx7 += random-start-check random-start-check-test
+so.$(TOP)_rx7.random-start-check = $(MAKE) --no-print-directory rx7-random-start-check
+so.$(TOP)_rx7.random-start-check-test = $(MAKE) --no-print-directory rx7-random-start-check-test
+
 signoff: rx7-layout
 
 # the derivative's sign-off alone, on the layout already built
