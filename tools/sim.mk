@@ -264,3 +264,67 @@ rx7-random-start-check-test: $(QUIET_SRAMS) build/rx7/.patched
 
 eco-random-start-check-test: $(QUIET_SRAMS) build/eco/rtl/.patched
 	$(call random_start_check_test,eco-random-start-check,ECO_RANDOM_CHECK_DIR,$(ECO_RANDOM_CHECK_DIR)-test)
+
+# seed-2 mutant 13 of the derivative: the FIFO alone at the 2:1 ratio of both grades over the adc_clk
+# phase in steps of 0.5 ns, and with adc_clk 0.04% fast and slow over 20,000 cycles, which sweeps
+# every phase, pushing at every adc_clk edge. No run may hold more than 4 words as the write side
+# sees them, or raise the mutant's full flag. The control at adc_clk 8 ns must raise it.
+FIFO_PROBE_DIR := build/rx7-bench/fifo-probe
+FIFO_PROBE_FILES = build/rx7/rtl/sync_cell.sv build/rx7/rtl/clock_gate.sv tb/sky130_fd_sc_hd__sdlclkp_4.v \
+  build/rx7/rtl/sample_fifo.sv tests/probes/fifo_full_probe.sv
+FIFO_PROBE_RUNS := $(foreach phase,$(shell seq 0 500 24500),12500:25000:$(phase):2000) \
+  $(foreach phase,$(shell seq 0 500 19500),10000:20000:$(phase):2000) \
+  12500:25010:0:20000 12500:24990:0:20000 10000:20008:0:20000 10000:19992:0:20000
+FIFO_PROBE_CONTROL := 12500:8000:0:2000
+
+.PHONY: rx7-fifo-probe
+rx7-fifo-probe: build/rx7/.patched
+	@rm -rf $(FIFO_PROBE_DIR) && mkdir -p $(FIFO_PROBE_DIR)
+	@for run in $(FIFO_PROBE_RUNS) control:$(FIFO_PROBE_CONTROL); do \
+	  IFS=: read -r kind core adc phase cycles <<< "$$( [[ $$run == control:* ]] && echo $$run || echo run:$$run )"; \
+	  log=$(FIFO_PROBE_DIR)/$${kind}_$${core}_$${adc}_$${phase}.log; \
+	  $(SIM) $(FIFO_PROBE_FILES) --threads 1 --build-threads 1 --timescale 1ns/1ps --top fifo_full_probe \
+	    +core_ps=$$core +adc_ps=$$adc +phase_ps=$$phase +cycles=$$cycles > $$log 2>&1 || { tail -3 $$log; exit 1; }; \
+	  grep '^PROBE' $$log >> $(FIFO_PROBE_DIR)/$$kind.txt || { tail -3 $$log; echo "rx7-fifo-probe: no result in $$log"; exit 1; }; \
+	done
+	@$(PYTHON) -c 'import re, sys; \
+	  rows = [re.search(r"at most (\d+) held, full (\d+), mutant full alone (\d+)", line) for line in open(sys.argv[1])]; \
+	  control = [re.search(r"mutant full alone (\d+)", line) for line in open(sys.argv[2])]; \
+	  assert rows and all(rows) and control and all(control), "unread probe line"; \
+	  held = max(int(row[1]) for row in rows); flags = sum(int(row[2]) + int(row[3]) for row in rows); \
+	  print(f"rx7-fifo-probe: {len(rows)} runs, at most {held} words held, {flags} cycles with a full flag; control {control[0][1]} cycles with the mutant flag alone"); \
+	  sys.exit(0 if held <= 4 and flags == 0 and int(control[0][1]) > 0 else 1)' \
+	  $(FIFO_PROBE_DIR)/run.txt $(FIFO_PROBE_DIR)/control.txt
+
+# seed-2 mutants 15, 91, 93, 102 and 107 of the derivative: every run of its bench with the probe's
+# shadows, each of which stops the run where a result would read state that its mutant changes, and
+# the fit run once more with the shadows marking the design's own state, which must stop it
+FIT_PROBE_DIR := build/rx7-bench/fit-probe
+
+.PHONY: rx7-fit-probe
+rx7-fit-probe: $(QUIET_SRAMS) build/rx7/.patched
+	@rm -rf $(FIT_PROBE_DIR) && mkdir -p $(FIT_PROBE_DIR)
+	@printf '%s\n' $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("rx7/design.json"))["files"]))') \
+	  $(QUIET_SRAMS) tb/sky130_fd_sc_hd__sdlclkp_4.v tb/sky130_fd_sc_hd__mux2_2.v build/rx7/tb/saft_tb.sv \
+	  tests/probes/fit_mutant_probe.sv > $(FIT_PROBE_DIR)/files.f
+	@$(PYTHON) -c 'import json, tomllib; \
+	  runs = json.load(open("rx7/design.json"))["bench"]["plusargs"]; \
+	  runs += [args for bench in tomllib.load(open("signoff/saft_rx7.toml", "rb"))["extra_bench"] for args in bench["plusargs"]]; \
+	  print("\n".join(runs))' > $(FIT_PROBE_DIR)/runs.txt
+	@failed=0; runs=0; while read -r args; do \
+	  runs=$$((runs + 1)); log=$(FIT_PROBE_DIR)/run_$$runs.log; status=0; \
+	  $(SIM) -f $(FIT_PROBE_DIR)/files.f $(SIM_OPTIONS) --top fit_mutant_probe $$args +period_ns=12.5 > $$log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^PROBE' $$log; then \
+	    echo "rx7-fit-probe: $$args: $$(grep '^PROBE' $$log | sed 's/^PROBE //')"; \
+	  else failed=$$((failed + 1)); echo "rx7-fit-probe: $$args failed with exit $$status, log in $$log"; \
+	    grep -m3 'mutant [0-9]*:\|BENCH FAIL' $$log || tail -n 3 $$log; fi; \
+	done < $(FIT_PROBE_DIR)/runs.txt; \
+	echo "rx7-fit-probe: $$runs runs, $$failed failed"; \
+	test $$runs -eq 15 && test $$failed -eq 0
+	@status=0; $(SIM) -f $(FIT_PROBE_DIR)/files.f $(SIM_OPTIONS) --top fit_mutant_probe +test=fit +cases=tests/cases/rx7 \
+	  +period_ns=12.5 +control > $(FIT_PROBE_DIR)/control.log 2>&1 || status=$$?; \
+	for mutant in 15 93 102 107; do \
+	  if [ $$status -eq 0 ] || ! grep -q "ERROR: .*mutant $$mutant: " $(FIT_PROBE_DIR)/control.log; then \
+	    echo "rx7-fit-probe: the control run passed the shadow of mutant $$mutant"; exit 1; fi; \
+	done; \
+	echo "rx7-fit-probe: the control run stopped on the shadows of 15, 93, 102 and 107, exit $$status"
