@@ -166,3 +166,4 @@ ci.rx7-xcheck = $(RX7_MAKE) xcheck
 ci.rx7-scan-shift = $(RX7_MAKE) scan-shift
 
 -include rx7/bench.mk
+-include rx7/mutants.mk
