@@ -19,8 +19,29 @@ rx7-mutant24-xcheck: $(RX7)/.patched
 	  tail -n 3 $(RX7)/$(RX7_MUTANT24)/run.log; echo "rx7-mutant24-xcheck: mutant 24 passed the four-state simulation"; exit 1; fi; \
 	echo "rx7-mutant24-xcheck: mutant 24 caught, $$(grep -m1 '^XCHECK FAIL' $(RX7)/$(RX7_MUTANT24)/xcheck/xcheck.log)"
 
+# seed-2 mutants proved unable to reach a result on their own modules: 15 on the curve table, 102 on
+# the fit unit. Each control marks the design's own state and must fail. A task without a pass line,
+# an undecided one among them, fails the target.
+RX7_MUTANT_PROOFS := mutant15:proof mutant15:control fit_survivors:mutant102 fit_survivors:control102
+RX7_MUTANT_PROOF_BUDGET_S ?= 600
+
+.PHONY: rx7-mutant-proofs
+rx7-mutant-proofs: $(RX7)/.patched
+	@mkdir -p $(FORMAL_DIR)
+	@for job in $(RX7_MUTANT_PROOFS); do \
+	  IFS=: read -r file task <<< "$$job"; log=$(abspath $(FORMAL_DIR))/rx7_$${file}_$$task.log; \
+	  rm -rf $(FORMAL_DIR)/rx7_$${file}_$$task; start=$$(date +%s); \
+	  ( cd tests/formal && timeout $(RX7_MUTANT_PROOF_BUDGET_S) sby -f $$file.sby -d $(abspath $(FORMAL_DIR))/rx7_$${file}_$$task $$task ) \
+	    > $$log 2>&1 || true; \
+	  verdict=$$(grep -o 'DONE ([A-Z]*' $$log | tail -1 | sed 's/DONE (//'); \
+	  case $$task in proof|mutant*) expected=PASS;; *) expected=FAIL;; esac; \
+	  echo "rx7-mutant-proofs: $$file $$task: $${verdict:-no verdict} in $$(( $$(date +%s) - start )) s, $$expected expected"; \
+	  [ "$$verdict" = "$$expected" ] || exit 1; \
+	done
+
 # the seed-2 survivors' own checks
-SIGNOFF_STEPS.$(TOP)_rx7 += mutant24-xcheck fifo-probe fit-probe
+SIGNOFF_STEPS.$(TOP)_rx7 += mutant24-xcheck fifo-probe fit-probe mutant-proofs
 so.$(TOP)_rx7.mutant24-xcheck = $(MAKE) --no-print-directory rx7-mutant24-xcheck
 so.$(TOP)_rx7.fifo-probe = $(MAKE) --no-print-directory rx7-fifo-probe
 so.$(TOP)_rx7.fit-probe = $(MAKE) --no-print-directory rx7-fit-probe
+so.$(TOP)_rx7.mutant-proofs = $(MAKE) --no-print-directory rx7-mutant-proofs
