@@ -266,13 +266,13 @@ eco-random-start-check-test: $(QUIET_SRAMS) build/eco/rtl/.patched
 	$(call random_start_check_test,eco-random-start-check,ECO_RANDOM_CHECK_DIR,$(ECO_RANDOM_CHECK_DIR)-test)
 
 # seed-2 mutant 13 of the derivative: the FIFO alone at the 2:1 ratio of both grades over the adc_clk
-# phase in steps of 0.5 ns, and with adc_clk 0.04% fast and slow over 20,000 cycles, which sweeps
-# every phase, pushing at every adc_clk edge. No run may hold more than 4 words as the write side
+# phase in steps of 0.5 ns and at the phases where the edges meet, and with adc_clk 0.04% fast and
+# slow over 20,000 cycles, which sweeps every phase, pushing at every adc_clk edge. No run may hold more than 4 words as the write side
 # sees them, or raise the mutant's full flag. The control at adc_clk 8 ns must raise it.
 FIFO_PROBE_DIR := build/rx7-bench/fifo-probe
 FIFO_PROBE_FILES = build/rx7/rtl/sync_cell.sv build/rx7/rtl/clock_gate.sv tb/sky130_fd_sc_hd__sdlclkp_4.v \
   build/rx7/rtl/sample_fifo.sv tests/probes/fifo_full_probe.sv
-FIFO_PROBE_RUNS := $(foreach phase,$(shell seq 0 500 24500),12500:25000:$(phase):2000) \
+FIFO_PROBE_RUNS := $(foreach phase,$(shell seq 0 500 24500) 6250 18750,12500:25000:$(phase):2000) \
   $(foreach phase,$(shell seq 0 500 19500),10000:20000:$(phase):2000) \
   12500:25010:0:20000 12500:24990:0:20000 10000:20008:0:20000 10000:19992:0:20000
 FIFO_PROBE_CONTROL := 12500:8000:0:2000
