@@ -584,7 +584,8 @@ built beside the released six-channel part from the same checkout. One read
 of the plan against the requirements, hunting faults of the derivative in
 ordinary operation, at limits, on errors and on mode changes, and against the
 budgets, found the entries below. Each was fixed in the plan except RX7-5, for
-the reason given there.
+the reason given there. The derivative's verification after its RTL freeze
+added RX7-6 to RX7-8.
 
 .. list-table::
    :header-rows: 1
@@ -671,3 +672,34 @@ the reason given there.
      - The derivative's own limits and sign-off configurations
        (``signoff/saft_rx7.toml``, ``signoff/saft_rx7_100mhz.toml``), and the
        README's table of both parts.
+   * - RX7-6
+     - Sign-off's second mutant draw leaves seven survivors in the
+       derivative that no test answers, three of them fit internals that
+       were never analysed, so a real fault among them would pass.
+     - medium
+     - Each survivor is analysed from the RTL. Mutant 24, the sums phase
+       without its reset, is caught by the four-state simulation. The six
+       others change only state that no result reads under the specified
+       clocks and resets, which a probe or proof checks at every sign-off.
+     - Steps ``mutant24-xcheck``, ``fifo-probe``, ``fit-probe`` and
+       ``mutant-proofs`` of the derivative's sign-off (run mutants-4).
+   * - RX7-7
+     - The runs from random register states would pass unchanged if the
+       simulator's random start missed some registers or filled them with
+       zeros, so a reset fault in those registers would go unseen.
+     - medium
+     - Every register bit that synthesis reads from the RTL must be known at
+       time zero and take both values over 32 starts of the runs' own
+       command.
+     - Steps ``random-start-check`` and ``eco-random-start-check``, with
+       their bad inputs: four-state starts and a dump cut short (run
+       xcheck-2).
+   * - RX7-8
+     - Release 1.5's four-state simulation ran on release 1.4's RTL, so an
+       unknown output of the refused ``FIT`` would pass ``make signoff``.
+     - low
+     - A patched copy of the four-state bench expects the refusal and runs
+       on release 1.5's patched RTL in the change's sign-off.
+     - Step ``eco-xcheck``, and ``eco-xcheck-test``, where release 1.4's
+       RTL and the unpatched bench each fail at that ``FIT`` (run
+       xcheck-2).
