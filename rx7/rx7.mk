@@ -150,6 +150,11 @@ so.$(TOP)_rx7.cases-check = $(MAKE) --no-print-directory rx7-cases-check
 so.$(TOP)_rx7.random-start = $(MAKE) --no-print-directory rx7-random-start
 so.$(TOP)_rx7.lane-proof = $(MAKE) --no-print-directory rx7-lane-proof-test
 
+# the random start reaches every register, and its check stops on a bad input
+SIGNOFF_STEPS.$(TOP)_rx7 += random-start-check random-start-check-test
+so.$(TOP)_rx7.random-start-check = $(MAKE) --no-print-directory rx7-random-start-check
+so.$(TOP)_rx7.random-start-check-test = $(MAKE) --no-print-directory rx7-random-start-check-test
+
 signoff: rx7-layout
 
 # the derivative's sign-off alone, on the layout already built
@@ -184,4 +189,5 @@ ci.rx7-scan-shift = $(RX7_MAKE) scan-shift
 ci.rx7-lane-proof = $(MAKE) --no-print-directory rx7-lane-proof-test
 
 -include rx7/bench.mk
+include rx7/mutants.mk
 include rx7/views.mk

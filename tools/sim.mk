@@ -188,3 +188,143 @@ rx7-random-start: $(QUIET_SRAMS) build/rx7/.patched
 	done; \
 	echo "rx7-random-start: $$runs runs, $$failed failed"; \
 	test $$runs -gt 0 && test $$failed -eq 0
+
+# time-zero state of the runs from random register states
+# The runs' own command is repeated for 32 seeds, the runs' seeds among them, and stopped at time zero
+# with every variable dumped. Every register bit that synthesis reads from the RTL must be known in
+# every dump and seen at 0 and at 1, so one constant bit in 32 random starts is a failure. The kit
+# cells' models are read as boxes, because a clock gate's latch is open while its clock is low, as it
+# is at time zero, and holds its enable there rather than a start value. A run stopped by its time
+# limit exits 1, so its status line, not its exit, tells it from a failed run.
+RANDOM_CHECK_SEEDS ?= $(shell seq 1 32)
+RANDOM_CHECK_START ?= --two-state=random:$$seed --two-state-module saft
+RANDOM_CHECK_SRAMS = $(QUIET_SRAMS)
+RANDOM_CHECK_CELLS := tb/sky130_fd_sc_hd__sdlclkp_4.v tb/sky130_fd_sc_hd__mux2_2.v
+
+# $(call random_start_check,NAME,DESIGN,BENCH,ARGUMENTS,DIR)
+define random_start_check
+	@rm -rf $(5) && mkdir -p $(5)
+	@printf '%s\n' $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(2)"))["files"]))') \
+	  $(QUIET_SRAMS) $(RANDOM_CHECK_CELLS) $(3) > $(5)/files.f
+	@yosys -q -l $(5)/registers.log -p "read_verilog -sv -lib $(RANDOM_CHECK_SRAMS) $(RANDOM_CHECK_CELLS); \
+	  read_slang --top saft --ignore-assertions $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(2)"))["files"]))'); \
+	  hierarchy -top saft; proc; flatten; opt_clean; write_json $(5)/registers.json" \
+	  || { tail -5 $(5)/registers.log; echo "$(1): the RTL was not read"; exit 1; }
+	@for seed in $(RANDOM_CHECK_SEEDS); do \
+	  status=0; $(SIM) -f $(5)/files.f $(SIM_OPTIONS) $(RANDOM_CHECK_START) --top saft_tb $(4) \
+	    -vcd $(5)/start_$$seed.vcd +vcd_arrays -timeout 1 --status $(5)/start_$$seed.status --status-ended \
+	    > $(5)/start_$$seed.log 2>&1 || status=$$?; \
+	  if [ $$status -gt 1 ] || ! grep -q '^timeout ' $(5)/start_$$seed.status; then \
+	    tail -3 $(5)/start_$$seed.log; echo "$(1): start $$seed ended with exit $$status, not at the time limit"; exit 1; fi; \
+	done
+	@status=0; $(PYTHON) scripts/random_start.py --netlist $(5)/registers.json --scope saft_tb.dut --label $(1) \
+	  $(foreach seed,$(RANDOM_CHECK_SEEDS),$(5)/start_$(seed).vcd) > $(5)/check.log 2>&1 || status=$$?; \
+	  grep -v 'vcd: [0-9]* register bits known' $(5)/check.log | tail -3; \
+	  echo "$(1): $$(grep -c 'register bits known at time zero' $(5)/check.log) dumps read, log in $(5)/check.log"; \
+	  test $$status -eq 0
+	$(if $(RANDOM_CHECK_KEEP),,@rm -f $(5)/start_*.vcd)
+endef
+
+.PHONY: rx7-random-start-check eco-random-start-check
+RX7_RANDOM_CHECK_DIR := build/rx7-bench/random-check
+rx7-random-start-check: $(QUIET_SRAMS) build/rx7/.patched
+	$(call random_start_check,rx7-random-start-check,rx7/design.json,build/rx7/tb/saft_tb.sv,\
+	  +test=$(firstword $(RX7_RANDOM_RUNS)) +cases=tests/cases/rx7,$(RX7_RANDOM_CHECK_DIR))
+
+ECO_RANDOM_CHECK_DIR := $(SIM_DIR)/eco-random-check
+eco-random-start-check: $(QUIET_SRAMS) build/eco/rtl/.patched
+	$(call random_start_check,eco-random-start-check,eco/design.json,build/eco/tb/saft_tb.sv,\
+	  +test=fit +cases=eco/cases,$(ECO_RANDOM_CHECK_DIR))
+
+# the check must stop on starts without the random state, which leave every register unknown, and
+# on a dump cut short. Two starts alone fail the check, so the dumps of the second case are kept and
+# only the verdict on the cut one is read.
+# $(call random_start_check_test,NAME,DIR VARIABLE,DIR)
+define random_start_check_test
+	@mkdir -p $(3)
+	@status=0; $(MAKE) --no-print-directory $(1) RANDOM_CHECK_START= RANDOM_CHECK_SEEDS='1 2' \
+	  $(2)=$(3)/four-state > $(3)/four-state.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q 'unknown at time zero' $(3)/four-state.log; then \
+	  cat $(3)/four-state.log; echo "$(1)-test: starts without the random state passed"; exit 1; fi
+	@echo "$(1)-test: four-state starts stopped, $$(grep -m1 -o 'start_1.vcd: .*' $(3)/four-state.log)"
+	@$(MAKE) --no-print-directory $(1) RANDOM_CHECK_SEEDS='1 2' RANDOM_CHECK_KEEP=1 $(2)=$(3)/cut \
+	  > $(3)/two-starts.log 2>&1 || true
+	@lines=$$(wc -l < $(3)/cut/start_2.vcd); head -n $$(( lines / 2 )) $(3)/cut/start_2.vcd > $(3)/cut/cut.vcd
+	@status=0; $(PYTHON) scripts/random_start.py --netlist $(3)/cut/registers.json --scope saft_tb.dut \
+	  $(3)/cut/start_1.vcd $(3)/cut/cut.vcd > $(3)/cut.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q 'cut.vcd: ' $(3)/cut.log; then \
+	  cat $(3)/cut.log; echo "$(1)-test: a dump cut short passed"; exit 1; fi
+	@echo "$(1)-test: a dump cut short stopped, $$(tail -n 1 $(3)/cut.log)"
+	@rm -f $(3)/cut/*.vcd
+endef
+
+.PHONY: rx7-random-start-check-test eco-random-start-check-test
+rx7-random-start-check-test: $(QUIET_SRAMS) build/rx7/.patched
+	$(call random_start_check_test,rx7-random-start-check,RX7_RANDOM_CHECK_DIR,$(RX7_RANDOM_CHECK_DIR)-test)
+
+eco-random-start-check-test: $(QUIET_SRAMS) build/eco/rtl/.patched
+	$(call random_start_check_test,eco-random-start-check,ECO_RANDOM_CHECK_DIR,$(ECO_RANDOM_CHECK_DIR)-test)
+
+# seed-2 mutant 13 of the derivative: the FIFO alone at the 2:1 ratio of both grades over the adc_clk
+# phase in steps of 0.5 ns and at the phases where the edges meet, and with adc_clk 0.04% fast and
+# slow over 20,000 cycles, which sweeps every phase, pushing at every adc_clk edge. No run may hold more than 4 words as the write side
+# sees them, or raise the mutant's full flag. The control at adc_clk 8 ns must raise it.
+FIFO_PROBE_DIR := build/rx7-bench/fifo-probe
+FIFO_PROBE_FILES = build/rx7/rtl/sync_cell.sv build/rx7/rtl/clock_gate.sv tb/sky130_fd_sc_hd__sdlclkp_4.v \
+  build/rx7/rtl/sample_fifo.sv tests/probes/fifo_full_probe.sv
+FIFO_PROBE_RUNS := $(foreach phase,$(shell seq 0 500 24500) 6250 18750,12500:25000:$(phase):2000) \
+  $(foreach phase,$(shell seq 0 500 19500),10000:20000:$(phase):2000) \
+  12500:25010:0:20000 12500:24990:0:20000 10000:20008:0:20000 10000:19992:0:20000
+FIFO_PROBE_CONTROL := 12500:8000:0:2000
+
+.PHONY: rx7-fifo-probe
+rx7-fifo-probe: build/rx7/.patched
+	@rm -rf $(FIFO_PROBE_DIR) && mkdir -p $(FIFO_PROBE_DIR)
+	@for run in $(FIFO_PROBE_RUNS) control:$(FIFO_PROBE_CONTROL); do \
+	  IFS=: read -r kind core adc phase cycles <<< "$$( [[ $$run == control:* ]] && echo $$run || echo run:$$run )"; \
+	  log=$(FIFO_PROBE_DIR)/$${kind}_$${core}_$${adc}_$${phase}.log; \
+	  $(SIM) $(FIFO_PROBE_FILES) --threads 1 --build-threads 1 --timescale 1ns/1ps --top fifo_full_probe \
+	    +core_ps=$$core +adc_ps=$$adc +phase_ps=$$phase +cycles=$$cycles > $$log 2>&1 || { tail -3 $$log; exit 1; }; \
+	  grep '^PROBE' $$log >> $(FIFO_PROBE_DIR)/$$kind.txt || { tail -3 $$log; echo "rx7-fifo-probe: no result in $$log"; exit 1; }; \
+	done
+	@$(PYTHON) -c 'import re, sys; \
+	  rows = [re.search(r"at most (\d+) held, full (\d+), mutant full alone (\d+)", line) for line in open(sys.argv[1])]; \
+	  control = [re.search(r"mutant full alone (\d+)", line) for line in open(sys.argv[2])]; \
+	  assert rows and all(rows) and control and all(control), "unread probe line"; \
+	  held = max(int(row[1]) for row in rows); flags = sum(int(row[2]) + int(row[3]) for row in rows); \
+	  print(f"rx7-fifo-probe: {len(rows)} runs, at most {held} words held, {flags} cycles with a full flag; control {control[0][1]} cycles with the mutant flag alone"); \
+	  sys.exit(0 if held <= 4 and flags == 0 and int(control[0][1]) > 0 else 1)' \
+	  $(FIFO_PROBE_DIR)/run.txt $(FIFO_PROBE_DIR)/control.txt
+
+# seed-2 mutants 15, 91, 93, 102 and 107 of the derivative: every run of its bench with the probe's
+# shadows, each of which stops the run where a result would read state that its mutant changes, and
+# the fit run once more with the shadows marking the design's own state, which must stop it
+FIT_PROBE_DIR := build/rx7-bench/fit-probe
+
+.PHONY: rx7-fit-probe
+rx7-fit-probe: $(QUIET_SRAMS) build/rx7/.patched
+	@rm -rf $(FIT_PROBE_DIR) && mkdir -p $(FIT_PROBE_DIR)
+	@printf '%s\n' $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("rx7/design.json"))["files"]))') \
+	  $(QUIET_SRAMS) tb/sky130_fd_sc_hd__sdlclkp_4.v tb/sky130_fd_sc_hd__mux2_2.v build/rx7/tb/saft_tb.sv \
+	  tests/probes/fit_mutant_probe.sv > $(FIT_PROBE_DIR)/files.f
+	@$(PYTHON) -c 'import json, tomllib; \
+	  runs = json.load(open("rx7/design.json"))["bench"]["plusargs"]; \
+	  runs += [args for bench in tomllib.load(open("signoff/saft_rx7.toml", "rb"))["extra_bench"] for args in bench["plusargs"]]; \
+	  print("\n".join(runs))' > $(FIT_PROBE_DIR)/runs.txt
+	@failed=0; runs=0; while read -r args; do \
+	  runs=$$((runs + 1)); log=$(FIT_PROBE_DIR)/run_$$runs.log; status=0; \
+	  $(SIM) -f $(FIT_PROBE_DIR)/files.f $(SIM_OPTIONS) --top fit_mutant_probe $$args +period_ns=12.5 > $$log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^PROBE' $$log; then \
+	    echo "rx7-fit-probe: $$args: $$(grep '^PROBE' $$log | sed 's/^PROBE //')"; \
+	  else failed=$$((failed + 1)); echo "rx7-fit-probe: $$args failed with exit $$status, log in $$log"; \
+	    grep -m3 'mutant [0-9]*:\|BENCH FAIL' $$log || tail -n 3 $$log; fi; \
+	done < $(FIT_PROBE_DIR)/runs.txt; \
+	echo "rx7-fit-probe: $$runs runs, $$failed failed"; \
+	test $$runs -eq 15 && test $$failed -eq 0
+	@status=0; $(SIM) -f $(FIT_PROBE_DIR)/files.f $(SIM_OPTIONS) --top fit_mutant_probe +test=fit +cases=tests/cases/rx7 \
+	  +period_ns=12.5 +control > $(FIT_PROBE_DIR)/control.log 2>&1 || status=$$?; \
+	for mutant in 15 93 102 107; do \
+	  if [ $$status -eq 0 ] || ! grep -q "ERROR: .*mutant $$mutant: " $(FIT_PROBE_DIR)/control.log; then \
+	    echo "rx7-fit-probe: the control run passed the shadow of mutant $$mutant"; exit 1; fi; \
+	done; \
+	echo "rx7-fit-probe: the control run stopped on the shadows of 15, 93, 102 and 107, exit $$status"
