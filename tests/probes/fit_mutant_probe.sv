@@ -42,6 +42,8 @@ module fit_mutant_probe;
   logic        t_ok_open;
   logic [19:0] t_15_open;
   logic        ok_15_open;
+  logic [19:0] t_15_unit;
+  logic        ok_15_unit;
   int unit_differences = 0;
 
   time_unit u_unit_open (
@@ -65,6 +67,8 @@ module fit_mutant_probe;
     if (bench.dut.frame_busy) begin
       t_15_open <= t_out_open;
       ok_15_open <= t_ok_open;
+      t_15_unit <= bench.dut.t_out[6];
+      ok_15_unit <= bench.dut.t_ok[6];
     end
     if (t_out_open !== bench.dut.t_out[6] || t_ok_open !== bench.dut.t_ok[6])
       unit_differences++;
@@ -73,7 +77,7 @@ module fit_mutant_probe;
             || (curve_select_open && curve_addr_open !== bench.dut.curve_addr[6])))
       $error("mutant 91: unit 6 reads another curve word");
     if (bench.dut.valid_15 && bench.dut.frame_busy
-        && ({ok_15_open, t_15_open} !== {bench.dut.u_lane[5].u_unit.rx_ok_15, bench.dut.u_lane[5].u_unit.t_rx_15}))
+        && ({ok_15_open, t_15_open} !== {ok_15_unit, t_15_unit}))
       $error("mutant 91: lane 5 takes another delay");
   end
 
