@@ -261,9 +261,8 @@ LEF, GDS, timing models and notch pin order, so it is not a drop-in for the
 six-channel part. Its command rules are in the interface description, section
 Seven-channel derivative, and its RTL freeze and sign-off state in the
 release notes, section Release 1.6, seven channels. The figures below are of
-the derivative's first routed layout (runs rx7-place-1 and rx7-signoff-1).
-The layout will be replaced once more before release, and the chip must take
-its views from the release, not from these tables.
+the derivative's closed layout (runs rx7-close-3 and rx7-signoff-2), and the
+chip takes its views from the release.
 
 Ports
 ~~~~~
@@ -285,12 +284,12 @@ pins on the notch west edge    25 (``adc_rst_n``,            37 (``adc_rst_n``,
                                ``smp_data[71:48]``)          ``smp_data[83:48]``)
 bounding box                   2114.62 um by 1936.64 um      2585.66 um by 1936.64 um
                                (4.0953 mm2)                  (5.0075 mm2)
-notch                          1013.84 um by 1093.44 um      1435.66 um by 1107.04 um
-notch inner corner             (1100.78, 843.20) um          (1150.00, 829.60) um
+notch                          1013.84 um by 1093.44 um      1435.66 um by 1112.48 um
+notch inner corner             (1100.78, 843.20) um          (1150.00, 824.16) um
 =============================  ============================  ============================
 
-The derivative's outline and pins are those of run rx7-place-1's floorplan,
-which the routed layout keeps. The west and south pins are the six-channel
+The derivative's outline and pins are those of its floorplan in run
+rx7-close-3, which the routed layout keeps. The west and south pins are the six-channel
 part's:
 
 =====================================  ===================================  =====
@@ -316,15 +315,15 @@ pins, each with its layer, place and shape, numbered from 0 outward from the
 inner corner, first along the notch's south edge and then up its west edge.
 The neighbour's pins should face them in the same order. ``make
 rx7-notch-pins-check`` holds the committed file equal to the floorplan's and
-to the one in the views. From run rx7-place-1:
+to the one in the views. From run rx7-close-3:
 
 ===========  =======  =====  ======  ==========================  =========
 Notch edge   Numbers  Pins   Layer   Pin centres (um)            Pitch
 ===========  =======  =====  ======  ==========================  =========
-south        0 to 50  51     met2    y = 829.60, x = 1160.35     4.60 um
+south        0 to 50  51     met2    y = 824.16, x = 1160.35     4.60 um
                                      to 1390.35
-west         51 to    37     met3    x = 1150.00, y = 840.14     4.76 um
-             87                      to 1011.50
+west         51 to    37     met3    x = 1150.00, y = 834.70     4.76 um
+             87                      to 1006.06
 ===========  =======  =====  ======  ==========================  =========
 
 Macros
@@ -334,9 +333,9 @@ The derivative has eight SRAM macros, each the ``u_macro`` instance of its
 wrapper: four curve copies (``sky130_sram_1kbyte_1rw1r_32x256_8``, 1 KB,
 479.78 um by 397.50 um) in the northwest arm and four trace banks
 (``sky130_sram_2kbyte_1rw1r_32x512_8``, 2 KB, 683.10 um by 416.54 um, turned
-on their side) in the south row. Each keeps a 20 um halo. The places are the
-lower-left corners of run rx7-place-1's floorplan, which the routed layout of
-run rx7-signoff-1 keeps:
+on their side) in the south row, in the order of the tree's groups. Each
+keeps a 20 um halo. The places are the lower-left corners of the floorplan of
+run rx7-close-3:
 
 ============  ================  ==================  ===========  ==============================
 Wrapper       Macro             Place (um)          Orientation  Read by
@@ -345,9 +344,9 @@ Wrapper       Macro             Place (um)          Orientation  Read by
 ``u_curve1``  1 KB curve copy   (540.04, 1039.04)   R0           time units 2 and 3
 ``u_curve2``  1 KB curve copy   (20.24, 1501.44)    R0           time units 4 and 5
 ``u_curve3``  1 KB curve copy   (540.04, 1501.44)   R0           time units 6 and 7
-``u_trace2``  2 KB trace bank   (713.00, 48.96)     R90          lanes 4 and 5
+``u_trace0``  2 KB trace bank   (713.00, 48.96)     R90          lanes 0 and 1
 ``u_trace1``  2 KB trace bank   (1184.96, 48.96)    R90          lanes 2 and 3
-``u_trace0``  2 KB trace bank   (1656.92, 48.96)    R90          lanes 0 and 1
+``u_trace2``  2 KB trace bank   (1656.92, 48.96)    R90          lanes 4 and 5
 ``u_trace3``  2 KB trace bank   (2128.88, 48.96)    R90          lane 6, port 1 unused
 ============  ================  ==================  ===========  ==============================
 
@@ -359,14 +358,14 @@ derivative are estimates, as for the six-channel part. Both sign-off
 configurations judge the drop at ss_100C_1v60 and add 10 mW to each of the
 eight macros, 80 mW in all, at the feed points where the chip's met5 straps
 cross the block's met4 straps, one strap of each rail every 180 um. The
-workload runs at the grade's ``core_clk`` period. From run rx7-signoff-1:
+workload runs at the grade's ``core_clk`` period. From run rx7-signoff-2:
 
 ===============================  ==================  ==================
 Figure at ss_100C_1v60           80 MHz grade        100 MHz grade
 ===============================  ==================  ==================
-workload power                   136.6 mW            150.7 mW
+workload power                   136.6 mW            150.6 mW
 of which the SRAMs               110.2 mW            117.7 mW
-clock power                      8.83 mW             11.03 mW
+clock power                      8.84 mW             11.04 mW
 static drop (limit 3%)           1.52%               1.65%
 ===============================  ==================  ==================
 
@@ -393,10 +392,9 @@ both clocks in shift                        40 ns                     40 ns
 scan ports in shift                         10 ns                     10 ns
 ==========================================  ========================  =========================
 
-The first routed layout has +1.439 ns of setup at ss in the 80 MHz grade and
--0.544 ns in the 100 MHz grade, with one pin 1 ps over the slew limit in both
-(run rx7-signoff-1). The chip can rely on a grade only once that grade's
-sign-off passes.
+The closed layout has +1.865 ns of setup at ss in the 80 MHz grade and
++0.365 ns in the 100 MHz grade, +0.014 ns of hold, and no pin over a limit,
+at SIGNOFF PASS in both grades (run rx7-signoff-2).
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -417,8 +415,8 @@ Block abstract of release 1.1, section Seven-channel derivative. Sign-off's
 ``rebuilt`` check holds the pins view equal to the one in the views in both
 grades. ``rx7/views.sha256`` is the digest of the 19 files handed off, GDS
 and SPEF read without their write dates, which the derivative's sign-off
-checks. The committed chip view and digest are of the first routed layout.
-At release both are written again from the final layout, in this order:
+checks. The committed chip view and digest are of the closed layout, written
+by these targets in this order:
 
 ==============================  ================================================
 Target                          Result

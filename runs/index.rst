@@ -430,6 +430,42 @@ those of the grade report's own global route.
      - as released; 0
      - 0
      - 547,116; 598,459
+   * - `rx7-close-1 <rx7-close-1.rst>`_
+     - b2612c3
+     - derivative, lanes held beside their banks (scratch copies, to global route)
+     - +0.25 placed, +0.024 tree stage at 10 ns
+     - 0 placed
+     - not run
+     - global route overflow (GRT-0116)
+     - not run
+     - 48.33% of free L placed
+   * - `rx7-close-2 <rx7-close-2.rst>`_
+     - b2612c3
+     - derivative, trace banks in the tree's order (scratch copy, to global route)
+     - -0.465 tree stage, -0.985 global route at 10 ns
+     - -11.58 global route
+     - not run
+     - 0 (2,987 edges over the adjusted capacity)
+     - not run
+     - 47.39% of free L placed
+   * - `rx7-close-3 <rx7-close-3.rst>`_
+     - 864ba89, d7bb454
+     - derivative, lane index register and its flow settings (scratch copies, routed)
+     - +0.766 tree stage, +0.319 global route, +0.368 after the eco at 10 ns
+     - 0
+     - +0.021 (ff, flow)
+     - 0 (3,198 edges over the adjusted capacity)
+     - 0
+     - 47.33% of free L placed
+   * - `rx7-signoff-2 <rx7-signoff-2.rst>`_
+     - bdd10b6
+     - derivative, routed, whole sign-off in both grades: SIGNOFF PASS in both
+     - +0.365 at 10 ns, +1.865 at 12.5 ns
+     - 0
+     - +0.014 (tt)
+     - 0
+     - 0
+     - 608,190
 
 ``runs/signoff.csv`` holds the figures that the record check compares, the
 ``saft`` and ``saft_100mhz`` rows of release 1.4's layout, written by ``make
@@ -441,7 +477,7 @@ commits. Release 1.0's rows (run signoff-5) and release
 1.1's (run eco-offset-1) are in the file at those releases' commits.
 
 The ``saft_rx7`` and ``saft_rx7_100mhz`` rows, the seven-channel derivative's,
-were written by run rx7-signoff-1.
+were written by run rx7-signoff-1 and renewed by run rx7-signoff-2.
 
 Verification runs: `mutants-4 <mutants-4.rst>`_ (the derivative's seed-2
 survivors, one caught in four states and six shown unreachable), `xcheck-2
