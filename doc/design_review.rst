@@ -794,7 +794,13 @@ reader's findings with what was done about each.
        The bench should assert it and show an ``OFFSET`` between frames, a
        reset in a frame and the latency of 24.
      - should fix
-     - The derivative's cases hold ``OFFSET`` commands between frames and
-       resets, and the bench reports the latency as
+     - No bench assertion was added. The decoder writes an offset only in
+       its idle state, and the frame holds it out of that state until the
+       last sum has left, which is the assumption of ``make
+       rx7-lane-proof``. The derivative's cases already send ``OFFSET``
+       between frames to every channel (run ``offset``) and reset the core
+       in a frame at voxel 1000 and in each cycle of the last voxel's flight
+       (run ``core_reset``), and the bench reports the latency as
        ``voxel_latency_max``, which sign-off holds at 26 or less.
-     - Sign-off's bench figure (24) in run rx7-signoff-2.
+     - The 15 case runs and sign-off's bench figure (24) in run
+       rx7-signoff-2.

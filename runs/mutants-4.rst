@@ -55,6 +55,13 @@ Mutant     Answer                                       Check
 
 The four checks are steps of the derivative's ``make signoff`` (``rx7/mutants.mk``).
 
+The draw was repeated at commit b40f96b, on the RTL with the lanes' index
+register of commit 864ba89, with the same command. It gave the same seven
+survivors with the same numbers, 27 of 30 and 16 of 20. The mutant-91 probe
+compared the open unit 6 with lane 5's ``t_rx_15``, which that RTL no longer
+has, so it failed to elaborate there. It now compares it with the design's
+unit 6 output registered at the same edges, and its 15 runs pass.
+
 Cause and reasoning
 -------------------
 
