@@ -6,117 +6,211 @@ a clean clone of that commit into an empty build folder by ``make signoff``,
 and it is signed off only where each of its sign-off configurations gives
 SIGNOFF PASS. Each figure below names the run that measured it and that
 run's commit. The records of the runs are in the run table. Release 1.5 is
-the current release, and release 1.6 is in progress.
+the current release of the six-channel part, and release 1.6 is its
+seven-channel derivative.
 
 Release 1.6, seven channels
 ---------------------------
 
 Release 1.6 is a derivative of the block for a seven-element receive array,
-at ``N_RX`` = 7, and is in progress. It has release 1.5's function with eight
-time units, seven lanes, four curve copies and four trace banks, eight SRAM
-macros, and an outline of its own (the specification's section Seven-channel
-derivative, the interface description's section of the same name). It is
-built as a copy of the project in ``build/rx7``, from release 1.5's sources
-with the patches of ``rx7/`` (RTL, bench, model, case generator, the
-four-state and scan-shift benches, and the flow), so that nothing that builds
-releases 1.4 and 1.5 changes. ``eco/base.sha256`` and ``eco/views.sha256``
-hold release 1.4's final DEF and netlist and release 1.5's hand-off views,
-and ``make signoff`` checks both after the change has run.
+at ``N_RX`` = 7. It has release 1.5's function with eight time units, seven
+lanes, four curve copies and four trace banks, eight SRAM macros, and an
+outline of its own (the specification's section Seven-channel derivative, the
+interface description's section of the same name, and the integration notes'
+section of the same name for the chip). It is built as a copy of the project
+in ``build/rx7``, from release 1.5's sources with the patches of ``rx7/``
+(RTL, bench, model, case generator, the four-state and scan-shift benches,
+and the flow), so that nothing that builds releases 1.4 and 1.5 changes.
+``eco/base.sha256`` and ``eco/views.sha256`` hold release 1.4's final DEF
+and netlist and release 1.5's hand-off views, and ``make signoff`` checks
+both after the derivative has run. One layout is built for 10 ns and judged
+in both grades (``signoff/saft_rx7.toml`` and
+``signoff/saft_rx7_100mhz.toml``). Both give SIGNOFF PASS (run
+rx7-signoff-2, commit bdd10b6).
+
+============================  ===========  ===============  =======  ==============  ======================
+Part                          Channels     Macros           Cells    Bounding box    Sign-off
+============================  ===========  ===============  =======  ==============  ======================
+six-channel, release 1.5      6            7                37,785   2114.6 by       PASS at 80 and
+                                                                     1936.6 um       100 MHz (release-7)
+seven-channel, release 1.6    7            8                41,286   2585.7 by       PASS at 80 and
+                                                                     1936.6 um       100 MHz (rx7-signoff-2)
+============================  ===========  ===============  =======  ==============  ======================
 
 RTL freeze of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's RTL is frozen at ``rx7/rtl.patch`` of commit b2612c3, after
-its first full pass from synthesis to a routed layout with a whole sign-off
-in both grades (runs rx7-place-1 and rx7-signoff-1). A later change of it
-needs a reason from a report, a review or a failing test, given in its
-commit. Its outline, from its first synthesis and placement (run
-rx7-place-1):
+The derivative's RTL was frozen at ``rx7/rtl.patch`` of commit b2612c3,
+after its first full pass from synthesis to a routed layout with a whole
+sign-off in both grades (runs rx7-place-1 and rx7-signoff-1). It changed once
+after the freeze, at commit 864ba89, with run rx7-signoff-1's setup miss as
+its reason: each lane registers its sample index and range flag instead of
+the two times, so that the wire to its trace bank follows a register. The
+latency stays 24 cycles and the ports see the same values cycle for cycle.
+The change was read once by a reader with only the specification and the
+change (design review, section Release 1.6 lane index register), and ``make
+rx7-lane-proof`` proves the new lane's bank select and address equal to the
+six-channel lane's while offsets change only between frames. The outline is
+derived from the netlist, so it followed the 224 registers that the change
+removed:
 
-==================================  ==========================================
-Figure                              Value
-==================================  ==========================================
-bounding box                        2585.66 um by 1936.64 um
-die area of the bounding box        5.0075 mm2 (5,007,493 um2)
-notch                               1435.66 um by 1107.04 um, 31.7% of the box,
-                                    inner corner at (1150.00, 829.60)
-core L area                         3.3934 mm2
-free L area                         1.1655 mm2
-starting utilization                46.07% of the free L area
-cells at the first synthesis        41,374 standard cells (7,725 registers)
-                                    and eight macros
-==================================  ==========================================
+==============================  ===============================  ===============================
+Figure                          At the freeze (rx7-place-1)      Closed layout (rx7-close-3)
+==============================  ===============================  ===============================
+bounding box                    2585.66 um by 1936.64 um         the same
+die area of the bounding box    5.0075 mm2 (5,007,493 um2)       the same
+notch                           1435.66 um by 1107.04 um, 31.7%  1435.66 um by 1112.48 um, 31.9%
+notch inner corner              (1150.00, 829.60)                (1150.00, 824.16)
+core L area                     3.3934 mm2                       3.3856 mm2
+free L area                     1.1655 mm2                       1.1577 mm2
+starting utilization            46.07%                           45.99%
+standard cells after synthesis  41,374 (7,725 registers)         41,286 (7,501 registers)
+==============================  ===============================  ===============================
 
-First full pass
-~~~~~~~~~~~~~~~
+Closing 10 ns
+~~~~~~~~~~~~~
 
-One layout is built for the 100 MHz grade and judged in both
-(``signoff/saft_rx7.toml``, ``signoff/saft_rx7_100mhz.toml``, run
-rx7-signoff-1, commit 0db7db6). Placed timing met 10 ns with +0.26 ns. The
-routed layout misses 10 ns and meets 12.5 ns, and its first pass hands setup
-misses and the eco stage's limit pins on to sign-off, so that every check
-runs.
+The first routed layout missed 10 ns by 0.544 ns on 44 endpoints, all in the
+lanes, whose index sums and products carried 1 to 2 mm of wire between the
+time units and the trace banks (run rx7-signoff-1). Three attempts were made,
+each judged at placement and global routing:
 
-=================================  ====================  ========================
-Figure                             80 MHz grade          100 MHz grade
-=================================  ====================  ========================
-setup at ss, 5% OCV, 375 ps        +1.439 ns             -0.544 ns, 44 endpoints
-hold at ff                         +0.032 ns             +0.032 ns
-slew                               one pin at 1.501 ns   the same pin
-                                   (limit 1.5 ns)
-static IR drop, VPWR               1.52%                 1.65%
-DRC                                0                     0
-mutants, all / control             96.7% / 100%          run in one grade
-coverage, lines / branches         100% / 99.71%         run in one grade
-burst, latency                     4,096 sums in         the same
-                                   4,096 cycles, 24
-placed / routed utilization        47.87% / 51.35%       one layout
-                                   of the free L area
-hold buffers                       2.30% of the cell     one layout
-                                   area (limit 8%)
-sign-off                           SIGNOFF FAIL          SIGNOFF FAIL
-                                   (electrical)          (electrical, slack)
-=================================  ====================  ========================
+===========  =================================  ===================================
+Run          Change                             Result at 10 ns
+===========  =================================  ===================================
+rx7-close-1  every lane held beside its bank    global routing overflowed, and the
+                                                index sum alone fills the cycle
+rx7-close-2  trace banks in the tree's order    -0.985 ns at global route, the miss
+                                                moves to other lanes' sums
+rx7-close-3  the lane's index registered, with  +0.368 ns routed, 47.33% placed
+             the banks in the tree's order
+===========  =================================  ===================================
 
-Both misses stand in ``signoff/pending``. Every project step of the
-derivative passed: utilization placed and routed, hold buffers, spares, the
-cell list in every netlist and the routed DEF, equivalence of the hand-off
-netlist to the patched RTL, the four-state simulation, scan shift through the
-nine chains, the notch pin order, the cases and the runs from random states.
-``make signoff`` at the freeze commit (run signoff-13) gave SIGNOFF PASS in
-the six-channel part's four configurations, with both digests matched, and
-SIGNOFF OPEN in the derivative's, its misses being those listed. The
-derivative's SIGNOFF PASS is the next work: the lanes beside their banks
-within the utilization window, the router's repair trading less area for
-slack, and the slew pin by a scripted change on the routed database.
+The closed layout (run rx7-close-3) takes the lane index register, the banks
+in the tree's order (0, 1, 2, 3 from the west), the router's own placement
+setting that gives slack beyond the target to area (``tools/place_repair.tcl``),
+which keeps the placement at 47.33% inside the window of 44 to 48%, and a
+setup margin of 1.0 ns after the tree for what global routing takes. The eco
+stage gives a net routed over three times the span of its pins a buffer on
+its route. Three nets from below the curve group into the channel between its
+rows were routed round the group's east side, 2.9 mm for 0.46 mm, and the
+repairs had left them at the slew limit. The first pass's settings that
+handed setup misses and limit pins on to sign-off are gone, so the
+derivative's stages stop on them as the six-channel part's do.
+
+Sign-off
+~~~~~~~~
+
+From run rx7-signoff-2 (commit bdd10b6), on the layout that the
+clean-checkout ``make signoff`` of the release builds again:
+
+==============================  =================================  ==================
+Figure                          80 MHz grade                       100 MHz grade
+==============================  =================================  ==================
+setup at ss, 5% OCV, 375 ps     +1.865 ns at 12.5 ns               +0.365 ns at 10 ns
+hold, worst corner (tt)         +0.014 ns                          +0.014 ns
+scan shift setup at ss          +7.274 ns                          +4.774 ns
+pins over a slew or load limit  0                                  0
+static IR drop, VPWR            1.52%                              1.65%
+power at ss (SRAMs assumed)     136.6 mW (110.2)                   150.6 mW (117.7)
+clock power                     8.84 mW                            11.04 mW
+DRC                             0                                  0
+mutants, all / control          96.7% / 100%                       96.7% / 100%
+coverage, lines / branches      100% / 99.71%                      100% / 99.71%
+burst, latency                  4,096 sums in 4,096 cycles, 24     the same
+placed / routed utilization     47.33% / 52.53%                    one layout
+hold buffers                    2.33% of the cell area (limit 8%)  one layout
+sign-off                        SIGNOFF PASS                       SIGNOFF PASS
+==============================  =================================  ==================
+
+``signoff/pending`` holds no row of the derivative. The derivative's
+project steps all pass: utilization placed and routed, hold buffers, spares,
+the cell list in every netlist and the routed DEF, equivalence of the
+hand-off netlist to the patched RTL, the four-state simulation, scan shift
+through the nine chains, the notch pin order, the cases, the runs from random
+states and the check that their start reaches every register, the lane proof,
+the seed-2 survivors' checks, the views' part check, the chip view and the
+views digest.
+
+Hand-off
+~~~~~~~~
+
+``make rx7-views`` builds the derivative's hand-off from the layout as it
+stands, without running the layout again: GDS, LEF and pins LEF, Liberty and
+SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, netlist and power
+netlist, SDCs for func and shift in both grades, the notch pin order, the
+cell-list report and the scan chains. Each view is checked to be of the
+seven-channel part with its eight macros. The chip view is committed as
+``abstract/saft_rx7.lef`` and ``abstract/saft_rx7_pins.lef``, and sign-off's
+``rebuilt`` check holds the pins view in both grades. ``rx7/views.sha256`` is
+the digest of the 19 hand-off files, with GDS and SPEF read without their
+write dates, and the derivative's sign-off runs ``rx7-views-check`` and
+``rx7-views-test``, which shows a changed Liberty value and a changed GDS
+text stopping the check. The integration notes give the ports that differ,
+the notch pin order, the macros, the power assumed for them and the port
+budgets by grade.
+
+Verification
+~~~~~~~~~~~~
+
+* The second mutant draw (seed 2) still gives 27 of 30 and 16 of 20 in
+  sign-off's count, and each of its seven survivors is now answered (run
+  mutants-4). Mutant 24, the sums phase without its reset, is caught by the
+  derivative's four-state simulation, which sign-off's two-state draw does
+  not count. The FIFO full-flag mutant (13) cannot be reached at the 2:1
+  ratio: the write side sees at most 3 words held in 96 probe runs, and the
+  flag needs 5 or 7. Mutants 15, 91, 93, 102 and 107 change only state that
+  no result reads. A probe of all 15 bench runs checks this at every
+  sign-off, and 15 and 102 are also proved on their own modules. The default
+  draw is 29 of 30 and 20 of 20, with release 1.5's mutant 20 as its
+  survivor.
+* The runs from random states stay two-state. Every register bit of the RTL
+  (7,641 in the derivative with the lane index register, 7,204 in release
+  1.5) is shown known at time zero and seen at 0 and at 1 over 32 starts of
+  the runs' own command, and the check stops on four-state starts and on a
+  cut dump (run xcheck-2).
+* ``make signoff`` now also runs release 1.5's four-state simulation on
+  release 1.5's RTL, with a copy of the bench that expects the refused
+  ``FIT`` (``eco/xcheck.patch``). Release 1.4's RTL and the unpatched bench
+  each fail it at that ``FIT`` (run xcheck-2). Release 1.5's own release run
+  (release-7) did not cover it: its four-state run was on release 1.4's RTL.
 
 Weaknesses of release 1.6
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The first routed layout misses 10 ns by 0.544 ns (44 endpoints), and the
-  one recipe that met after routing places at 49.13%, over the window (run
-  rx7-place-1).
-* One slew pin is 1 ps over its limit in both modes (run rx7-signoff-1).
+* Hold has 14 ps at the typical corner and 21 ps at ff in sign-off, and the
+  100 MHz grade keeps +0.365 ns of setup. Only one placement seed was run
+  for each closure setting, so the spread between builds is not known.
 * The strip of about 110 um beside the notch stays soft-blocked under the
-  six-channel rule, about 0.1 mm2 or 8.6% of the free area.
+  six-channel rule, about 0.1 mm2 of the free area. The column beside
+  ``u_curve0`` is over its capacity in the global routes, and the nets that
+  it cannot take are routed round the curve group and buffered by the eco
+  stage.
+* The trace select is still the AND of the flag line's ``valid_15`` and the
+  lane's range flag (design review LR-5).
 * The decoder's element and ``WEIGHT`` bounds follow ``N_RX`` in the
   derivative, so at ``N_RX`` = 5 its RTL and model refuse a ``WEIGHT`` to
   channel 5, which the six-channel part takes. The derivative is built and
   tested at 7 only, and ``u_trace3`` is instantiated at every ``N_RX``.
-* A second mutant draw (seed 2) left seven survivors that no test answers:
-  the FIFO's full flag, which legal traffic never reaches, a lost reset of
-  the fit's free-running sums phase, a clock-gate enable held open, the fit's
-  conversion overflow, and three fit internals that were not analysed. The
-  default draw's one survivor is release 1.5's mutant 20.
+* Of the seed-2 survivors, the proofs for the FIFO (13), 93 and 107 were
+  undecided, and 91 rests on the unit's structure and a probe (run
+  mutants-4).
+* The random-start check leaves out the kit's clock-gate latches and the SRAM
+  contents.
 * The one uncovered branch, the else of ``if (busy)`` in ``capture_core``,
   cannot be reached in function mode, because its gated clock runs only when
   armed or busy.
-* The runs from random states are two-state, and it was not confirmed that
-  the simulator's random start changes every register.
-* Release 1.5's four-state simulation ran on release 1.4's RTL in ``make
-  signoff``. On release 1.5's RTL its expectation for a ``FIT`` with no pairs
-  (rejected) no longer holds, since such a ``FIT`` is refused. The
-  derivative's copy of the bench expects the refusal and passes.
+
+First full pass
+~~~~~~~~~~~~~~~
+
+The derivative's first routed layout (runs rx7-place-1 and rx7-signoff-1,
+commit 0db7db6) met 12.5 ns with +1.439 ns and missed 10 ns by 0.544 ns, with
+one slew pin 1 ps over its limit in both modes. Its first pass handed setup
+misses and the eco stage's limit pins on to sign-off, so that every check
+ran, and both misses stood in ``signoff/pending`` until the closure above.
+``make signoff`` at the freeze commit (run signoff-13) gave SIGNOFF PASS in
+the six-channel part's four configurations with both digests matched.
 
 Release 1.5
 -----------
@@ -1037,6 +1131,12 @@ The project's test command, which CI runs, is ``make ci``. It runs:
   100 MHz configuration
 * the proof of mutant 20 with its bad input, and the committed abstract view
   with its refusal of a bad abstract
+* for the derivative (``rx7/rx7.mk``): the patched model's tests and the
+  cases check, sign-off's lock, design, bench, mutant and coverage checks at
+  80 MHz and its lock, design and bench checks at 100 MHz, synthesis, the
+  flow through placement, the cell list and floorplan checks, the early
+  check in both grades, the equivalence of the placed netlist, the
+  four-state and scan-shift simulations, and the lane proof with its control
 
 ``CI_JOBS`` defaults to 8. ``.ci/run`` passed on 44b88fb, the release 1.5
 commit, from a clean clone with an empty HOME in 571 s at ``CI_JOBS=4``, 20
@@ -1076,7 +1176,20 @@ four-state and scan-shift simulations, the N_RX = 5 case and the gates cases
 (17 steps). After the change's 80 MHz sign-off run the base check's bad
 input, the change's checks on their bad inputs, its equivalence, the touched
 registers' timing in both grades, its tables and their bad inputs, its cell
-list, its cases check and its runs from random states (10 steps).
+list, its cases check, its runs from random states and their register
+check with its bad inputs, its four-state simulation on its own RTL with its
+bad inputs, and the check of release 1.5's views against their digest with
+its bad inputs (15 steps).
+
+The derivative (``rx7/rx7.mk``) is then built in ``build/rx7`` from the RTL
+to the GDS, its views and its picture, and signed off in both grades. Its
+steps after the 80 MHz sign-off are: utilization placed and routed, hold
+buffers, spares, the cell list, the hand-off equivalence, the four-state
+and scan-shift simulations, the notch pin order, the cases check, the runs
+from random states and their register check with its bad inputs, the lane
+proof with its control, the seed-2 survivors' checks (four-state mutant 24,
+the FIFO and fit probes, the mutant proofs), the views' part check, the chip
+view check and the views digest with its bad inputs (22 steps).
 
 Other targets
 ~~~~~~~~~~~~~
@@ -1094,6 +1207,10 @@ eco-test-clean``, ``make views-test``, ``make xcheck``, ``make scan-shift``,
 ``make equiv``, ``make nrx5`` and ``make gates``. For release 1.5 they are
 ``make eco-sources eco-synth eco-endpoints eco-layout eco-views eco-equiv
 eco-timing eco-figures eco-picture eco-cases eco-random-start``.
+For the derivative they are ``make rx7-sources rx7-synth rx7-count
+rx7-layout rx7-signoff rx7-views rx7-abstract rx7-views-hash rx7-cases
+rx7-random-start rx7-lane-proof``, and any target of the copy with ``make -C
+build/rx7 GRADE=saft_rx7_100mhz PNR_PLACE_REPAIR=tools/place_repair.tcl``.
 
 Checks beside sign-off
 ~~~~~~~~~~~~~~~~~~~~~~
