@@ -483,7 +483,8 @@ Verification runs: `mutants-4 <mutants-4.rst>`_ (the derivative's seed-2
 survivors, one caught in four states and six shown unreachable), `xcheck-2
 <xcheck-2.rst>`_ (release 1.5's four-state run on its own RTL, and every
 register checked at time zero in the runs from random states), `ci-rx7-1 <ci-rx7-1.rst>`_ (CI with the derivative from a clean
-clone, 33 steps in 1,303 s), `endpoints-1 <endpoints-1.rst>`_ (the registers whose
+clone, 33 steps in 1,303 s), `ci-rx7-2 <ci-rx7-2.rst>`_ (CI with the closed derivative, 34
+steps in 972 s), `endpoints-1 <endpoints-1.rst>`_ (the registers whose
 next state release 1.5 changes), `base-trace-1 <base-trace-1.rst>`_ (release
 1.4's area and tree-stage start against release 1.3, a note for the next
 base), `rebuild-3 <rebuild-3.rst>`_ (release 1.3 from a clean
