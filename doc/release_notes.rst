@@ -1138,8 +1138,10 @@ The project's test command, which CI runs, is ``make ci``. It runs:
   check in both grades, the equivalence of the placed netlist, the
   four-state and scan-shift simulations, and the lane proof with its control
 
-``CI_JOBS`` defaults to 8. ``.ci/run`` passed on 44b88fb, the release 1.5
-commit, from a clean clone with an empty HOME in 571 s at ``CI_JOBS=4``, 20
+``CI_JOBS`` defaults to 8. With the derivative, ``.ci/run`` passed on
+b40f96b from a clean clone with an empty HOME in 972 s of make at
+``CI_JOBS=4``, 34 steps, beside a whole ``make signoff`` (run ci-rx7-2).
+It passed on 44b88fb, the release 1.5 commit, from a clean clone with an empty HOME in 571 s at ``CI_JOBS=4``, 20
 steps, and on 6d0fdc8 in 688 s, each while a whole sign-off ran beside it.
 Before that it passed on 5e08e36 in 433 s, 18 steps, and on ed73afd in 407 s
 at the default 8 jobs.
