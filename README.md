@@ -9,23 +9,21 @@ partial sum per cycle to the compounding block. The block is one flat level,
 `saft`, on sky130hd with a reduced cell list, about 38,000 cells and seven
 SRAM macros, on an L-shaped outline. One layout signs off in two speed
 grades: `core_clk` at 80 MHz with `adc_clk` at 40 MHz, and `core_clk` at
-100 MHz with `adc_clk` at 50 MHz. Release 1.6, in progress, is a
-seven-channel derivative with eight macros, built beside it from `rx7/`.
+100 MHz with `adc_clk` at 50 MHz. Release 1.6 is a seven-channel
+derivative with eight macros on its own outline, built beside it from `rx7/`
+and signed off in both grades.
 
 ![routed layout](doc/layout.png)
 
-Release 1.4's routed layout (runs signoff-11 and release-6), drawn by the
-finish stage. Release 1.5 keeps all of it but nine nets on met1 to met3
-(pictured with the spare clusters in the [release
-notes](doc/release_notes.rst#release-1-5)).
+Release 1.4's routed layout (runs signoff-11 and release-6), which release 1.5
+keeps but for nine nets ([release notes](doc/release_notes.rst#release-1-5)).
 
 ## Release 1.5 against its targets
 
 Release 1.5 is commit 44b88fb, at SIGNOFF PASS in all four configurations
-(run release-7). It refuses a `FIT` taken while fewer than three pairs are
-held, made in six masks on release 1.4's layout with five spare cells. Run
-release-7 rebuilt the layout, netlists, LEF and Liberty models of run
-signoff-12 byte for byte from a clean clone, so the figures are signoff-12's.
+(run release-7, which rebuilt run signoff-12's views byte for byte). It
+refuses a `FIT` with fewer than three pairs, made in six masks on release
+1.4's layout with five spare cells.
 
 | Target | Limit or goal | 80 MHz grade | 100 MHz grade | Run, commit |
 |---|---|---|---|---|
@@ -48,7 +46,7 @@ The [release notes](doc/release_notes.rst) hold the full table and every earlier
 
 | Release | Commit | What changed | Sign-off | Runs |
 |---|---|---|---|---|
-| 1.6 | in progress, RTL frozen at b2612c3 | a seven-channel derivative with eight macros on its own outline | first pass SIGNOFF FAIL: one slew pin, and setup at 100 MHz (listed in `signoff/pending`) | rx7-place-1, rx7-signoff-1 |
+| 1.6 | to be declared after its clean-checkout run | a seven-channel derivative with eight macros on its own outline, the lanes' index registered | SIGNOFF PASS at 80 MHz and at 100 MHz | rx7-signoff-2, rx7-close-1 to 3 |
 | 1.5 | 44b88fb | a `FIT` with fewer than three pairs refused, made in six masks on release 1.4's layout | SIGNOFF PASS at 80 MHz and at 100 MHz, for release 1.4's layout and for the change on it | release-7, signoff-12 |
 | 1.4 | 96de606 | a new base of release 1.3's function with 43 spare clusters | SIGNOFF PASS at 80 MHz and at 100 MHz, also at `--release` | release-6, signoff-11 |
 | 1.3 | b23d26c | one layout for both grades, carry-save lanes and time units | SIGNOFF PASS at 80 MHz and at 100 MHz, also at `--release` | release-5, signoff-10, rebuild-3 |
@@ -57,30 +55,27 @@ The [release notes](doc/release_notes.rst) hold the full table and every earlier
 | 1.0 | 29c34d6 | the first release | SIGNOFF PASS at 80 MHz | release-1, rebuild-1 |
 
 Each release is declared in a commit of its own after its clean-checkout run:
-1.5 in 4fd6b6c, 1.4 in 810090a, 1.3 in 5400ffb, 1.2 in 643ec20, 1.1 in
-1cd5c80 and 1.0 in 17edab6. **RTL freeze** was declared at commit 7e82d1e
-and held through release 1.1. Since then the RTL changed at 7edd258 and
-4985a83 (release 1.2) and at 78d1f06 (release 1.3), each with its reason in
-the commit. Releases 1.4 and 1.5 leave `rtl/`, `tb/` and `model/` as
-released, and release 1.5's one function change is the patch `eco/rtl.patch`
-([RTL freeze](doc/release_notes.rst#rtl-freeze)).
+1.6 in the commit that names it, 1.5 in 4fd6b6c, 1.4 in 810090a, 1.3 in 5400ffb, 1.2 in 643ec20, 1.1 in
+1cd5c80 and 1.0 in 17edab6. **RTL freeze** was declared at commit 7e82d1e.
+The RTL changed at 7edd258 and 4985a83 (1.2) and 78d1f06 (1.3), each with its
+reason, releases 1.4 and 1.5 leave `rtl/` as released, and 1.5's change is
+`eco/rtl.patch` ([RTL freeze](doc/release_notes.rst#rtl-freeze)). The
+derivative's **RTL freeze** is `rx7/rtl.patch` of b2612c3, changed once
+after, at 864ba89, with run rx7-signoff-1 as its reason.
 
 ## Closed and open
 
 At commit 44b88fb all four configurations give SIGNOFF PASS, all 29 project
 steps pass, and `signoff/pending` has no row for releases 1.4 and 1.5, with
 figures from runs signoff-12 (commit 49db696) and signoff-11 (commit 2e60aa5,
-the base). Release 1.2 stays at SIGNOFF OPEN with its power goals, its clock
+the base). Release 1.6's two configurations give SIGNOFF PASS, and
+`signoff/pending` is empty (run rx7-signoff-2). Release 1.2 stays at SIGNOFF OPEN with its power goals, its clock
 targets and the abstract's antenna figures (runs signoff-8 and rebuild-2,
 [open items](doc/release_notes.rst#open-items)). These weaknesses stand open, each written down in the release notes:
 
-- Release 1.6: the first routed layout misses 10 ns and one slew pin, the strip beside the notch is soft-blocked, the bounds at `N_RX` = 5 differ from the six-channel part's, seven survivors of a second mutant draw, and release 1.5's four-state run on release 1.4's RTL ([1.6](doc/release_notes.rst#weaknesses-of-release-1-6))
-- Release 1.5: the fit unit's own pair-count test is unreachable, the registers to change are the equivalence check's diagnosis (run endpoints-1), the random starts are two-state, the stage connects no spare diode or `buf_2` itself, the scratch session grows odd patches by one unit, and the touched registers keep +0.249 ns at 100 MHz by the flow's timer ([1.5](doc/release_notes.rst#weaknesses-of-release-1-5))
-- Timing and clocks: the worst 100 MHz path has +0.038 ns and rests on the clock tree, `make figures` reads 0.015 ns above sign-off, the flow's timer reads the reset bound tighter and times port budgets before extraction (run extract-1), hold is repaired with no margin (run setup-1), the timing models cannot carry the reset bounds, and far-apart gated registers set the tree's depth (run clock-2) ([timing](doc/release_notes.rst#timing-and-clocks))
-- Layout: release 1.4's tree-stage start and area (traced in run base-trace-1), 1,385 gcell edges over the adjusted capacity, a fragile placement with power moving 0.9 mW between builds (run power-2), the grade report's own routing, two unused flow options (runs area-1, lane-1), the fit's multiplier (run rtl-1), and met3 only in bars ([layout](doc/release_notes.rst#placement-and-routing))
-- Spares: the fence path runs only in its test, the spare flops' clock power is an estimate, and a spare flop drives the next flop's scan data ([spares](doc/release_notes.rst#spare-cells))
-- Verification: the time unit proof is in parts (run proof-1), the first bad input of the hand-off equivalence ended without an answer (run equiv-1), 270 compare points unproved and density unchecked in sign-off, mutant 20 masked in the fit unit only (run mutants-3), no case of the frame gate's reset term, the gates run outside `--release`, and the `N_RX` = 5 case on a copy of the bench ([verification](doc/release_notes.rst#verification))
-- The SRAMs have typical views only, so their paths, the power and the IR drop are estimates ([estimates](doc/release_notes.rst#estimates))
+- Release 1.6: hold has 14 ps in sign-off and one seed was run for each closure setting, the strip beside the notch is soft-blocked and the column beside `u_curve0` is full, the trace select keeps one gate, the bounds at `N_RX` = 5 differ from the six-channel part's, three seed-2 survivors' proofs were undecided, and the random-start check leaves out the clock-gate latches ([1.6](doc/release_notes.rst#weaknesses-of-release-1-6))
+- Release 1.5: the fit unit's own pair-count test is unreachable, the registers to change are the equivalence check's diagnosis (run endpoints-1), the stage connects no spare diode or `buf_2` itself, and the touched registers keep +0.249 ns at 100 MHz by the flow's timer ([1.5](doc/release_notes.rst#weaknesses-of-release-1-5))
+- Releases 1.4 and earlier: [timing and clocks](doc/release_notes.rst#timing-and-clocks) (the worst 100 MHz path has +0.038 ns and rests on the clock tree), [layout](doc/release_notes.rst#placement-and-routing), [spares](doc/release_notes.rst#spare-cells), [verification](doc/release_notes.rst#verification) (the time unit proof is in parts, 270 compare points unproved, density unchecked in sign-off), and the SRAMs' typical views, which make their paths, the power and the IR drop [estimates](doc/release_notes.rst#estimates)
 
 ## Building and testing
 
@@ -91,22 +86,17 @@ test command:
     make ci CI_VENV=build/ci/venv
 
 It runs the model's tests, sign-off's lock, design, bench, mutant and coverage
-checks, synthesis, the flow through placement with its checks and sign-off's
+checks, synthesis, the flow through placement with its checks, sign-off's
 early check, the equivalence of the placed netlist and the simulations, in
-both grades, for release 1.5 and for the derivative of release 1.6. No
-six-channel step left CI. `.ci/run` passed on 0db7db6 from a clean clone with
-an empty HOME in 1,303 s at `CI_JOBS=4`, 33 steps, beside a sign-off (run
-ci-rx7-1).
+both grades, for release 1.5 and for the derivative (run ci-rx7-2: 34 steps in 972 s at `CI_JOBS=4` from a clean clone with an empty HOME).
 
 `make signoff` builds the layout from the RTL to the GDS for the 100 MHz
-grade, applies release 1.5's change to it and runs the four sign-offs with
-the project's own steps, checks release 1.4's and release 1.5's digests, then
-builds and signs off the derivative in both grades with its own steps. From
-a clean checkout before the derivative (run release-7) it took 5,252 s on a
-15-core machine at 11 jobs. At the derivative's RTL freeze, with the layouts
-built, it took 6,770 s at 10 jobs (run signoff-13). The
-[release notes](doc/release_notes.rst#building-and-checking) give every step
-of both commands, their settings, the other targets and the project's checks.
+grade, applies release 1.5's change and runs the four sign-offs with the
+project's own steps and release 1.4's and 1.5's digests, then builds and
+signs off the derivative in both grades with its own steps (6,770 s at 10
+jobs with the layouts built, run signoff-13).
+The [release notes](doc/release_notes.rst#building-and-checking) give every
+step, the settings and the other targets.
 
 The tools the project needs are the sign-off command `signoff`, the
 synthesis, place-and-route, simulation and equivalence tools named in
@@ -124,27 +114,40 @@ same holds of `signoff/saft_fit_eco.toml` and
 - [runs/](runs/index.rst): the run table and the run records
 - [signoff/](signoff/): the sign-off configurations of both grades and of release 1.5's change, and `pending`, the open items that `make signoff` accepts
 - [eco/](eco/): release 1.5's patches, cases, the digests of release 1.4's base and release 1.5's views, and its make include
-- [rx7/](rx7/): the derivative's patches, make include, design files and notch pin order, with its cases in `tests/cases/rx7`
+- [rx7/](rx7/): the derivative's patches, make includes, design files, notch pin order, views digest and lane proof, with its cases in `tests/cases/rx7`
 - [tools/](tools/README.rst): the tools, their versions and which runs each step
-- hand-off views: `make views` writes them to `build/views` ([integration notes](doc/integration.rst#hand-off-views))
-- notch pin order: `flow/notch_pins.txt`, and `saft_notch_pins.txt` in the views ([integration notes](doc/integration.rst#pins))
+- hand-off views: `make views` (six channels, `build/views`) and `make rx7-views` (seven, `build/rx7/build/views`), with the chip views in [abstract/](abstract/README.rst) and the notch pin orders in `flow/notch_pins.txt` and `rx7/notch_pins.txt` ([integration notes](doc/integration.rst#hand-off-views))
 
-## Release 1.6, seven channels
+## Release 1.6 against its targets
 
-The derivative is release 1.5's design at `N_RX` = 7 (eight time units, seven
-lanes, four curve copies and four trace banks), as patches of `rx7/` applied
-to a copy in `build/rx7`, so that releases 1.4 and 1.5 build unchanged. **RTL
-freeze** of the derivative is declared at `rx7/rtl.patch` of commit b2612c3,
-after its first full pass (runs rx7-place-1 and rx7-signoff-1). Its outline:
-bounding box 2585.66 by 1936.64 um (die area 5.0075 mm2), notch 1435.66 by
-1107.04 um (31.7% of the box), free L area 1.1655 mm2, starting utilization
-46.07%. `make signoff` at commit f7be16b passed the six-channel part
-unchanged, with both digests, and left the derivative OPEN on its listed
-misses (run signoff-13).
+Release 1.6 is release 1.5's design at `N_RX` = 7 with the lanes' index
+registered, made by the patches of `rx7/` in a copy in `build/rx7`, so that
+releases 1.4 and 1.5 build unchanged. One layout built for 10 ns gives
+SIGNOFF PASS in both grades (run rx7-signoff-2).
+
+| Target | Limit or goal | 80 MHz grade | 100 MHz grade | Run, commit |
+|---|---|---|---|---|
+| core_clk setup at ss_100C_1v60, 5% OCV, 375 ps | slack >= 0 | +1.865 ns at 12.5 ns | +0.365 ns at 10 ns | rx7-signoff-2, bdd10b6 |
+| hold at ss, tt and ff, 50 ps | slack >= 0 | +0.014 ns (tt) | +0.014 ns (tt) | rx7-signoff-2, bdd10b6 |
+| scan shift at 25 MHz | slack >= 0 | setup +7.27 ns | setup +4.77 ns | rx7-signoff-2, bdd10b6 |
+| latency, frame's last word to first sum | at most 26 cycles | 24 | 24 | rx7-signoff-2, bdd10b6 |
+| burst, sums in cycles | one sum a cycle | 4,096 in 4,096 | 4,096 in 4,096 | rx7-signoff-2, bdd10b6 |
+| die area of the L's bounding box | at most 5,008,000 um2 | 5,007,493 um2 | the same layout | rx7-signoff-2, bdd10b6 |
+| utilization, placed, of the free L area | 44 to 48%, 46% at the start | 47.33%, from 45.99% | the same layout | rx7-signoff-2, bdd10b6 |
+| static IR drop, VPWR | under 3% | 1.52% | 1.65% | rx7-signoff-2, bdd10b6 |
+| power at ss, SRAMs at 10 mW each | | 136.6 mW | 150.6 mW | rx7-signoff-2, bdd10b6 |
+| pins over a slew or load limit, DRC | 0 | 0, 0 | 0, 0 | rx7-signoff-2, bdd10b6 |
+| mutants caught, all / control | 85% / 70% | 96.7% / 100% | | rx7-signoff-2, bdd10b6 |
+| coverage, lines / branches | | 100% / 99.71% | | rx7-signoff-2, bdd10b6 |
+| sign-off | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks | rx7-signoff-2, bdd10b6 |
 
 | Part | Channels | Macros | Standard cells | Bounding box | Sign-off |
 |---|---|---|---|---|---|
 | six-channel, release 1.5 | 6 | 7 | 37,785 | 2114.6 by 1936.6 um | SIGNOFF PASS at 80 and 100 MHz (release-7) |
-| seven-channel, release 1.6 | 7 | 8 | 41,374 | 2585.7 by 1936.6 um | SIGNOFF OPEN at 80 MHz (one slew pin) and at 100 MHz (that pin, setup -0.544 ns), both listed (rx7-signoff-1, signoff-13) |
+| seven-channel, release 1.6 | 7 | 8 | 41,286 | 2585.7 by 1936.6 um | SIGNOFF PASS at 80 and 100 MHz (rx7-signoff-2) |
 
 ![derivative layout](doc/rx7_layout.png)
+
+The derivative's routed layout (run rx7-signoff-2), drawn by the finish
+stage. The [release notes](doc/release_notes.rst#release-1-6-seven-channels)
+give its closure, hand-off and verification.
