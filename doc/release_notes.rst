@@ -6,8 +6,8 @@ a clean clone of that commit into an empty build folder by ``make signoff``,
 and it is signed off only where each of its sign-off configurations gives
 SIGNOFF PASS. Each figure below names the run that measured it and that
 run's commit. The records of the runs are in the run table. Release 1.5 is
-the current release of the six-channel part, and release 1.6 is its
-seven-channel derivative.
+the current release of the six-channel part, and release 1.6 (commit
+b40f96b) is its seven-channel derivative.
 
 Release 1.6, seven channels
 ---------------------------
@@ -25,8 +25,11 @@ and the flow), so that nothing that builds releases 1.4 and 1.5 changes.
 and netlist and release 1.5's hand-off views, and ``make signoff`` checks
 both after the derivative has run. One layout is built for 10 ns and judged
 in both grades (``signoff/saft_rx7.toml`` and
-``signoff/saft_rx7_100mhz.toml``). Both give SIGNOFF PASS (run
-rx7-signoff-2, commit bdd10b6).
+``signoff/saft_rx7_100mhz.toml``). Release 1.6 is commit b40f96b, at
+SIGNOFF PASS in both grades, also at ``--release``, from a clean checkout
+whose ``make signoff`` also gave SIGNOFF PASS in the six-channel part's four
+configurations with both digests matched (run release-8). Its figures are
+those of run rx7-signoff-2 (commit bdd10b6), which the record check holds.
 
 ============================  ===========  ===============  =======  ==============  ======================
 Part                          Channels     Macros           Cells    Bounding box    Sign-off
@@ -34,7 +37,7 @@ Part                          Channels     Macros           Cells    Bounding bo
 six-channel, release 1.5      6            7                37,785   2114.6 by       PASS at 80 and
                                                                      1936.6 um       100 MHz (release-7)
 seven-channel, release 1.6    7            8                41,286   2585.7 by       PASS at 80 and
-                                                                     1936.6 um       100 MHz (rx7-signoff-2)
+                                                                     1936.6 um       100 MHz (release-8)
 ============================  ===========  ===============  =======  ==============  ======================
 
 RTL freeze of the derivative

@@ -466,6 +466,15 @@ those of the grade report's own global route.
      - 0
      - 0
      - 608,190
+   * - `release-8 <release-8.rst>`_
+     - b40f96b
+     - clean-checkout make signoff, SIGNOFF PASS in all six configurations, the derivative's also at ``--release``
+     - +0.038 at 10 ns (six-channel); +0.365 at 10 ns, +1.865 at 12.5 ns (derivative)
+     - 0
+     - +0.036 (ff); +0.014 (tt)
+     - as released; 0
+     - 0
+     - 547,116; 608,190
 
 ``runs/signoff.csv`` holds the figures that the record check compares, the
 ``saft`` and ``saft_100mhz`` rows of release 1.4's layout, written by ``make
