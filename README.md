@@ -46,7 +46,7 @@ The [release notes](doc/release_notes.rst) hold the full table and every earlier
 
 | Release | Commit | What changed | Sign-off | Runs |
 |---|---|---|---|---|
-| 1.6 | to be declared after its clean-checkout run | a seven-channel derivative with eight macros on its own outline, the lanes' index registered | SIGNOFF PASS at 80 MHz and at 100 MHz | rx7-signoff-2, rx7-close-1 to 3 |
+| 1.6 | b40f96b | a seven-channel derivative with eight macros on its own outline, the lanes' index registered | SIGNOFF PASS at 80 MHz and at 100 MHz, also at `--release` | release-8, rx7-signoff-2, rx7-close-1 to 3 |
 | 1.5 | 44b88fb | a `FIT` with fewer than three pairs refused, made in six masks on release 1.4's layout | SIGNOFF PASS at 80 MHz and at 100 MHz, for release 1.4's layout and for the change on it | release-7, signoff-12 |
 | 1.4 | 96de606 | a new base of release 1.3's function with 43 spare clusters | SIGNOFF PASS at 80 MHz and at 100 MHz, also at `--release` | release-6, signoff-11 |
 | 1.3 | b23d26c | one layout for both grades, carry-save lanes and time units | SIGNOFF PASS at 80 MHz and at 100 MHz, also at `--release` | release-5, signoff-10, rebuild-3 |
@@ -55,7 +55,7 @@ The [release notes](doc/release_notes.rst) hold the full table and every earlier
 | 1.0 | 29c34d6 | the first release | SIGNOFF PASS at 80 MHz | release-1, rebuild-1 |
 
 Each release is declared in a commit of its own after its clean-checkout run:
-1.6 in the commit that names it, 1.5 in 4fd6b6c, 1.4 in 810090a, 1.3 in 5400ffb, 1.2 in 643ec20, 1.1 in
+1.6 in the commit "Declare release 1.6", 1.5 in 4fd6b6c, 1.4 in 810090a, 1.3 in 5400ffb, 1.2 in 643ec20, 1.1 in
 1cd5c80 and 1.0 in 17edab6. **RTL freeze** was declared at commit 7e82d1e.
 The RTL changed at 7edd258 and 4985a83 (1.2) and 78d1f06 (1.3), each with its
 reason, releases 1.4 and 1.5 leave `rtl/` as released, and 1.5's change is
@@ -65,13 +65,11 @@ after, at 864ba89, with run rx7-signoff-1 as its reason.
 
 ## Closed and open
 
-At commit 44b88fb all four configurations give SIGNOFF PASS, all 29 project
-steps pass, and `signoff/pending` has no row for releases 1.4 and 1.5, with
-figures from runs signoff-12 (commit 49db696) and signoff-11 (commit 2e60aa5,
-the base). Release 1.6's two configurations give SIGNOFF PASS, and
-`signoff/pending` is empty (run rx7-signoff-2). Release 1.2 stays at SIGNOFF OPEN with its power goals, its clock
-targets and the abstract's antenna figures (runs signoff-8 and rebuild-2,
-[open items](doc/release_notes.rst#open-items)). These weaknesses stand open, each written down in the release notes:
+Releases 1.4 and 1.5 give SIGNOFF PASS in all four configurations with all
+29 project steps (runs signoff-11 and signoff-12), release 1.6 in both of its
+own (runs rx7-signoff-2 and release-8), and `signoff/pending` is empty.
+Release 1.2 stays at SIGNOFF OPEN ([open items](doc/release_notes.rst#open-items)).
+These weaknesses stand open, each written down in the release notes:
 
 - Release 1.6: hold has 14 ps in sign-off and one seed was run for each closure setting, the strip beside the notch is soft-blocked and the column beside `u_curve0` is full, the trace select keeps one gate, the bounds at `N_RX` = 5 differ from the six-channel part's, three seed-2 survivors' proofs were undecided, and the random-start check leaves out the clock-gate latches ([1.6](doc/release_notes.rst#weaknesses-of-release-1-6))
 - Release 1.5: the fit unit's own pair-count test is unreachable, the registers to change are the equivalence check's diagnosis (run endpoints-1), the stage connects no spare diode or `buf_2` itself, and the touched registers keep +0.249 ns at 100 MHz by the flow's timer ([1.5](doc/release_notes.rst#weaknesses-of-release-1-5))
@@ -93,8 +91,8 @@ both grades, for release 1.5 and for the derivative (run ci-rx7-2: 34 steps in 9
 `make signoff` builds the layout from the RTL to the GDS for the 100 MHz
 grade, applies release 1.5's change and runs the four sign-offs with the
 project's own steps and release 1.4's and 1.5's digests, then builds and
-signs off the derivative in both grades with its own steps (6,770 s at 10
-jobs with the layouts built, run signoff-13).
+signs off the derivative in both grades with its own steps. From a clean
+checkout it took 7,223 s at 10 jobs on 15 cores, 59 steps (run release-8).
 The [release notes](doc/release_notes.rst#building-and-checking) give every
 step, the settings and the other targets.
 
@@ -123,7 +121,8 @@ same holds of `signoff/saft_fit_eco.toml` and
 Release 1.6 is release 1.5's design at `N_RX` = 7 with the lanes' index
 registered, made by the patches of `rx7/` in a copy in `build/rx7`, so that
 releases 1.4 and 1.5 build unchanged. One layout built for 10 ns gives
-SIGNOFF PASS in both grades (run rx7-signoff-2).
+SIGNOFF PASS in both grades (runs rx7-signoff-2 and release-8, commit
+b40f96b).
 
 | Target | Limit or goal | 80 MHz grade | 100 MHz grade | Run, commit |
 |---|---|---|---|---|
@@ -139,12 +138,12 @@ SIGNOFF PASS in both grades (run rx7-signoff-2).
 | pins over a slew or load limit, DRC | 0 | 0, 0 | 0, 0 | rx7-signoff-2, bdd10b6 |
 | mutants caught, all / control | 85% / 70% | 96.7% / 100% | | rx7-signoff-2, bdd10b6 |
 | coverage, lines / branches | | 100% / 99.71% | | rx7-signoff-2, bdd10b6 |
-| sign-off | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks | rx7-signoff-2, bdd10b6 |
+| sign-off | SIGNOFF PASS | PASS, 31 checks, also at `--release` | PASS, 31 checks, also at `--release` | release-8, b40f96b |
 
 | Part | Channels | Macros | Standard cells | Bounding box | Sign-off |
 |---|---|---|---|---|---|
 | six-channel, release 1.5 | 6 | 7 | 37,785 | 2114.6 by 1936.6 um | SIGNOFF PASS at 80 and 100 MHz (release-7) |
-| seven-channel, release 1.6 | 7 | 8 | 41,286 | 2585.7 by 1936.6 um | SIGNOFF PASS at 80 and 100 MHz (rx7-signoff-2) |
+| seven-channel, release 1.6 | 7 | 8 | 41,286 | 2585.7 by 1936.6 um | SIGNOFF PASS at 80 and 100 MHz (release-8) |
 
 ![derivative layout](doc/rx7_layout.png)
 
