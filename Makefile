@@ -68,7 +68,7 @@ celllist: $(APPROVED)
 # the check must reject a netlist and a layout that hold removed cells
 CHECK_CELLS = $(PYTHON) scripts/check_cells.py --approved $(APPROVED) $(foreach sram,$(SRAMS),--macro $(sram))
 REMOVED_CASES := tests/cases/cells_removed.v tests/cases/cells_removed.def
-REMOVED_EXPECTED := a22o_2 buf_1 buf_16 dlxtp_1 dlygate4sd3_1
+REMOVED_EXPECTED := a22o_2 a2bb2o_2 buf_1 buf_16 dlxtp_1 dlygate4sd3_1 o2bb2a_2
 
 check-cells-test: $(APPROVED)
 	$(CHECK_CELLS) tests/cases/cells_approved.v

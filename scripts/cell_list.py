@@ -11,7 +11,7 @@ PREFIX = "sky130_fd_sc_hd__"
 RULES = {
     "latch": "standalone latch (Liberty latch group, clock gates excepted)",
     "delay": "delay cell (dlygate, dlymetal, clkdlybuf)",
-    "and_or": "AND-OR or OR-AND gate with four or more inputs",
+    "and_or": "AND-OR or OR-AND gate with four or five inputs, plain or inverting, judged by its Liberty function",
     "drive": "smallest or largest drive of its function, or a function with one or two drives",
 }
 
@@ -124,6 +124,7 @@ def describe(cell):
     outputs = [pin for pin in pins if pin.attributes.get("direction") == "output"]
     functions = [pin.attributes.get("function", "").strip() for pin in outputs]
     return {
+        "functions": functions,
         "inputs": len(inputs),
         "outputs": len(outputs),
         "latch": bool(cell.find("latch")),
@@ -142,11 +143,120 @@ def split_drive(name):
 
 
 def and_or_inputs(function):
+    """Inputs that an a(digits)(o|oi) or o(digits)(a|ai) name gives, or None for any other name."""
     match = re.fullmatch(r"a(\d+)(o|oi)|o(\d+)(a|ai)", function)
     if not match:
         return None
     digits = match.group(1) or match.group(3)
     return sum(int(digit) for digit in digits)
+
+
+def parse_function(text):
+    """A Liberty function as a tree: ("var", name), ("const", value), ("not", x), ("and", [..]), ("or", [..]),
+    ("xor", [..]). Juxtaposition is AND, a trailing ' negates. Raises ValueError on anything else."""
+    items = []
+    position = 0
+    text = text.strip()
+    while position < len(text):
+        if text[position].isspace():
+            items.append(" ")
+            while position < len(text) and text[position].isspace():
+                position += 1
+            continue
+        match = re.match(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!'&*|+^()]", text[position:])
+        if not match:
+            raise ValueError(f"cannot read {text!r} at {position}")
+        items.append(match.group(0))
+        position += match.end()
+    items = [item for index, item in enumerate(items)
+             if item != " " or (0 < index < len(items) - 1 and
+                                (items[index - 1] not in ("!", "&", "*", "|", "+", "^", "(")) and
+                                (items[index + 1] not in ("'", "&", "*", "|", "+", "^", ")")))]
+    items = ["&" if item == " " else item for item in items]
+    position = 0
+
+    def peek():
+        return items[position] if position < len(items) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return items[position - 1]
+
+    def flatten(kind, operands):
+        flat = []
+        for operand in operands:
+            flat += operand[1] if operand[0] == kind else [operand]
+        return (kind, flat) if len(flat) > 1 else flat[0]
+
+    def primary():
+        word = take() if peek() is not None else None
+        if word == "!":
+            node = ("not", primary())
+        elif word == "(":
+            node = expression()
+            if take() != ")":
+                raise ValueError(f"unbalanced parentheses in {text!r}")
+        elif word is not None and re.fullmatch(r"[01]", word):
+            node = ("const", word)
+        elif word is not None and re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", word):
+            node = ("var", word)
+        else:
+            raise ValueError(f"unexpected {word!r} in {text!r}")
+        while peek() == "'":
+            take()
+            node = ("not", node)
+        return node
+
+    def product():
+        operands = [primary()]
+        while peek() in ("&", "*"):
+            take()
+            operands.append(primary())
+        return flatten("and", operands)
+
+    def exclusive():
+        operands = [product()]
+        while peek() == "^":
+            take()
+            operands.append(product())
+        return flatten("xor", operands)
+
+    def expression():
+        operands = [exclusive()]
+        while peek() in ("|", "+"):
+            take()
+            operands.append(exclusive())
+        return flatten("or", operands)
+
+    tree = expression()
+    if position != len(items):
+        raise ValueError(f"trailing {items[position:]} in {text!r}")
+    return tree
+
+
+def literal(node):
+    return node[0] == "var" or (node[0] == "not" and node[1][0] == "var")
+
+
+def two_level(tree):
+    """True when a function is an AND-OR or OR-AND form, its output inverted or not and its inputs
+    inverted or not: at least two terms, each a literal or a product (sum) of literals, one of them of
+    two literals or more."""
+    while tree[0] == "not":
+        tree = tree[1]
+    if tree[0] not in ("and", "or"):
+        return False
+    inner = "and" if tree[0] == "or" else "or"
+    wide = False
+    for term in tree[1]:
+        if literal(term):
+            continue
+        if term[0] == inner and all(literal(operand) for operand in term[1]):
+            wide = True
+            continue
+        return False
+    return wide
 
 
 def classify(liberty_path, lef_path):
@@ -210,12 +320,22 @@ def classify(liberty_path, lef_path):
             reasons.append("latch")
         if re.match(r"(dlygate|dlymetal|clkdlybuf)", short):
             reasons.append("delay")
+        # the AND-OR rule reads the function, whatever the name; the name pattern only cross-checks it
+        forms = []
+        for text in cell.get("functions", []):
+            try:
+                forms.append(two_level(parse_function(text)))
+            except ValueError as error:
+                problems.append(f"{name}: {error}")
+        and_or = cell["outputs"] == 1 and forms == [True]
         expected = and_or_inputs(function)
         if expected is not None:
             if expected != cell["inputs"]:
                 problems.append(f"{name}: name gives {expected} inputs, Liberty has {cell['inputs']}")
-            if cell["inputs"] >= 4:
-                reasons.append("and_or")
+            if not and_or:
+                problems.append(f"{name}: named as an AND-OR or OR-AND gate, its function is not one")
+        if and_or and cell["inputs"] in (4, 5):
+            reasons.append("and_or")
         strengths = sorted(set(drives[function]))
         if len(strengths) <= 2 or (drive if drive is not None else 0) in (strengths[0], strengths[-1]):
             reasons.append("drive")
@@ -245,8 +365,10 @@ def write_report(path, sources, cells, kept, removed, approved):
                  f"and {len(approved)} are approved.")
     lines.append("")
     lines.append("Each removed cell is counted under the first rule that names it, in the order of the table. "
-                 "Mixed-polarity forms such as a2bb2o and o21ba fall outside the AND-OR name pattern and are "
-                 "held only to the drive rule.")
+                 "The AND-OR rule reads each cell's Liberty function: a single output that is, inverted or not, "
+                 "an OR of literals and products of literals, or an AND of literals and sums of literals, with "
+                 "one term of two literals or more, is an AND-OR or OR-AND gate whatever its name, its inputs "
+                 "inverted or not. Those with four or five inputs are removed.")
     lines += ["", "Sources", "-------", ""]
     lines += table(["Kind", "File", "SHA-256"],
                    [[kind, shown, hashlib.sha256(Path(real).read_bytes()).hexdigest()]
