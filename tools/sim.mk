@@ -97,15 +97,15 @@ scan-shift: $(QUIET_SRAMS)
 
 # the bench at N_RX = 5, which sign-off builds only at 6: an OFFSET to channel 5 is refused
 NRX5_DIR := $(SIM_DIR)/nrx5
-NRX5_BENCH := tb/saft_tb.sv
+SIM_BENCH = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["files"][0])' $(DESIGN))
+NRX5_BENCH = $(SIM_BENCH)
 .PHONY: nrx5
 
 nrx5: $(QUIET_SRAMS)
 	@mkdir -p $(NRX5_DIR)
 	sed 's/^  saft dut (/  saft #(.N_RX(5)) dut (/' $(NRX5_BENCH) > $(NRX5_DIR)/saft_tb.sv
 	@grep -q 'saft #(.N_RX(5)) dut (' $(NRX5_DIR)/saft_tb.sv || { echo "nrx5: no saft instance in $(NRX5_BENCH)"; exit 1; }
-	@printf '%s\n' $(filter rtl/%,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')) \
-	  $(QUIET_SRAMS) tb/sky130_fd_sc_hd__sdlclkp_4.v tb/sky130_fd_sc_hd__mux2_2.v \
+	@printf '%s\n' $(RTL_FILES) $(QUIET_SRAMS) tb/sky130_fd_sc_hd__sdlclkp_4.v tb/sky130_fd_sc_hd__mux2_2.v \
 	  $(NRX5_DIR)/saft_tb.sv > $(NRX5_DIR)/files.f
 	@status=0; $(SIM) -f $(NRX5_DIR)/files.f $(SIM_OPTIONS) --top saft_tb +test=offset_nrx5 \
 	  > $(NRX5_DIR)/sim.log 2>&1 || status=$$?; \
@@ -128,8 +128,8 @@ GATES_DIR := $(SIM_DIR)/gates
 .PHONY: gates
 gates: $(QUIET_SRAMS)
 	@mkdir -p $(GATES_DIR)
-	@printf '%s\n' $(filter rtl/%,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')) \
-	  $(QUIET_SRAMS) tb/sky130_fd_sc_hd__sdlclkp_4.v tb/sky130_fd_sc_hd__mux2_2.v tb/saft_tb.sv > $(GATES_DIR)/files.f
+	@printf '%s\n' $(RTL_FILES) $(QUIET_SRAMS) tb/sky130_fd_sc_hd__sdlclkp_4.v tb/sky130_fd_sc_hd__mux2_2.v \
+	  $(SIM_BENCH) > $(GATES_DIR)/files.f
 	@status=0; $(SIM) -f $(GATES_DIR)/files.f $(SIM_OPTIONS) --top saft_tb +test=gates \
 	  > $(GATES_DIR)/sim.log 2>&1 || status=$$?; \
 	grep -h '^BENCH\|^FIGURE' $(GATES_DIR)/sim.log || true; \
