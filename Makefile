@@ -15,7 +15,9 @@ export SIGNOFF_HOME := $(abspath $(dir $(realpath $(shell command -v signoff))).
 
 PYTHON ?= python3
 TOP := saft
-DESIGN ?= design.json
+# The six-channel part is built from release 1.4's sources with eco/'s patches applied (build/eco);
+# rtl/ and tb/ stay as release 1.4 released them.
+DESIGN ?= eco/design.json
 
 # speed grade
 # The SDCs read the periods and port budgets from the mode variables of the grade's sign-off configuration,
@@ -227,16 +229,14 @@ CI_DIR := build/ci
 CI_VENV ?= $(CI_DIR)/venv
 CI_JOBS ?= 8
 CI_SIGNOFF ?= build/signoff/ci
-CI_STEPS := model cells-test abstract-view signoff signoff-100mhz eco eco-100mhz nrx5 gates mutant20 synth place cells \
+CI_STEPS := model cells-test abstract-view signoff signoff-100mhz nrx5 gates mutant20 synth place cells \
   floorplan spares equiv early early-100mhz xcheck scan-shift
 
 ci.model = $(CI_VENV)/bin/python -m pytest -p no:cacheprovider model
 ci.cells-test = $(MAKE) --no-print-directory check-cells-test check-hold-test
-ci.signoff = signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(CI_SIGNOFF) -j $(CI_JOBS)
+ci.signoff = $(MAKE) --no-print-directory eco-sources eco-cases-check eco-model-test && \
+  signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(CI_SIGNOFF) -j $(CI_JOBS)
 ci.signoff-100mhz = signoff run signoff/$(TOP)_100mhz.toml --only lock,design,bench --out $(CI_SIGNOFF)-100mhz -j $(CI_JOBS)
-ci.eco = $(MAKE) --no-print-directory eco-sources eco-cases-check eco-model-test && \
-  signoff run signoff/$(TOP)_fit_eco.toml --only lock,design,bench,mutants,coverage --out $(CI_SIGNOFF)-eco -j $(CI_JOBS)
-ci.eco-100mhz = signoff run signoff/$(TOP)_fit_eco_100mhz.toml --only lock,design,bench --out $(CI_SIGNOFF)-eco-100mhz -j $(CI_JOBS)
 ci.synth = $(MAKE) --no-print-directory synth
 ci.abstract-view = $(MAKE) --no-print-directory abstract-view-check abstract-view-test
 ci.place = $(MAKE) --no-print-directory ci-place
@@ -244,7 +244,7 @@ ci.cells = $(CHECK_CELLS) $(NETLIST) build/layout/4_global_place.v build/layout/
 ci.floorplan = $(PYTHON) scripts/check_floorplan.py $(PLACED_DEF)
 ci.spares = $(MAKE) --no-print-directory spares-test spares-fence-test
 ci.equiv = $(MAKE) --no-print-directory equiv
-ci.xcheck = $(MAKE) --no-print-directory xcheck
+ci.xcheck = $(MAKE) --no-print-directory eco-xcheck
 ci.scan-shift = $(MAKE) --no-print-directory scan-shift
 ci.nrx5 = $(MAKE) --no-print-directory nrx5-test
 ci.gates = $(MAKE) --no-print-directory gates
@@ -312,16 +312,13 @@ sources: build/layout/2_pdn.odb
 # whole sign-off of the block, rebuilt, with the project's own checks
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := build/signoff/logs
-SIGNOFF_CONFIGS := $(TOP) $(TOP)_100mhz $(TOP)_fit_eco $(TOP)_fit_eco_100mhz
+SIGNOFF_CONFIGS := $(TOP) $(TOP)_100mhz
 SIGNOFF_STEPS := signoff utilization-placed utilization-routed hold-buffers figures spares spare-figures spare-figures-test \
-  abstract-check abstract-view-check cells-final equiv-final equiv-final-test xcheck scan-shift nrx5 gates
+  abstract-check abstract-view-check cells-final equiv-final equiv-final-test xcheck xcheck-test scan-shift nrx5 gates \
+  cases-check random-start random-start-check random-start-check-test
 SIGNOFF_STEPS.$(TOP) := $(SIGNOFF_STEPS)
 # the 100 MHz grade judges the same layout, so only its sign-off runs again
 SIGNOFF_STEPS.$(TOP)_100mhz := signoff
-# release 1.5, the refused-FIT change on release 1.4's layout, judged after it in both grades
-SIGNOFF_STEPS.$(TOP)_fit_eco := signoff eco-base-test eco-checks-test eco-equiv eco-timing eco-figures eco-figures-test \
-  cells-eco eco-cases-check eco-random-start eco-views-check eco-views-test
-SIGNOFF_STEPS.$(TOP)_fit_eco_100mhz := signoff
 
 # $(call inputs,FILES) stops a step at the first file that is missing
 inputs = for file in $(1); do test -f $$file || { echo "missing $$file"; exit 1; }; done;
@@ -343,33 +340,16 @@ so.$(TOP).cells-final = $(CHECK_CELLS) $(NETLIST) build/layout/4_global_place.v 
   build/layout/final.v build/layout/final.def
 so.$(TOP).equiv-final = $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(VIEWS)/$(TOP).v EQUIV_DIR=build/equiv/final
 so.$(TOP).equiv-final-test = $(MAKE) --no-print-directory equiv-final-test
-so.$(TOP).xcheck = $(MAKE) --no-print-directory xcheck
+so.$(TOP).xcheck = $(MAKE) --no-print-directory eco-xcheck
+so.$(TOP).xcheck-test = $(MAKE) --no-print-directory eco-xcheck-test
+so.$(TOP).cases-check = $(MAKE) --no-print-directory eco-cases-check
+so.$(TOP).random-start = $(MAKE) --no-print-directory eco-random-start
+so.$(TOP).random-start-check = $(MAKE) --no-print-directory eco-random-start-check
+so.$(TOP).random-start-check-test = $(MAKE) --no-print-directory eco-random-start-check-test
 so.$(TOP).scan-shift = $(MAKE) --no-print-directory scan-shift
 so.$(TOP).nrx5 = $(MAKE) --no-print-directory nrx5-test
 so.$(TOP).gates = $(MAKE) --no-print-directory gates
 so.$(TOP).abstract-check = $(MAKE) --no-print-directory abstract-check
-so.$(TOP)_fit_eco.signoff = signoff run signoff/$(TOP)_fit_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_fit_eco
-so.$(TOP)_fit_eco_100mhz.signoff = signoff run signoff/$(TOP)_fit_eco_100mhz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-  --out build/signoff/$(TOP)_fit_eco_100mhz
-so.$(TOP)_fit_eco.eco-base-test = $(MAKE) --no-print-directory eco-base-test
-so.$(TOP)_fit_eco.eco-equiv = $(MAKE) --no-print-directory eco-equiv
-so.$(TOP)_fit_eco.eco-timing = $(MAKE) --no-print-directory eco-timing
-so.$(TOP)_fit_eco.eco-checks-test = $(MAKE) --no-print-directory eco-checks-test
-so.$(TOP)_fit_eco.eco-figures = $(MAKE) --no-print-directory eco-figures ECO_FIGURES=$(FIGURES_DIR)/eco_figures.rst
-so.$(TOP)_fit_eco.eco-figures-test = $(MAKE) --no-print-directory eco-figures-test
-so.$(TOP)_fit_eco.eco-cases-check = $(MAKE) --no-print-directory eco-cases-check
-so.$(TOP)_fit_eco.eco-random-start = $(MAKE) --no-print-directory eco-random-start
-so.$(TOP)_fit_eco.eco-views-check = $(MAKE) --no-print-directory eco-views-check
-so.$(TOP)_fit_eco.eco-views-test = $(MAKE) --no-print-directory eco-views-test
-so.$(TOP)_fit_eco.cells-eco = $(CHECK_CELLS) build/eco/synth/$(TOP).v build/eco/layout/final.v build/eco/layout/final.def
-
-# release 1.5's four-state simulation on its own RTL, and the random start of its runs, each with its bad inputs
-SIGNOFF_STEPS.$(TOP)_fit_eco += eco-xcheck eco-xcheck-test eco-random-start-check eco-random-start-check-test
-so.$(TOP)_fit_eco.eco-xcheck = $(MAKE) --no-print-directory eco-xcheck
-so.$(TOP)_fit_eco.eco-xcheck-test = $(MAKE) --no-print-directory eco-xcheck-test
-so.$(TOP)_fit_eco.eco-random-start-check = $(MAKE) --no-print-directory eco-random-start-check
-so.$(TOP)_fit_eco.eco-random-start-check-test = $(MAKE) --no-print-directory eco-random-start-check-test
-
 # $(call signoff_step,CONFIG,STEP) runs a step of a configuration with its log. Sign-off passes with
 # its pass line, or open when every item that fails is listed in signoff/pending.
 define signoff_step
@@ -399,7 +379,7 @@ endef
 # hold buffers at most release 1.1's share of the cell area, the target of release 1.2, kept below the 8% limit
 HOLD_BUFFER_TARGET := 2.88
 
-signoff: synth count place gds views clock-report eco-layout eco-views eco-picture
+signoff: synth count place gds views clock-report
 	$(signoff_checks)
 
 # release 1.6, the seven-channel derivative, after release 1.5's steps

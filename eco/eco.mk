@@ -24,6 +24,9 @@ $(ECO)/rtl/.patched &: $(ECO)/sources.sha
 
 eco-sources: $(ECO)/rtl/.patched
 
+# the six-channel part's synthesis and simulations read the patched copy
+$(SYNTH_DIR)/synth.sha nrx5 gates: $(ECO)/rtl/.patched
+
 # the patched design through release 1.4's synthesis
 eco-synth: $(ECO)/rtl/.patched
 	$(MAKE) --no-print-directory synth DESIGN=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH)

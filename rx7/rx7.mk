@@ -13,7 +13,7 @@ RX7_ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch eco/gen_cases.patc
 RX7_PATCHES = $(wildcard rx7/rtl.patch rx7/tb.patch rx7/checks.patch rx7/model.patch rx7/gen_cases.patch rx7/flow.patch)
 # The derivative's placement repair gives slack beyond its target to area, which keeps the placed
 # cells inside the utilization window (run rx7-close-3).
-RX7_MAKE = $(MAKE) --no-print-directory -C $(RX7) GRADE=$(TOP)_rx7_100mhz PNR_PLACE_REPAIR=tools/place_repair.tcl
+RX7_MAKE = $(MAKE) --no-print-directory -C $(RX7) GRADE=$(TOP)_rx7_100mhz DESIGN=design.json PNR_PLACE_REPAIR=tools/place_repair.tcl
 
 .PHONY: rx7-sources rx7-synth rx7-count
 

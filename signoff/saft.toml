@@ -1,5 +1,5 @@
 include = ["signoff/saft.limits.toml", "signoff/saft.sources.toml", "signoff/saft.common.toml"]
-design = "design.json"
+design = "eco/design.json"
 patience = 3
 
 [vars]
@@ -33,7 +33,7 @@ vars = { SAFT_CORE_PERIOD_NS = "12.5", SAFT_SHIFT_PERIOD_NS = "40.0", SAFT_TESTE
 # the twelve runs that sign-off allows. make signoff runs them as well.
 [[extra_bench]]
 top = "saft_tb"
-files = ["tb/saft_tb.sv"]
+files = ["build/eco/tb/saft_tb.sv"]
 plusargs = ["+test=gates"]
 
 # release 1.3 goals: the 80 MHz product keeps release 1.2's power, as run signoff-8

@@ -1,5 +1,5 @@
 include = ["signoff/saft_100mhz.limits.toml", "signoff/saft.sources.toml", "signoff/saft.common.toml"]
-design = "design_100mhz.json"
+design = "eco/design_100mhz.json"
 patience = 3
 
 [vars]
@@ -34,5 +34,5 @@ vars = { SAFT_CORE_PERIOD_NS = "10.0", SAFT_SHIFT_PERIOD_NS = "40.0", SAFT_TESTE
 # the sample clock's half period.
 [[extra_bench]]
 top = "saft_tb"
-files = ["tb/saft_tb.sv"]
+files = ["build/eco/tb/saft_tb.sv"]
 plusargs = ["+test=gates +adc_half_ns=10.0"]
