@@ -35,3 +35,15 @@
        if (o_curve === 1'b0)
          fit_saw_low = 1'b1;
        else if (o_curve !== 1'b1)
+@@ -765,8 +766,9 @@
+           $display("cycle %0d: second edge of the core reset, cmd_ready %b vox_valid %b", cycle,
+                    o_ready, o_vox_valid);
+         check_vox(1);
+-        if (executing === 1'b1 && o_ready === 1'b1)
+-          executing = 1'b0;
++        // the registers clear at the next edge, so a word taken there would be lost
++        if (o_ready !== 1'b0)
++          fail($sformatf("cmd_ready %b after the second edge of the core reset", o_ready));
+       end
+       default: begin
+         check_vox(0);
