@@ -72,7 +72,7 @@
       "+test=frames",
       "+test=commands +cases=eco/cases",
       "+test=capture",
-      "+test=core_reset",
+      "+test=core_reset +cases=eco/cases",
       "+test=adc_reset",
       "+test=reset_min +cases=eco/cases",
       "+test=offset",

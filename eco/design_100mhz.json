@@ -72,7 +72,7 @@
       "+test=frames +adc_half_ns=10.0",
       "+test=commands +cases=eco/cases +adc_half_ns=10.0",
       "+test=capture +adc_half_ns=10.0",
-      "+test=core_reset +adc_half_ns=10.0",
+      "+test=core_reset +cases=eco/cases +adc_half_ns=10.0",
       "+test=adc_reset +adc_half_ns=10.0",
       "+test=reset_min +cases=eco/cases +adc_half_ns=10.0",
       "+test=offset +adc_half_ns=10.0",

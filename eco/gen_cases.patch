@@ -157,7 +157,38 @@
  
  def run_capture(c):
      rng = c.rng
-@@ -1257,6 +1289,82 @@
+@@ -1084,6 +1116,30 @@
+     c.frame(-96, 24, 8, 8, 24, 24, refused=False)
+     c.check()
+ 
++    # cmd_ready is low from the second edge after the reset falls, so an ELEMENT sent in the
++    # cycle after that edge waits through the reset
++    c.mark('ELEMENT in the cycle after the second edge of a core reset')
++    c.core_reset(delay=3100, cycles=8)
++    c.idle(2)
++    c.send(sm.elem_cmd(1, 7), refused=False)
++    c.reset_wait()
++    c.check()
++
++    c.mark('frame with the ELEMENT that waited through the reset')
++    for e, x in enumerate(ELEMENTS):
++        if e != 1:
++            c.send(sm.elem_cmd(e, x), refused=False)
++    for channel in range(c.model.n_rx):
++        c.send(sm.weight_cmd(channel, rng.randint(1, 1023)), refused=False)
++    c.fit(curve_pairs(rng, BASE_CURVE, 4), accepted=True)
++    c.capture(traces[1])
++    c.check()
++    lost = copy.deepcopy(c.model)
++    lost.x_e[1] = 0
++    assert c.model.x_e[1] == 7
++    c.telling_frame([lost])
++    c.check()
++
+ 
+ def run_adc_reset(c):
+     rng = c.rng
+@@ -1257,6 +1313,82 @@
              c.frame(*grid, refused=False)
              c.check()
  
@@ -240,7 +271,7 @@
  
  def random_command(c):
      rng = c.rng
-@@ -1746,10 +1854,11 @@
+@@ -1746,10 +1878,11 @@
      parser = argparse.ArgumentParser(description='Write the testbench cases from the model.')
      parser.add_argument('runs', nargs='*')
      parser.add_argument('--out', type=Path, help='folder for the case files')
