@@ -87,7 +87,8 @@ Any other opcode is refused. A command is refused, with no other effect, when:
 * ``FRAME`` has ``nx`` or ``nz`` equal to 0 or above 4096, or ``z0`` below
   ``z_min``, or a last depth ``z0 + (nz - 1) * z_step`` above 4095, or a last
   position ``x0 + (nx - 1) * x_step`` above 2047, or finds
-  ``stat_curve_valid`` or ``stat_trace_valid`` low.
+  ``stat_curve_valid`` or ``stat_trace_valid`` low in the cycle after its last
+  word is taken.
 
 A command with body words takes all of them and is refused after the last.
 A refused frame issues no sum.
@@ -133,8 +134,8 @@ frame's voxels are in flight.
 Flow control
 ------------
 
-``cmd_ready`` is high exactly when ``core_clk``'s domain is out of reset and
-no command is executing. Configuration commands (``ELEMENT``, ``WEIGHT``,
+``cmd_ready`` is high when the synchronised core reset is low and no command
+is executing. Configuration commands (``ELEMENT``, ``WEIGHT``,
 ``ZMIN``, ``OFFSET``, ``CALCLR``) execute in the cycle after their word is
 taken, so they can be sent back to back. The other commands hold ``cmd_ready``
 low from the cycle after their last word is taken until they end:
@@ -143,10 +144,13 @@ low from the cycle after their last word is taken until they end:
 Command        Ends
 =============  ==============================================================
 ``CALPAIR``    when the pair has been added, within 24 cycles
-``FIT``        when the curve has been written, or when the fit is rejected
+``FIT``        when the curve has been written, or when the fit is rejected,
+               within 6,088 cycles of the edge at which ``FIT`` was taken
 ``CAPTURE``    one cycle after the 512th word is written, or when the capture
                times out (``cmd_ready`` is high 16,385 cycles after the edge at
                which ``CAPTURE`` was taken), or when an ``adc_rst_n`` aborts it
+               (``cmd_ready`` is high from the fourth rising edge of
+               ``core_clk`` after ``adc_rst_n`` falls)
 ``FRAME``      in the cycle after its ``vox_last`` sum has left. When
                ``vox_last`` is high in cycle T, ``cmd_ready`` is high in cycle
                T + 1
@@ -158,8 +162,9 @@ Body words are taken while ``cmd_ready`` is high, with any gap between them.
 Status
 ------
 
-``stat_busy`` is high while a command holds ``cmd_ready`` low, and low in
-reset.
+``stat_busy`` is high while a command holds ``cmd_ready`` low. A core reset
+clears it at the third rising edge of ``core_clk`` after ``core_rst_n``
+falls.
 
 ``stat_cmd_error`` is high from the cycle in which ``cmd_ready`` is high again
 after a refused command until the next header word is taken.
@@ -172,7 +177,8 @@ it writes the curve and sets it when it ends. A rejected fit leaves it, and the
 curve, as they were.
 
 ``stat_trace_valid`` is low after either reset. ``CAPTURE`` clears it when it
-is taken, and the capture sets it when its 512th word is written.
+is taken, and the capture sets it one cycle after its 512th word is written,
+together with ``cmd_ready``.
 
 Calibration and fit
 -------------------
@@ -206,9 +212,14 @@ discarded while no capture is armed.
 
 A capture times out, ending with ``stat_trace_valid`` low, when its 512th word
 has not been stored 16,384 ``core_clk`` cycles after ``CAPTURE`` was taken.
-A ``CAPTURE`` taken while ``adc_rst_n`` is low, or while its release is still
-crossing to ``core_clk``, is armed and completes once samples flow.
 This covers both a missing ``smp_first`` and a stream that stops part way.
+A word is stored at most one ``adc_clk`` and six ``core_clk`` cycles after the
+``adc_clk`` edge that takes it.
+
+A ``CAPTURE`` taken at the first or second rising edge of ``core_clk`` after
+``adc_rst_n`` falls is aborted by it. One taken later, while ``adc_rst_n`` is
+low or while its release is still crossing to ``core_clk``, is armed and
+completes once samples flow.
 
 Imaging
 -------
@@ -246,8 +257,9 @@ copy's port 0                               frame never run together
 port 1 of curve copy 3                      unused, chip select inactive
 ``smp_first`` within 8 ``adc_clk`` cycles   either starts the capture or is
 before ``CAPTURE`` is taken                 discarded (the order is free)
-sample words in the first 8 ``adc_clk``     either taken or discarded (free)
-cycles after a reset ends
+sample words in the first 8 ``adc_clk``     discarded until the sample input
+cycles after a reset pin rises              is enabled, and every later word
+                                            taken
 ``adc_rst_n`` during a capture              the capture ends with
                                             ``stat_trace_valid`` low
 ``adc_rst_n`` during a frame or fit         no effect on the frame or fit, and
@@ -261,20 +273,26 @@ Resets
 
 ``core_rst_n`` is synchronised on ``core_clk`` for both assertion and release.
 The synchronised reset is high from the second rising edge of ``core_clk``
-after ``core_rst_n`` falls, so every register clears at the third edge, and it
-is low from the second edge after ``core_rst_n`` rises, so ``cmd_ready`` is
-first high after the third. ``core_clk`` must run
-during the reset. A core reset clears every register above, the curve-valid
-and trace-valid flags, the sample FIFO and any frame, fit or capture in flight.
+after ``core_rst_n`` falls, and ``cmd_ready`` is low from that edge. Every
+register clears at the third edge, at which no word is taken. In the cycle
+between the second and third edges the status flags and the ``vox_`` outputs
+run on, and a sum that leaves in that cycle is whole and correct. The
+synchronised reset is low from the second edge after ``core_rst_n`` rises, so
+``cmd_ready`` is first high after the third. ``core_clk`` must run during the
+reset. A core reset clears every register above, the curve-valid and
+trace-valid flags, the sample FIFO and any frame, fit or capture in flight.
 A frame cut short ends without ``vox_last``, and the ``vox_`` outputs are low
-from the edge at which the reset takes effect. Sums before that edge are whole
-and correct. The compounding block resynchronises on the next ``vox_first``.
+from the third edge. The compounding block resynchronises on the next
+``vox_first``.
 
-``adc_rst_n`` clears the sample input stage asynchronously. On ``core_clk``,
-two to three cycles after it falls, it aborts a capture, clears
-``stat_trace_valid`` and the sample FIFO, and keeps the configuration and the
-curve. Samples are discarded while either reset is
-asserted.
+``adc_rst_n`` clears the sample input stage asynchronously and reaches
+``core_clk`` through two synchroniser stages. The capture and the read side of
+the sample FIFO are reset at the third rising edge of ``core_clk`` after
+``adc_rst_n`` falls. ``stat_trace_valid`` falls, and ``cmd_ready`` rises after
+an aborted capture, at the fourth rising edge of ``core_clk`` after
+``adc_rst_n`` falls, three to four cycles after it. The configuration, the
+curve and the trace banks keep their content. Samples are discarded while
+either reset is asserted.
 
 Each reset must be held low for at least 8 ``core_clk`` cycles (100 ns, 4
 ``adc_clk`` cycles). The two resets may overlap in any way.
