@@ -150,6 +150,10 @@ and ``dD_k`` in bits 12:0 (signed, the step to the next point, times 2^14)::
     D = D_k + ((f * dD_k) >> 8)                    # D times 2^14
     t = (z * D) >> 10                              # one-way delay, samples times 2^4
 
+Between the 1/64 steps of tau the delay follows z times the chord of ``D``,
+which near a sharp minimum of ``D^2`` that the acceptance admits (A near 64,
+vertex value near 1/256) lies up to about 41% above ``z D(tau)``.
+
 Pair index and weight
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -245,10 +249,11 @@ fit. The model is accepted when all of these hold, in exact integers::
         2^8 A_f <= A_f * B_f - C_f^2 <= 2^24 A_f       # vertex value, times A_f
 
 The bounds 2^8 and 2^24 are ``D_min^2 = 1/256`` and ``D_max^2 = 256`` with 16
-fraction bits. ``D_max`` follows from the largest sample index that a pair can
-reach at ``z_min``: two one-way delays of ``16 * D`` must stay within 511
-samples, so ``D_max = 16`` samples per LU. ``D_min = 1/16`` keeps the square
-root and the curve word's range analysis finite.
+fraction bits. ``D_max = 16`` samples per LU follows from the largest sample
+index that a pair can reach at ``z_min = 16``. There its two one-way delays of
+``16 * D`` reach at most 512 samples, one past the trace, where a pair
+contributes 0. ``D_min = 1/16`` keeps the square root and the curve word's
+range analysis finite.
 
 Curve tabulation
 ~~~~~~~~~~~~~~~~
@@ -506,14 +511,17 @@ only:
 
 * the smallest and largest drive strength of every function, so a function
   with one or two drives loses them all;
-* every AND-OR and OR-AND gate with four or five inputs, plain and inverting;
+* every cell with four or five inputs whose Liberty function is an AND-OR or
+  OR-AND form, plain or inverting, with its inputs inverted or not;
 * the delay cells (``dlygate``, ``dlymetal``, ``clkdlybuf``);
 * every standalone latch.
 
 Clock gates, scan flops, tie cells, antenna diodes, taps, fill and decap are
 kept whatever their drive. The script writes the approved list, the dont-use
 list that synthesis and every repair step take, and a report of each removal.
-The rules remove 292 of the library's 437 cells. The ``lpflow`` cells that stay
+The six-input ``a222oi`` and ``mux4`` lie outside the AND-OR rule, so
+``a222oi`` goes by the drive rule and ``mux4`` keeps its middle drive.
+The rules remove 296 of the library's 437 cells. The ``lpflow`` cells that stay
 on the list need a keep-alive rail or a second supply that the block's grid
 lacks, so synthesis and layout bar them as well.
 ``scripts/check_cells.py`` fails on any instance outside the approved list in
