@@ -8,10 +8,10 @@ SYNTH_EFFORT ?= high
 # place and route: $(PNR) SCRIPT
 PNR_THREADS ?= 4
 PNR = laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
-# settings of the router's own that setup repair on the placement can take,
-# with PNR_PLACE_REPAIR=tools/place_repair.tcl (runs area-1 and rtl-1); the
-# derivative's layout takes them (run rx7-close-3)
-PNR_PLACE_REPAIR ?=
+# settings of the router's own that setup repair on the placement takes (runs area-1, rtl-1 and
+# rx7-close-3). Both parts take them since the cell list lost the mixed-polarity AND-OR gates: without
+# them the six-channel placement came to 48.95% of the free L area (run r17-place-1).
+PNR_PLACE_REPAIR ?= tools/place_repair.tcl
 
 # open tools, for pictures and what the router cannot read
 OPENROAD = openroad -exit -no_init -threads $(PNR_THREADS)
