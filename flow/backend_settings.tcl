@@ -51,9 +51,12 @@ set sram_late_pattern u_trace*
 set sram_late_buffer sky130_fd_sc_hd__clkbuf_4
 set sram_late_stages 2
 set sram_late_limit 0.9
-# setup margin of the repair after the tree, for what routing takes: release
-# 1.2 left the tree stage at +0.065 ns and came to -0.054 ns at global route
-set cts_setup_margin 0.3
+# setup margin of the repair after the tree, for what routing takes. The
+# placement gives slack beyond its target to area, to keep inside the
+# utilization window, and global routing then took 1.08 ns from the tree
+# stage's slack on the derivative's time units (run rx7-close-3) and 0.62 ns
+# on the six-channel part (run r17-close-1)
+set cts_setup_margin 1.0
 # hold margin for the gap between these parasitics and sign-off's extraction.
 # With 0.10 ns, release 1.2 ended with +0.115 ns of hold at ff in sign-off and
 # hold buffers over 3.4% of the cell area, so the margin is 0.05 ns.
@@ -91,6 +94,9 @@ set extract_command {openroad -no_splash -no_init -threads 1 -exit}
 # eco on the routed database
 set eco_repair_margin 5
 set eco_check_margin 2
+# a net routed over this many times the span of its pins gets a buffer on its route
+set eco_detour_ratio 3.0
+set eco_detour_buffer sky130_fd_sc_hd__buf_8
 set eco_report_rows 200
 # The slack that the eco keeps on sign-off's extraction. The route stage
 # repairs hold on the extracted wires with no margin, and its hold slack

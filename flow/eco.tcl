@@ -177,6 +177,55 @@ foreach row $before {
   dict set resized_drivers $name "$master to $larger, for $pin_name"
 }
 
+# Detoured nets
+# A net that the router took round the curve group can be several times longer
+# than the span of its pins. The repair buffers it along the direct path, across
+# the macros, and leaves it over its limit (run rx7-close-3). Each such net gets
+# a buffer at the point of its route farthest from its pins.
+set detours {}
+foreach row $before {
+  set pin [get_pins -quiet [lindex $row 2]]
+  if {$pin eq ""} { continue }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL" || [dict exists $detours [$net getName]] || [$net getWire] eq "NULL"} { continue }
+  set drivers {}
+  set points {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { continue }
+    lappend points [list $x $y]
+    if {[$iterm isOutputSignal]} { lappend drivers $iterm }
+  }
+  if {[llength $drivers] != 1 || [llength $points] < 2} { continue }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set length [[$net getWire] getLength]
+  if {$length <= $eco_detour_ratio * $span} { continue }
+
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set best {}
+  set best_distance -1
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {[catch {$decoder getPoint} point] || [llength $point] != 2} { continue }
+    lassign $point px py
+    set nearest [tcl::mathfunc::min {*}[lmap pin_point $points {
+      expr {abs($px - [lindex $pin_point 0]) + abs($py - [lindex $pin_point 1])}
+    }]]
+    if {$nearest > $best_distance} {
+      set best_distance $nearest
+      set best $point
+    }
+  }
+  set driver_master [[[lindex $drivers 0] getInst] getMaster]
+  set master [expr {[string match *__buf_* [$driver_master getName]] ? [$driver_master getName] : $eco_detour_buffer}]
+  set location [lmap value $best { ord::dbu_to_microns $value }]
+  insert_buffer -buffer_cell $master -net [$net getName] -location $location -buffer_name eco_detour
+  dict set detours [$net getName] [format "%s, %.0f um routed for a span of %.0f um, %s at (%.1f %.1f)" \
+    [lindex $row 2] [ord::dbu_to_microns $length] [ord::dbu_to_microns $span] $master {*}$location]
+}
+
 without_case { repair_design -slew_margin $eco_repair_margin -cap_margin $eco_repair_margin }
 if {[worst_slack -max -scene slow] < $eco_setup_margin} { repair_timing -setup -setup_margin $eco_setup_margin }
 set hold_count 0
@@ -290,6 +339,7 @@ stage_report "after the eco" {
   puts "  pins of the first list, as they are now"
   print_rows $watched
   dict for {name entry} $resized_drivers { puts "    driver $name $entry" }
+  dict for {name text} $detours { puts "  detoured net $name: $text" }
   puts "  cells resized or moved [llength $changed_cells], added [llength $added_cells], removed [llength $removed_cells], nets routed anew [dict size $rerouted]"
   foreach entry $changed_cells { puts "    $entry" }
   foreach entry $added_cells { puts "    added $entry" }
