@@ -100,7 +100,7 @@ $(LAYOUT)/3_scan_swap.odb $(LAYOUT)/3_scan_swap.def &: $(LAYOUT_STAMPS)/3_scan_s
 	$(call layout_step,3_scan_swap,$(LAYOUT_ENV) $(PNR) flow/scan_swap.tcl)
 
 # global placement, the chains stitched by place, then repair and legal places
-GLOBAL_PLACE_INPUTS = flow/place.tcl flow/read_regions.tcl flow/lane_regions.tcl flow/checks.tcl $(LAYOUT_SETTINGS) $(LAYOUT_PLAN) \
+GLOBAL_PLACE_INPUTS = flow/place.tcl flow/read_regions.tcl flow/lane_regions.tcl flow/unit_regions.tcl flow/checks.tcl $(LAYOUT_SETTINGS) $(LAYOUT_PLAN) \
   $(LAYOUT)/3_scan_swap.odb $(LAYOUT_TIMING)
 
 $(LAYOUT_STAMPS)/4_global_place.sha: $(LAYOUT)/3_scan_swap.odb $(LAYOUT_PLAN) $(LAYOUT_DONT_USE) $(LAYOUT_SRAM_LIBS) FORCE

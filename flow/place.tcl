@@ -37,6 +37,7 @@ if {$step eq "global"} {
   check_macros $core_polygon $macro_halo
   source flow/read_regions.tcl
   if {$lane_regions} { source flow/lane_regions.tcl }
+  if {[llength $unit_regions]} { source flow/unit_regions.tcl }
   global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0 -overflow $place_overflow
   write_db $build_dir/4_global_place.odb
   write_def $build_dir/4_global_place.def

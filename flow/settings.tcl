@@ -130,6 +130,8 @@ set place_overflow 0.05
 set setup_margin 0.0
 set case_ports {scan_en test_mode}
 set lane_regions 0
+# registers held to a box, each as {pattern x0 y0 x1 y1}
+set unit_regions {}
 if {[info exists ::env(SAFT_LANE_REGIONS)]} { set lane_regions $::env(SAFT_LANE_REGIONS) }
 set place_repair_settings ""
 if {[info exists ::env(SAFT_PLACE_REPAIR)]} { set place_repair_settings $::env(SAFT_PLACE_REPAIR) }

@@ -57,9 +57,11 @@ if {$scan_enable eq "NULL"} {
   error "spares: port $scan_enable_port has no net"
 }
 
-# fences by box, with the cell area that each holds
+# fences by box, with the cell area that each holds. A region that lets
+# other cells in is no fence.
 set fences {}
 foreach region [$block getRegions] {
+  if {[$region getRegionType] ne "EXCLUSIVE"} { continue }
   set area 0.0
   foreach box [$region getBoundaries] {
     set area [expr {$area + double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]

@@ -18,7 +18,8 @@ def plain(name):
 
 
 def read_regions(path):
-    """Fence boxes by region name, and the region of each component that has one."""
+    """Fence boxes by region name, and the fence of each component that has one. A region of another
+    type (a unit's registers held to a box) lets other cells in, so it is no fence."""
     with open(path) as handle:
         lines = handle.readlines()
     units = 1000.0
@@ -29,12 +30,14 @@ def read_regions(path):
             break
     boxes = {}
     for tokens in def_statements(lines, "REGIONS"):
+        if "TYPE" not in tokens or tokens[tokens.index("TYPE") + 1] != "FENCE":
+            continue
         numbers = [float(t) / units for t in tokens if re.fullmatch(r"-?\d+", t)]
         boxes.setdefault(tokens[1], []).extend(
             (numbers[i], numbers[i + 1], numbers[i + 2], numbers[i + 3]) for i in range(0, len(numbers) - 3, 4))
     member = {}
     for tokens in def_statements(lines, "COMPONENTS"):
-        if "REGION" in tokens:
+        if "REGION" in tokens and tokens[tokens.index("REGION") + 1] in boxes:
             member[plain(tokens[1])] = tokens[tokens.index("REGION") + 1]
     return boxes, member
 
