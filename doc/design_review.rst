@@ -24,7 +24,7 @@ R2-1 to R2-4.
      - high
      - D^2 is tested against [1/256, 256] at tau = -2, 2 and the vertex before
        any curve write, so D lies in [1/16, 16].
-     - ``doc/ranges.rst``; model tests of the review's pair sets and of fits
+     - the range analysis; model tests of the review's pair sets and of fits
        just inside and outside each bound; bench run ``fit``.
    * - DR-2
      - A weight write, an element move or a capture arm just after the last

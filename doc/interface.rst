@@ -5,7 +5,7 @@ The block is configured and driven over one 32-bit valid/ready command stream
 on ``core_clk``. Samples arrive from the ADC capture neighbour on ``adc_clk``,
 and voxel partial sums leave on ``core_clk``. This document gives everything
 that can be seen at the ports, in enough detail to verify the block from it.
-Arithmetic and internal structure are in the specification (``spec.rst``).
+Arithmetic and internal structure are in the specification.
 
 Ports
 -----
