@@ -44,13 +44,15 @@ $(LAYOUT)/9_route.odb $(LAYOUT)/9_route.def $(LAYOUT)/route_detail.rpt $(LAYOUT)
 	@echo "router violations by pass: $$(grep -o 'Number of violations = [0-9]*' $(LAYOUT)/logs/9_route.log | awk '{print $$NF}' | paste -sd ' ')"
 	@sed -n '/== routed, extracted wires/,/^$$/p' $(LAYOUT)/route_detail.rpt
 
-# repair of the routed block on the sign-off extraction rules
+# repair of the routed block on the sign-off extraction rules, in up to eco_rounds rounds
+ECO_ROUNDS := $(shell seq $(shell sed -n 's/^set eco_rounds \([0-9]*\)$$/\1/p' flow/backend_settings.tcl))
 $(LAYOUT_STAMPS)/9_eco.sha: $(LAYOUT)/9_route.odb FORCE
 	$(call stamp,flow/eco.tcl $(BACKEND_SETTINGS) $(LAYOUT)/9_route.odb $(LAYOUT)/route_check.rpt \
 	  $(BACKEND_TIMING) $(EXTRACTION),$(LAYOUT_ENV))
 
 $(LAYOUT)/9_eco.odb $(LAYOUT)/9_eco.def $(LAYOUT)/eco.rpt $(LAYOUT)/eco_check.rpt &: $(LAYOUT_STAMPS)/9_eco.sha
-	$(call layout_step,9_eco,$(LAYOUT_ENV) $(PNR) flow/eco.tcl)
+	$(call layout_step,9_eco,( for round in $(ECO_ROUNDS); do rm -f $(LAYOUT)/eco_again; \
+	  $(LAYOUT_ENV) SAFT_ECO_ROUND=$$round $(PNR) flow/eco.tcl || exit 1; test -e $(LAYOUT)/eco_again || exit 0; done; exit 1 ))
 	@touch $(LAYOUT)/9_eco.odb $(LAYOUT)/9_eco.def $(LAYOUT)/eco.rpt $(LAYOUT)/eco_check.rpt
 	@sed -n '/== after the eco/,/^$$/p' $(LAYOUT)/eco.rpt
 

@@ -94,6 +94,10 @@ set extract_command {openroad -no_splash -no_init -threads 1 -exit}
 # eco on the routed database
 set eco_repair_margin 5
 set eco_check_margin 2
+# Rerouting the repaired nets through the crowded channels beside the curve
+# SRAMs can leave a new pin over its limit, so a round that leaves only such
+# pins is followed by another, up to this many (run r17-rx7-5)
+set eco_rounds 3
 # a net routed over this many times the span of its pins gets a buffer on its route
 set eco_detour_ratio 3.0
 set eco_detour_buffer sky130_fd_sc_hd__buf_8

@@ -2,7 +2,15 @@ source flow/settings.tcl
 source flow/checks.tcl
 source flow/backend_settings.tcl
 set_thread_count $threads
-read_db $build_dir/9_route.odb
+
+# The first round starts from the route stage, each later one from the round
+# before, which left only pins near a limit.
+set eco_round 1
+if {[info exists ::env(SAFT_ECO_ROUND)]} { set eco_round $::env(SAFT_ECO_ROUND) }
+set eco_input [expr {$eco_round == 1 ? "9_route" : "9_eco"}]
+set routed_check [expr {$eco_round == 1 ? "route_check.rpt" : "eco_check.rpt"}]
+file delete $build_dir/eco_again
+read_db $build_dir/$eco_input.odb
 set block [ord::get_db_block]
 
 read_corners
@@ -103,6 +111,7 @@ proc larger_buffer {master} {
 }
 
 set report $build_dir/eco.rpt
+if {$eco_round > 1} { file rename -force $report $build_dir/eco_round[expr {$eco_round - 1}].rpt }
 close [open $report w]
 
 # Pins over or near a limit, and slack under its margin, on sign-off's
@@ -134,14 +143,14 @@ stage_report "routed, before the eco" {
   report_corners
 }
 
-set routed_markers [checker_markers $build_dir/route_check.rpt]
+set routed_markers [checker_markers $build_dir/$routed_check]
 if {[llength $before] == 0 && [llength $slack_before] == 0} {
   stage_report "after the eco" {
     puts "  nothing to change: no pin within $eco_check_margin% of a limit, setup slack $eco_setup_margin ns and hold slack $eco_hold_margin ns or more"
     puts "  checker markers $routed_markers, as routed"
     report_corners
   }
-  file copy -force $build_dir/route_check.rpt $build_dir/eco_check.rpt
+  if {$routed_check ne "eco_check.rpt"} { file copy -force $build_dir/$routed_check $build_dir/eco_check.rpt }
   write_db $build_dir/9_eco.odb
   write_def $build_dir/9_eco.def
   exit
@@ -360,6 +369,11 @@ if {$faults > 0} { lappend failures "$faults wiring faults" }
 if {$antennas > 0} { lappend failures "$antennas antenna violations" }
 if {$markers > $routed_markers} { lappend failures "checker markers up from $routed_markers to $markers" }
 if {[llength $after]} { lappend failures "[llength $after] pins over or within $eco_check_margin% of a limit" }
+if {[llength $failures] == 1 && [llength $after] && $eco_round < $eco_rounds} {
+  close [open $build_dir/eco_again w]
+  puts "eco: round $eco_round leaves [llength $after] pins over or within $eco_check_margin% of a limit, and another round follows"
+  exit
+}
 if {[llength $failures]} {
   file delete $build_dir/9_eco.odb $build_dir/9_eco.def
   error "eco: [join $failures {, }]"
