@@ -20,16 +20,16 @@ $(ECO_XCHECK_TB): tb/xcheck_tb.sv eco/xcheck.patch
 eco-xcheck: $(ECO)/rtl/.patched $(ECO_XCHECK_TB)
 	@$(MAKE) --no-print-directory xcheck XCHECK_RTL=$(ECO)/rtl XCHECK_TB=$(ECO_XCHECK_TB) XCHECK_DIR=$(ECO_XCHECK_DIR)
 
-# release 1.4's RTL under the patched bench, and release 1.5's RTL under the unpatched one, must both
-# fail, and at the FIT without pairs
+# release 1.4's RTL (design.json) under the patched bench, and the patched RTL under the unpatched
+# bench, must both fail, and at the FIT without pairs
 ECO_XCHECK_TEST := $(SIM_DIR)/eco-xcheck-test
 ECO_XCHECK_EXPECTED := XCHECK FAIL: FIT without pairs
 
 eco-xcheck-test: $(ECO)/rtl/.patched $(ECO_XCHECK_TB)
 	@mkdir -p $(ECO_XCHECK_TEST)
 	@for case in base unpatched; do \
-	  if [ $$case = base ]; then rtl=rtl; bench=$(ECO_XCHECK_TB); else rtl=$(ECO)/rtl; bench=tb/xcheck_tb.sv; fi; \
-	  status=0; $(MAKE) --no-print-directory xcheck XCHECK_RTL=$$rtl XCHECK_TB=$$bench XCHECK_DIR=$(ECO_XCHECK_TEST)/$$case \
+	  if [ $$case = base ]; then design=design.json; bench=$(ECO_XCHECK_TB); else design=$(ECO_DESIGN); bench=tb/xcheck_tb.sv; fi; \
+	  status=0; $(MAKE) --no-print-directory xcheck DESIGN=$$design XCHECK_TB=$$bench XCHECK_DIR=$(ECO_XCHECK_TEST)/$$case \
 	    > $(ECO_XCHECK_TEST)/$$case.log 2>&1 || status=$$?; \
 	  if [ $$status -eq 0 ] || ! grep -q '^$(ECO_XCHECK_EXPECTED)' $(ECO_XCHECK_TEST)/$$case/xcheck.log; then \
 	    tail -n 5 $(ECO_XCHECK_TEST)/$$case.log; echo "eco-xcheck-test: the $$case case did not fail at the FIT without pairs"; exit 1; fi; \
