@@ -194,9 +194,11 @@ def nearest(points, x, y):
 def plan(floor, values):
     reach = setting(values, "spare_bulk_reach") - setting(values, "spare_reach_margin")
     fenced = set(floor.member)
-    # global placement leaves a few registers over the macros, which legalization moves out
+    # Global placement leaves a few registers over the macros or in the notch, outside the L, which
+    # legalization moves in. A cluster anchored on one of those would land far from any register.
     bulk = [(n, x, y) for n, x, y in floor.registers
-            if floor.channel_of(x, y) is None and not any(inside(box, x, y) for _, box in floor.halos)]
+            if floor.channel_of(x, y) is None and not any(inside(box, x, y) for _, box in floor.halos)
+            and any(x0 <= x <= x1 for x0, x1 in cross_spans(floor.core, y))]
     if not bulk:
         raise LayoutError("no register lies outside the channels")
 
