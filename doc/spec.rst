@@ -72,7 +72,11 @@ sequencer      400          407
 
 The decoder, capture, sample FIFO, memory wrappers and flag lines take the
 rest. The whole design synthesized to 36,995 logic cells in run synth-1 and
-36,915 in release 1.2. No unit is padded or cut to meet its plan.
+36,915 in release 1.2. No unit is padded or cut to meet its plan. On the cell
+list of release 1.7, which removes the mixed-polarity four-input AND-OR and
+OR-AND gates, the same design synthesizes to 41,489 standard cells, 9.2% over
+the plan of 38,000, because the 3,591 such gates of release 1.4's netlist are
+each built from two or three smaller cells (run r17-close-1).
 
 Per-voxel pipeline
 ------------------
@@ -590,10 +594,8 @@ chip's.
 Spare cells
 -----------
 
-Release 1.4 is a new base with release 1.3's function, chip view and both
-grades, and with spare cells spread over the logic, so that a later fix can
-be made in the metal and via layers alone. Nothing in the RTL, the bench or
-synthesis changes. The spares come in two kinds of cluster, from the approved
+Each layout since release 1.4 has spare cells spread over the logic, so that
+a later fix can be made in the metal and via layers alone. The spares come in two kinds of cluster, from the approved
 list at the middle drive strengths:
 
 ================  ============  =============  =============================================
@@ -627,13 +629,16 @@ that budget:
 * ``scripts/spares.py plan`` reads the globally placed DEF. A channel is a
   free strip beside a macro halo, at least a row high and narrower than
   50 um, between halos or between a halo and the core edge. A bulk register
-  is one outside the channels and halos. Full clusters are seeded at the
+  is one outside the channels and halos. A register that global placement
+  leaves in the notch, outside the L, is taken at the nearest point of the
+  core's edge, where legalization puts it. Full clusters are seeded at the
   bulk register farthest from those placed so far, each step settled by
   moving every cluster to the register nearest the centroid of the registers
   it serves, until every bulk register lies within 185 um (the 200 um less a
   margin for the detailed placer's moves); clusters that the others make
   redundant are then dropped. Each full cluster stands on a register outside
-  the read-data fences. Each channel of length L gets ceil(L / 300 um)
+  the read-data fences. Only exclusive regions are fences: a unit's registers
+  held to a box (``unit_regions``) let spares in. Each channel of length L gets ceil(L / 300 um)
   small clusters at even spacing. The plan fails if it needs more than the
   budget.
 * ``flow/spares.tcl`` (stage ``4_spares``, after global placement) creates
@@ -643,7 +648,7 @@ that budget:
   tie output's own limit, 1.92 pF at ss, is far off), and the outputs stay
   open. A cluster whose anchor lies
   in a read-data fence joins that fence's group, and the fence must stay
-  under 70% full. In release 1.4's layout no cluster anchor lies in a fence.
+  under 70% full. In release 1.7's layouts no cluster anchor lies in a fence.
   ``make spares-fence-test`` runs this path on a copy of the global
   placement with a small cluster planned in the first fence: its cells must
   join the fence and stay inside it after detailed placement, and three full
@@ -762,17 +767,16 @@ cluster in it.
 Seven-channel derivative
 ------------------------
 
-Release 1.6 is a derivative of the block for a seven-element receive array,
-at ``N_RX`` = 7, the top of the accepted range. It has release 1.5's function,
-the refused ``FIT`` included, with eight time units, seven lanes, four curve
-copies and four trace banks, on an outline of its own, in both grades. Seven
-channels need a fourth trace SRAM, so the derivative is a part of its own
-with eight macros, and the six-channel part keeps the seven-macro and
-38,000-cell targets, which it met. The six-channel part stays as released
-(release 1.4's layout with release 1.5's change) and builds from the same
-checkout unchanged. The derivative is a copy of the project in its own build
-folder, made from release 1.5's sources by the patches of ``rx7/``, and is
-held to every other target of the specification. Its ports and command rules
+The derivative serves a seven-element receive array, at ``N_RX`` = 7, the
+top of the accepted range. It has the six-channel part's function, the
+refused ``FIT`` and the ``cmd_ready`` of a core reset included, with eight
+time units, seven lanes, four curve copies and four trace banks, on an
+outline of its own, in both grades. Seven channels need a fourth trace SRAM,
+so the derivative is a part of its own with eight macros, and the
+six-channel part keeps the seven-macro target. The derivative is a copy of
+the project in its own build folder, made from the sources that ``eco/``'s
+patches give and then the patches of ``rx7/``, and is held to every other
+target of the specification. Its ports and command rules
 are in the interface description, section Seven-channel derivative.
 
 Units and size
@@ -783,7 +787,8 @@ sample path and FIFO word, and the decoder's eighth element and seventh
 weight and offset. Its first synthesis, with release 1.4's settings at 10 ns,
 gives 41,374 standard cells (41,109 logic cells, 7,725 registers) and eight
 macros, against 37,785 standard cells and seven macros for release 1.4's
-netlist. The plan of about 41,300 cells is corrected to this count. The cell area of each unit is
+netlist. The plan of about 41,300 cells is corrected to this count. On release
+1.7's cell list it synthesizes to 43,715 standard cells (7,501 registers). The cell area of each unit is
 read from the flat netlist by ``scripts/unit_area.py``, with each
 combinational cell counted for the unit that its output reaches most:
 
@@ -885,8 +890,12 @@ that the corner square keeps its width for the eighth time unit, and its
 south edge is placed where the free L area gives 46%. A quarter notch on that
 box would leave about 35%, outside the window of 44 to 48%.
 
-``flow/floorplan.py``, patched by ``rx7/flow.patch``, derives it from the
-netlist that is laid out (run rx7-close-3):
+``flow/floorplan.py``, patched by ``rx7/flow.patch``, derived it from the
+netlist of release 1.6 (run rx7-close-3), and that outline is the chip's slot
+for the derivative. The notch's south edge is therefore a setting of the
+derivative (``notch_south_y``, 824.16 um), and a later netlist is placed in
+the same outline. Release 1.7's netlist, with 530,526 um2 of cells after scan,
+starts at 45.83%:
 
 ================================  ==========================================
 Figure                            Value
@@ -895,7 +904,7 @@ bounding box                      2585.66 um by 1936.64 um, 5.0075 mm2
 notch                             1435.66 um by 1112.48 um, 31.9% of the box
 core L area                       3.3856 mm2
 free L area                       1.1577 mm2
-starting utilization              45.99%
+starting utilization              45.83% (release 1.7), 45.99% (release 1.6)
 ================================  ==========================================
 
 The arrangement follows the data flow as in the six-channel part: the curve
@@ -909,7 +918,10 @@ channels 0 to 3 on the south one and 4 to 6 on the west one, with ``adc_clk``
 and ``adc_rst_n`` at the notch's inner corner, in the derivative's own notch
 pin order (``rx7/notch_pins.txt``). The power grid, read-data fences and
 spare cells follow the six-channel part's rules, with 10 mW assumed for each
-of the eight macros.
+of the eight macros. Time units 5 and 7 read the north ports of the upper
+curve copies, whose data comes down the channel east of the curve group, so
+their registers are held to the corner square's top rows beside that
+channel's foot, (600, 830) to (1147, 1000) um.
 
 Clocks and budgets
 ~~~~~~~~~~~~~~~~~~
