@@ -629,9 +629,7 @@ that budget:
 * ``scripts/spares.py plan`` reads the globally placed DEF. A channel is a
   free strip beside a macro halo, at least a row high and narrower than
   50 um, between halos or between a halo and the core edge. A bulk register
-  is one outside the channels and halos. A register that global placement
-  leaves in the notch, outside the L, is taken at the nearest point of the
-  core's edge, where legalization puts it. Full clusters are seeded at the
+  is one outside the channels and halos. Full clusters are seeded at the
   bulk register farthest from those placed so far, each step settled by
   moving every cluster to the register nearest the centroid of the registers
   it serves, until every bulk register lies within 185 um (the 200 um less a

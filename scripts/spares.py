@@ -42,20 +42,6 @@ def read_regions(path):
     return boxes, member
 
 
-def into_core(points, x, y):
-    """The point itself when it lies in the polygon, else the nearest point of the polygon's edges."""
-    if any(x0 <= x <= x1 for x0, x1 in cross_spans(points, y)):
-        return x, y
-    best = None
-    for (ax, ay), (bx, by) in zip(points, points[1:] + points[:1]):
-        px = min(max(x, min(ax, bx)), max(ax, bx))
-        py = min(max(y, min(ay, by)), max(ay, by))
-        distance = abs(px - x) + abs(py - y)
-        if best is None or distance < best[0]:
-            best = (distance, px, py)
-    return best[1], best[2]
-
-
 def cross_spans(points, y):
     """The polygon's spans along x at height y."""
     return polygon_spans([(py, px) for px, py in points], y)
@@ -208,11 +194,8 @@ def nearest(points, x, y):
 def plan(floor, values):
     reach = setting(values, "spare_bulk_reach") - setting(values, "spare_reach_margin")
     fenced = set(floor.member)
-    # Global placement leaves a few registers over the macros, which legalization moves out. A register
-    # that it leaves in the notch, outside the L, is taken where legalization will put it, at the nearest
-    # point of the core's edge.
-    registers = [(n, *into_core(floor.core, x, y)) for n, x, y in floor.registers]
-    bulk = [(n, x, y) for n, x, y in registers
+    # global placement leaves a few registers over the macros, which legalization moves out
+    bulk = [(n, x, y) for n, x, y in floor.registers
             if floor.channel_of(x, y) is None and not any(inside(box, x, y) for _, box in floor.halos)]
     if not bulk:
         raise LayoutError("no register lies outside the channels")
