@@ -212,6 +212,7 @@ foreach row $before {
   set length [[$net getWire] getLength]
   if {$length <= $eco_detour_ratio * $span} { continue }
 
+  set core_box [$block getCoreArea]
   set decoder [odb::dbWireDecoder]
   $decoder begin [$net getWire]
   set best {}
@@ -219,6 +220,9 @@ foreach row $before {
   while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
     if {[catch {$decoder getPoint} point] || [llength $point] != 2} { continue }
     lassign $point px py
+    # Some steps of the decoder give the origin, which is off the core and
+    # once drew a buffer to the block's corner (run r17-rx7-6).
+    if {$px < [$core_box xMin] || $px > [$core_box xMax] || $py < [$core_box yMin] || $py > [$core_box yMax]} { continue }
     set nearest [tcl::mathfunc::min {*}[lmap pin_point $points {
       expr {abs($px - [lindex $pin_point 0]) + abs($py - [lindex $pin_point 1])}
     }]]
@@ -227,6 +231,7 @@ foreach row $before {
       set best $point
     }
   }
+  if {$best eq ""} { continue }
   set driver_master [[[lindex $drivers 0] getInst] getMaster]
   set master [expr {[string match *__buf_* [$driver_master getName]] ? [$driver_master getName] : $eco_detour_buffer}]
   set location [lmap value $best { ord::dbu_to_microns $value }]
