@@ -804,3 +804,40 @@ reader's findings with what was done about each.
        ``voxel_latency_max``, which sign-off holds at 26 or less.
      - The 15 case runs and sign-off's bench figure (24) in run
        rx7-signoff-2.
+
+Release 1.7 faults
+------------------
+
+Release 1.7 mends two faults that the released parts carried, each below the
+metal, in one new layout of each part. They were found against the
+requirements after release 1.6, not by a review of the plan, and each has
+the check that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - ID
+     - Fault
+     - Fix
+     - Cover
+   * - F17-1
+     - ``cmd_ready`` fell only at the third rising edge of ``core_clk``
+       after ``core_rst_n`` fell, one edge after the synchronised reset rose,
+       so a word presented in the cycle after the second edge was taken at
+       the edge that clears the decoder and lost.
+     - ``cmd_ready`` is the ready register AND NOT the synchronised reset,
+       and the take term uses it (``eco/rtl.patch``, both parts).
+     - The bench fails on a high ``cmd_ready`` in that cycle, and run
+       ``core_reset`` sends an ``ELEMENT`` word there and a frame that tells
+       its value (cases 9 and 10). Both parts' benches fail before the
+       change and pass after it.
+   * - F17-2
+     - The approved cell list applied the AND-OR rule by the name pattern,
+       which ``a2bb2o``, ``a2bb2oi``, ``o2bb2a`` and ``o2bb2ai`` escape, and
+       the cell-list check read the same list, so 3,591 such gates passed.
+     - ``scripts/cell_list.py`` applies the rule by each cell's Liberty
+       function and input count, with the name pattern as a cross-check.
+     - ``make check-cells-test``, whose cases hold an ``a2bb2o_2`` and an
+       ``o2bb2a_2``; it fails with the former script. The check of every
+       netlist and routed DEF in sign-off's steps.

@@ -4,13 +4,11 @@ Integration notes
 ``saft`` is delivered as one hardened block on sky130hd. Its signals use met1
 to met4 and its supply pins are met4 straps, so the chip grid on met5 passes
 over it and lands on those straps. The block needs only ``VPWR`` and ``VGND``.
-Release 1.4 is one layout, built for the 100 MHz grade and judged by the
+Release 1.7 is one layout, built for the 100 MHz grade and judged by the
 sign-off of both grades, so the chip can run it in either grade with the same
-layout, netlists, parasitics and timing models. It is a new base of release
-1.3's function with spare cells spread over the logic, so that a later fix
-can be made in the metal and via layers alone (the specification's section
-Spare cells). Release 1.5 is such a fix on release 1.4's base layers, judged
-in both grades as well.
+layout, netlists, parasitics and timing models. It carries spare cells spread
+over the logic, so that a later fix can be made in the metal and via layers
+alone (the specification's section Spare cells).
 
 What the chip sees of the block is release 1.1's: the outline, every signal
 pin with its layer, place and shape, the notch pin order and the met4 supply
@@ -29,7 +27,28 @@ the chip must take them from the views of the release it integrates:
 The tables of these figures under Layout figures are generated from a build,
 which their first paragraph names.
 
-What release 1.5 changes for the chip
+What release 1.7 changes for the chip
+-------------------------------------
+
+Release 1.7 is a new layout of both parts from the RTL, so every mask
+differs from release 1.5's and 1.6's and no base wafer of theirs serves. At
+the ports it changes one thing: ``cmd_ready`` is low from the second rising
+edge of ``core_clk`` after ``core_rst_n`` falls (the interface description,
+section Resets), so a word that the chip presents in the cycle after that
+edge is held, not lost. The chip keeps the outlines, the pins with their
+layers, places and shapes, the notch pin orders and the met4 straps of
+release 1.5 and of release 1.6, as sign-off's ``rebuilt`` check and ``make
+abstract-check`` show, and takes anew from both parts:
+
+* the GDS, the netlist and power netlist, and the parasitics and Liberty
+  models of the three corners;
+* the antenna figures of the signal pins;
+* the clock insertion delay of both clocks at each corner (under Layout
+  figures);
+* the scan chains, stitched anew in placement order, so a tester program of
+  an earlier release must be generated again.
+
+What release 1.5 changed for the chip
 -------------------------------------
 
 Release 1.5 refuses a ``FIT`` taken while fewer than three pairs are held
@@ -152,11 +171,12 @@ Supplies and power
 ``VPWR`` and ``VGND`` are met4 straps 1.6 um wide at a pitch of 54.28 um.
 The static drop is judged at ss_100C_1v60 from feed points where the chip's
 met5 straps cross these straps, assuming one met5 strap of each rail every
-180 um. On release 1.2 (run signoff-8), with the workload's power and 10 mW
-assumed for each SRAM, it is 1.16% on ``VGND`` and 1.47% (23.6 mV) on
-``VPWR``, against a limit of 3%. A coarser chip grid raises the block's drop.
-The workload power there is 117.6 mW at ss, of which about 96 mW is the
-assumed SRAM power, so the figure is an estimate.
+180 um. On release 1.7 at 80 MHz (run r17-signoff-1), with the workload's
+power and 10 mW assumed for each SRAM, it is 1.16% on ``VGND`` and 1.48%
+(23.7 mV) on ``VPWR``, against a limit of 3%, and 1.61% on ``VPWR`` at
+100 MHz. A coarser chip grid raises the block's drop. The workload power
+there is 118.3 mW at ss, of which 95.7 mW is the assumed SRAM power, so the
+figure is an estimate.
 
 Clocks
 ------
@@ -255,14 +275,14 @@ Layout figures
 Seven-channel derivative
 ------------------------
 
-Release 1.6 is a part of its own for a chip whose ADC capture neighbour
-delivers seven channels. It has eight SRAM macros and its own outline, pins,
+The seven-channel derivative is a part of its own for a chip whose ADC
+capture neighbour delivers seven channels. It has eight SRAM macros and its own outline, pins,
 LEF, GDS, timing models and notch pin order, so it is not a drop-in for the
 six-channel part. Its command rules are in the interface description, section
 Seven-channel derivative, and its RTL freeze and sign-off state in the
-release notes, section Release 1.6, seven channels. The figures below are of
-the derivative's closed layout (runs rx7-close-3 and rx7-signoff-2), and the
-chip takes its views from the release.
+release notes, sections Release 1.7 and Release 1.6, seven channels. The
+figures below are of release 1.7's layout (runs r17-rx7-5 and release-9),
+and the chip takes its views from the release.
 
 Ports
 ~~~~~
@@ -358,15 +378,15 @@ derivative are estimates, as for the six-channel part. Both sign-off
 configurations judge the drop at ss_100C_1v60 and add 10 mW to each of the
 eight macros, 80 mW in all, at the feed points where the chip's met5 straps
 cross the block's met4 straps, one strap of each rail every 180 um. The
-workload runs at the grade's ``core_clk`` period. From run rx7-signoff-2:
+workload runs at the grade's ``core_clk`` period. From run release-9:
 
 ===============================  ==================  ==================
 Figure at ss_100C_1v60           80 MHz grade        100 MHz grade
 ===============================  ==================  ==================
-workload power                   136.6 mW            150.6 mW
-of which the SRAMs               110.2 mW            117.7 mW
-clock power                      8.84 mW             11.04 mW
-static drop (limit 3%)           1.52%               1.65%
+workload power                   RX7_PW80            RX7_PW100
+of which the SRAMs               RX7_SR80            RX7_SR100
+clock power                      RX7_CK80            RX7_CK100
+static drop (limit 3%)           RX7_IR80            RX7_IR100
 ===============================  ==================  ==================
 
 A chip grid coarser than one met5 strap every 180 um raises the drop.
@@ -392,9 +412,12 @@ both clocks in shift                        40 ns                     40 ns
 scan ports in shift                         10 ns                     10 ns
 ==========================================  ========================  =========================
 
-The closed layout has +1.865 ns of setup at ss in the 80 MHz grade and
-+0.365 ns in the 100 MHz grade, +0.014 ns of hold, and no pin over a limit,
-at SIGNOFF PASS in both grades (run rx7-signoff-2).
+Release 1.7's layout has RX7_S80 of setup at ss in the 80 MHz grade and
+RX7_S100 in the 100 MHz grade, RX7_H of hold, and no pin over a limit, at
+RX7_VERDICT (run release-9). Its clock insertion delay at ss is 7.91 ns on
+average over the registers, with 1.40 ns between the earliest and the
+latest, so the chip balances its flops to a later and wider arrival than the
+six-channel part's (6.02 ns and 0.43 ns).
 
 Hand-off views
 ~~~~~~~~~~~~~~

@@ -5,9 +5,148 @@ Every release of ``saft`` is one commit of this repository. It is built from
 a clean clone of that commit into an empty build folder by ``make signoff``,
 and it is signed off only where each of its sign-off configurations gives
 SIGNOFF PASS. Each figure below names the run that measured it and that
-run's commit. The records of the runs are in the run table. Release 1.5 is
-the current release of the six-channel part, and release 1.6 (commit
-b40f96b) is its seven-channel derivative.
+run's commit. The records of the runs are in the run table. Release 1.7 is
+the current release of both the six-channel part and its seven-channel
+derivative.
+
+Release 1.7
+-----------
+
+Release 1.7 lays both parts out anew from their RTL, with two changes below
+the metal:
+
+* ``cmd_ready`` is low from the second rising edge of ``core_clk`` after
+  ``core_rst_n`` falls, the edge at which the synchronised reset rises, so no
+  word is taken at the third edge, which clears the decoder. Before, a word
+  presented in the cycle after the second edge was taken at the third and
+  lost. The change is in ``eco/rtl.patch`` (commit 614cb92), from which both
+  parts are built, and ``rtl/`` and ``tb/`` stay as release 1.4 released
+  them. The bench now fails on a high ``cmd_ready`` in that cycle, and the
+  ``core_reset`` run sends an ``ELEMENT`` word there, followed by a frame
+  that shows whether it took effect (``eco/tb.patch``,
+  ``eco/gen_cases.patch``). Both parts' benches fail on the RTL before the
+  change and pass after it.
+* The approved cell list removes every AND-OR and OR-AND gate with four or
+  five inputs by its Liberty function, so ``a2bb2o_2``, ``a2bb2oi_2``,
+  ``o2bb2a_2`` and ``o2bb2ai_2`` leave the list (commit 56f3cfd). Release 1.4's
+  netlist held 3,591 of them, about 9% of its cell area, and the cell-list
+  check passed them because it read the same list. Its cases now hold an
+  ``a2bb2o_2`` and an ``o2bb2a_2``, which the check reported as approved
+  before the change.
+
+The six-channel part is no longer release 1.4's layout with release 1.5's
+metal change: it is built from the patched RTL by the flow, as the derivative
+is. Release 1.5's change (``eco/eco.mk``, ``flow/eco_fit*.tcl``,
+``signoff/saft_fit_eco*.toml`` and the digests ``eco/base.sha256`` and
+``eco/views.sha256``) stays in the tree, outside the build and CI, and runs
+at commit 44b88fb, on release 1.4's layout.
+
+============================  ========  ======  ===========  ==============  ===================
+Part                          Channels  Macros  Cells        Bounding box    Sign-off
+============================  ========  ======  ===========  ==============  ===================
+six-channel, release 1.7      6         7       41,489       2114.6 by       R17_SIX_SIGNOFF
+                                                             1936.6 um
+seven-channel, release 1.7    7         8       43,715       2585.7 by       R17_RX7_SIGNOFF
+                                                             1936.6 um
+============================  ========  ======  ===========  ==============  ===================
+
+Closure
+~~~~~~~
+
+The cells that replace the removed gates add about 3.7% to the six-channel
+netlist and 2.5 points to its placement. With release 1.4's settings the
+placement came to 48.95% of the free L area, over the window of 44 to 48%
+(run r17-place-1). Both parts now take the settings with which release 1.6
+closed the derivative: the router's placement setting that gives slack
+beyond the target to area, 1.0 ns of setup margin after the tree, and the eco
+step that buffers a net routed over three times the span of its pins (runs
+r17-close-1 and r17-close-2). The six-channel part places at 47.81%.
+
+The derivative's outline stays release 1.6's slot: the notch's south edge is
+a setting at 824.16 um, where the new netlist would have moved it one row
+down. The larger netlist placed the fit unit in the north-east of the corner
+square and time units 5 and 7, which read the upper curve copies' north
+ports, 0.5 mm south-west of the channel down which their data comes, and
+the router took 50 nets round the curve group (runs r17-rx7-1 to r17-rx7-3).
+The registers of units 5 and 7 are now held below the channel's foot, and
+the eco stage runs again from its own result while only pins near a limit
+are left (runs r17-rx7-4 and r17-rx7-5). The derivative places at 47.14%.
+
+That layout misses one spare target: a read register of ``u_curve1`` stands
+227.4 um from the nearest full cluster, over the 200 um that the spare check
+holds. Global placement left three of time unit 6's registers in the notch,
+the plan anchored clusters on them, and the clusters near ``u_curve1``'s read
+registers were moved by the placer in the crowded rows of the units' box.
+Four other plans were tried, each a new placement, and none closed timing
+(run r17-rx7-6), so the release keeps this layout and lists the miss. The
+eco's detour step now skips points of a route that lie off the core, after
+one trial put a buffer at the block's corner.
+
+Sign-off
+~~~~~~~~
+
+From run r17-signoff-1 (commit R17_SO_COMMIT), on the layouts that the
+clean-checkout ``make signoff`` of the release builds again (run R17_REL):
+
+==============================  ==================  ==================  ==================  ==================
+Figure                          Six, 80 MHz         Six, 100 MHz        Derivative, 80 MHz  Derivative,
+                                                                                            100 MHz
+==============================  ==================  ==================  ==================  ==================
+setup at ss, 5% OCV, 375 ps     +1.615 ns           +0.115 ns           RX7_S80             RX7_S100
+hold, worst corner              +0.056 ns (ff)      +0.056 ns (ff)      RX7_H               RX7_H
+scan shift setup at ss          +6.359 ns           +3.859 ns           RX7_SH80            RX7_SH100
+static IR drop, VPWR            1.48%               1.61%               RX7_IR80            RX7_IR100
+power at ss (SRAMs assumed)     118.3 mW (95.7)     130.2 mW (102.1)    RX7_PW80            RX7_PW100
+logic / clock power             22.556 / 7.11 mW    goals at 80 MHz     RX7_LC80            RX7_LC100
+cell area                       552,868 um2         one layout          RX7_CA              one layout
+placed / routed utilization     47.81% / 51.83%     one layout          47.14% / RX7_UR     one layout
+mutants, all / control          96.7% / 100%        96.7% / 100%        RX7_M               RX7_M
+coverage, lines / branches      100% / 99.71%       100% / 99.71%       RX7_C               RX7_C
+DRC, pins over a limit          0, 0                0, 0                RX7_E               RX7_E
+sign-off                        SIGNOFF PASS        SIGNOFF PASS        RX7_V80             RX7_V100
+==============================  ==================  ==================  ==================  ==================
+
+Both configurations of each part give SIGNOFF PASS with ``signoff/pending``
+empty. The six-channel part's project steps all pass. Of the derivative's,
+the spare check fails on the one register above and the others pass, so
+``make signoff`` ends with that step failed. The six-channel part's logic
+power has 0.9% left under release 1.3's goal of 22.76 mW.
+
+Weaknesses of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The six-channel part synthesizes to 41,489 standard cells, 9.2% over the
+  plan of about 38,000, since each of release 1.4's 3,591 mixed-polarity
+  AND-OR and OR-AND gates is built from two or three smaller cells. The
+  locked ceiling of twice the plan holds.
+* Setup at 10 ns is +0.115 ns in the six-channel part and RX7_S100 in the
+  derivative, against release 1.6's +0.365 ns. Only one placement seed was
+  run for each setting, and the settings of both parts were judged on this
+  one netlist.
+* One register of the derivative, ``u_curve1.p0_rdata[22]``, is 227.4 um
+  from the nearest full spare cluster, over the 200 um target, so
+  ``make signoff``'s spare step fails for the derivative. A fix of its read
+  path would need a spare from 27 um further. Every other register is within
+  reach, and the channel registers within 170 um of a small cluster.
+* The derivative's closure rests on a box for the registers of time units 5
+  and 7 and on the eco's second round, and every spare plan that moved its
+  placement lost timing. A later netlist may place otherwise.
+* The derivative's clock tree has a mean insertion delay of 7.91 ns at ss
+  with 1.40 ns of skew across its registers, against 6.02 ns and 0.43 ns in
+  the six-channel part. The chip balances its own flops to that mean.
+* The decoder's take term and clock-gate enable now follow the synchronised
+  reset through its buffer tree. The enable was the worst path at global
+  route in both parts, and it keeps +0.48 ns after routing in the
+  six-channel part.
+* The bench checks ``cmd_ready`` low in the cycle after the second edge of a
+  core reset's fall, but still takes either value in the cycle after the
+  second edge of its rise, and it does not check the status flags in the
+  cycle after the second edge. On the RTL before the change the new check
+  stops the runs at their first reset, so case 10's own miss was seen only
+  with the check taken out.
+* The AND-OR rule covers four and five inputs, as the specification says.
+  The six-input two-level forms are outside it: ``a222oi`` goes by the drive
+  rule and ``mux4_2`` stays approved.
 
 Release 1.6, seven channels
 ---------------------------
@@ -988,7 +1127,11 @@ carry-save lanes and time units (78d1f06, run rtl-1). Release 1.4 did not
 change the RTL or the bench. Release 1.5 leaves ``rtl/``, ``tb/`` and
 ``model/`` as released. Its one function change is ``eco/rtl.patch``, with
 the bench, model and case generator patches beside it, applied by ``make`` to
-copies. The bench has not changed since the grade's plusarg (c37da6c).
+copies. Release 1.7 changes the RTL once, in ``eco/rtl.patch`` at commit
+614cb92, with the ``core_reset`` bench run that fails before it as its
+reason: ``cmd_ready`` falls with the synchronised core reset. ``tb/`` has not
+changed since the grade's plusarg (c37da6c); the bench's own changes are
+``eco/tb.patch`` and ``rx7/tb.patch``.
 
 Open items
 ----------
@@ -1171,10 +1314,11 @@ Building and checking
 
 The project's test command, which CI runs, is ``make ci``. It runs:
 
-* the model's tests, the cell-list and hold-buffer checks on their bad
-  inputs, and sign-off's lock, design, bench, mutant and coverage checks
-* the same checks of release 1.5's configuration with the patches applied,
-  its cases check (``make eco-cases-check``) and the patched model's tests
+* the model's tests and the cell-list and hold-buffer checks on their bad
+  inputs
+* the six-channel part's patched sources, their cases check (``make
+  eco-cases-check``) and the patched model's tests, then sign-off's lock,
+  design, bench, mutant and coverage checks
 * the N_RX = 5 case (``make nrx5-test``) and the gates cases (``make
   gates``)
 * synthesis, the layout flow through placement with its own checks, and the
@@ -1183,11 +1327,10 @@ The project's test command, which CI runs, is ``make ci``. It runs:
   spares-test``) and the spare stage's fence path (``make
   spares-fence-test``)
 * the equivalence check of the placed netlist against the RTL, sign-off's
-  early check on the placed layout, and the four-state and scan-shift
-  simulations
+  early check on the placed layout, and the four-state (``make eco-xcheck``)
+  and scan-shift simulations
 * the lock, design and bench checks and the early check of the 100 MHz
-  configuration, and the lock, design and bench checks of release 1.5's
-  100 MHz configuration
+  configuration
 * the proof of mutant 20 with its bad input, and the committed abstract view
   with its refusal of a bad abstract
 * for the derivative (``rx7/rx7.mk``): the patched model's tests and the
@@ -1197,9 +1340,10 @@ The project's test command, which CI runs, is ``make ci``. It runs:
   check in both grades, the equivalence of the placed netlist, the
   four-state and scan-shift simulations, and the lane proof with its control
 
-``CI_JOBS`` defaults to 8. With the derivative, ``.ci/run`` passed on
-b40f96b from a clean clone with an empty HOME in 972 s of make at
-``CI_JOBS=4``, 34 steps, beside a whole ``make signoff`` (run ci-rx7-2).
+``CI_JOBS`` defaults to 8. For release 1.7, ``.ci/run`` passed on c094ccb
+from a clean clone with an empty HOME in 1,081 s of make at ``CI_JOBS=4``,
+32 steps, beside a whole ``make signoff`` (run ci-r17-1). With release 1.6's
+derivative it passed on b40f96b in 972 s, 34 steps (run ci-rx7-2).
 It passed on 44b88fb, the release 1.5 commit, from a clean clone with an empty HOME in 571 s at ``CI_JOBS=4``, 20
 steps, and on 6d0fdc8 in 688 s, each while a whole sign-off ran beside it.
 Before that it passed on 5e08e36 in 433 s, 18 steps, and on ed73afd in 407 s
@@ -1208,19 +1352,17 @@ at the default 8 jobs.
 Sign-off
 ~~~~~~~~
 
-``make signoff`` builds the layout from the RTL to the GDS for the 100 MHz
-grade (synthesis, floorplan, power grid, scan, placement, clock trees,
-routing, the eco stage, fill and the GDS merge), with the spare cells after
-global placement, and writes the views and the clock report. It then applies
-release 1.5's change to that layout (``eco/eco.mk``: the base check against
-``eco/base.sha256``, the patched synthesis, the endpoint run, the spare
-connection, routing and splice, the GDS, views, clock reports and picture).
-It runs the whole sign-off of ``signoff/saft.toml``, the project's own
-checks, the whole sign-off of ``signoff/saft_100mhz.toml`` on the same
-layout, then the whole sign-off of ``signoff/saft_fit_eco.toml`` with the
-change's own steps and that of ``signoff/saft_fit_eco_100mhz.toml``, with
-logs under ``build/signoff/logs``. A step passes on SIGNOFF PASS, or on
-SIGNOFF OPEN when every open item is listed in ``signoff/pending``.
+``make signoff`` builds the six-channel layout from the patched RTL to the
+GDS for the 100 MHz grade (synthesis, floorplan, power grid, scan,
+placement, clock trees, routing, the eco stage in up to three rounds, fill and
+the GDS merge), with the spare cells after global placement, and writes the
+views and the clock report. It runs the whole sign-off of
+``signoff/saft.toml``, the project's own checks and the whole sign-off of
+``signoff/saft_100mhz.toml`` on the same layout, with logs under
+``build/signoff/logs``. A step passes on SIGNOFF PASS, or on SIGNOFF OPEN
+when every open item is listed in ``signoff/pending``. Release 1.5's change
+on release 1.4's layout (``eco/eco.mk``, ``signoff/saft_fit_eco*.toml``) is
+no longer part of it, and runs at commit 44b88fb.
 
 Sign-off runs on ``SIGNOFF_JOBS`` cores (8 by default), and synthesis and the
 layout tools on ``SYNTH_THREADS`` and ``PNR_THREADS`` threads (4 each).
@@ -1233,14 +1375,9 @@ release 1.4 alone, took 2,928 s at 12 jobs.
 The project's steps run after the 80 MHz sign-off: utilization, hold
 buffers, figures, spares, spare figures and their bad inputs, the abstract
 checks, the final cell list, the hand-off equivalence and its bad input, the
-four-state and scan-shift simulations, the N_RX = 5 case and the gates cases
-(17 steps). After the change's 80 MHz sign-off run the base check's bad
-input, the change's checks on their bad inputs, its equivalence, the touched
-registers' timing in both grades, its tables and their bad inputs, its cell
-list, its cases check, its runs from random states and their register
-check with its bad inputs, its four-state simulation on its own RTL with its
-bad inputs, and the check of release 1.5's views against their digest with
-its bad inputs (15 steps).
+four-state simulation of the patched RTL with its bad inputs, scan shift,
+the N_RX = 5 case, the gates cases, the cases check, and the runs from
+random states and their register check with its bad inputs (22 steps).
 
 The derivative (``rx7/rx7.mk``) is then built in ``build/rx7`` from the RTL
 to the GDS, its views and its picture, and signed off in both grades. Its

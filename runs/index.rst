@@ -476,24 +476,116 @@ those of the grade report's own global route.
      - 0
      - 547,116; 608,190
 
-``runs/signoff.csv`` holds the figures that the record check compares, the
-``saft`` and ``saft_100mhz`` rows of release 1.4's layout, written by ``make
-signoff SIGNOFF_FLAGS=--record`` in run signoff-11 and unchanged by run
-signoff-12, which added the ``saft_fit_eco`` and ``saft_fit_eco_100mhz`` rows
-of release 1.5. Release 1.3's rows (run
+   * - `r17-place-1 <r17-close-1.rst>`_
+     - 614cb92 (flow of ad0cac3)
+     - six-channel part from its patched RTL, release 1.4's settings (scratch, routed)
+     - +0.597 placed, +0.380 tree stage, -0.190 global route, +0.171 routed at 10 ns
+     - 0
+     - +0.056 (ff, flow)
+     - 0
+     - 0
+     - 48.95% of free L placed, over the window
+   * - `r17-close-1 <r17-close-1.rst>`_
+     - 323366d, 71e812f
+     - six-channel part, slack to area and 1.0 ns tree margin (scratch, routed); eco stopped on seven slew pins
+     - +0.125 placed, +0.728 tree stage, +0.111 global route, +0.371 routed at 10 ns
+     - 0
+     - +0.056 (ff, flow)
+     - 0
+     - 0
+     - 47.81% of free L placed
+   * - `r17-close-2 <r17-close-1.rst>`_
+     - 71e812f
+     - six-channel part, with the eco's detour buffers: closed
+     - +0.113 after the eco at 10 ns
+     - 0
+     - +0.065 (ff, flow)
+     - 0
+     - 0
+     - 47.81% of free L placed, 51.83% routed
+   * - `r17-rx7-1 <r17-rx7-5.rst>`_
+     - 614cb92
+     - derivative from its patched RTL, release 1.6's settings, notch derived at 821.44 um (routed, stopped)
+     - +0.534 tree stage, -0.333 global route, -1.563 routed at 10 ns
+     - -49.3
+     - +0.090 (ff, flow)
+     - 0 (5,889 edges over the adjusted capacity)
+     - not run
+     - 47.84% of free L placed
+   * - `r17-rx7-2 <r17-rx7-5.rst>`_
+     - 71e812f
+     - derivative on release 1.6's outline (routed, stopped)
+     - -0.397 global route, -0.011 first detailed route, -1.067 after its repairs at 10 ns
+     - -8.5
+     - +0.034 (ff, flow)
+     - 0
+     - not run
+     - 47.39% of free L placed
+   * - `r17-rx7-3 <r17-rx7-5.rst>`_
+     - 71e812f, route stage buffering detours (not kept)
+     - derivative, detoured nets buffered in the route stage (routed, stopped)
+     - -1.673 routed at 10 ns
+     - -31.8
+     - +0.037 (ff, flow)
+     - 0
+     - not run
+     - 47.39% of free L placed
+   * - `r17-rx7-4 <r17-rx7-5.rst>`_
+     - 8c51002 with scratch regions
+     - derivative, five register boxes (four stopped at global route, one at the eco)
+     - +0.065 routed at 10 ns with units 5 and 7 held below the channel
+     - 0
+     - +0.063 (ff, flow)
+     - 0 for that box; 100 and 133 edges short of tracks for two others
+     - 0
+     - 47.09% to 47.44% of free L placed
+   * - `r17-rx7-5 <r17-rx7-5.rst>`_
+     - fadbf25
+     - derivative, eco in rounds: closed
+     - +0.041 after the eco at 10 ns
+     - 0
+     - +0.044 (ff, flow)
+     - 0
+     - 0
+     - 47.14% of free L placed
+
+   * - `r17-signoff-1 <r17-signoff-1.rst>`_
+     - fadbf25 (layouts)
+     - both grades of the six-channel part and the derivative's 80 MHz grade, with the record written: SIGNOFF PASS in all three; the derivative's spare check missed
+     - +1.615 at 12.5 ns, +0.115 at 10 ns (six channels); +1.541 at 12.5 ns (derivative)
+     - 0
+     - +0.056 (ff); +0.063 (ff)
+     - 0
+     - 0
+     - 552,868; 591,945
+   * - `r17-rx7-6 <r17-rx7-5.rst>`_
+     - 9eb9cc7, 28386d8, scratch settings
+     - derivative, four spare plans, each a new placement (none closed)
+     - -1.421 to +0.316 at global route, -0.210 after the eco at best
+     - not read
+     - +0.035 (ff, flow) at best
+     - 0, or one edge short of tracks
+     - 0
+     - 47.07% to 47.33% of free L placed
+
+``runs/signoff.csv`` holds the figures that the record check compares. The
+``saft``, ``saft_100mhz``, ``saft_rx7`` and ``saft_rx7_100mhz`` rows are
+release 1.7's, written by run r17-signoff-1. The ``saft_fit_eco`` and
+``saft_fit_eco_100mhz`` rows of release 1.5 (run signoff-12) stay for its
+configurations, which run at commit 44b88fb. Release 1.4's and 1.6's rows
+(runs signoff-11 and rx7-signoff-2) are in the file at their commits. Release 1.3's rows (run
 signoff-10) and release 1.2's rows (run signoff-8) are in the file at their
 commits. Release 1.0's rows (run signoff-5) and release
 1.1's (run eco-offset-1) are in the file at those releases' commits.
 
-The ``saft_rx7`` and ``saft_rx7_100mhz`` rows, the seven-channel derivative's,
-were written by run rx7-signoff-1 and renewed by run rx7-signoff-2.
 
 Verification runs: `mutants-4 <mutants-4.rst>`_ (the derivative's seed-2
 survivors, one caught in four states and six shown unreachable), `xcheck-2
 <xcheck-2.rst>`_ (release 1.5's four-state run on its own RTL, and every
 register checked at time zero in the runs from random states), `ci-rx7-1 <ci-rx7-1.rst>`_ (CI with the derivative from a clean
 clone, 33 steps in 1,303 s), `ci-rx7-2 <ci-rx7-2.rst>`_ (CI with the closed derivative, 34
-steps in 972 s), `endpoints-1 <endpoints-1.rst>`_ (the registers whose
+steps in 972 s), `ci-r17-1 <ci-r17-1.rst>`_ (CI of release 1.7, 32 steps in
+1,081 s), `endpoints-1 <endpoints-1.rst>`_ (the registers whose
 next state release 1.5 changes), `base-trace-1 <base-trace-1.rst>`_ (release
 1.4's area and tree-stage start against release 1.3, a note for the next
 base), `rebuild-3 <rebuild-3.rst>`_ (release 1.3 from a clean
