@@ -79,8 +79,10 @@ the plan anchored clusters on them, and the clusters near ``u_curve1``'s read
 registers were moved by the placer in the crowded rows of the units' box.
 Four other plans were tried, each a new placement, and none closed timing
 (run r17-rx7-6), so the release keeps this layout and lists the miss. The
-eco's detour step now skips points of a route that lie off the core, after
-one trial put a buffer at the block's corner.
+eco's detour step now skips points of a route that lie off the core: one
+trial, and the second eco round of this layout itself, had put a buffer at
+the block's corner. With the step mended that buffer stands on its net's
+route, and the layout closes at +0.044 ns on the flow's timer.
 
 Sign-off
 ~~~~~~~~

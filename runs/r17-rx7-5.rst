@@ -98,4 +98,12 @@ third trial also showed a fault of the detour step: the wire decoder gave the
 origin as the farthest point of a route, and the eco put a buffer at (0, 0),
 which took setup to -2.446 ns. Points off the core are now skipped (commit
 c094ccb), which left that database at -0.210 ns with no pin near a limit.
-This layout's detour buffers all stand inside the core, so it is unchanged.
+
+The release's layout. This layout's own eco had met the same fault in its
+second round: the buffer of net69370 went to (0.0, 0.0), and the layout
+still closed at +0.041 ns. With the points off the core skipped, the
+clean-checkout build of commit c094ccb put it at (1168.6, 40.6), on the
+net's route, and closed at +0.044 ns of setup and +0.043 ns of hold at 10 ns
+with no pin near a limit. Placement and routing up to the eco are this
+run's, so the spare miss stands. The derivative's hand-off is written from
+that build (commit 56685bf), and run release-10 signs it off.
