@@ -2,7 +2,8 @@ ifndef LAYOUT_STAMPS
 $(error eco/eco.mk needs the variables of flow/flow.mk: include it after that file)
 endif
 
-# release 1.5: a FIT with too few pairs refused, as patches to copies of the released sources
+# both parts' sources: patches to copies of release 1.4's rtl/, tb/ and model/ (the refused FIT, and
+# cmd_ready low in a core reset)
 ECO := build/eco
 ECO_DESIGN := eco/design.json
 ECO_SYNTH := $(ECO)/synth
@@ -31,7 +32,8 @@ $(SYNTH_DIR)/synth.sha nrx5 gates: $(ECO)/rtl/.patched
 eco-synth: $(ECO)/rtl/.patched
 	$(MAKE) --no-print-directory synth DESIGN=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH)
 
-# release 1.4's hand-off layout (run release-6)
+# release 1.5's metal change on release 1.4's hand-off layout (run release-6)
+# Neither make signoff nor CI runs it: it runs at commit 44b88fb, where the build is release 1.4's.
 # The change is valid only on the base layers that were handed off, so every later stage needs
 # a rebuild of release 1.4 equal to it, byte for byte, in its final DEF and netlist.
 ECO_BASE_HASH := eco/base.sha256

@@ -2,10 +2,10 @@ ifndef ECO
 $(error rx7/rx7.mk needs the variables of eco/eco.mk: include it after that file)
 endif
 
-# release 1.6: the seven-channel derivative
-# The derivative is a patched copy of the project in its own folder: release 1.5's sources with
+# the seven-channel derivative
+# The derivative is a patched copy of the project in its own folder: release 1.4's sources with
 # eco/'s patches, then the derivative's own patches, built there by the same make rules. Nothing that
-# builds releases 1.4 and 1.5 changes, and the copy's build folder is its own.
+# builds the six-channel part changes, and the copy's build folder is its own.
 RX7 := build/rx7
 RX7_STAGE := build/rx7-stage
 RX7_COPY := Makefile design.json design_100mhz.json rtl tb model tests flow scripts tools constraints signoff abstract doc/ranges.rst
@@ -44,9 +44,8 @@ rx7-synth: $(RX7)/.patched
 rx7-count: $(RX7)/.patched
 	$(RX7_MAKE) count
 
-# release 1.5's hand-off views (run release-7)
-# The derivative shares the checkout with the released part, so make signoff checks, after the change
-# has run, that its views are still release 1.5's. GDS and SPEF are read without their write dates.
+# release 1.5's hand-off views (run release-7), checked at commit 44b88fb with its change; neither
+# make signoff nor CI runs these targets now. GDS and SPEF are read without their write dates.
 ECO_VIEWS_HASH := eco/views.sha256
 ECO_VIEWS_FILES := $(ECO)/views/$(TOP).v $(ECO)/views/$(TOP).pg.v $(ECO_LAYOUT)/final.def $(ECO)/views/$(TOP).lef \
   $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(ECO)/views/$(TOP)_$(corner).lib $(ECO)/views/$(TOP)_$(corner).spef) \
