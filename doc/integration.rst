@@ -383,10 +383,10 @@ workload runs at the grade's ``core_clk`` period. From run release-9:
 ===============================  ==================  ==================
 Figure at ss_100C_1v60           80 MHz grade        100 MHz grade
 ===============================  ==================  ==================
-workload power                   RX7_PW80            RX7_PW100
-of which the SRAMs               RX7_SR80            RX7_SR100
-clock power                      RX7_CK80            RX7_CK100
-static drop (limit 3%)           RX7_IR80            RX7_IR100
+workload power                   pending             pending
+of which the SRAMs               pending             pending
+clock power                      pending             pending
+static drop (limit 3%)           pending             pending
 ===============================  ==================  ==================
 
 A chip grid coarser than one met5 strap every 180 um raises the drop.
@@ -412,9 +412,9 @@ both clocks in shift                        40 ns                     40 ns
 scan ports in shift                         10 ns                     10 ns
 ==========================================  ========================  =========================
 
-Release 1.7's layout has RX7_S80 of setup at ss in the 80 MHz grade and
-RX7_S100 in the 100 MHz grade, RX7_H of hold, and no pin over a limit, at
-RX7_VERDICT (run release-9). Its clock insertion delay at ss is 7.91 ns on
+Release 1.7's layout has pending of setup at ss in the 80 MHz grade and
+pending in the 100 MHz grade, pending of hold, and no pin over a limit, at
+a verdict that run release-10 gives (run release-9). Its clock insertion delay at ss is 7.91 ns on
 average over the registers, with 1.40 ns between the earliest and the
 latest, so the chip balances its flops to a later and wider arrival than the
 six-channel part's (6.02 ns and 0.43 ns).

@@ -44,9 +44,9 @@ at commit 44b88fb, on release 1.4's layout.
 ============================  ========  ======  ===========  ==============  ===================
 Part                          Channels  Macros  Cells        Bounding box    Sign-off
 ============================  ========  ======  ===========  ==============  ===================
-six-channel, release 1.7      6         7       41,489       2114.6 by       R17_SIX_SIGNOFF
+six-channel, release 1.7      6         7       41,489       2114.6 by       PASS, both grades
                                                              1936.6 um
-seven-channel, release 1.7    7         8       43,715       2585.7 by       R17_RX7_SIGNOFF
+seven-channel, release 1.7    7         8       43,715       2585.7 by       release-10 pending
                                                              1936.6 um
 ============================  ========  ======  ===========  ==============  ===================
 
@@ -87,25 +87,25 @@ route, and the layout closes at +0.044 ns on the flow's timer.
 Sign-off
 ~~~~~~~~
 
-From run r17-signoff-1 (commit R17_SO_COMMIT), on the layouts that the
-clean-checkout ``make signoff`` of the release builds again (run R17_REL):
+From run r17-signoff-1 (commit fadbf25), on the layouts that the
+clean-checkout ``make signoff`` of the release builds again (run release-10):
 
 ==============================  ==================  ==================  ==================  ==================
 Figure                          Six, 80 MHz         Six, 100 MHz        Derivative, 80 MHz  Derivative,
                                                                                             100 MHz
 ==============================  ==================  ==================  ==================  ==================
-setup at ss, 5% OCV, 375 ps     +1.615 ns           +0.115 ns           RX7_S80             RX7_S100
-hold, worst corner              +0.056 ns (ff)      +0.056 ns (ff)      RX7_H               RX7_H
-scan shift setup at ss          +6.359 ns           +3.859 ns           RX7_SH80            RX7_SH100
-static IR drop, VPWR            1.48%               1.61%               RX7_IR80            RX7_IR100
-power at ss (SRAMs assumed)     118.3 mW (95.7)     130.2 mW (102.1)    RX7_PW80            RX7_PW100
-logic / clock power             22.556 / 7.11 mW    goals at 80 MHz     RX7_LC80            RX7_LC100
-cell area                       552,868 um2         one layout          RX7_CA              one layout
-placed / routed utilization     47.81% / 51.83%     one layout          47.14% / RX7_UR     one layout
-mutants, all / control          96.7% / 100%        96.7% / 100%        RX7_M               RX7_M
-coverage, lines / branches      100% / 99.71%       100% / 99.71%       RX7_C               RX7_C
-DRC, pins over a limit          0, 0                0, 0                RX7_E               RX7_E
-sign-off                        SIGNOFF PASS        SIGNOFF PASS        RX7_V80             RX7_V100
+setup at ss, 5% OCV, 375 ps     +1.615 ns           +0.115 ns           pending             pending
+hold, worst corner              +0.056 ns (ff)      +0.056 ns (ff)      pending             pending
+scan shift setup at ss          +6.359 ns           +3.859 ns           pending             pending
+static IR drop, VPWR            1.48%               1.61%               pending             pending
+power at ss (SRAMs assumed)     118.3 mW (95.7)     130.2 mW (102.1)    pending             pending
+logic / clock power             22.556 / 7.11 mW    goals at 80 MHz     pending             pending
+cell area                       552,868 um2         one layout          pending             one layout
+placed / routed utilization     47.81% / 51.83%     one layout          47.14% / pending    one layout
+mutants, all / control          96.7% / 100%        96.7% / 100%        pending             pending
+coverage, lines / branches      100% / 99.71%       100% / 99.71%       pending             pending
+DRC, pins over a limit          0, 0                0, 0                pending             pending
+sign-off                        SIGNOFF PASS        SIGNOFF PASS        pending             pending
 ==============================  ==================  ==================  ==================  ==================
 
 Both configurations of each part give SIGNOFF PASS with ``signoff/pending``
@@ -121,7 +121,7 @@ Weaknesses of release 1.7
   plan of about 38,000, since each of release 1.4's 3,591 mixed-polarity
   AND-OR and OR-AND gates is built from two or three smaller cells. The
   locked ceiling of twice the plan holds.
-* Setup at 10 ns is +0.115 ns in the six-channel part and RX7_S100 in the
+* Setup at 10 ns is +0.115 ns in the six-channel part and pending  in the
   derivative, against release 1.6's +0.365 ns. Only one placement seed was
   run for each setting, and the settings of both parts were judged on this
   one netlist.
