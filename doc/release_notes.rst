@@ -121,7 +121,7 @@ Weaknesses of release 1.7
   plan of about 38,000, since each of release 1.4's 3,591 mixed-polarity
   AND-OR and OR-AND gates is built from two or three smaller cells. The
   locked ceiling of twice the plan holds.
-* Setup at 10 ns is +0.115 ns in the six-channel part and pending  in the
+* Setup at 10 ns is +0.115 ns in the six-channel part and pending in the
   derivative, against release 1.6's +0.365 ns. Only one placement seed was
   run for each setting, and the settings of both parts were judged on this
   one netlist.
