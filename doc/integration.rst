@@ -281,7 +281,7 @@ LEF, GDS, timing models and notch pin order, so it is not a drop-in for the
 six-channel part. Its command rules are in the interface description, section
 Seven-channel derivative, and its RTL freeze and sign-off state in the
 release notes, sections Release 1.7 and Release 1.6, seven channels. The
-figures below are of release 1.7's layout (runs r17-rx7-5 and release-9),
+figures below are of release 1.7's layout (runs r17-rx7-5 and release-10),
 and the chip takes its views from the release.
 
 Ports
@@ -378,15 +378,15 @@ derivative are estimates, as for the six-channel part. Both sign-off
 configurations judge the drop at ss_100C_1v60 and add 10 mW to each of the
 eight macros, 80 mW in all, at the feed points where the chip's met5 straps
 cross the block's met4 straps, one strap of each rail every 180 um. The
-workload runs at the grade's ``core_clk`` period. From run release-9:
+workload runs at the grade's ``core_clk`` period. From run release-10:
 
 ===============================  ==================  ==================
 Figure at ss_100C_1v60           80 MHz grade        100 MHz grade
 ===============================  ==================  ==================
-workload power                   pending             pending
-of which the SRAMs               pending             pending
-clock power                      pending             pending
-static drop (limit 3%)           pending             pending
+workload power                   135.8 mW (110.2)    149.6 mW (117.7)
+of which the SRAMs               110.2 mW            117.7 mW
+clock power                      8.39 mW             10.48 mW
+static drop (limit 3%)           1.51%               1.64%
 ===============================  ==================  ==================
 
 A chip grid coarser than one met5 strap every 180 um raises the drop.
@@ -412,12 +412,12 @@ both clocks in shift                        40 ns                     40 ns
 scan ports in shift                         10 ns                     10 ns
 ==========================================  ========================  =========================
 
-Release 1.7's layout has pending of setup at ss in the 80 MHz grade and
-pending in the 100 MHz grade, pending of hold, and no pin over a limit, at
-a verdict that run release-10 gives (run release-9). Its clock insertion delay at ss is 7.91 ns on
-average over the registers, with 1.40 ns between the earliest and the
-latest, so the chip balances its flops to a later and wider arrival than the
-six-channel part's (6.02 ns and 0.43 ns).
+Release 1.7's layout has +1.543 ns of setup at ss in the 80 MHz grade and
++0.043 ns in the 100 MHz grade, +0.062 ns of hold at ff, and no pin over a
+limit, at SIGNOFF PASS in both grades (run release-10). Its clock insertion
+delay at ss is 7.91 ns on average over the registers, with 1.40 ns between
+the earliest and the latest, so the chip balances its flops to a later and
+wider arrival than the six-channel part's (6.02 ns and 0.43 ns).
 
 Hand-off views
 ~~~~~~~~~~~~~~

@@ -46,7 +46,7 @@ Part                          Channels  Macros  Cells        Bounding box    Sig
 ============================  ========  ======  ===========  ==============  ===================
 six-channel, release 1.7      6         7       41,489       2114.6 by       PASS, both grades
                                                              1936.6 um
-seven-channel, release 1.7    7         8       43,715       2585.7 by       release-10 pending
+seven-channel, release 1.7    7         8       43,715       2585.7 by       PASS, both grades
                                                              1936.6 um
 ============================  ========  ======  ===========  ==============  ===================
 
@@ -87,25 +87,26 @@ route, and the layout closes at +0.044 ns on the flow's timer.
 Sign-off
 ~~~~~~~~
 
-From run r17-signoff-1 (commit fadbf25), on the layouts that the
-clean-checkout ``make signoff`` of the release builds again (run release-10):
+Release 1.7 is commit 56685bf. Its clean-checkout ``make signoff`` (run
+release-10) gave SIGNOFF PASS in all four configurations, and its
+six-channel figures equal those of run r17-signoff-1:
 
 ==============================  ==================  ==================  ==================  ==================
 Figure                          Six, 80 MHz         Six, 100 MHz        Derivative, 80 MHz  Derivative,
                                                                                             100 MHz
 ==============================  ==================  ==================  ==================  ==================
-setup at ss, 5% OCV, 375 ps     +1.615 ns           +0.115 ns           pending             pending
-hold, worst corner              +0.056 ns (ff)      +0.056 ns (ff)      pending             pending
-scan shift setup at ss          +6.359 ns           +3.859 ns           pending             pending
-static IR drop, VPWR            1.48%               1.61%               pending             pending
-power at ss (SRAMs assumed)     118.3 mW (95.7)     130.2 mW (102.1)    pending             pending
-logic / clock power             22.556 / 7.11 mW    goals at 80 MHz     pending             pending
-cell area                       552,868 um2         one layout          pending             one layout
-placed / routed utilization     47.81% / 51.83%     one layout          47.14% / pending    one layout
-mutants, all / control          96.7% / 100%        96.7% / 100%        pending             pending
-coverage, lines / branches      100% / 99.71%       100% / 99.71%       pending             pending
-DRC, pins over a limit          0, 0                0, 0                pending             pending
-sign-off                        SIGNOFF PASS        SIGNOFF PASS        pending             pending
+setup at ss, 5% OCV, 375 ps     +1.615 ns           +0.115 ns           +1.543 ns           +0.043 ns
+hold, worst corner              +0.056 ns (ff)      +0.056 ns (ff)      +0.062 ns (ff)      +0.062 ns (ff)
+scan shift setup at ss          +6.359 ns           +3.859 ns           +6.036 ns           +3.536 ns
+static IR drop, VPWR            1.48%               1.61%               1.51%               1.64%
+power at ss (SRAMs assumed)     118.3 mW (95.7)     130.2 mW (102.1)    135.8 mW (110.2)    149.6 mW (117.7)
+logic / clock power             22.556 / 7.11 mW    goals at 80 MHz     8.39 mW clock       10.48 mW clock
+cell area                       552,868 um2         one layout          591,941 um2         one layout
+placed / routed utilization     47.81% / 51.83%     one layout          47.14% / 51.13%     one layout
+mutants, all / control          96.7% / 100%        96.7% / 100%        96.7% / 100%        96.7% / 100%
+coverage, lines / branches      100% / 99.71%       100% / 99.71%       100% / 99.71%       100% / 99.71%
+DRC, pins over a limit          0, 0                0, 0                0, 0                0, 0
+sign-off                        SIGNOFF PASS        SIGNOFF PASS        PASS                PASS
 ==============================  ==================  ==================  ==================  ==================
 
 Both configurations of each part give SIGNOFF PASS with ``signoff/pending``
@@ -121,7 +122,7 @@ Weaknesses of release 1.7
   plan of about 38,000, since each of release 1.4's 3,591 mixed-polarity
   AND-OR and OR-AND gates is built from two or three smaller cells. The
   locked ceiling of twice the plan holds.
-* Setup at 10 ns is +0.115 ns in the six-channel part and pending in the
+* Setup at 10 ns is +0.115 ns in the six-channel part and +0.043 ns in the
   derivative, against release 1.6's +0.365 ns. Only one placement seed was
   run for each setting, and the settings of both parts were judged on this
   one netlist.
@@ -1368,8 +1369,10 @@ no longer part of it, and runs at commit 44b88fb.
 
 Sign-off runs on ``SIGNOFF_JOBS`` cores (8 by default), and synthesis and the
 layout tools on ``SYNTH_THREADS`` and ``PNR_THREADS`` threads (4 each).
-``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``. From a clean checkout
-(run release-7) the whole command took 5,252 s on a 15-core machine at 11
+``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``. For release 1.7 the
+whole command took 7,246 s from a clean checkout at 12 jobs, 47 steps (run
+release-10). From a clean checkout
+(run release-7) release 1.5's took 5,252 s on a 15-core machine at 11
 jobs, while CI ran beside it. The four sign-offs took 991, 1,103, 1,055 and
 968 s, after a layout build of release 1.4 and the change. Run release-6,
 release 1.4 alone, took 2,928 s at 12 jobs.

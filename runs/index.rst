@@ -568,9 +568,28 @@ those of the grade report's own global route.
      - 0
      - 47.07% to 47.33% of free L placed
 
+   * - release-9 (in `release-10 <release-10.rst>`_)
+     - c094ccb
+     - clean-checkout make signoff, stopped in the six-channel part's first sign-off: the derivative's digest predated the eco's mended detour step
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - not read
+   * - `release-10 <release-10.rst>`_
+     - 56685bf
+     - clean-checkout make signoff of release 1.7, SIGNOFF PASS in all four configurations; the derivative's spare step failed
+     - +1.615 at 12.5 ns, +0.115 at 10 ns (six channels); +1.543 at 12.5 ns, +0.043 at 10 ns (derivative)
+     - 0
+     - +0.056 (ff); +0.062 (ff)
+     - 0
+     - 0
+     - 552,868; 591,941
+
 ``runs/signoff.csv`` holds the figures that the record check compares. The
 ``saft``, ``saft_100mhz``, ``saft_rx7`` and ``saft_rx7_100mhz`` rows are
-release 1.7's, written by run r17-signoff-1. The ``saft_fit_eco`` and
+release 1.7's, written by run release-10. The ``saft_fit_eco`` and
 ``saft_fit_eco_100mhz`` rows of release 1.5 (run signoff-12) stay for its
 configurations, which run at commit 44b88fb. Release 1.4's and 1.6's rows
 (runs signoff-11 and rx7-signoff-2) are in the file at their commits. Release 1.3's rows (run

@@ -77,35 +77,35 @@ saft_rx7,bench_burst_cycles,4096
 saft_rx7,bench_burst_sums,4096
 saft_rx7,bench_cycles,11555
 saft_rx7,bench_voxel_latency_max,24
-saft_rx7,cell_area_um2,591945
+saft_rx7,cell_area_um2,591941
 saft_rx7,core_area_um2,4.98277e+06
 saft_rx7,die_area_um2,5.00749e+06
 saft_rx7,excepted_endpoints,388
 saft_rx7,exceptions,19
-saft_rx7,hold_slack_ns,0.063212
+saft_rx7,hold_slack_ns,0.062172
 saft_rx7,max_delays_ns,12.5
 saft_rx7,period_ns,12.5
-saft_rx7,power_mw,135.783
-saft_rx7,setup_slack_ns,1.54053
+saft_rx7,power_mw,135.781
+saft_rx7,setup_slack_ns,1.54251
 saft_rx7,synth_cells,43715
 saft_rx7,timed_endpoints,30982
 saft_rx7,voxel_sums_per_cycle,1
-saft_rx7,wire_length_um,2.90412e+06
+saft_rx7,wire_length_um,2.90151e+06
 saft_rx7_100mhz,bench_burst_cycles,4096
 saft_rx7_100mhz,bench_burst_sums,4096
 saft_rx7_100mhz,bench_cycles,11555
 saft_rx7_100mhz,bench_voxel_latency_max,24
-saft_rx7_100mhz,cell_area_um2,608190
+saft_rx7_100mhz,cell_area_um2,591941
 saft_rx7_100mhz,core_area_um2,4.98277e+06
 saft_rx7_100mhz,die_area_um2,5.00749e+06
 saft_rx7_100mhz,excepted_endpoints,388
 saft_rx7_100mhz,exceptions,19
-saft_rx7_100mhz,hold_slack_ns,0.013627
+saft_rx7_100mhz,hold_slack_ns,0.062172
 saft_rx7_100mhz,max_delays_ns,10
 saft_rx7_100mhz,period_ns,10
-saft_rx7_100mhz,power_mw,150.632
-saft_rx7_100mhz,setup_slack_ns,0.364533
-saft_rx7_100mhz,synth_cells,41286
-saft_rx7_100mhz,timed_endpoints,30978
+saft_rx7_100mhz,power_mw,149.61
+saft_rx7_100mhz,setup_slack_ns,0.042507
+saft_rx7_100mhz,synth_cells,43715
+saft_rx7_100mhz,timed_endpoints,30982
 saft_rx7_100mhz,voxel_sums_per_cycle,1
-saft_rx7_100mhz,wire_length_um,2.90406e+06
+saft_rx7_100mhz,wire_length_um,2.90151e+06

@@ -28,28 +28,28 @@ layout built for 10 ns, judged in both grades.
 
 | Target | Limit or goal | Six channels, 80 MHz | Six channels, 100 MHz | Derivative, 80 MHz | Derivative, 100 MHz |
 |---|---|---|---|---|---|
-| core_clk setup at ss_100C_1v60, 5% OCV, 375 ps | slack >= 0 | +1.615 ns at 12.5 ns | +0.115 ns at 10 ns | pending | pending |
-| hold at ss, tt and ff, 50 ps | slack >= 0 | +0.056 ns (ff) | +0.056 ns (ff) | pending | pending |
-| scan shift at 25 MHz | slack >= 0 | setup +6.36 ns | setup +3.86 ns | pending | pending |
-| logic / clock power at ss, 80 MHz workload | at most 22.76 / 7.40 mW | 22.556 / 7.109 mW | goals judged at 80 MHz only | pending | pending |
+| core_clk setup at ss_100C_1v60, 5% OCV, 375 ps | slack >= 0 | +1.615 ns at 12.5 ns | +0.115 ns at 10 ns | +1.543 ns at 12.5 ns | +0.043 ns at 10 ns |
+| hold at ss, tt and ff, 50 ps | slack >= 0 | +0.056 ns (ff) | +0.056 ns (ff) | +0.062 ns (ff) | +0.062 ns (ff) |
+| scan shift at 25 MHz | slack >= 0 | setup +6.36 ns | setup +3.86 ns | setup +6.04 ns | setup +3.54 ns |
+| logic / clock power at ss, 80 MHz workload | at most 22.76 / 7.40 mW | 22.556 / 7.109 mW | goals judged at 80 MHz only | no goal; 135.8 mW, clock 8.39 mW | no goal; 149.6 mW, clock 10.48 mW |
 | utilization, placed, of the free L area | 44 to 48%, 46% at the start | 47.81%, from 46.85% | the same layout | 47.14%, from 45.83% | the same layout |
 | standard cells after synthesis | about 38,000 (six channels) | 41,489, 9.2% over the plan | the same netlist | 43,715 | the same netlist |
 | die area of the L's bounding box | 4,096,000 / 5,008,000 um2 at most | 4,095,258 um2 | the same layout | 5,007,493 um2 | the same layout |
 | spares: farthest bulk register from a full cluster | at most 200 um | 173.5 um | the same layout | 227.4 um, **missed** by one register | the same layout |
-| static IR drop, VPWR | under 3% | 1.48% | 1.61% | pending | pending |
+| static IR drop, VPWR | under 3% | 1.48% | 1.61% | 1.51% | 1.64% |
 | latency, frame's last word to first sum | at most 26 cycles | 24 | 24 | 24 | 24 |
-| pins over a slew or load limit, DRC | 0 | 0, 0 | 0, 0 | pending | pending |
-| mutants caught, all / control | 85% / 70% | 96.7% / 100% | 96.7% / 100% | pending | pending |
-| coverage, lines / branches | | 100% / 99.71% | 100% / 99.71% | pending | pending |
-| sign-off | SIGNOFF PASS | PASS | PASS | pending | pending |
+| pins over a slew or load limit, DRC | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| mutants caught, all / control | 85% / 70% | 96.7% / 100% | 96.7% / 100% | 96.7% / 100% | 96.7% / 100% |
+| coverage, lines / branches | | 100% / 99.71% | 100% / 99.71% | 100% / 99.71% | 100% / 99.71% |
+| sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS |
 
-Figures from run r17-signoff-1 (commit fadbf25), which the clean-checkout
-run release-10 repeated at commit 56685bf.
+Figures from the clean-checkout run release-10 of commit 56685bf, which gave the
+six-channel part's figures of run r17-signoff-1 again, equal to the last digit.
 
 | Part | Channels | Macros | Standard cells | Bounding box | Sign-off |
 |---|---|---|---|---|---|
-| six-channel, release 1.7 | 6 | 7 | 41,489 | 2114.6 by 1936.6 um | SIGNOFF PASS at 80 and 100 MHz (r17-signoff-1, release-10) |
-| seven-channel, release 1.7 | 7 | 8 | 43,715 | 2585.7 by 1936.6 um | pending, run release-10 |
+| six-channel, release 1.7 | 6 | 7 | 41,489 | 2114.6 by 1936.6 um | SIGNOFF PASS at 80 and 100 MHz (release-10) |
+| seven-channel, release 1.7 | 7 | 8 | 43,715 | 2585.7 by 1936.6 um | SIGNOFF PASS at 80 and 100 MHz, spare step failed (release-10) |
 
 The [release notes](doc/release_notes.rst) hold the full tables and every earlier release's figures.
 
@@ -57,7 +57,7 @@ The [release notes](doc/release_notes.rst) hold the full tables and every earlie
 
 | Release | Commit | What changed | Sign-off | Runs |
 |---|---|---|---|---|
-| 1.7 | 56685bf | both parts laid out anew: `cmd_ready` low in a core reset, the four-input mixed-polarity AND-OR gates off the cell list | six channels: SIGNOFF PASS at 80 MHz and at 100 MHz, all 22 project steps; derivative: run release-10 pending | release-10, r17-signoff-1, r17-close-1, r17-rx7-5, ci-r17-1 |
+| 1.7 | 56685bf | both parts laid out anew: `cmd_ready` low in a core reset, the four-input mixed-polarity AND-OR gates off the cell list | SIGNOFF PASS at 80 MHz and at 100 MHz in both parts; the derivative's spare step fails on one register | release-10, r17-signoff-1, r17-close-1, r17-rx7-5, ci-r17-1 |
 | 1.6 | b40f96b | a seven-channel derivative with eight macros on its own outline, the lanes' index registered | SIGNOFF PASS at 80 MHz and at 100 MHz, also at `--release` | release-8, rx7-signoff-2, rx7-close-1 to 3 |
 | 1.5 | 44b88fb | a `FIT` with fewer than three pairs refused, made in six masks on release 1.4's layout | SIGNOFF PASS at 80 MHz and at 100 MHz, for release 1.4's layout and for the change on it | release-7, signoff-12 |
 | 1.4 | 96de606 | a new base of release 1.3's function with 43 spare clusters | SIGNOFF PASS at 80 MHz and at 100 MHz, also at `--release` | release-6, signoff-11 |
@@ -67,7 +67,7 @@ The [release notes](doc/release_notes.rst) hold the full tables and every earlie
 | 1.0 | 29c34d6 | the first release | SIGNOFF PASS at 80 MHz | release-1, rebuild-1 |
 
 Each release is declared in a commit of its own after its clean-checkout run:
-1.6 in the commit "Declare release 1.6", 1.5 in 4fd6b6c, 1.4 in
+1.7 in the commit "Declare release 1.7", 1.6 in the commit "Declare release 1.6", 1.5 in 4fd6b6c, 1.4 in
 810090a, 1.3 in 5400ffb, 1.2 in 643ec20, 1.1 in 1cd5c80 and 1.0 in 17edab6.
 **RTL freeze** was declared at commit 7e82d1e. The RTL changed at 7edd258 and
 4985a83 (1.2) and 78d1f06 (1.3), each with its reason. From release 1.4 on
@@ -86,7 +86,7 @@ Release 1.7 gives SIGNOFF PASS in all four configurations (runs r17-signoff-1 an
 ([open items](doc/release_notes.rst#open-items)). These weaknesses stand
 open, each written down in the release notes:
 
-- Release 1.7: one register of the derivative is 227.4 um from a full spare cluster, over the 200 um target, so the derivative's spare step fails; the six-channel part is 9.2% over the planned 38,000 cells, setup at 10 ns keeps +0.115 ns (six channels) and pending (derivative) with one seed for each setting, the derivative rests on a box for two time units' registers and the eco's second round, its clock insertion is 7.91 ns with 1.40 ns of skew, and the bench leaves the cycle after the second edge of a reset's release open ([1.7](doc/release_notes.rst#weaknesses-of-release-1-7))
+- Release 1.7: one register of the derivative is 227.4 um from a full spare cluster, over the 200 um target, so the derivative's spare step fails; the six-channel part is 9.2% over the planned 38,000 cells, setup at 10 ns keeps +0.115 ns (six channels) and +0.043 ns (derivative) with one seed for each setting, the derivative rests on a box for two time units' registers and the eco's second round, its clock insertion is 7.91 ns with 1.40 ns of skew, and the bench leaves the cycle after the second edge of a reset's release open ([1.7](doc/release_notes.rst#weaknesses-of-release-1-7))
 - Release 1.6, where release 1.7 keeps them: the strip beside the notch is soft-blocked and the column beside `u_curve0` is full, the trace select keeps one gate, the bounds at `N_RX` = 5 differ from the six-channel part's, three seed-2 survivors' proofs were undecided, and the random-start check leaves out the clock-gate latches ([1.6](doc/release_notes.rst#weaknesses-of-release-1-6))
 - Release 1.5: the fit unit's own pair-count test is unreachable ([1.5](doc/release_notes.rst#weaknesses-of-release-1-5))
 - Releases 1.4 and earlier: [timing and clocks](doc/release_notes.rst#timing-and-clocks), [layout](doc/release_notes.rst#placement-and-routing), [spares](doc/release_notes.rst#spare-cells), [verification](doc/release_notes.rst#verification) (the time unit proof is in parts, 270 compare points unproved, density unchecked in sign-off), and the SRAMs' typical views, which make their paths, the power and the IR drop [estimates](doc/release_notes.rst#estimates)
@@ -107,7 +107,7 @@ both grades, for both parts (run ci-r17-1: 32 steps in 1,081 s at `CI_JOBS=4` fr
 `make signoff` builds the six-channel layout from the RTL to the GDS for the
 100 MHz grade and runs both grades' sign-offs with the project's own steps,
 then builds and signs off the derivative in both grades with its own steps.
-Its clean-checkout run of commit 56685bf is run release-10, pending at this commit. The [release notes](doc/release_notes.rst#building-and-checking)
+From a clean checkout it took 7,246 s at 12 jobs on 15 cores, 47 steps, of which the derivative's spare step failed (run release-10). The [release notes](doc/release_notes.rst#building-and-checking)
 give every step, the settings and the other targets.
 
 The tools the project needs are the sign-off command `signoff`, the
