@@ -24,7 +24,9 @@ Release 1.7 lays both parts out anew from their RTL: `cmd_ready` is low from
 the second edge of a core reset, and the cell list removes the four-input
 mixed-polarity AND-OR and OR-AND gates by their function
 ([release notes](doc/release_notes.rst#release-1-7)). Each part has one
-layout built for 10 ns, judged in both grades.
+layout built for 10 ns, judged in both grades. Release 1.7 is commit 56685bf,
+declared after its clean-checkout run release-10, at SIGNOFF PASS in all four
+configurations with the derivative's spare miss listed.
 
 | Target | Limit or goal | Six channels, 80 MHz | Six channels, 100 MHz | Derivative, 80 MHz | Derivative, 100 MHz |
 |---|---|---|---|---|---|
