@@ -134,8 +134,9 @@ frame's voxels are in flight.
 Flow control
 ------------
 
-``cmd_ready`` is high when the synchronised core reset is low and no command
-is executing. Configuration commands (``ELEMENT``, ``WEIGHT``,
+``cmd_ready`` is high exactly when no command is executing, from the third
+rising edge of ``core_clk`` after ``core_rst_n`` rises until the second edge
+after it falls. Configuration commands (``ELEMENT``, ``WEIGHT``,
 ``ZMIN``, ``OFFSET``, ``CALCLR``) execute in the cycle after their word is
 taken, so they can be sent back to back. The other commands hold ``cmd_ready``
 low from the cycle after their last word is taken until they end:

@@ -44,7 +44,7 @@ at commit 44b88fb, on release 1.4's layout.
 ============================  ========  ======  ===========  ==============  ===================
 Part                          Channels  Macros  Cells        Bounding box    Sign-off
 ============================  ========  ======  ===========  ==============  ===================
-six-channel, release 1.7      6         7       41,489       2114.6 by       PASS, both grades
+six-channel, release 1.7      6         7       41,482       2114.6 by       PASS, both grades
                                                              1936.6 um
 seven-channel, release 1.7    7         8       43,715       2585.7 by       PASS, both grades
                                                              1936.6 um
@@ -118,7 +118,7 @@ power has 0.9% left under release 1.3's goal of 22.76 mW.
 Weaknesses of release 1.7
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The six-channel part synthesizes to 41,489 standard cells, 9.2% over the
+* The six-channel part synthesizes to 41,482 standard cells, 9.2% over the
   plan of about 38,000, since each of release 1.4's 3,591 mixed-polarity
   AND-OR and OR-AND gates is built from two or three smaller cells. The
   locked ceiling of twice the plan holds.

@@ -74,7 +74,7 @@ The decoder, capture, sample FIFO, memory wrappers and flag lines take the
 rest. The whole design synthesized to 36,995 logic cells in run synth-1 and
 36,915 in release 1.2. No unit is padded or cut to meet its plan. On the cell
 list of release 1.7, which removes the mixed-polarity four-input AND-OR and
-OR-AND gates, the same design synthesizes to 41,489 standard cells, 9.2% over
+OR-AND gates, the same design synthesizes to 41,482 standard cells, 9.2% over
 the plan of 38,000, because the 3,591 such gates of release 1.4's netlist are
 each built from two or three smaller cells (run r17-close-1).
 

@@ -5,7 +5,7 @@ Release 1.7 lays the six-channel part out anew from release 1.4's sources
 with ``eco/``'s patches (the refused ``FIT`` and ``cmd_ready`` low from the
 second edge of a core reset), on the cell list that removes the
 mixed-polarity AND-OR gates by function (commits 56f3cfd to 614cb92).
-Synthesis gives 41,489 standard cells (7,084 registers), 3,704 more than
+Synthesis gives 41,482 standard cells (7,084 registers), 3,697 more than
 release 1.4's 37,785, where the 3,591 ``a2bb2o``, ``a2bb2oi``, ``o2bb2a``
 and ``o2bb2ai`` gates went. The estimate at 10 ns keeps 0.09 ns.
 

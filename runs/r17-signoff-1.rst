@@ -62,5 +62,5 @@ coverage, lines / branches    100% / 99.71%  100% / 99.71%  100% / 99.71%  100% 
 The six-channel part's worst setup path at 10 ns ends at the decoder's
 weight registers from ``cmd_data``, and its worst output path is
 ``cmd_ready``, which now follows the reset synchronizer's second stage
-(+2.752 ns of output setup at 12.5 ns). Sign-off counts 41,482 cells where
-the synthesis report counts 41,489, since the two count ties apart.
+(+2.752 ns of output setup at 12.5 ns). Sign-off counts 41,482 standard cells;
+the synthesis report's 41,489 counts the seven macros too.

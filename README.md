@@ -35,7 +35,7 @@ configurations with the derivative's spare miss listed.
 | scan shift at 25 MHz | slack >= 0 | setup +6.36 ns | setup +3.86 ns | setup +6.04 ns | setup +3.54 ns |
 | logic / clock power at ss, 80 MHz workload | at most 22.76 / 7.40 mW | 22.556 / 7.109 mW | goals judged at 80 MHz only | no goal; 135.8 mW, clock 8.39 mW | no goal; 149.6 mW, clock 10.48 mW |
 | utilization, placed, of the free L area | 44 to 48%, 46% at the start | 47.81%, from 46.85% | the same layout | 47.14%, from 45.83% | the same layout |
-| standard cells after synthesis | about 38,000 (six channels) | 41,489, 9.2% over the plan | the same netlist | 43,715 | the same netlist |
+| standard cells after synthesis | about 38,000 (six channels) | 41,482, 9.2% over the plan | the same netlist | 43,715 | the same netlist |
 | die area of the L's bounding box | 4,096,000 / 5,008,000 um2 at most | 4,095,258 um2 | the same layout | 5,007,493 um2 | the same layout |
 | spares: farthest bulk register from a full cluster | at most 200 um | 173.5 um | the same layout | 227.4 um, **missed** by one register | the same layout |
 | static IR drop, VPWR | under 3% | 1.48% | 1.61% | 1.51% | 1.64% |
@@ -50,7 +50,7 @@ six-channel part's figures of run r17-signoff-1 again, equal to the last digit.
 
 | Part | Channels | Macros | Standard cells | Bounding box | Sign-off |
 |---|---|---|---|---|---|
-| six-channel, release 1.7 | 6 | 7 | 41,489 | 2114.6 by 1936.6 um | SIGNOFF PASS at 80 and 100 MHz (release-10) |
+| six-channel, release 1.7 | 6 | 7 | 41,482 | 2114.6 by 1936.6 um | SIGNOFF PASS at 80 and 100 MHz (release-10) |
 | seven-channel, release 1.7 | 7 | 8 | 43,715 | 2585.7 by 1936.6 um | SIGNOFF PASS at 80 and 100 MHz, spare step failed (release-10) |
 
 The [release notes](doc/release_notes.rst) hold the full tables and every earlier release's figures.
