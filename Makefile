@@ -170,18 +170,27 @@ include tests/formal/time_unit.mk
 SPARES = SAFT_BUILD=build/layout $(PYTHON) scripts/spares.py check
 SPARES_TEST := build/spares-test
 
+# A bulk register's distance miss may stand in signoff/pending as row SPARES_KEY; the step is then
+# open, not passed, and every other limit still fails.
+SPARES_KEY ?= $(TOP)-spares
+LOOSEN_SPARE = awk '!done && $$1 == "-" && $$2 ~ /^spare_.*_nand2_2_/ { sub(/ FIXED /, " PLACED "); done = 1 } 1'
+
 .PHONY: spares spares-test
 spares:
-	$(SPARES) $(PLACED_DEF)
+	$(SPARES) --pending signoff/pending --key $(SPARES_KEY) $(PLACED_DEF)
 
 # the check must fail on the placed block less its busiest full cluster, on a
-# tighter budget, and with a spare gate left free to move
+# tighter budget, and with a spare gate left free to move; a listed distance
+# miss is open, and a listing fails on a layout within reach and leaves a loose
+# gate failed, as does a miss farther than its listed figure
 spares-test: spares
 	rm -rf $(SPARES_TEST) && mkdir -p $(SPARES_TEST)
 	cluster=$$($(SPARES) --busiest $(PLACED_DEF)) && \
 	  awk -v prefix="spare_$${cluster}_" '!($$1 == "-" && index($$2, prefix) == 1)' $(PLACED_DEF) > $(SPARES_TEST)/removed.def
-	awk '!done && $$1 == "-" && $$2 ~ /^spare_.*_nand2_2_/ { sub(/ FIXED /, " PLACED "); done = 1 } 1' $(PLACED_DEF) \
-	  > $(SPARES_TEST)/loose.def
+	$(LOOSEN_SPARE) $(PLACED_DEF) > $(SPARES_TEST)/loose.def
+	$(LOOSEN_SPARE) $(SPARES_TEST)/removed.def > $(SPARES_TEST)/removed_loose.def
+	echo "$(SPARES_KEY) 9999 um, a distance miss listed by spares-test" > $(SPARES_TEST)/pending
+	echo "$(SPARES_KEY) 200 um, a distance miss listed below its figure by spares-test" > $(SPARES_TEST)/pending_low
 	@status=0; $(SPARES) $(SPARES_TEST)/removed.def > $(SPARES_TEST)/removed.log 2>&1 || status=$$?; \
 	if [ $$status -eq 0 ] || ! grep -q 'from a full cluster, over' $(SPARES_TEST)/removed.log; then \
 	  echo "spares-test: the layout without a cluster passed"; exit 1; fi; \
@@ -194,6 +203,26 @@ spares-test: spares
 	if [ $$status -eq 0 ] || ! grep -q 'not held in place' $(SPARES_TEST)/loose.log; then \
 	  echo "spares-test: a spare gate free to move passed"; exit 1; fi; \
 	echo "spares-test: loose gate, $$(grep FAIL $(SPARES_TEST)/loose.log)"
+	@status=0; $(SPARES) --pending $(SPARES_TEST)/pending --key $(SPARES_KEY) $(SPARES_TEST)/removed.def \
+	  > $(SPARES_TEST)/listed.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -q '^spares: OPEN, bulk register' $(SPARES_TEST)/listed.log; then \
+	  cat $(SPARES_TEST)/listed.log; echo "spares-test: the listed distance miss was not open"; exit 1; fi; \
+	echo "spares-test: listed miss, $$(grep OPEN $(SPARES_TEST)/listed.log)"
+	@status=0; $(SPARES) --pending $(SPARES_TEST)/pending --key $(SPARES_KEY) $(PLACED_DEF) \
+	  > $(SPARES_TEST)/stale.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q 'lists the distance as open' $(SPARES_TEST)/stale.log; then \
+	  echo "spares-test: a listing on a layout within reach passed"; exit 1; fi; \
+	echo "spares-test: stale listing, $$(grep FAIL $(SPARES_TEST)/stale.log)"
+	@status=0; $(SPARES) --pending $(SPARES_TEST)/pending --key $(SPARES_KEY) $(SPARES_TEST)/removed_loose.def \
+	  > $(SPARES_TEST)/listed_loose.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q 'not held in place' $(SPARES_TEST)/listed_loose.log; then \
+	  echo "spares-test: a loose gate passed beside a listed distance miss"; exit 1; fi; \
+	echo "spares-test: loose gate beside a listed miss, $$(grep FAIL $(SPARES_TEST)/listed_loose.log)"
+	@status=0; $(SPARES) --pending $(SPARES_TEST)/pending_low --key $(SPARES_KEY) $(SPARES_TEST)/removed.def \
+	  > $(SPARES_TEST)/listed_low.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q 'farther than the 200 um listed' $(SPARES_TEST)/listed_low.log; then \
+	  echo "spares-test: a miss farther than its listed figure passed"; exit 1; fi; \
+	echo "spares-test: miss over its listed figure, $$(grep FAIL $(SPARES_TEST)/listed_low.log)"
 
 # The release layout has no cluster inside a read-data fence, so the fence
 # path of the spare stage runs on a copy of the global placement with a small
@@ -351,36 +380,43 @@ so.$(TOP).nrx5 = $(MAKE) --no-print-directory nrx5-test
 so.$(TOP).gates = $(MAKE) --no-print-directory gates
 so.$(TOP).abstract-check = $(MAKE) --no-print-directory abstract-check
 # $(call signoff_step,CONFIG,STEP) runs a step of a configuration with its log. Sign-off passes with
-# its pass line, or open when every item that fails is listed in signoff/pending.
+# its pass line. A step is open, not passed, when it exits 0 with an OPEN line: every miss it has is
+# listed in signoff/pending (SIGNOFF OPEN, or a project step's row under a key without a colon).
 define signoff_step
 start=$$(date +%s); status=0; log=$(SIGNOFF_LOGS)/$(1)/$(2).log; \
 ( $(so.$(1).$(2)) ) > $$log 2>&1 || status=$$?; \
 if [ $$status -eq 0 ] && [ $(2) = signoff ] && ! grep -q -E '^SIGNOFF (PASS|OPEN)' $$log; then status=1; fi; \
 tail -n 4 $$log; \
-if [ $$status -eq 0 ]; then passed=$$((passed + 1)); echo "$(1) $(2): passed in $$(( $$(date +%s) - start )) s"; \
+if [ $$status -eq 0 ] && grep -q -E '^(SIGNOFF OPEN|[a-z_]+: OPEN)' $$log; then open=$$((open + 1)); \
+  open_steps="$$open_steps $(1)/$(2)"; echo "$(1) $(2): open in $$(( $$(date +%s) - start )) s, listed in signoff/pending"; \
+elif [ $$status -eq 0 ]; then passed=$$((passed + 1)); echo "$(1) $(2): passed in $$(( $$(date +%s) - start )) s"; \
 else failed=$$((failed + 1)); echo "$(1) $(2): failed with exit $$status, log in $$log"; fi;
 endef
 
 # $(call signoff_config,CONFIG) runs every step of a configuration and adds its counts to the totals
 define signoff_config
-mkdir -p $(SIGNOFF_LOGS)/$(1); passed=0; failed=0; \
+mkdir -p $(SIGNOFF_LOGS)/$(1); passed=0; open=0; failed=0; \
 $(foreach step,$(SIGNOFF_STEPS.$(1)),$(call signoff_step,$(1),$(step))) \
-echo "$(1): $$passed passed, $$failed failed"; \
-all_passed=$$((all_passed + passed)); all_failed=$$((all_failed + failed));
+echo "$(1): $$passed passed, $$open open, $$failed failed"; \
+all_passed=$$((all_passed + passed)); all_open=$$((all_open + open)); all_failed=$$((all_failed + failed));
 endef
 
+# $(call signoff_checks,CONFIGS) runs the configurations. The last line is PASS (signed off), OPEN
+# (exit 0: every miss is listed in signoff/pending, so not signed off) or FAIL.
 define signoff_checks
-@all_passed=0; all_failed=0; \
-$(foreach config,$(SIGNOFF_CONFIGS),$(call signoff_config,$(config))) \
-echo "$$all_passed passed, $$all_failed failed"; \
-[ $$all_failed -eq 0 ]
+@all_passed=0; all_open=0; all_failed=0; open_steps=""; \
+$(foreach config,$(1),$(call signoff_config,$(config))) \
+echo "$$all_passed passed, $$all_open open, $$all_failed failed"; \
+if [ $$all_failed -ne 0 ]; then echo "make signoff: FAIL"; exit 1; \
+elif [ $$all_open -ne 0 ]; then echo "make signoff: OPEN, not signed off; listed in signoff/pending:$$open_steps"; \
+else echo "make signoff: PASS"; fi
 endef
 
 # hold buffers at most release 1.1's share of the cell area, the target of release 1.2, kept below the 8% limit
 HOLD_BUFFER_TARGET := 2.88
 
 signoff: synth count place gds views clock-report
-	$(signoff_checks)
+	$(call signoff_checks,$(SIGNOFF_CONFIGS))
 
 # release 1.6, the seven-channel derivative, after release 1.5's steps
 -include rx7/rx7.mk

@@ -138,7 +138,7 @@ so.$(TOP)_rx7.utilization-placed = cd $(RX7) && $(PYTHON) scripts/utilization.py
 so.$(TOP)_rx7.utilization-routed = cd $(RX7) && $(PYTHON) scripts/utilization.py build/layout/final.def
 so.$(TOP)_rx7.hold-buffers = cd $(RX7) && $(PYTHON) scripts/hold_buffers.py --limit $(RX7_HOLD_BUFFER_LIMIT) \
   --pending signoff/pending --key $(TOP)_rx7-hold-buffers build/layout/final.def
-so.$(TOP)_rx7.spares = $(RX7_MAKE) spares
+so.$(TOP)_rx7.spares = $(RX7_MAKE) spares SPARES_KEY=$(TOP)_rx7-spares
 so.$(TOP)_rx7.cells-final = $(RX7_CHECK_CELLS) build/synth/$(TOP).v build/layout/4_global_place.v \
   build/layout/6_detail_place.v build/layout/final.v build/layout/final.def
 so.$(TOP)_rx7.equiv-final = $(RX7_MAKE) equiv EQUIV_NETLIST=build/views/$(TOP).v EQUIV_DIR=build/equiv/final
@@ -159,10 +159,7 @@ signoff: rx7-layout
 # the derivative's sign-off alone, on the layout already built
 .PHONY: rx7-signoff
 rx7-signoff:
-	@all_passed=0; all_failed=0; \
-	$(call signoff_config,$(TOP)_rx7) $(call signoff_config,$(TOP)_rx7_100mhz) \
-	echo "$$all_passed passed, $$all_failed failed"; \
-	[ $$all_failed -eq 0 ]
+	$(call signoff_checks,$(TOP)_rx7 $(TOP)_rx7_100mhz)
 
 # continuous integration of the derivative, the part that still changes
 RX7_CI_SIGNOFF := build/signoff/ci-rx7

@@ -316,7 +316,12 @@ def main():
     parser.add_argument("--budget", type=float, help="share of the free L area, in place of spare_budget")
     parser.add_argument("--busiest", action="store_true",
                         help="check: print only the full cluster that is nearest to the most bulk registers")
+    parser.add_argument("--pending", help="check: open-items file whose row KEY may list the bulk registers' "
+                        "distance miss; every other limit still fails")
+    parser.add_argument("--key", default="saft-spares", help="check: the row of --pending, a key without a colon")
     args = parser.parse_args()
+    if ":" in args.key:
+        parser.error(f"--key {args.key}: a project step's key has no colon, since sign-off reads NAME:CHECK rows")
     try:
         values = read_settings()
         if args.budget is not None:
@@ -375,7 +380,7 @@ def main():
         print(f"  cluster {cluster:4s} {len(cells):3d} cells at ({sum(p[0] for p in points) / len(points):8.2f} "
               f"{sum(p[1] for p in points) / len(points):8.2f})")
 
-    failures = []
+    failures, listed = [], None
     if not figures["kinds"]:
         failures.append("the layout has no spare cells")
     if figures["area"] > figures["budget"]:
@@ -383,8 +388,8 @@ def main():
     if not low <= figures["utilization"] <= high:
         failures.append(f"utilization {100 * figures['utilization']:.2f} % outside {100 * low:g} to {100 * high:g} %")
     if figures["bulk"][0] > bulk_reach:
-        failures.append(f"bulk register {figures['bulk'][1]} is {figures['bulk'][0]:.1f} um from a full cluster, "
-                        f"over {bulk_reach:g} um")
+        listed = (f"bulk register {figures['bulk'][1]} is {figures['bulk'][0]:.1f} um from a full cluster, "
+                  f"over {bulk_reach:g} um")
     if figures["channel"][0] > channel_reach:
         failures.append(f"channel register {figures['channel'][1]} is {figures['channel'][0]:.1f} um from a small "
                         f"cluster, over {channel_reach:g} um")
@@ -392,11 +397,43 @@ def main():
         failures.append(f"{len(figures['wrong'])} clusters lack cells of their kind: {' '.join(figures['wrong'][:5])}")
     if figures["loose"]:
         failures.append(f"{len(figures['loose'])} spare gates are not held in place: {' '.join(figures['loose'][:3])}")
+    reason = pending_row(args.pending, args.key) if args.pending else None
+    if listed and reason is None:
+        failures.append(listed)
+    elif listed and listed_figure(reason) is None:
+        failures.append(f"{listed}, and row {args.key} of {args.pending} does not start with its figure in um")
+    elif listed and round(figures["bulk"][0], 1) > listed_figure(reason):
+        failures.append(f"{listed}, farther than the {listed_figure(reason):g} um listed in {args.pending}")
+    elif reason is not None and not listed:
+        failures.append(f"every bulk register is within {bulk_reach:g} um of a full cluster, but row {args.key} of "
+                        f"{args.pending} lists the distance as open")
     for failure in failures:
         print(f"spares: FAIL, {failure}", file=sys.stderr)
-    if not failures:
+    if failures:
+        return 1
+    if listed:
+        print(f"spares: OPEN, {listed}, listed in {args.pending} as {args.key} at {listed_figure(reason):g} um")
+    else:
         print("spares: every limit holds")
-    return 1 if failures else 0
+    return 0
+
+
+def listed_figure(reason):
+    """The distance with which a row's reason starts, '227.4 um ...', or None."""
+    match = re.match(r"(\d+(?:\.\d+)?) um\b", reason)
+    return float(match.group(1)) if match else None
+
+
+def pending_row(path, key):
+    """The reason of row KEY in the open-items file, or None. A missing file is an error."""
+    if not os.path.exists(path):
+        raise SystemExit(f"spares: FAIL, no open-items file {path}")
+    with open(path) as handle:
+        for line in handle:
+            name, _, reason = line.strip().partition(" ")
+            if name == key:
+                return reason.strip() or "listed"
+    return None
 
 
 if __name__ == "__main__":
