@@ -358,7 +358,7 @@ so.$(TOP).signoff = signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF
 so.$(TOP).utilization-placed = $(PYTHON) scripts/utilization.py build/layout/6_detail_place.def
 so.$(TOP).utilization-routed = $(PYTHON) scripts/utilization.py build/layout/final.def
 so.$(TOP).hold-buffers = $(PYTHON) scripts/hold_buffers.py --limit $(HOLD_BUFFER_TARGET) --pending signoff/pending \
-  build/layout/final.def
+  --key $(TOP)-hold-buffers build/layout/final.def
 so.$(TOP).figures = $(MAKE) --no-print-directory figures
 so.$(TOP).spares = $(MAKE) --no-print-directory spares
 so.$(TOP).spare-figures = $(MAKE) --no-print-directory spare-figures SPARE_FIGURES=$(FIGURES_DIR)/spare_figures.rst

@@ -50,7 +50,7 @@ def main():
     parser.add_argument("--limit", type=float, default=8.0, help="largest share of the cell area, in percent")
     parser.add_argument("--lef", action="append")
     parser.add_argument("--pending", help="open-items file whose row KEY may list a miss of the limit")
-    parser.add_argument("--key", default="targets:hold-buffers:share")
+    parser.add_argument("--key", default="saft-hold-buffers", help="the row of --pending, a key without a colon")
     args = parser.parse_args()
 
     pdk = os.environ.get("PDK_ROOT")
