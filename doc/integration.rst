@@ -48,6 +48,11 @@ abstract-check`` show, and takes anew from both parts:
 * the scan chains, stitched anew in placement order, so a tester program of
   an earlier release must be generated again.
 
+The six-channel part is signed off in both grades. The derivative gives
+SIGNOFF PASS in both grades but is not signed off: one register misses the
+spare target, and the miss stands in ``signoff/pending`` (release notes,
+section Release 1.7).
+
 What release 1.5 changed for the chip
 -------------------------------------
 

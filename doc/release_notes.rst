@@ -2,9 +2,11 @@ Release notes
 =============
 
 Every release of ``saft`` is one commit of this repository. It is built from
-a clean clone of that commit into an empty build folder by ``make signoff``,
-and it is signed off only where each of its sign-off configurations gives
-SIGNOFF PASS. Each figure below names the run that measured it and that
+a clean clone of that commit into an empty build folder by ``make signoff``.
+A part is signed off only where each of its sign-off configurations gives
+SIGNOFF PASS and each of the project's own steps in ``make signoff``
+passes; a miss listed in ``signoff/pending`` leaves its part open, not signed
+off. Each figure below names the run that measured it and that
 run's commit. The records of the runs are in the run table. Release 1.7 is
 the current release of both the six-channel part and its seven-channel
 derivative.
@@ -41,14 +43,15 @@ is. Release 1.5's change (``eco/eco.mk``, ``flow/eco_fit*.tcl``,
 ``eco/views.sha256``) stays in the tree, outside the build and CI, and runs
 at commit 44b88fb, on release 1.4's layout.
 
-============================  ========  ======  ===========  ==============  ===================
+============================  ========  ======  ===========  ==============  ==========================
 Part                          Channels  Macros  Cells        Bounding box    Sign-off
-============================  ========  ======  ===========  ==============  ===================
-six-channel, release 1.7      6         7       41,482       2114.6 by       PASS, both grades
+============================  ========  ======  ===========  ==============  ==========================
+six-channel, release 1.7      6         7       41,482       2114.6 by       signed off, both grades
                                                              1936.6 um
-seven-channel, release 1.7    7         8       43,715       2585.7 by       PASS, both grades
-                                                             1936.6 um
-============================  ========  ======  ===========  ==============  ===================
+seven-channel, release 1.7    7         8       43,715       2585.7 by       not signed off: SIGNOFF
+                                                             1936.6 um       PASS in both grades, the
+                                                                             spare miss listed
+============================  ========  ======  ===========  ==============  ==========================
 
 Closure
 ~~~~~~~
@@ -75,11 +78,11 @@ are left (runs r17-rx7-4 and r17-rx7-5). The derivative places at 47.14%.
 That layout misses one spare target: a read register of ``u_curve1`` stands
 227.4 um from the nearest full cluster, over the 200 um that the spare check
 holds. Global placement left three of time unit 6's registers in the notch,
-the plan anchored clusters on them, and the clusters near ``u_curve1``'s read
-registers were moved by the placer in the crowded rows of the units' box.
-Four other plans were tried, each a new placement, and none closed timing
-(run r17-rx7-6), so the release keeps this layout and lists the miss. The
-eco's detour step now skips points of a route that lie off the core: one
+the plan anchored clusters on them, and the placer moved the clusters near
+``u_curve1``'s read registers in the crowded rows of the units' box. No other
+plan that was tried closed timing (run r17-rx7-6).
+
+The eco's detour step now skips points of a route that lie off the core: one
 trial, and the second eco round of this layout itself, had put a buffer at
 the block's corner. With the step mended that buffer stands on its net's
 route, and the layout closes at +0.044 ns on the flow's timer.
@@ -107,13 +110,17 @@ mutants, all / control          96.7% / 100%        96.7% / 100%        96.7% / 
 coverage, lines / branches      100% / 99.71%       100% / 99.71%       100% / 99.71%       100% / 99.71%
 DRC, pins over a limit          0, 0                0, 0                0, 0                0, 0
 sign-off                        SIGNOFF PASS        SIGNOFF PASS        PASS                PASS
+project steps                   all pass            all pass            spare step open     one layout
+signed off                      yes                 yes                 no                  no
 ==============================  ==================  ==================  ==================  ==================
 
-Both configurations of each part give SIGNOFF PASS with ``signoff/pending``
-empty. The six-channel part's project steps all pass. Of the derivative's,
-the spare check fails on the one register above and the others pass, so
-``make signoff`` ends with that step failed. The six-channel part's logic
-power has 0.9% left under release 1.3's goal of 22.76 mW.
+Both configurations of each part give SIGNOFF PASS, and the six-channel
+part's project steps all pass, so it is signed off in both grades. All of
+the derivative's project steps pass but the spare check, which misses on the
+one register above. That miss stands in ``signoff/pending`` as row
+``saft_rx7-spares``, with which the step is open and ``make signoff`` ends
+OPEN, so the derivative is not signed off in either grade. The six-channel
+part's logic power has 0.9% left under release 1.3's goal of 22.76 mW.
 
 Weaknesses of release 1.7
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -127,10 +134,11 @@ Weaknesses of release 1.7
   run for each setting, and the settings of both parts were judged on this
   one netlist.
 * One register of the derivative, ``u_curve1.p0_rdata[22]``, is 227.4 um
-  from the nearest full spare cluster, over the 200 um target, so
-  ``make signoff``'s spare step fails for the derivative. A fix of its read
-  path would need a spare from 27 um further. Every other register is within
-  reach, and the channel registers within 170 um of a small cluster.
+  from the nearest full spare cluster, over the 200 um target. The miss
+  stands in ``signoff/pending``, so the derivative is not signed off. A fix
+  of its read path would need a spare from 27 um further. Every other
+  register is within reach, and the channel registers within 170 um of a
+  small cluster.
 * The derivative's closure rests on a box for the registers of time units 5
   and 7 and on the eco's second round, and every spare plan that moved its
   placement lost timing. A later netlist may place otherwise.
@@ -1139,6 +1147,11 @@ changed since the grade's plusarg (c37da6c); the bench's own changes are
 Open items
 ----------
 
+For release 1.7 ``signoff/pending`` holds one row, ``saft_rx7-spares``: the
+derivative's spare miss, 227.4 um against 200 um on one register, with its
+cause. While it stands the derivative is not signed off. Nothing else is
+open in either part (run release-10).
+
 ``signoff/pending`` is empty for releases 1.4 and 1.5, because nothing that
 sign-off or the project's checks find is open on either layout (runs
 signoff-11 and release-6 for release 1.4, signoff-12 and release-7 for
@@ -1362,8 +1375,14 @@ the GDS merge), with the spare cells after global placement, and writes the
 views and the clock report. It runs the whole sign-off of
 ``signoff/saft.toml``, the project's own checks and the whole sign-off of
 ``signoff/saft_100mhz.toml`` on the same layout, with logs under
-``build/signoff/logs``. A step passes on SIGNOFF PASS, or on SIGNOFF OPEN
-when every open item is listed in ``signoff/pending``. Release 1.5's change
+``build/signoff/logs``. A step passes when it exits 0, a sign-off step only
+with SIGNOFF PASS. A step is open when it exits 0 with an OPEN line: SIGNOFF
+OPEN, or a project step whose miss is listed in ``signoff/pending`` under a
+key without a colon (the hold-buffer steps' ``saft-hold-buffers`` and
+``saft_rx7-hold-buffers``, and the spare steps' ``saft-spares`` and
+``saft_rx7-spares``). The last line is ``make signoff: PASS``, ``make
+signoff: OPEN, not signed off`` with the open steps (exit 0), or ``make
+signoff: FAIL`` (exit 1). Release 1.5's change
 on release 1.4's layout (``eco/eco.mk``, ``signoff/saft_fit_eco*.toml``) is
 no longer part of it, and runs at commit 44b88fb.
 

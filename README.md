@@ -10,8 +10,9 @@ partial sum per cycle to the compounding block. The block is one flat level,
 SRAM macros, on an L-shaped outline. One layout signs off in two speed
 grades: `core_clk` at 80 MHz with `adc_clk` at 40 MHz, and `core_clk` at
 100 MHz with `adc_clk` at 50 MHz. A seven-channel derivative with eight
-macros on its own outline is built beside it from `rx7/` and signed off in
-both grades.
+macros on its own outline is built beside it from `rx7/`. It gives SIGNOFF
+PASS in both grades but is not signed off: one register misses the spare
+target, and the miss stands in `signoff/pending`.
 
 ![routed layout](doc/layout.png)
 
@@ -25,8 +26,11 @@ the second edge of a core reset, and the cell list removes the four-input
 mixed-polarity AND-OR and OR-AND gates by their function
 ([release notes](doc/release_notes.rst#release-1-7)). Each part has one
 layout built for 10 ns, judged in both grades. Release 1.7 is commit 56685bf,
-declared after its clean-checkout run release-10, at SIGNOFF PASS in all four
-configurations with the derivative's spare miss listed.
+declared after its clean-checkout run release-10. The six-channel part is
+signed off in both grades. The derivative gives SIGNOFF PASS in both grades,
+but its spare step misses the 200 um target on one register; that miss stands
+in `signoff/pending` as row `saft_rx7-spares`, so the derivative is not
+signed off.
 
 | Target | Limit or goal | Six channels, 80 MHz | Six channels, 100 MHz | Derivative, 80 MHz | Derivative, 100 MHz |
 |---|---|---|---|---|---|
@@ -37,21 +41,21 @@ configurations with the derivative's spare miss listed.
 | utilization, placed, of the free L area | 44 to 48%, 46% at the start | 47.81%, from 46.85% | the same layout | 47.14%, from 45.83% | the same layout |
 | standard cells after synthesis | about 38,000 (six channels) | 41,482, 9.2% over the plan | the same netlist | 43,715 | the same netlist |
 | die area of the L's bounding box | 4,096,000 / 5,008,000 um2 at most | 4,095,258 um2 | the same layout | 5,007,493 um2 | the same layout |
-| spares: farthest bulk register from a full cluster | at most 200 um | 173.5 um | the same layout | 227.4 um, **missed** by one register | the same layout |
+| spares: farthest bulk register from a full cluster | at most 200 um | 173.5 um | the same layout | 227.4 um, **missed** by one register, listed in `signoff/pending` | the same layout |
 | static IR drop, VPWR | under 3% | 1.48% | 1.61% | 1.51% | 1.64% |
 | latency, frame's last word to first sum | at most 26 cycles | 24 | 24 | 24 | 24 |
 | pins over a slew or load limit, DRC | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
 | mutants caught, all / control | 85% / 70% | 96.7% / 100% | 96.7% / 100% | 96.7% / 100% | 96.7% / 100% |
 | coverage, lines / branches | | 100% / 99.71% | 100% / 99.71% | 100% / 99.71% | 100% / 99.71% |
-| sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS |
+| sign-off | SIGNOFF PASS and the project's steps pass | signed off | signed off | SIGNOFF PASS; **not signed off**, spare miss listed | SIGNOFF PASS; **not signed off**, spare miss listed |
 
 Figures from the clean-checkout run release-10 of commit 56685bf, which gave the
 six-channel part's figures of run r17-signoff-1 again, equal to the last digit.
 
 | Part | Channels | Macros | Standard cells | Bounding box | Sign-off |
 |---|---|---|---|---|---|
-| six-channel, release 1.7 | 6 | 7 | 41,482 | 2114.6 by 1936.6 um | SIGNOFF PASS at 80 and 100 MHz (release-10) |
-| seven-channel, release 1.7 | 7 | 8 | 43,715 | 2585.7 by 1936.6 um | SIGNOFF PASS at 80 and 100 MHz, spare step failed (release-10) |
+| six-channel, release 1.7 | 6 | 7 | 41,482 | 2114.6 by 1936.6 um | signed off at 80 and 100 MHz (release-10) |
+| seven-channel, release 1.7 | 7 | 8 | 43,715 | 2585.7 by 1936.6 um | not signed off: SIGNOFF PASS at 80 and 100 MHz, spare miss listed in `signoff/pending` (release-10) |
 
 The [release notes](doc/release_notes.rst) hold the full tables and every earlier release's figures.
 
@@ -59,7 +63,7 @@ The [release notes](doc/release_notes.rst) hold the full tables and every earlie
 
 | Release | Commit | What changed | Sign-off | Runs |
 |---|---|---|---|---|
-| 1.7 | 56685bf | both parts laid out anew: `cmd_ready` low in a core reset, the four-input mixed-polarity AND-OR gates off the cell list | SIGNOFF PASS at 80 MHz and at 100 MHz in both parts; the derivative's spare step fails on one register | release-10, r17-signoff-1, r17-close-1, r17-rx7-5, ci-r17-1 |
+| 1.7 | 56685bf | both parts laid out anew: `cmd_ready` low in a core reset, the four-input mixed-polarity AND-OR gates off the cell list | six-channel part signed off at 80 MHz and at 100 MHz; the derivative at SIGNOFF PASS in both grades but not signed off, its spare miss listed in `signoff/pending` | release-10, r17-signoff-1, r17-close-1, r17-rx7-5, ci-r17-1 |
 | 1.6 | b40f96b | a seven-channel derivative with eight macros on its own outline, the lanes' index registered | SIGNOFF PASS at 80 MHz and at 100 MHz, also at `--release` | release-8, rx7-signoff-2, rx7-close-1 to 3 |
 | 1.5 | 44b88fb | a `FIT` with fewer than three pairs refused, made in six masks on release 1.4's layout | SIGNOFF PASS at 80 MHz and at 100 MHz, for release 1.4's layout and for the change on it | release-7, signoff-12 |
 | 1.4 | 96de606 | a new base of release 1.3's function with 43 spare clusters | SIGNOFF PASS at 80 MHz and at 100 MHz, also at `--release` | release-6, signoff-11 |
@@ -84,11 +88,11 @@ build and CI and runs at commit 44b88fb.
 
 ## Closed and open
 
-Release 1.7 gives SIGNOFF PASS in all four configurations (runs r17-signoff-1 and release-10) with `signoff/pending` empty, and all of the six-channel part's project steps pass; the derivative's spare step fails on one register (below). Release 1.2 stays at SIGNOFF OPEN
+Release 1.7's six-channel part is signed off: SIGNOFF PASS in both grades and all its project steps pass (run release-10). The derivative is **not signed off**: it gives SIGNOFF PASS in both grades, but one register misses the spare target, and that miss stands in `signoff/pending` as row `saft_rx7-spares`, with which `make signoff` ends OPEN. Release 1.2 stays at SIGNOFF OPEN
 ([open items](doc/release_notes.rst#open-items)). These weaknesses stand
 open, each written down in the release notes:
 
-- Release 1.7: one register of the derivative is 227.4 um from a full spare cluster, over the 200 um target, so the derivative's spare step fails; the six-channel part is 9.2% over the planned 38,000 cells, setup at 10 ns keeps +0.115 ns (six channels) and +0.043 ns (derivative) with one seed for each setting, the derivative rests on a box for two time units' registers and the eco's second round, its clock insertion is 7.91 ns with 1.40 ns of skew, and the bench leaves the cycle after the second edge of a reset's release open ([1.7](doc/release_notes.rst#weaknesses-of-release-1-7))
+- Release 1.7: one register of the derivative is 227.4 um from a full spare cluster, over the 200 um target, listed in `signoff/pending`, so the derivative is not signed off; the six-channel part is 9.2% over the planned 38,000 cells, setup at 10 ns keeps +0.115 ns (six channels) and +0.043 ns (derivative) with one seed for each setting, the derivative rests on a box for two time units' registers and the eco's second round, its clock insertion is 7.91 ns with 1.40 ns of skew, and the bench leaves the cycle after the second edge of a reset's release open ([1.7](doc/release_notes.rst#weaknesses-of-release-1-7))
 - Release 1.6, where release 1.7 keeps them: the strip beside the notch is soft-blocked and the column beside `u_curve0` is full, the trace select keeps one gate, the bounds at `N_RX` = 5 differ from the six-channel part's, three seed-2 survivors' proofs were undecided, and the random-start check leaves out the clock-gate latches ([1.6](doc/release_notes.rst#weaknesses-of-release-1-6))
 - Release 1.5: the fit unit's own pair-count test is unreachable ([1.5](doc/release_notes.rst#weaknesses-of-release-1-5))
 - Releases 1.4 and earlier: [timing and clocks](doc/release_notes.rst#timing-and-clocks), [layout](doc/release_notes.rst#placement-and-routing), [spares](doc/release_notes.rst#spare-cells), [verification](doc/release_notes.rst#verification) (the time unit proof is in parts, 270 compare points unproved, density unchecked in sign-off), and the SRAMs' typical views, which make their paths, the power and the IR drop [estimates](doc/release_notes.rst#estimates)
@@ -124,7 +128,7 @@ derivative from `signoff/saft_rx7.toml` and `signoff/saft_rx7_100mhz.toml`.
 
 - [doc/](doc/): the [specification](doc/spec.rst) (arithmetic, pipeline, resets, floorplan, power grid and clocking), the [interface](doc/interface.rst) (ports, commands, status and every place where requests meet), the [integration notes](doc/integration.rst), the [release notes](doc/release_notes.rst), the [design review](doc/design_review.rst) (the findings and what covers each) and the [range analysis](doc/ranges.rst) of every fixed-point signal
 - [runs/](runs/index.rst): the run table and the run records
-- [signoff/](signoff/): the sign-off configurations of both parts and grades, release 1.5's change's, and `pending`, the open items that `make signoff` accepts
+- [signoff/](signoff/): the sign-off configurations of both parts and grades, release 1.5's change's, and `pending`, the open items: sign-off's rows (`NAME:CHECK`) and the project steps' rows (keys without a colon); while a row stands `make signoff` ends OPEN and its part is not signed off
 - [eco/](eco/): the patches from which both parts' RTL, bench, model and cases are built, the six-channel part's cases, and release 1.5's change with its digests and make include
 - [rx7/](rx7/): the derivative's patches, make includes, design files, notch pin order, views digest and lane proof, with its cases in `tests/cases/rx7`
 - [tools/](tools/README.rst): the tools, their versions and which runs each step
