@@ -1356,9 +1356,11 @@ The project's test command, which CI runs, is ``make ci``. It runs:
   check in both grades, the equivalence of the placed netlist, the
   four-state and scan-shift simulations, and the lane proof with its control
 
-``CI_JOBS`` defaults to 8. For release 1.7, ``.ci/run`` passed on c094ccb
-from a clean clone with an empty HOME in 1,081 s of make at ``CI_JOBS=4``,
-32 steps, beside a whole ``make signoff`` (run ci-r17-1). With release 1.6's
+``CI_JOBS`` defaults to 8. With the derivative's spare miss listed,
+``.ci/run`` passed on ccaaee4 from a clean clone with an empty HOME in 997 s
+of make at ``CI_JOBS=4``, 32 steps, beside a whole ``make signoff`` (run
+ci-r17-2). For release 1.7 it passed on c094ccb in 1,081 s, 32 steps (run
+ci-r17-1). With release 1.6's
 derivative it passed on b40f96b in 972 s, 34 steps (run ci-rx7-2).
 It passed on 44b88fb, the release 1.5 commit, from a clean clone with an empty HOME in 571 s at ``CI_JOBS=4``, 20
 steps, and on 6d0fdc8 in 688 s, each while a whole sign-off ran beside it.

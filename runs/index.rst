@@ -604,7 +604,8 @@ survivors, one caught in four states and six shown unreachable), `xcheck-2
 register checked at time zero in the runs from random states), `ci-rx7-1 <ci-rx7-1.rst>`_ (CI with the derivative from a clean
 clone, 33 steps in 1,303 s), `ci-rx7-2 <ci-rx7-2.rst>`_ (CI with the closed derivative, 34
 steps in 972 s), `ci-r17-1 <ci-r17-1.rst>`_ (CI of release 1.7, 32 steps in
-1,081 s), `endpoints-1 <endpoints-1.rst>`_ (the registers whose
+1,081 s), `ci-r17-2 <ci-r17-2.rst>`_ (CI with the derivative's spare miss
+listed and the spare check's new cases, 32 steps in 997 s), `endpoints-1 <endpoints-1.rst>`_ (the registers whose
 next state release 1.5 changes), `base-trace-1 <base-trace-1.rst>`_ (release
 1.4's area and tree-stage start against release 1.3, a note for the next
 base), `rebuild-3 <rebuild-3.rst>`_ (release 1.3 from a clean

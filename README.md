@@ -108,7 +108,7 @@ test command:
 It runs the model's tests, sign-off's lock, design, bench, mutant and coverage
 checks, synthesis, the flow through placement with its checks, sign-off's
 early check, the equivalence of the placed netlist and the simulations, in
-both grades, for both parts (run ci-r17-1: 32 steps in 1,081 s at `CI_JOBS=4` from a clean clone with an empty HOME).
+both grades, for both parts (run ci-r17-2: 32 steps in 997 s at `CI_JOBS=4` from a clean clone with an empty HOME).
 
 `make signoff` builds the six-channel layout from the RTL to the GDS for the
 100 MHz grade and runs both grades' sign-offs with the project's own steps,
