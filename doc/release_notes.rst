@@ -119,7 +119,7 @@ part's project steps all pass, so it is signed off in both grades. All of
 the derivative's project steps pass but the spare check, which misses on the
 one register above. That miss stands in ``signoff/pending`` as row
 ``saft_rx7-spares``, with which the step is open and ``make signoff`` ends
-OPEN, so the derivative is not signed off in either grade. The six-channel
+OPEN (run r17-signoff-2), so the derivative is not signed off in either grade. The six-channel
 part's logic power has 0.9% left under release 1.3's goal of 22.76 mW.
 
 Weaknesses of release 1.7
@@ -1390,9 +1390,10 @@ no longer part of it, and runs at commit 44b88fb.
 
 Sign-off runs on ``SIGNOFF_JOBS`` cores (8 by default), and synthesis and the
 layout tools on ``SYNTH_THREADS`` and ``PNR_THREADS`` threads (4 each).
-``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``. For release 1.7 the
-whole command took 7,246 s from a clean checkout at 12 jobs, 47 steps (run
-release-10). From a clean checkout
+``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``. With the
+derivative's spare miss listed the whole command took 5,946 s from a clean
+checkout at 12 jobs, 47 steps, and ended OPEN (run r17-signoff-2); for
+release 1.7 it took 7,246 s with ``--record`` (run release-10). From a clean checkout
 (run release-7) release 1.5's took 5,252 s on a 15-core machine at 11
 jobs, while CI ran beside it. The four sign-offs took 991, 1,103, 1,055 and
 968 s, after a layout build of release 1.4 and the change. Run release-6,

@@ -586,6 +586,15 @@ those of the grade report's own global route.
      - 0
      - 0
      - 552,868; 591,941
+   * - `r17-signoff-2 <r17-signoff-2.rst>`_
+     - 58d753c
+     - clean-checkout make signoff with the derivative's spare miss listed: SIGNOFF PASS in all four configurations, record checks passed, the derivative's spare step open, make signoff OPEN
+     - as release-10
+     - 0
+     - as release-10
+     - 0
+     - 0
+     - 552,868; 591,941
 
 ``runs/signoff.csv`` holds the figures that the record check compares. The
 ``saft``, ``saft_100mhz``, ``saft_rx7`` and ``saft_rx7_100mhz`` rows are

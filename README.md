@@ -88,7 +88,7 @@ build and CI and runs at commit 44b88fb.
 
 ## Closed and open
 
-Release 1.7's six-channel part is signed off: SIGNOFF PASS in both grades and all its project steps pass (run release-10). The derivative is **not signed off**: it gives SIGNOFF PASS in both grades, but one register misses the spare target, and that miss stands in `signoff/pending` as row `saft_rx7-spares`, with which `make signoff` ends OPEN. Release 1.2 stays at SIGNOFF OPEN
+Release 1.7's six-channel part is signed off: SIGNOFF PASS in both grades and all its project steps pass (run release-10). The derivative is **not signed off**: it gives SIGNOFF PASS in both grades, but one register misses the spare target, and that miss stands in `signoff/pending` as row `saft_rx7-spares`, with which `make signoff` ends OPEN (run r17-signoff-2). Release 1.2 stays at SIGNOFF OPEN
 ([open items](doc/release_notes.rst#open-items)). These weaknesses stand
 open, each written down in the release notes:
 
@@ -113,7 +113,7 @@ both grades, for both parts (run ci-r17-2: 32 steps in 997 s at `CI_JOBS=4` from
 `make signoff` builds the six-channel layout from the RTL to the GDS for the
 100 MHz grade and runs both grades' sign-offs with the project's own steps,
 then builds and signs off the derivative in both grades with its own steps.
-From a clean checkout it took 7,246 s at 12 jobs on 15 cores, 47 steps, of which the derivative's spare step failed (run release-10). The [release notes](doc/release_notes.rst#building-and-checking)
+Its last line is `make signoff: PASS`, `OPEN` (exit 0; every miss is listed in `signoff/pending`, so not signed off) or `FAIL`. From a clean checkout it took 5,946 s at 12 jobs on 15 cores, 47 steps: 46 passed, the derivative's spare step open, and it ended OPEN (run r17-signoff-2). The [release notes](doc/release_notes.rst#building-and-checking)
 give every step, the settings and the other targets.
 
 The tools the project needs are the sign-off command `signoff`, the
