@@ -414,12 +414,16 @@ for release-6 as well.
        placed design.
      - ``make spares`` on the placed design, in CI with its bad inputs
        (``make spares-test``: the busiest full cluster removed, a budget of
-       0.2%, a loose spare gate) and as a step of ``make signoff``. Result
+       0.2%, a loose spare gate, and a listed distance miss beside a stale
+       listing, a loose gate and a farther distance) and as a step of ``make signoff``. Result
        (run signoff-11): 21 full and 22 small clusters, 3,786 um2 of the
        5,334 um2 budget, placed utilization 47.03% with spares and 46.68%
        without, farthest bulk register 183.3 um from a full cluster,
        farthest channel register 158.2 um from a small one. The check
-       failed on each bad input.
+       failed on each bad input. Release 1.7's derivative misses the target
+       on one register, 227.4 um from a full cluster; the miss stands in
+       ``signoff/pending`` and the derivative is not signed off (run
+       r17-signoff-2).
    * - SPARE-2
      - A spare flop on the ungated ``core_clk`` among gated neighbours needs
        a branch and padding of its own, 0.2 to 0.8 mW of clock power against

@@ -667,7 +667,11 @@ that budget:
 window of 44 to 48%, both distances and the hold on the combinational spares,
 and CI runs it with its bad inputs (``make spares-test``): the placed design
 less its busiest full cluster, a budget of 0.2%, and a spare gate left free to
-move.
+move. A bulk register's distance miss listed in ``signoff/pending`` under the
+part's key (``saft-spares``, ``saft_rx7-spares``), a row that starts with the
+listed distance, makes the step open rather than passed. A farther distance,
+a row on a layout within reach, and every other limit still fail, and
+``make spares-test`` holds a case of each beside a listed miss.
 
 Using a spare bit
 ~~~~~~~~~~~~~~~~~

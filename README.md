@@ -29,8 +29,8 @@ layout built for 10 ns, judged in both grades. Release 1.7 is commit 56685bf,
 declared after its clean-checkout run release-10. The six-channel part is
 signed off in both grades. The derivative gives SIGNOFF PASS in both grades,
 but its spare step misses the 200 um target on one register; that miss stands
-in `signoff/pending` as row `saft_rx7-spares`, so the derivative is not
-signed off.
+in `signoff/pending` as row `saft_rx7-spares` (from commit 4713792 on), so
+the derivative is not signed off.
 
 | Target | Limit or goal | Six channels, 80 MHz | Six channels, 100 MHz | Derivative, 80 MHz | Derivative, 100 MHz |
 |---|---|---|---|---|---|
