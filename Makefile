@@ -253,16 +253,46 @@ spares-fence-test: build/layout/4_global_place.odb
 	  echo "spares-fence-test: three full clusters in one fence passed"; exit 1; fi; \
 	echo "spares-fence-test: overfilled fence, $$(grep -o 'spares: fence .*' $(SPARES_FENCE)/full.log)"
 
+# The kit's DRC deck on the GDS where the kit's SRAMs lie, with the macros' layouts merged in and pin
+# and fill shapes counted as metal. Sign-off's drc judges those macros as black boxes and passed on
+# layouts whose supply vias overlapped the macros' own via3 arrays; this step stands in there.
+GDS_DRC = $(GDS_PYTHON) scripts/gds_drc.py
+GDS_DRC_DECK := $(PDK_ROOT)/sky130A/libs.tech/klayout/drc/sky130A_mr.drc
+GDS_DRC_THREADS ?= 4
+GDS_DRC_TEST := build/gds-drc-test
+
+.PHONY: gds-drc gds-drc-test
+gds-drc:
+	$(GDS_DRC) run --gds build/layout/final.gds --top $(TOP) --deck $(GDS_DRC_DECK) --out build/gds-drc \
+	  --threads $(GDS_DRC_THREADS)
+
+# the check must fail on a supply via array laid over a macro's own, and pass a clean via whose metal
+# is drawn as pin shapes alone
+gds-drc-test:
+	rm -rf $(GDS_DRC_TEST) && mkdir -p $(GDS_DRC_TEST)
+	$(GDS_DRC) case --kind bad --out $(GDS_DRC_TEST)/bad.gds
+	$(GDS_DRC) case --kind pins --out $(GDS_DRC_TEST)/pins.gds
+	@status=0; $(GDS_DRC) run --gds $(GDS_DRC_TEST)/bad.gds --top case --deck $(GDS_DRC_DECK) --out $(GDS_DRC_TEST)/bad \
+	  --threads 2 > $(GDS_DRC_TEST)/bad.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q '^  via3.1: ' $(GDS_DRC_TEST)/bad.log || ! grep -q '^  via3.2: ' $(GDS_DRC_TEST)/bad.log; then \
+	  cat $(GDS_DRC_TEST)/bad.log; echo "gds-drc-test: the overlapping via arrays did not fail via3.1 and via3.2"; exit 1; fi; \
+	echo "gds-drc-test: overlapping via arrays, $$(grep FAIL $(GDS_DRC_TEST)/bad.log)"
+	@$(GDS_DRC) run --gds $(GDS_DRC_TEST)/pins.gds --top case --deck $(GDS_DRC_DECK) --out $(GDS_DRC_TEST)/pins \
+	  --threads 2 > $(GDS_DRC_TEST)/pins.log 2>&1 || \
+	  { cat $(GDS_DRC_TEST)/pins.log; echo "gds-drc-test: a via on pin shapes alone failed"; exit 1; }
+	@echo "gds-drc-test: via on pin shapes alone, $$(grep PASS $(GDS_DRC_TEST)/pins.log)"
+
 # continuous integration
 CI_DIR := build/ci
 CI_VENV ?= $(CI_DIR)/venv
 CI_JOBS ?= 8
 CI_SIGNOFF ?= build/signoff/ci
-CI_STEPS := model cells-test abstract-view signoff signoff-100mhz nrx5 gates mutant20 synth place cells \
+CI_STEPS := model cells-test gds-drc-test abstract-view signoff signoff-100mhz nrx5 gates mutant20 synth place cells \
   floorplan spares equiv early early-100mhz xcheck scan-shift
 
 ci.model = $(CI_VENV)/bin/python -m pytest -p no:cacheprovider model
 ci.cells-test = $(MAKE) --no-print-directory check-cells-test check-hold-test
+ci.gds-drc-test = $(MAKE) --no-print-directory gds-drc-test
 ci.signoff = $(MAKE) --no-print-directory eco-sources eco-cases-check eco-model-test && \
   signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(CI_SIGNOFF) -j $(CI_JOBS)
 ci.signoff-100mhz = signoff run signoff/$(TOP)_100mhz.toml --only lock,design,bench --out $(CI_SIGNOFF)-100mhz -j $(CI_JOBS)
@@ -342,7 +372,7 @@ sources: build/layout/2_pdn.odb
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_CONFIGS := $(TOP) $(TOP)_100mhz
-SIGNOFF_STEPS := signoff utilization-placed utilization-routed hold-buffers figures spares spare-figures spare-figures-test \
+SIGNOFF_STEPS := signoff gds-drc gds-drc-test utilization-placed utilization-routed hold-buffers figures spares spare-figures spare-figures-test \
   abstract-check abstract-view-check cells-final equiv-final equiv-final-test xcheck xcheck-test scan-shift nrx5 gates \
   cases-check random-start random-start-check random-start-check-test
 SIGNOFF_STEPS.$(TOP) := $(SIGNOFF_STEPS)
@@ -359,6 +389,8 @@ so.$(TOP).utilization-placed = $(PYTHON) scripts/utilization.py build/layout/6_d
 so.$(TOP).utilization-routed = $(PYTHON) scripts/utilization.py build/layout/final.def
 so.$(TOP).hold-buffers = $(PYTHON) scripts/hold_buffers.py --limit $(HOLD_BUFFER_TARGET) --pending signoff/pending \
   --key $(TOP)-hold-buffers build/layout/final.def
+so.$(TOP).gds-drc = $(MAKE) --no-print-directory gds-drc
+so.$(TOP).gds-drc-test = $(MAKE) --no-print-directory gds-drc-test
 so.$(TOP).figures = $(MAKE) --no-print-directory figures
 so.$(TOP).spares = $(MAKE) --no-print-directory spares
 so.$(TOP).spare-figures = $(MAKE) --no-print-directory spare-figures SPARE_FIGURES=$(FIGURES_DIR)/spare_figures.rst

@@ -51,6 +51,35 @@ set_thread_count $threads
 read_db $build_dir/9_eco.odb
 set block [ord::get_db_block]
 
+# The power grid's links put via3 arrays where a stub crosses a macro's own
+# supply ring inside the macro, at the ring's corners, over the arrays that the
+# macro's layout already has there; the merged cuts break via3.1 and via3.2 of
+# the kit's rules. Inside a macro's outline every stub meets the macro's pin on
+# the pin's own layer, so these vias join nothing, and they are taken out here,
+# on the routed block, which keeps the placement and routing that the grid with
+# them gave.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+set dropped 0
+foreach net_name [list $power_net $ground_net] {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} { continue }
+      foreach box $macro_boxes {
+        if {[$sbox xMin] < [$box xMax] && [$sbox xMax] > [$box xMin] &&
+            [$sbox yMin] < [$box yMax] && [$sbox yMax] > [$box yMin]} {
+          odb::dbSBox_destroy $sbox
+          incr dropped
+          break
+        }
+      }
+    }
+  }
+}
+puts "finish: $dropped supply vias inside macro outlines taken out"
+
 # decap in every gap of three sites or more, fill in the rest. Decap put in
 # after routing can break spacing to the wires, so the checker runs again.
 set routed_markers [checker_markers $build_dir/eco_check.rpt]

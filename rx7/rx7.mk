@@ -128,7 +128,7 @@ RX7_HOLD_BUFFER_LIMIT := 8.0
 RX7_CHECK_CELLS = cd $(RX7) && $(PYTHON) scripts/check_cells.py --approved build/celllist/approved.txt \
   $(foreach sram,$(SRAMS),--macro $(sram))
 SIGNOFF_CONFIGS += $(TOP)_rx7 $(TOP)_rx7_100mhz
-SIGNOFF_STEPS.$(TOP)_rx7 := signoff utilization-placed utilization-routed hold-buffers spares cells-final equiv-final \
+SIGNOFF_STEPS.$(TOP)_rx7 := signoff gds-drc utilization-placed utilization-routed hold-buffers spares cells-final equiv-final \
   xcheck scan-shift notch-pins cases-check random-start lane-proof
 SIGNOFF_STEPS.$(TOP)_rx7_100mhz := signoff
 so.$(TOP)_rx7.signoff = signoff run signoff/$(TOP)_rx7.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_rx7
@@ -138,6 +138,7 @@ so.$(TOP)_rx7.utilization-placed = cd $(RX7) && $(PYTHON) scripts/utilization.py
 so.$(TOP)_rx7.utilization-routed = cd $(RX7) && $(PYTHON) scripts/utilization.py build/layout/final.def
 so.$(TOP)_rx7.hold-buffers = cd $(RX7) && $(PYTHON) scripts/hold_buffers.py --limit $(RX7_HOLD_BUFFER_LIMIT) \
   --pending signoff/pending --key $(TOP)_rx7-hold-buffers build/layout/final.def
+so.$(TOP)_rx7.gds-drc = $(RX7_MAKE) gds-drc
 so.$(TOP)_rx7.spares = $(RX7_MAKE) spares SPARES_KEY=$(TOP)_rx7-spares
 so.$(TOP)_rx7.cells-final = $(RX7_CHECK_CELLS) build/synth/$(TOP).v build/layout/4_global_place.v \
   build/layout/6_detail_place.v build/layout/final.v build/layout/final.def
