@@ -584,7 +584,17 @@ met5 straps land. Met3 is used only in bars along the halos above and below
 each macro row, from which short stubs reach the SRAM supply pins, because
 met3 straps across the rows cut the rails off from the met4 straps. Core met4
 straps that end at a macro edge are drawn back to their own bar, and the bars
-stop short of the cell rows, so that neither comes near a signal pin. Static IR drop is judged at ss_100C_1v60 with
+stop short of the cell rows, so that neither comes near a signal pin. Vias
+join bars, stubs and straps of one net where they cross. Where a stub
+crosses an SRAM's supply ring at its corner, inside the SRAM's outline, the
+SRAM's layout already has a 3 by 3 via3 array at a 0.68 um pitch. The grid's
+generator puts a 4 by 4 array at a 0.4 um pitch there, whose cuts would
+overlap the SRAM's, so the finish stage draws each of these vias again as a
+3 by 3 array at a 0.68 um pitch about the same centre: its cuts are the
+SRAM's own, and the link from the stub to the ring, which the static IR drop
+counts on, stays. The kit's design rules are checked on each SRAM's outline
+by ``make gds-drc``, since sign-off's drc does not check inside the kit's
+macros. Static IR drop is judged at ss_100C_1v60 with
 10 mW for each SRAM, fed where the chip's horizontal met5 straps cross the
 block's met4 straps. The chip grid is assumed to have one met5 strap of each
 rail every 180 um. The block is judged from these feed points alone, so the

@@ -51,34 +51,63 @@ set_thread_count $threads
 read_db $build_dir/9_eco.odb
 set block [ord::get_db_block]
 
-# The power grid's links put via3 arrays where a stub crosses a macro's own
-# supply ring inside the macro, at the ring's corners, over the arrays that the
-# macro's layout already has there; the merged cuts break via3.1 and via3.2 of
-# the kit's rules. Inside a macro's outline every stub meets the macro's pin on
-# the pin's own layer, so these vias join nothing, and they are taken out here,
-# on the routed block, which keeps the placement and routing that the grid with
-# them gave.
+# The power grid's links put a via where a stub crosses a macro's own supply
+# ring inside the macro, at the ring's corners: a 4 by 4 array of 0.2 um cuts
+# at a 0.4 um pitch, 0.08 um off the 3 by 3 array at a 0.68 um pitch that the
+# SRAM's layout has there, about the same centre. The merged cuts break via3.1
+# and via3.2 of the kit's rules. Each such via is drawn again here as a 3 by 3
+# array at a 0.68 um pitch about its own centre, with the same metal, so that
+# its cuts are the SRAM's own; the link from the stub to the ring stays, which
+# the static IR drop counts on. This is done on the routed block, which keeps
+# the placement and routing that the grid gave. make gds-drc checks the result.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
 }
-set dropped 0
+set redrawn 0
 foreach net_name [list $power_net $ground_net] {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach sbox [$swire getWires] {
       if {![$sbox isVia]} { continue }
+      set inside 0
       foreach box $macro_boxes {
         if {[$sbox xMin] < [$box xMax] && [$sbox xMax] > [$box xMin] &&
             [$sbox yMin] < [$box yMax] && [$sbox yMax] > [$box yMin]} {
-          odb::dbSBox_destroy $sbox
-          incr dropped
+          set inside 1
           break
         }
       }
+      if {!$inside} { continue }
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} { error "finish: a supply via inside a macro at ([$sbox xMin] [$sbox yMin]) is not a block via" }
+      set params [$via getViaParams]
+      if {[[$params getCutLayer] getName] ne "via3" || [$params getNumCutRows] != 4 || [$params getNumCutCols] != 4 ||
+          [$params getXCutSize] != 200 || [$params getXCutSpacing] != 200 || [$params getYCutSpacing] != 200 ||
+          [$sbox xMax] - [$sbox xMin] != 1740 || [$sbox yMax] - [$sbox yMin] != 1740} {
+        error "finish: supply via [$via getName] inside a macro at ([$sbox xMin] [$sbox yMin]) is not the grid's 4 by 4 via3"
+      }
+      set ring_name "[$via getName]_sram_ring"
+      set ring_via [$block findVia $ring_name]
+      if {$ring_via eq "NULL"} {
+        set ring_via [odb::dbVia_create $block $ring_name]
+        $params setNumCutRows 3
+        $params setNumCutCols 3
+        $params setXCutSpacing 480
+        $params setYCutSpacing 480
+        foreach enclosure {setXBottomEnclosure setYBottomEnclosure setXTopEnclosure setYTopEnclosure} {
+          $params $enclosure 90
+        }
+        $ring_via setViaParams $params
+      }
+      lassign [$sbox getViaXY] x y
+      set type [$sbox getWireShapeType]
+      odb::dbSBox_destroy $sbox
+      odb::dbSBox_create $swire $ring_via $x $y $type
+      incr redrawn
     }
   }
 }
-puts "finish: $dropped supply vias inside macro outlines taken out"
+puts "finish: $redrawn supply vias inside macro outlines drawn on the SRAMs' ring cuts"
 
 # decap in every gap of three sites or more, fill in the rest. Decap put in
 # after routing can break spacing to the wires, so the checker runs again.
