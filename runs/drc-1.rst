@@ -1,5 +1,5 @@
 drc-1: the kit's design rules at the SRAMs, on release 1.7 and after the fix
-===========================================================================
+============================================================================
 
 Release 1.7's layouts were built again from commit b78c366 into an empty
 build folder (``make gds``, and the derivative's ``gds`` target in
@@ -62,15 +62,22 @@ turned trace banks' supply rests. Each SRAM's corner array is 3 by 3 cuts of
 an SRAM outline again as a 3 by 3 array at a 0.68 um pitch about its own
 centre, with the same metal (56 in the six-channel part, 64 in the
 derivative). The stages before it are unchanged, so placement and routing
-are release 1.7's, and of the derivative's hand-off views only the final
-DEF and the GDS change. On these layouts:
+are release 1.7's: the six-channel final DEF differs from the one rebuilt
+from b78c366 in those vias' lines alone (their via and their place in the
+wire list), and of the derivative's hand-off views only the final DEF and
+the GDS change. On these layouts:
 
 * ``make gds-drc`` passes on all 7 and 8 outlines (six channels 89 s at 4
-  threads); the markers that it prints as wholly in the margin lie on the
-  cut's edges and are left to sign-off's drc;
+  threads). Each of the markers that it prints as wholly in the margin
+  (1,373 and 1,659) lies within 0.6 um of the cut's edge, where shapes are
+  cut short; they are left to sign-off's drc;
 * ``signoff run signoff/saft_100mhz.toml --only grid,ir,lvs,routing`` on the
   six-channel layout passes, with a static drop of 1.62% on VPWR and 1.24%
-  on VGND (release 1.7: 1.61% on VPWR, run release-10).
+  on VGND (release 1.7: 1.61% on VPWR, run release-10);
+* a KLayout XOR of every layer against the GDS rebuilt from b78c366 differs
+  in layer 70/44 (via3) alone, in both parts: 896 cut shapes (32.6 um2) in
+  the six-channel part and 1,024 (37.3 um2) in the derivative, the grid's
+  former cuts beside the SRAMs' own.
 
 The check's own cases (``make gds-drc-test``): a stand-in macro with a via3
 array and the top's own array laid 0.08 um over it fails with via3.1,

@@ -595,10 +595,29 @@ those of the grade report's own global route.
      - 0
      - 0
      - 552,868; 591,941
+   * - `drc-1 <drc-1.rst>`_
+     - b78c366, 372e771, 7b5c1cb
+     - the kit's rules on release 1.7's GDS (1,984 and 2,248 via3 markers at the SRAM ring corners, which sign-off's drc passed), and on the layouts with the grid's vias there taken out (ir failed, 5.114%) and drawn on the SRAMs' cuts (gds-drc passes)
+     - as release-10
+     - 0
+     - as release-10
+     - 0 (the derivative's grid-stage try: 4)
+     - 0
+     - 552,868; 591,941
+   * - `release-11 <release-11.rst>`_
+     - 7b5c1cb
+     - clean-checkout make signoff of release 1.8, SIGNOFF PASS in all four configurations, gds-drc passed in both parts; the derivative's spare step open, make signoff OPEN
+     - +1.615 at 12.5 ns, +0.115 at 10 ns (six channels); +1.543 at 12.5 ns, +0.043 at 10 ns (derivative)
+     - 0
+     - +0.056 (ff); +0.062 (ff)
+     - 0
+     - 0
+     - 552,868; 591,941
 
 ``runs/signoff.csv`` holds the figures that the record check compares. The
 ``saft``, ``saft_100mhz``, ``saft_rx7`` and ``saft_rx7_100mhz`` rows are
-release 1.7's, written by run release-10. The ``saft_fit_eco`` and
+release 1.8's, written by run release-11 with the values that run
+release-10 had written for release 1.7. The ``saft_fit_eco`` and
 ``saft_fit_eco_100mhz`` rows of release 1.5 (run signoff-12) stay for its
 configurations, which run at commit 44b88fb. Release 1.4's and 1.6's rows
 (runs signoff-11 and rx7-signoff-2) are in the file at their commits. Release 1.3's rows (run
@@ -614,7 +633,8 @@ register checked at time zero in the runs from random states), `ci-rx7-1 <ci-rx7
 clone, 33 steps in 1,303 s), `ci-rx7-2 <ci-rx7-2.rst>`_ (CI with the closed derivative, 34
 steps in 972 s), `ci-r17-1 <ci-r17-1.rst>`_ (CI of release 1.7, 32 steps in
 1,081 s), `ci-r17-2 <ci-r17-2.rst>`_ (CI with the derivative's spare miss
-listed and the spare check's new cases, 32 steps in 997 s), `endpoints-1 <endpoints-1.rst>`_ (the registers whose
+listed and the spare check's new cases, 32 steps in 997 s), `ci-r18-1 <ci-r18-1.rst>`_ (CI of
+release 1.8 with the design-rule check's cases, 33 steps in 746 s), `endpoints-1 <endpoints-1.rst>`_ (the registers whose
 next state release 1.5 changes), `base-trace-1 <base-trace-1.rst>`_ (release
 1.4's area and tree-stage start against release 1.3, a note for the next
 base), `rebuild-3 <rebuild-3.rst>`_ (release 1.3 from a clean
