@@ -4,7 +4,7 @@ Integration notes
 ``saft`` is delivered as one hardened block on sky130hd. Its signals use met1
 to met4 and its supply pins are met4 straps, so the chip grid on met5 passes
 over it and lands on those straps. The block needs only ``VPWR`` and ``VGND``.
-Release 1.7 is one layout, built for the 100 MHz grade and judged by the
+Release 1.8 is one layout, built for the 100 MHz grade and judged by the
 sign-off of both grades, so the chip can run it in either grade with the same
 layout, netlists, parasitics and timing models. It carries spare cells spread
 over the logic, so that a later fix can be made in the metal and via layers
@@ -26,6 +26,33 @@ the chip must take them from the views of the release it integrates:
 
 The tables of these figures under Layout figures are generated from a build,
 which their first paragraph names.
+
+What release 1.8 changes for the chip
+-------------------------------------
+
+Release 1.8 is release 1.7's placement and routing of both parts with one
+change in the ``via3`` layer. Release 1.7's power grid had a 4 by 4 via3
+array at each corner of each SRAM's supply ring, inside the SRAM's outline,
+0.08 um off the 3 by 3 array that the SRAM's own layout has there. Those
+cuts broke the kit's rules via3.1 and via3.2, which sign-off's drc does not
+check inside the kit's SRAMs (release notes, section Release 1.8). Release
+1.8 draws these vias as 3 by 3 arrays whose cuts are the SRAM's own, with
+the same metal. The chip takes anew from both parts:
+
+* the GDS, in which only the ``via3`` layer differs from release 1.7's, at
+  the corners of the SRAMs' supply rings (56 vias in the six-channel part,
+  64 in the derivative);
+* the final DEF, in which those vias take a via of their own,
+  ``via4_5_1740_1740_4_4_400_400_sram_ring``.
+
+The netlists, the parasitics and Liberty models of the three corners, the
+LEF with its antenna figures, the notch pin orders, the clock insertion
+delays and the scan chains are release 1.7's: the derivative's views digest
+differs in the final DEF and the GDS alone, and the six-channel final DEF
+differs from release 1.7's, built again from its commit, in those vias alone
+(run drc-1). A tester program of release 1.7 serves. No base layer
+changes, so release 1.7's base wafers serve; of the metal and via masks
+only ``via3`` differs (a KLayout XOR of every layer, run drc-1).
 
 What release 1.7 changes for the chip
 -------------------------------------
@@ -176,10 +203,11 @@ Supplies and power
 ``VPWR`` and ``VGND`` are met4 straps 1.6 um wide at a pitch of 54.28 um.
 The static drop is judged at ss_100C_1v60 from feed points where the chip's
 met5 straps cross these straps, assuming one met5 strap of each rail every
-180 um. On release 1.7 at 80 MHz (run r17-signoff-1), with the workload's
-power and 10 mW assumed for each SRAM, it is 1.16% on ``VGND`` and 1.48%
-(23.7 mV) on ``VPWR``, against a limit of 3%, and 1.61% on ``VPWR`` at
-100 MHz. A coarser chip grid raises the block's drop. The workload power
+180 um. On release 1.8 at 80 MHz (run release-11), with the workload's
+power and 10 mW assumed for each SRAM, it is 1.17% on ``VGND`` and 1.50%
+(23.9 mV) on ``VPWR``, against a limit of 3%, and 1.62% on ``VPWR`` at
+100 MHz (release 1.7: 1.16%, 1.48% and 1.61%, run r17-signoff-1). A
+coarser chip grid raises the block's drop. The workload power
 there is 118.3 mW at ss, of which 95.7 mW is the assumed SRAM power, so the
 figure is an estimate.
 
@@ -287,7 +315,7 @@ six-channel part. Its command rules are in the interface description, section
 Seven-channel derivative, and its RTL freeze and sign-off state in the
 release notes, sections Release 1.7 and Release 1.6, seven channels. The
 figures below are of release 1.7's layout (runs r17-rx7-5 and release-10),
-and the chip takes its views from the release.
+which release 1.8 keeps, and the chip takes its views from the release.
 
 Ports
 ~~~~~
@@ -383,7 +411,8 @@ derivative are estimates, as for the six-channel part. Both sign-off
 configurations judge the drop at ss_100C_1v60 and add 10 mW to each of the
 eight macros, 80 mW in all, at the feed points where the chip's met5 straps
 cross the block's met4 straps, one strap of each rail every 180 um. The
-workload runs at the grade's ``core_clk`` period. From run release-10:
+workload runs at the grade's ``core_clk`` period. From run release-11
+(release 1.8):
 
 ===============================  ==================  ==================
 Figure at ss_100C_1v60           80 MHz grade        100 MHz grade
@@ -391,8 +420,11 @@ Figure at ss_100C_1v60           80 MHz grade        100 MHz grade
 workload power                   135.8 mW (110.2)    149.6 mW (117.7)
 of which the SRAMs               110.2 mW            117.7 mW
 clock power                      8.39 mW             10.48 mW
-static drop (limit 3%)           1.51%               1.64%
+static drop (limit 3%)           1.53%               1.66%
 ===============================  ==================  ==================
+
+Release 1.7's drop was 1.51% and 1.64% (run release-10); the power figures
+are the same.
 
 A chip grid coarser than one met5 strap every 180 um raises the drop.
 

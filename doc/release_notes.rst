@@ -7,9 +7,111 @@ A part is signed off only where each of its sign-off configurations gives
 SIGNOFF PASS and each of the project's own steps in ``make signoff``
 passes; a miss listed in ``signoff/pending`` leaves its part open, not signed
 off. Each figure below names the run that measured it and that
-run's commit. The records of the runs are in the run table. Release 1.7 is
+run's commit. The records of the runs are in the run table. Release 1.8 is
 the current release of both the six-channel part and its seven-channel
 derivative.
+
+Release 1.8
+-----------
+
+Release 1.8 is release 1.7's placement and routing of both parts with the
+power grid's vias inside the SRAMs' outlines drawn anew:
+
+* Release 1.7's power grid put a 4 by 4 array of 0.2 um via3 cuts at a 0.4
+  um pitch where each met3 or met4 stub crosses an SRAM's supply ring at its
+  corner, inside the SRAM's outline. The SRAM's own layout has a 3 by 3
+  array at a 0.68 um pitch there, about the same centre, so the cuts lay
+  0.08 um off each other, merged into shapes that are not rectangles and
+  stood 0.12 um apart: 1,984 markers of the kit's via3.1, via3.1_a and
+  via3.2 in the six-channel part and 2,248 in the derivative (run drc-1).
+  The finish stage now draws each of these vias as a 3 by 3 array at a 0.68
+  um pitch about its own centre, with the same metal (56 in the six-channel
+  part, 64 in the derivative), so its cuts are the SRAM's own
+  (``flow/finish.tcl``, commit 7b5c1cb). The link from the stub to the ring
+  stays: taking these vias out raised the static drop on VPWR to 5.114% at
+  100 MHz. Taking them out in the grid stage instead changed the global
+  placement, and the derivative's global route then overflowed beside
+  ``u_trace1``.
+* Sign-off's drc takes the kit's SRAMs as black boxes and notes that it does
+  not check inside them; it passed on release 1.7's layouts. ``make
+  gds-drc`` (``scripts/gds_drc.py``) now runs the kit's ``sky130A_mr.drc``
+  (front end, back end and grid) on each SRAM's outline, grown by 5 um, cut
+  out of the final GDS with the SRAMs' layouts merged in and pin and fill
+  shapes counted as metal, and fails on each marker that touches an
+  outline. It is a step of ``make signoff`` for both parts and stands in
+  where sign-off's drc does not look (row ``saft-gds-drc`` of
+  ``signoff/pending``, a ``tool:`` row). ``make gds-drc-test``, a step of
+  ``make signoff`` and of CI, sees it fail on a via array laid 0.08 um over a
+  stand-in macro's and pass a via whose metal is drawn as pin shapes alone.
+
+Both parts' GDS differ from release 1.7's in the ``via3`` layer alone (a
+KLayout XOR of every layer), and the six-channel final DEF in those vias
+alone; the netlists, parasitics, timing models, abstracts and scan chains
+are release 1.7's (run drc-1, and the integration notes, section What
+release 1.8 changes for the chip).
+
+============================  ========  ======  ===========  ==============  ==========================
+Part                          Channels  Macros  Cells        Bounding box    Sign-off
+============================  ========  ======  ===========  ==============  ==========================
+six-channel, release 1.8      6         7       41,482       2114.6 by       signed off, both grades
+                                                             1936.6 um
+seven-channel, release 1.8    7         8       43,715       2585.7 by       not signed off: SIGNOFF
+                                                             1936.6 um       PASS in both grades, the
+                                                                             spare miss listed
+============================  ========  ======  ===========  ==============  ==========================
+
+Sign-off
+~~~~~~~~
+
+Release 1.8 is commit 7b5c1cb. Its clean-checkout ``make signoff`` (run
+release-11, of commit 7b5c1cb) gave SIGNOFF PASS in all four configurations,
+``make gds-drc`` passed on both parts, and every figure equals release 1.7's
+but the static drop:
+
+==============================  ==================  ==================  ==================  ==================
+Figure                          Six, 80 MHz         Six, 100 MHz        Derivative, 80 MHz  Derivative,
+                                                                                            100 MHz
+==============================  ==================  ==================  ==================  ==================
+setup at ss, 5% OCV, 375 ps     +1.615 ns           +0.115 ns           +1.543 ns           +0.043 ns
+hold, worst corner              +0.056 ns (ff)      +0.056 ns (ff)      +0.062 ns (ff)      +0.062 ns (ff)
+scan shift setup at ss          +6.359 ns           +3.859 ns           +6.036 ns           +3.536 ns
+static IR drop, VPWR            1.50%               1.62%               1.53%               1.66%
+power at ss (SRAMs assumed)     118.3 mW (95.7)     130.2 mW (102.1)    135.8 mW (110.2)    149.6 mW (117.7)
+logic / clock power             22.556 / 7.11 mW    goals at 80 MHz     8.39 mW clock       10.48 mW clock
+cell area                       552,868 um2         one layout          591,941 um2         one layout
+DRC (sign-off), pins over a     0, 0                0, 0                0, 0                0, 0
+limit
+``make gds-drc``                0 on 7 outlines     one layout          0 on 8 outlines     one layout
+sign-off                        SIGNOFF PASS        SIGNOFF PASS        PASS                PASS
+project steps                   all pass            all pass            spare step open     one layout
+signed off                      yes                 yes                 no                  no
+==============================  ==================  ==================  ==================  ==================
+
+The six-channel part's 24 project steps all pass, so it is signed off in
+both grades. The derivative's spare step is open on its listed miss, as in
+release 1.7, so the derivative is not signed off, and ``make signoff`` ends
+OPEN.
+
+Weaknesses of release 1.8
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Sign-off's drc does not check inside the kit's SRAMs. ``make gds-drc``
+  checks their outlines grown by 5 um and counts no marker that lies wholly
+  in that margin, where the cut leaves shapes cut short; those places are
+  left to sign-off's drc. Like sign-off's drc it leaves the density rules
+  out, and it does not run the deck's seal ring and floating-metal rules.
+* The finish stage draws the grid's vias on the SRAMs' cuts on the strength
+  of the two SRAM layouts that the kit has now: a 3 by 3 array at a 0.68 um
+  pitch about the centre of the grid's via at each ring corner. It stops on
+  any other via inside an SRAM, and ``make gds-drc`` holds the result to the
+  kit's rules, but a changed SRAM layout or strap width would need the
+  drawing again. The stages before the finish stage see the grid's 4 by 4
+  arrays.
+* The grid's vias at the SRAM ring corners have nine cuts where they had
+  sixteen, and the static drop on VPWR rose by 0.01 to 0.02 points, to
+  1.50%, 1.62%, 1.53% and 1.66% (run release-11).
+* The weaknesses of release 1.7 stand, the derivative's spare miss among
+  them.
 
 Release 1.7
 -----------
@@ -1147,10 +1249,18 @@ changed since the grade's plusarg (c37da6c); the bench's own changes are
 Open items
 ----------
 
-For release 1.7 ``signoff/pending`` holds one row, ``saft_rx7-spares``: the
-derivative's spare miss, 227.4 um against 200 um on one register, with its
-cause. While it stands the derivative is not signed off. Nothing else is
-open in either part (run release-10).
+For release 1.8 ``signoff/pending`` holds two rows:
+
+* ``saft_rx7-spares``: the derivative's spare miss, 227.4 um against 200 um
+  on one register, with its cause. While it stands the derivative is not
+  signed off.
+* ``saft-gds-drc``, a ``tool:`` row: sign-off's drc does not check inside
+  the kit's SRAMs, and passed on release 1.7's layouts with via3 faults
+  there (run drc-1). ``make gds-drc`` stands in for both parts and passes
+  (run release-11). The row opens no step.
+
+Nothing else is open in either part (run release-11). Release 1.7 held the
+first row alone (runs release-10 and r17-signoff-2).
 
 ``signoff/pending`` is empty for releases 1.4 and 1.5, because nothing that
 sign-off or the project's checks find is open on either layout (runs
@@ -1347,6 +1457,8 @@ The project's test command, which CI runs, is ``make ci``. It runs:
   and scan-shift simulations
 * the lock, design and bench checks and the early check of the 100 MHz
   configuration
+* the design-rule check on the SRAMs' outlines on its own cases (``make
+  gds-drc-test``)
 * the proof of mutant 20 with its bad input, and the committed abstract view
   with its refusal of a bad abstract
 * for the derivative (``rx7/rx7.mk``): the patched model's tests and the
@@ -1356,8 +1468,10 @@ The project's test command, which CI runs, is ``make ci``. It runs:
   check in both grades, the equivalence of the placed netlist, the
   four-state and scan-shift simulations, and the lane proof with its control
 
-``CI_JOBS`` defaults to 8. With the derivative's spare miss listed,
-``.ci/run`` passed on ccaaee4 from a clean clone with an empty HOME in 997 s
+``CI_JOBS`` defaults to 8. For release 1.8 ``.ci/run`` passed on 7b5c1cb
+from a clean clone with an empty HOME in 746 s of make at ``CI_JOBS=4``, 33
+steps, beside a whole ``make signoff`` (run ci-r18-1). With the derivative's
+spare miss listed, it passed on ccaaee4 from a clean clone with an empty HOME in 997 s
 of make at ``CI_JOBS=4``, 32 steps, beside a whole ``make signoff`` (run
 ci-r17-2). For release 1.7 it passed on c094ccb in 1,081 s, 32 steps (run
 ci-r17-1). With release 1.6's
@@ -1382,9 +1496,12 @@ with SIGNOFF PASS. A step is open when it exits 0 with an OPEN line: SIGNOFF
 OPEN, or a project step whose miss is listed in ``signoff/pending`` under a
 key without a colon (the hold-buffer steps' ``saft-hold-buffers`` and
 ``saft_rx7-hold-buffers``, and the spare steps' ``saft-spares`` and
-``saft_rx7-spares``). The last line is ``make signoff: PASS``, ``make
-signoff: OPEN, not signed off`` with the open steps (exit 0), or ``make
-signoff: FAIL`` (exit 1). Release 1.5's change
+``saft_rx7-spares``). A row whose reason starts with ``tool:`` names a check
+that sign-off can't make and the project step that stands in for it
+(``saft-gds-drc``, for the design rules inside the kit's SRAMs); it opens no
+step, and the part stays signed off while that step passes. The last line is
+``make signoff: PASS``, ``make signoff: OPEN, not signed off`` with the open
+steps (exit 0), or ``make signoff: FAIL`` (exit 1). Release 1.5's change
 on release 1.4's layout (``eco/eco.mk``, ``signoff/saft_fit_eco*.toml``) is
 no longer part of it, and runs at commit 44b88fb.
 
@@ -1393,28 +1510,31 @@ layout tools on ``SYNTH_THREADS`` and ``PNR_THREADS`` threads (4 each).
 ``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``. With the
 derivative's spare miss listed the whole command took 5,946 s from a clean
 checkout at 12 jobs, 47 steps, and ended OPEN (run r17-signoff-2); for
-release 1.7 it took 7,246 s with ``--record`` (run release-10). From a clean checkout
+release 1.7 it took 7,246 s with ``--record`` (run release-10), and for
+release 1.8 4,874 s with ``--record``, 50 steps (run release-11). From a clean checkout
 (run release-7) release 1.5's took 5,252 s on a 15-core machine at 11
 jobs, while CI ran beside it. The four sign-offs took 991, 1,103, 1,055 and
 968 s, after a layout build of release 1.4 and the change. Run release-6,
 release 1.4 alone, took 2,928 s at 12 jobs.
 
-The project's steps run after the 80 MHz sign-off: utilization, hold
-buffers, figures, spares, spare figures and their bad inputs, the abstract
+The project's steps run after the 80 MHz sign-off: the kit's design rules
+on the SRAMs' outlines (``make gds-drc``) and that check's own cases,
+utilization, hold buffers, figures, spares, spare figures and their bad inputs, the abstract
 checks, the final cell list, the hand-off equivalence and its bad input, the
 four-state simulation of the patched RTL with its bad inputs, scan shift,
 the N_RX = 5 case, the gates cases, the cases check, and the runs from
-random states and their register check with its bad inputs (22 steps).
+random states and their register check with its bad inputs (24 steps).
 
 The derivative (``rx7/rx7.mk``) is then built in ``build/rx7`` from the RTL
 to the GDS, its views and its picture, and signed off in both grades. Its
-steps after the 80 MHz sign-off are: utilization placed and routed, hold
+steps after the 80 MHz sign-off are: the kit's design rules on the SRAMs'
+outlines, utilization placed and routed, hold
 buffers, spares, the cell list, the hand-off equivalence, the four-state
 and scan-shift simulations, the notch pin order, the cases check, the runs
 from random states and their register check with its bad inputs, the lane
 proof with its control, the seed-2 survivors' checks (four-state mutant 24,
 the FIFO and fit probes, the mutant proofs), the views' part check, the chip
-view check and the views digest with its bad inputs (22 steps).
+view check and the views digest with its bad inputs (23 steps).
 
 Other targets
 ~~~~~~~~~~~~~
@@ -1483,6 +1603,14 @@ once on a bad input. The results are those of run signoff-11 (commit
      - ``doc/spare_figures.rst``
      - ``make spare-figures-test``: a clock report without its spare flop
        lines, a sign-off folder without its power table
+   * - the kit's design rules on each SRAM's outline, grown by 5 um, with the
+       SRAMs' layouts merged and pin and fill shapes counted as metal, where
+       sign-off's drc does not look; a step of ``make signoff``
+     - ``make gds-drc``
+     - no marker on the 7 and 8 outlines (drc-1); on release 1.7's layouts
+       1,984 and 2,248 markers of via3.1, via3.1_a and via3.2
+     - ``make gds-drc-test``: a via array laid 0.08 um over a stand-in
+       macro's must fail, and a via on pin shapes alone must pass
    * - abstract against release 1.1's
      - ``make abstract-check``
      - equal but for the antenna figures
