@@ -254,8 +254,8 @@ spares-fence-test: build/layout/4_global_place.odb
 	echo "spares-fence-test: overfilled fence, $$(grep -o 'spares: fence .*' $(SPARES_FENCE)/full.log)"
 
 # The kit's DRC deck on the GDS where the kit's SRAMs lie, with the macros' layouts merged in and pin
-# and fill shapes counted as metal. Sign-off's drc judges those macros as black boxes and passed on
-# layouts whose supply vias overlapped the macros' own via3 arrays; this step stands in there.
+# and fill shapes counted as metal. Sign-off's drc takes those macros as black boxes and does not
+# check inside them; this step stands in there (row saft-gds-drc of signoff/pending).
 GDS_DRC = $(GDS_PYTHON) scripts/gds_drc.py
 GDS_DRC_DECK := $(PDK_ROOT)/sky130A/libs.tech/klayout/drc/sky130A_mr.drc
 GDS_DRC_THREADS ?= 4

@@ -27,11 +27,9 @@ power grid's vias inside the SRAMs' outlines drawn anew:
   The finish stage now draws each of these vias as a 3 by 3 array at a 0.68
   um pitch about its own centre, with the same metal (56 in the six-channel
   part, 64 in the derivative), so its cuts are the SRAM's own
-  (``flow/finish.tcl``, commit 7b5c1cb). The link from the stub to the ring
-  stays: taking these vias out raised the static drop on VPWR to 5.114% at
-  100 MHz. Taking them out in the grid stage instead changed the global
-  placement, and the derivative's global route then overflowed beside
-  ``u_trace1``.
+  (``flow/finish.tcl``, commit 7b5c1cb). The link from each stub to the
+  ring stays, and the static drop of the turned trace banks rests on it.
+  Placement and routing are those that the grid stage's own vias give.
 * Sign-off's drc takes the kit's SRAMs as black boxes and notes that it does
   not check inside them; it passed on release 1.7's layouts. ``make
   gds-drc`` (``scripts/gds_drc.py``) now runs the kit's ``sky130A_mr.drc``

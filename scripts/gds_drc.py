@@ -1,12 +1,11 @@
 #!/usr/bin/env python3
 """The kit's DRC deck on the areas of a block's GDS where the kit's SRAM macros lie.
 
-Sign-off judges the kit's macros as black boxes, and its drc passed on layouts whose supply vias
-overlapped the macros' own via3 arrays inside their outlines. This check stands in there: it cuts
-each macro's outline, grown by a margin, out of the streamed GDS with the macros' layouts merged in,
-counts pin and fill shapes as metal, runs the kit's sky130A_mr.drc on the cut (front end, back end
-and grid) and fails on every marker that touches a macro outline. Markers wholly in the margin are
-left to sign-off's own drc and are printed, not counted.
+Sign-off's drc takes the kit's macros as black boxes and does not check inside them. This check
+stands in there: it cuts each macro's outline, grown by a margin, out of the streamed GDS with the
+macros' layouts merged in, counts pin and fill shapes as metal, runs the kit's sky130A_mr.drc on the
+cut (front end, back end and grid) and fails on every marker that touches a macro outline. Markers
+wholly in the margin are left to sign-off's own drc and are printed, not counted.
 
     gds_drc.py run --gds final.gds --top saft --deck sky130A_mr.drc --out DIR [--threads N]
     gds_drc.py case --kind bad|pins --out FILE.gds   a small input for the check's own tests
