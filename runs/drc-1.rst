@@ -84,3 +84,13 @@ array and the top's own array laid 0.08 um over it fails with via3.1,
 via3.1_a and via3.2 (132 markers); a clean via inside the outline whose met3
 and met4 are drawn as pin shapes alone passes, and the same file under the
 deck without the pin shapes counted as metal gave m4.3_a and via3.4_a.
+
+Release 1.8's GDS under the whole deck
+--------------------------------------
+
+The final GDS of both parts as run release-11 built them (commit 7b5c1cb;
+equal, but for write dates, to those above) went whole through the same
+deck, front end, back end and grid, with the pin shapes already copied to
+the drawing layer by ``flow/gds.py``; the layouts have no fill. Neither
+gave a marker in any of the deck's 236 rules (six channels 632 s,
+derivative 666 s, at 4 threads each).
