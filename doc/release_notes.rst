@@ -85,7 +85,9 @@ project steps                   all pass            all pass            spare st
 signed off                      yes                 yes                 no                  no
 ==============================  ==================  ==================  ==================  ==================
 
-The six-channel part's 24 project steps all pass, so it is signed off in
+The whole GDS of each part, not only the SRAMs' outlines, gives no marker
+under the kit's deck with front end, back end and grid (run drc-1). The
+six-channel part's 24 project steps all pass, so it is signed off in
 both grades. The derivative's spare step is open on its listed miss, as in
 release 1.7, so the derivative is not signed off, and ``make signoff`` ends
 OPEN.
