@@ -19,3 +19,7 @@ The new step ``gds-drc-test`` (7 s) ran ``make gds-drc-test``::
 
 The six-channel ``signoff`` and ``signoff-100mhz`` steps took 177 s (269 s
 in run ci-r17-2) and the derivative's 14 steps 380 s (466 s).
+
+The same command passed again on commit 40a4297, which differs from 7b5c1cb
+in documents and comments, with nothing beside it: 33 steps in 591 s of
+make and 604 s in all.
